@@ -1,0 +1,347 @@
+Tubuai-CFE specification
+========================
+
+Tubuai-CFE is the command front end of the search coprocessor. It terminates
+four host links, checks and buffers their request packets, and dispatches
+reads, writes and searches to four engine groups. Responses come back from the
+engine groups and leave on the link that asked. The block is built in ASAP7 as
+two levels: the link partition ``cfe_link``, hardened once and placed four
+times as ``u_link0`` to ``u_link3``, and the top ``cfe_top``.
+
+Ports and registers are tabulated in the interface document. This document
+gives the formats, the protocol, the units and the numbers that verification
+needs.
+
+Clocks and targets
+------------------
+
+========================= ==============================================
+item                      value
+========================= ==============================================
+``clk_core``              1.02 GHz base (980 ps), 1.06 GHz after ECO (943 ps)
+``clk_cfg``               ``clk_core`` divided by two at the top, forwarded on ``cfg_clk``
+scan shift clock          100 MHz (10 ns) in modes ``capture`` and ``shift``
+slow corner               SS, 0.63 V, 100 C, 5% OCV
+hold corner               FF (and SS)
+uncertainty               setup 30 ps, hold 8 ps
+``RESP_SKID_DEPTH``       4 (legal range 2 to 8)
+========================= ==============================================
+
+Flits and packets
+-----------------
+
+A flit is 128 bits. A packet is one to nine flits. The header is bits [63:0]
+of the first flit, the tail is bits [127:64] of the last flit, and the payload
+lies between them. The payload is handled as 64-bit quarters: quarter 0 is
+bits [127:64] of the first flit, quarters 1 and 2 are bits [63:0] and
+[127:64] of the second flit, and so on. A packet of n flits carries 2n-2
+payload quarters. Every request and response length is odd, so the payload is
+always a whole number of 256-bit beats (or none).
+
+On a PHY word of 256 bits, flit position 0 is bits [127:0] and position 1 is
+bits [255:128]. Position 0 is earlier on the wire.
+
+Header (bits of the first flit)
+
+========= ======= ==================================================
+bits      field   meaning
+========= ======= ==================================================
+[5:0]     CMD     command code
+[9:6]     LNG     packet length in flits (1 to 9)
+[18:10]   TAG     request tag, returned in the response
+[52:19]   ADRS    34-bit byte address (reads and writes)
+[60:53]   PRF     search profile number (searches), else 0
+[63:61]   --      reserved, sent as 0 and ignored
+========= ======= ==================================================
+
+Tail (bits of the last flit)
+
+========= ======= ==================================================
+bits      field   meaning
+========= ======= ==================================================
+[71:64]   RRP     return retry pointer: acknowledges the peer's packets
+[79:72]   FRP     forward retry pointer of this packet
+[82:80]   SEQ     sequence number
+[87:83]   RTC     returned token count, in flits
+[91:88]   FLG     IRTRY flags (bit 88 StartRetry, 89 ClearErrorAbort,
+                  90 Init, 91 InitAck); 0 in every other packet
+[95:92]   --      reserved, 0
+[127:96]  CRC     CRC-32 of the packet
+========= ======= ==================================================
+
+Commands
+
+======= ========= ===== ===================================================
+code    name      flits use
+======= ========= ===== ===================================================
+0x00    NULL      1     idle fill; the all-zero flit
+0x01    PRET      1     returns RRP only
+0x02    TRET      1     sequenced; returns tokens (RTC) when nothing else goes
+0x03    IRTRY     1     retry and start-up control (FLG)
+0x08    RD32      1     read 32 bytes
+0x09    RD64      1     read 64 bytes
+0x0A    RD128     1     read 128 bytes
+0x10    WR32      3     write 32 bytes
+0x11    WR64      5     write 64 bytes
+0x12    WR128     9     write 128 bytes
+0x18    SRCH32    3     search with a 32-byte key
+0x19    SRCH64    5     search with a 64-byte key
+0x38    RD_RS     3/5/9 read response (LNG by size)
+0x39    WR_RS     1     write response
+0x3A    SRCH_RS   3     search response (32-byte result)
+0x3E    ERR_RS    1     error response
+======= ========= ===== ===================================================
+
+Requests travel from the host to us, responses from us to the host. NULL,
+PRET and IRTRY are the unsequenced control packets; every other packet,
+including TRET, is sequenced.
+
+CRC
+~~~
+
+The CRC is CRC-32 with polynomial 0x04C11DB7, initial value zero and no final
+inversion. The packet's bits are fed in order: flit 0 bit 0 to bit 127, then
+flit 1, up to the last flit, with the CRC field itself fed as zeros. For each
+bit ``b``: ``f = crc[31] ^ b; crc = {crc[30:0], 1'b0} ^ (f ? 32'h04C11DB7 :
+0)``. The all-zero NULL flit therefore carries a correct CRC of zero. Because
+the initial value is zero the CRC is linear, so the transmitter adds the
+contribution of the tail fields to the CRC of the rest.
+
+Link protocol
+-------------
+
+Start-up
+~~~~~~~~
+
+After the partition leaves reset, and whenever ``cfg_enable`` is low, the
+link is down and sends only NULL flits while ``cfg_enable`` is low. With
+``cfg_enable`` high it sends IRTRY flits with Init set, one a cycle in flit
+position 0 with NULL in position 1. InitAck is set in them once two
+consecutive good Init flits have been received from the host. The link comes
+up when it has received two consecutive good flits with Init and InitAck set
+and has sent at least eight flits with InitAck set. It then starts with SEQ 0
+for its first sequenced packet, expects SEQ 0 from the host, holds no host
+tokens, has every retry row free, and grants the host 256 tokens, which the
+host assumes without being told. An Init flit without InitAck received while
+the link is up means that the host restarted: the link drops back to start-up
+(its retry buffer and queues are emptied as by a reset of the link state,
+packets already queued for dispatch are still dispatched).
+
+The host side mirrors this: on Init flits from us it resets its sequence
+numbers, tokens and retry buffer and answers with Init flits, and it stops
+sending Init once it sees a flit from us that is not Init.
+
+Sequence numbers and retry pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each end numbers its sequenced packets with a 3-bit SEQ that starts at 0 and
+increments by one per new packet. The receiver checks SEQ on every sequenced
+packet; unsequenced packets carry SEQ 0, which is not checked.
+
+Our transmitter stores every sequenced packet in the retry buffer as it first
+sends it. The retry buffer has 256 rows of one PHY word (two flits): bank 0
+holds flit position 0 and bank 1 position 1. A packet of n flits takes
+ceil(n/2) consecutive rows. Its FRP is the row number that follows its last
+row (the write pointer after it). At most 255 rows are outstanding, so that a
+full buffer is told from an empty one; a response that would exceed this waits.
+
+Every packet we send carries in RRP the FRP of the last good sequenced packet
+received from the host (0 before the first). An inbound RRP acknowledges all
+our rows up to that pointer, which frees them. PRET is sent when RRP has
+changed and no sequenced packet is waiting to go within 8 cycles.
+
+Tokens
+~~~~~~
+
+Tokens count flits. The host holds 256 tokens at start-up and spends one per
+flit of each request (RD, WR and SRCH). Control packets and TRET cost
+nothing. Our receive buffer holds 256 flits, and space frees when a packet has
+been dispatched and every older packet has too; those flits are returned to the
+host in the RTC field (at most 31 per packet) of our next new sequenced packet
+(a response or a TRET). TRET is sent when at least 8 tokens are owed, or any
+token has been owed for 32 cycles, and no response is waiting. NULL, PRET and
+IRTRY carry RTC 0. A replay resends RTC as first sent and returns nothing new.
+
+Our transmitter starts with zero host tokens; the host grants them in the RTC
+of its sequenced packets (usually a run of TRETs after start-up). A response
+of n flits spends n host tokens when it starts, and a TRET spends none.
+
+RRP and RTC of an inbound packet take effect only after that packet's CRC and
+SEQ check good. So the invariant for each direction is: tokens held by the
+sender + flits in flight + receive buffer occupancy + tokens owed = 256 (or
+the grant).
+
+Errors and retry
+~~~~~~~~~~~~~~~~
+
+A packet is bad when its CRC fails, its SEQ is not the expected one, its LNG
+is 0 or above 9 for a command other than NULL, or its buffer write would pass
+the oldest flit not yet reclaimed (the receive buffer would overflow). A bad
+packet is dropped with every later packet, and the receiver enters error
+abort. Its buffer write pointer is rewound to the start of the bad packet, and
+no token is owed for the dropped flits, because their replays will fill the
+same space.
+
+In error abort the receiver treats every flit as a possible one-flit packet
+and acts only on IRTRY flits with a good CRC, ignoring their SEQ. Our
+transmitter, once the packet in progress has ended, sends a run of IRTRY
+flits with StartRetry set and FRP set to the last good inbound FRP: at least
+four, one a cycle. If error abort has not cleared ``cfg_retry_timeout``
+cycles after the run started, it sends the run again.
+
+On receiving two consecutive good IRTRY flits with StartRetry set (whether in
+error abort or not), our transmitter finishes the packet in progress, sends a
+run of four IRTRY flits with ClearErrorAbort set, and then replays every
+unacknowledged row from the row that the StartRetry's FRP field names, in
+order, before any new packet. A replayed packet keeps its FRP, SEQ and RTC;
+only RRP and the CRC are refreshed. A StartRetry pointer outside the
+outstanding rows replays nothing.
+
+Our receiver leaves error abort on two consecutive good IRTRY flits with
+ClearErrorAbort set, and then expects the SEQ that follows the last good
+packet. The host behaves the same way. Because a receiver in error abort still
+obeys IRTRY and StartRetry repeats after the time-out, errors in both
+directions at once cannot hang the link.
+
+Replay latency: with the transmitter between packets, the first StartRetry
+flit (for a bad inbound tail) or the first ClearErrorAbort flit (for an
+inbound StartRetry run) leaves ``phy_tx_data`` at most 13 cycles after the
+PHY word holding the tail that caused it is presented on ``phy_rx_data``.
+
+Receive path and dispatch
+-------------------------
+
+The receiver takes a PHY word every cycle with no back-pressure, including
+two one-flit packets in one word. Request packets (RD, WR, SRCH) are written
+whole into the receive buffer, contiguously in arrival order, 256 flits in
+all; other packets are not stored. A packet is queued for dispatch only after
+its tail checks good.
+
+Each request goes to the engine group given by a hash. For reads and writes
+the line is ``ADRS[33:7]`` (128-byte lines); zero-extend it to 28 bits and XOR
+its fourteen 2-bit pieces together. For searches, XOR the 2-bit pieces of the
+whole key (payload). A read or write whose bytes cross a 128-byte line (ADRS
+mod 128 plus the size exceeds 128), or a request with an unknown command or a
+LNG that does not match its command, goes to the group of its address with
+``dsp_err`` set; the engine group performs nothing and answers ERR_RS. Because
+every access lies within one line, requests from one link to one line reach
+one group in order.
+
+Each link keeps one queue per group, so a stalled group blocks no other. The
+link shows the top a count for each group queue on ``dsp_pending`` (0 to 3,
+where 3 means three or more) of packets queued and not yet granted. The top
+grants packets with ``dsp_grant``; the link streams granted packets in grant
+order as 256-bit beats on ``dsp_*``. The first beat carries the header on
+``dsp_hdr``; beat b carries payload quarters 4b to 4b+3, quarter 4b+j in
+``dsp_data[64j+63:64j]``. A packet without payload is one beat with
+``dsp_data`` zero. Buffer space is reclaimed in arrival order once the beats
+have been accepted.
+
+The link samples ``dsp_grant`` at a rising edge and lowers that group's count
+at the next one, so a grant driven in cycle t shows in ``dsp_pending`` from
+cycle t+2. A grant for an empty queue is a fault of the top and is ignored.
+
+Sustained inbound rate (one link, always-ready groups, host with ample
+tokens): every request stream reaches 2 flits a cycle except one-flit reads,
+which reach 1 (one request per beat, one beat a cycle per link).
+
+========= ====== ===== ==========================
+command   flits  beats inbound flits a cycle
+========= ====== ===== ==========================
+RD*       1      1     1.0
+WR32      3      1     2.0
+SRCH32    3      1     2.0
+WR64      5      2     2.0
+SRCH64    5      2     2.0
+WR128     9      4     2.0
+========= ====== ===== ==========================
+
+Top dispatch
+------------
+
+``dsp_match`` grants each cycle at most one packet per link and one per group
+with rotating priority, never more packets than a queue holds. Group g serves
+its grants in grant order: beats of a later grant wait, through ``dsp_ready``,
+until the earlier packet's last beat has passed. The engine group sees beats
+on ``egG_req_*`` with the link number, the header on the first beat, and for
+searches the 64-bit profile parameter word on ``egG_req_param`` of the first
+beat (0 for other commands).
+
+Profiles
+~~~~~~~~
+
+The profile table holds 256 parameter words, in two replicas of the same
+contents: replica A serves links 0 and 1, replica B links 2 and 3. The top's
+input stage for a link reads the profile named by a search's PRF after the
+grant, and keeps the parameters of the last profile it read, so a repeated
+profile needs no read. A profile write updates both replicas and invalidates
+every link's kept copy of that profile, and any lookup of it in flight, before
+its write response is given. A later search therefore always carries the
+value last written.
+
+Responses
+---------
+
+A link returns a response credit (``rsp_credit``, one cycle) for each whole
+response that it can take: nine host tokens and five free retry rows beyond
+those already promised. It holds at most two credits outstanding. The top
+keeps the credits of each link, and matches groups to links: group G shows on
+``egG_rsp_req[L]`` that it has an ungranted response for link L, and the top
+pulses ``egG_rsp_gnt[L]`` to let it send exactly one whole response to link L,
+spending one credit. A group lowers ``egG_rsp_req[L]`` the cycle after it
+sees a grant unless it has another ungranted response for L, and the top grants
+the same pair at most once in any three consecutive cycles. The top passes
+responses to a link one packet at a time, in grant order.
+
+A response of n flits arrives as max(1, n-1) beats of 128 bits on ``rsp_*``;
+the first carries the header (CMD, LNG, TAG; address and PRF fields as the
+engine sets them). The link adds the tail. It starts a packet only when the
+rest of it will arrive in time, so a packet leaves without gaps, one PHY word
+a cycle, always from flit position 0; an odd-length packet leaves NULL in
+position 1 of its last word. Back-to-back one-flit responses leave one a
+cycle.
+
+Table-update bus
+----------------
+
+``tu_out_data`` is ``tu_in_data`` delayed by exactly two ``clk_core`` cycles,
+through two flop stages without reset. Its value is undefined until two cycles
+after the first valid input.
+
+Resets
+------
+
+Both resets are asynchronous active-low inputs, synchronized in their own
+domain and used as synchronous resets.
+
+========== ===================== =================================================
+reset      minimum length        effect alone
+========== ===================== =================================================
+rst_core_n 16 clk_core cycles    clears every partition and the top's dispatch and
+                                 response logic; each link drops its queues, buffer,
+                                 tokens and retry state and runs start-up again after
+                                 release; ``s_axi_*`` accepts no access until the
+                                 core domain is out of reset; ``clk_cfg`` keeps running
+rst_cfg_n  16 clk_core cycles    clears the register block (registers to reset values,
+                                 AXI handshakes idle); the core domain keeps running
+                                 with the configuration it last received
+both        16 clk_core cycles   the divider is held cleared, so ``clk_cfg`` stops;
+                                 after release the ``clk_cfg`` domain is held in reset
+                                 for 8 ``clk_cfg`` cycles counted in ``clk_core``
+========== ===================== =================================================
+
+The core reset reaches the partitions 4 ``clk_core`` cycles after it leaves
+the synchronizer. While a domain is in reset its ports accept nothing: the
+links drive NULL flits on ``phy_tx_data``, ``egG_*_ready`` and ``egG_req_valid``
+are low, and the register port holds ``awready``, ``wready`` and ``arready``
+low. The first access accepted after a reset ends may come in the first cycle
+after the port's ready rises.
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has four chains and the top four,
+balanced within 10% at each level and at most 2,000 flops each. In ``capture``
+and ``shift`` ``test_mode`` selects ``clk_core`` for the ``clk_cfg`` domain and
+opens every clock gate. The RTL declares the scan ports; the chains are
+stitched after placement.
