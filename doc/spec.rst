@@ -237,9 +237,12 @@ order as 256-bit beats on ``dsp_*``. The first beat carries the header on
 ``dsp_data`` zero. Buffer space is reclaimed in arrival order once the beats
 have been accepted.
 
-The link samples ``dsp_grant`` at a rising edge and lowers that group's count
-at the next one, so a grant driven in cycle t shows in ``dsp_pending`` from
-cycle t+2. A grant for an empty queue is a fault of the top and is ignored.
+Beside each count the link shows on ``dsp_beats`` the number of beats less
+one (0, 1 or 3) of the two oldest ungranted packets of that queue, so the top
+can weigh its grants by length. The link samples ``dsp_grant`` at a rising
+edge and lowers that group's count at the next one, so a grant driven in cycle
+t shows in ``dsp_pending`` and ``dsp_beats`` from cycle t+2. A grant for an
+empty queue is a fault of the top and is ignored.
 
 Sustained inbound rate (one link, always-ready groups, host with ample
 tokens): every request stream reaches 2 flits a cycle except one-flit reads,
@@ -260,7 +263,12 @@ Top dispatch
 ------------
 
 ``dsp_match`` grants each cycle at most one packet per link and one per group
-with rotating priority, never more packets than a queue holds. Group g serves
+with rotating priority, never more packets than a queue holds. It counts the
+beats granted to each link and not yet streamed, and those granted to each
+group and not yet passed on, and grants a pair only while both counts are
+within the depth of the pipeline between grant and group. A link's stream
+then never waits long behind a busy group, while every link and group has
+work queued ahead. Group g serves
 its grants in grant order: beats of a later grant wait, through ``dsp_ready``,
 until the earlier packet's last beat has passed. The engine group sees beats
 on ``egG_req_*`` with the link number, the header on the first beat, and for
@@ -284,7 +292,7 @@ Responses
 
 A link returns a response credit (``rsp_credit``, one cycle) for each whole
 response that it can take: nine host tokens and five free retry rows beyond
-those already promised. It holds at most two credits outstanding. The top
+those already promised. It holds at most four credits outstanding. The top
 keeps the credits of each link, and matches groups to links: group G shows on
 ``egG_rsp_req[L]`` that it has an ungranted response for link L, and the top
 pulses ``egG_rsp_gnt[L]`` to let it send exactly one whole response to link L,

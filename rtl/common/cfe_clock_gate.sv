@@ -1,0 +1,16 @@
+// Integrated clock gate from the standard-cell library.
+module cfe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,172 @@
+// Retry-row, token and credit accounting of the transmitter.
+module ack_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        link_up,
+  input  logic        link_restart,
+  // from the receive side
+  input  logic        ack_valid,
+  input  logic [7:0]  ack_rrp,
+  input  logic [5:0]  host_tokens,
+  input  logic [3:0]  tokens_freed,
+  input  logic        tokens_freed_valid,
+  // from the scheduler
+  input  logic [7:0]  wr_ptr,          // row after the last started packet
+  input  logic        resp_start,
+  input  logic [3:0]  resp_flits,
+  input  logic [2:0]  resp_rows,       // rows of the head response
+  input  logic        tret_start,
+  input  logic        rtc_take,        // a new sequenced packet starts and carries rtc_avail
+  input  logic        replay_step,
+  input  logic        resp_arrived,    // first beat of a credited response arrived
+  // from link control
+  input  logic        replay_begin,
+  input  logic [7:0]  replay_from,
+  // state
+  output logic [7:0]  free_rows,       // 255 minus rows outstanding
+  output logic [9:0]  host_tok,
+  output logic [2:0]  credits_out,
+  output logic [7:0]  tret_rows,       // free rows a TRET needs beside the promises
+  output logic [4:0]  rtc_avail,
+  output logic        tret_due,
+  output logic        replay_active,
+  output logic [7:0]  replay_ptr,
+  output logic        rsp_credit
+);
+
+  // ACKNOWLEDGE
+  // An acknowledgement frees its rows one cycle after it moves the pointer,
+  // which keeps the compare out of the free-row update.
+  logic [7:0] ack_ptr;
+  logic [7:0] outstanding;
+  logic [7:0] ack_dist;
+  logic       ack_ok;
+  logic [7:0] acked_rows;
+  logic [7:0] free_base;
+  logic [7:0] free_resp;
+  logic [7:0] free_tret;
+
+  assign outstanding = wr_ptr - ack_ptr;
+  assign ack_dist    = ack_rrp - ack_ptr;
+  assign ack_ok      = ack_valid && link_up && (ack_dist <= outstanding);
+  assign free_base   = free_rows + acked_rows;
+  assign free_resp   = free_base - 8'(resp_rows);
+  assign free_tret   = free_base - 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_restart) begin
+      ack_ptr    <= '0;
+      acked_rows <= '0;
+      free_rows  <= 8'd255;
+    end else begin
+      if (ack_ok) begin
+        ack_ptr <= ack_rrp;
+      end
+      acked_rows <= ack_ok ? ack_dist : 8'd0;
+      if (resp_start) begin
+        free_rows <= free_resp;
+      end else if (tret_start) begin
+        free_rows <= free_tret;
+      end else begin
+        free_rows <= free_base;
+      end
+    end
+  end
+
+  // REPLAY POINTER
+  // A pointer outside the outstanding rows replays nothing.
+  logic [7:0] replay_dist;
+
+  assign replay_dist = replay_from - ack_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_restart) begin
+      replay_active <= 1'b0;
+      replay_ptr    <= '0;
+    end else if (replay_begin) begin
+      replay_active <= (replay_dist < outstanding);
+      replay_ptr    <= replay_from;
+    end else if (replay_step) begin
+      replay_active <= (replay_ptr + 8'd1) != wr_ptr;
+      replay_ptr    <= replay_ptr + 8'd1;
+    end
+  end
+
+  // HOST TOKENS
+  logic [9:0] tok_base;
+  logic [9:0] tok_spent;
+
+  assign tok_base  = host_tok + (link_up ? 10'(host_tokens) : 10'd0);
+  assign tok_spent = tok_base - 10'(resp_flits);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_restart) begin
+      host_tok <= '0;
+    end else begin
+      host_tok <= resp_start ? tok_spent : tok_base;
+    end
+  end
+
+  // TOKENS OWED TO THE HOST
+  logic [8:0] owed;
+  logic [5:0] owed_age;
+  logic [8:0] owed_base;
+  logic [8:0] owed_paid;
+
+  assign owed_base = owed + ((link_up && tokens_freed_valid) ? 9'(tokens_freed) : 9'd0);
+  assign owed_paid = owed_base - 9'(rtc_avail);
+  assign rtc_avail = (owed > 9'd31) ? 5'd31 : owed[4:0];
+  assign tret_due  = (owed >= 9'd8) || ((owed != 0) && owed_age[5]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_restart) begin
+      owed     <= '0;
+      owed_age <= '0;
+    end else begin
+      owed <= rtc_take ? owed_paid : owed_base;
+      if (rtc_take || (owed == 0)) begin
+        owed_age <= '0;
+      end else if (!owed_age[5]) begin
+        owed_age <= owed_age + 6'd1;
+      end
+    end
+  end
+
+  // RESPONSE CREDITS
+  // A credit is out from its pulse until the first beat of its response
+  // arrives. Its promise of nine host tokens and five rows holds until the
+  // response starts, so promises cover credits out and responses held.
+  // A starting response releases its own promise, so only a starting TRET
+  // holds back a credit. The TRET threshold is registered, so it counts a
+  // credit that may be granted in the same cycle.
+  logic       credit_can;
+  logic       credit_ok;
+  logic [7:0] tret_next;
+  logic [3:0] held;
+  logic [4:0] promised;
+  logic [9:0] tok_need;
+  logic [7:0] rows_need;
+
+  assign promised  = 5'(held) + 5'(credits_out) + 5'd1;
+  assign tok_need  = 10'(promised) * 10'd9;
+  assign rows_need = 8'(promised) * 8'd5;
+  assign credit_can = link_up && ((credits_out < 3'd4) || resp_arrived) &&
+                     (host_tok >= tok_need) && (free_rows >= rows_need);
+  assign credit_ok  = credit_can && !tret_start;
+  assign tret_next  = credit_can ? (rows_need + 8'd1) : (rows_need - 8'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_credit  <= 1'b0;
+      tret_rows   <= 8'd1;
+      credits_out <= '0;
+      held        <= '0;
+    end else begin
+      rsp_credit  <= credit_ok;
+      tret_rows   <= tret_next;
+      credits_out <= credits_out + 3'(credit_ok) - 3'(resp_arrived && (credits_out != 0));
+      held        <= held + 4'(resp_arrived) - 4'(resp_start && (held != 0));
+    end
+  end
+
+endmodule

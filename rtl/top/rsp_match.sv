@@ -1,0 +1,96 @@
+// Response grant matcher between engine-group requests and link credits.
+module rsp_match (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic [3:0] eg_rsp_req [4],
+  output logic [3:0] eg_rsp_gnt [4],
+  input  logic [3:0] rsp_credit,
+  output logic [3:0] order_push,
+  output logic [1:0] order_group [4]
+);
+
+  logic [3:0] request_q [4];
+  logic [3:0] grant_old [4];
+  logic [3:0] request   [4];
+  logic [3:0] choice    [4];
+  logic [3:0] credit_q;
+  logic [2:0] credits   [4];
+  logic [3:0] link_taken;
+  logic [1:0] diag;
+
+  // PIN REGISTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_q <= 4'd0;
+      for (int group = 0; group < 4; group++) begin
+        request_q[group] <= 4'd0;
+      end
+    end else begin
+      credit_q <= rsp_credit;
+      for (int group = 0; group < 4; group++) begin
+        request_q[group] <= eg_rsp_req[group];
+      end
+    end
+  end
+
+  // ELIGIBILITY
+  // A request stays high for two cycles after its grant before the group can
+  // lower it, so a pair granted in either of the last two cycles waits.
+  for (genvar group = 0; group < 4; group++) begin : g_request
+    for (genvar link = 0; link < 4; link++) begin : g_link
+      assign request[group][link] = request_q[group][link] & ~eg_rsp_gnt[group][link] &
+                                    ~grant_old[group][link] & (credits[link] != 3'd0);
+    end
+  end
+
+  alloc4 u_alloc (
+    .request       (request),
+    .priority_diag (diag),
+    .grant         (choice)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      diag <= 2'd0;
+      for (int group = 0; group < 4; group++) begin
+        eg_rsp_gnt[group] <= 4'd0;
+        grant_old[group]  <= 4'd0;
+      end
+    end else begin
+      diag <= diag + 2'd1;
+      for (int group = 0; group < 4; group++) begin
+        eg_rsp_gnt[group] <= choice[group];
+        grant_old[group]  <= eg_rsp_gnt[group];
+      end
+    end
+  end
+
+  // CREDITS
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      link_taken[link] = choice[0][link] | choice[1][link] | choice[2][link] | choice[3][link];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int link = 0; link < 4; link++) begin
+        credits[link] <= 3'd0;
+      end
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        credits[link] <= credits[link] + 3'(credit_q[link]) - 3'(link_taken[link]);
+      end
+    end
+  end
+
+  // GRANT ORDER TOWARDS THE LINK STAGES
+  // A group starts sending a cycle after it sees its grant, and its first
+  // beat reaches the top one edge later, so the order is pushed from the
+  // grant register itself.
+  for (genvar link = 0; link < 4; link++) begin : g_order
+    assign order_push[link]  = eg_rsp_gnt[0][link] | eg_rsp_gnt[1][link] | eg_rsp_gnt[2][link] | eg_rsp_gnt[3][link];
+    assign order_group[link] = {eg_rsp_gnt[2][link] | eg_rsp_gnt[3][link], eg_rsp_gnt[1][link] | eg_rsp_gnt[3][link]};
+  end
+
+endmodule
