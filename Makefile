@@ -1,0 +1,286 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# TOOLS
+# The tool commands come from the make include; the flow scripts keep to
+# OpenROAD's commands and variables.
+include tools/tools.mk
+PYTHON ?= python3
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+
+BUILD := build
+LINK := $(BUILD)/cfe_link
+TOP := $(BUILD)/cfe_top
+STAMP = $(PYTHON) scripts/stamp.py
+
+define require_tool
+	@test -n "$($(1))" || { echo "$(1) is not set: tools/tools.mk must define it"; exit 1; }
+endef
+
+# Each stage runs in the place and route tool with its settings in the
+# environment. The stage's stamp sums its inputs' content and its settings.
+define run_stage
+	$(call require_tool,PNR)
+	@mkdir -p $(dir $@)
+	env $(COMMON_SETTINGS) $(2) $(PNR) -no_init -threads $(THREADS) -log $(dir $@)$(or $(3),run).log -exit $(1)
+endef
+
+# COMMON SETTINGS
+THREADS := 4
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_TAGS := R L SL
+COMMON_SETTINGS = FLOW_DIR=flow THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  VT_TAGS='$(VT_TAGS)' PLACE_SITE=asap7sc7p5t CFE_MODE=func
+COMMON_SCRIPTS := flow/common.tcl scripts/stamp.py
+
+LINK_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+LINK_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+LINK_LIBRARIES = EXTRA_LEFS='$(LINK_MACRO_LEFS)' EXTRA_LIBS_SS='$(LINK_MACRO_LIBS)' \
+  EXTRA_LIBS_FF='$(LINK_MACRO_LIBS)' EXTRA_LIBS_TT='$(LINK_MACRO_LIBS)'
+
+.PHONY: all FORCE
+all: place-link abstract-link place-top
+FORCE:
+
+# SYNTHESIS
+RTL_FILES := $(sort $(wildcard rtl/*/*.sv rtl/*/*.v))
+SYNTH_INPUTS = tools/synth.tcl tools/synth.sh tools/tools.mk $(wildcard designs/$(1).json) constraints/$(1).sdc $(RTL_FILES)
+
+.PHONY: synth-link synth-top
+synth-link: $(LINK)/synth/netlist.v
+synth-top: $(TOP)/synth/netlist.v
+
+$(LINK)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(call SYNTH_INPUTS,cfe_link) -- '$(SYNTH)'
+$(LINK)/synth/netlist.v: $(LINK)/synth/inputs.sha
+	$(call require_tool,SYNTH)
+	$(call synth,cfe_link) $(LINK)/synth
+
+# The top's synthesis reads the partition's slow timing view.
+$(TOP)/synth/inputs.sha: $(LINK)/abstract/cfe_link_SS.lib FORCE
+	@$(STAMP) $@ $(call SYNTH_INPUTS,cfe_top) $(LINK)/abstract/cfe_link_SS.lib -- '$(SYNTH)'
+$(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha
+	$(call require_tool,SYNTH)
+	SYNTH_BLOCK_LIBS=$(LINK)/abstract/cfe_link_SS.lib $(call synth,cfe_top) $(TOP)/synth
+
+# FLOORPLAN (cfe_link)
+# 526 rows of 0.27 um and 2017 sites of 0.054 um give a core of 108.9 x 142.0 um
+# and, with the margin, a die of 110.0 x 143.1 um.
+LINK_NETLIST ?= $(LINK)/synth/netlist.v
+LINK_SDC ?= constraints/cfe_link.sdc
+LINK_FLOORPLAN = $(LINK_LIBRARIES) NETLIST=$(LINK_NETLIST) SDC=$(LINK_SDC) \
+  CORE_ROWS=$(LINK_CORE_ROWS) CORE_SITES=$(LINK_CORE_SITES) CORE_SPACE=0.54 \
+  RETRY_BANK_NAMES='$(LINK_RETRY_BANKS)' \
+  MACRO_HALO_X=1.08 MACRO_HALO_Y=0.54 PIN_STRIP_WIDTH=3.0 \
+  TAP_DISTANCE=25 TAP_CELL=TAPCELL_ASAP7_75t_R \
+  PIN_LAYER_HORIZONTAL=M4 PIN_LAYER_VERTICAL=M5 PIN_CORNER_MARGIN=1.0 \
+  SCAN_MAP='DFFHQNx SDFHx'
+LINK_RETRY_BANKS ?= bank0 bank1
+LINK_CORE_ROWS ?= 526
+LINK_PLACE_SEED ?= 1
+LINK_CORE_SITES ?= 2017
+
+.PHONY: floorplan-link pdn-link place-link abstract-link ci-place
+floorplan-link: $(LINK)/floorplan/cfe_link.odb
+
+$(LINK)/floorplan/inputs.sha: $(LINK_NETLIST) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/floorplan.tcl $(LINK_NETLIST) $(LINK_SDC) \
+	  -- $(COMMON_SETTINGS) $(LINK_FLOORPLAN) '$(PNR)'
+$(LINK)/floorplan/cfe_link.odb: $(LINK)/floorplan/inputs.sha
+	$(call run_stage,flow/link/floorplan.tcl,$(LINK_FLOORPLAN) STAGE_DIR=$(dir $@))
+
+# POWER GRID (cfe_link)
+# M5 straps of 0.12 um in pairs every 5.4 um are the partition's supply pins.
+LINK_PDN = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/floorplan \
+  MACRO_HALO_X=1.08 MACRO_HALO_Y=0.54 \
+  STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=0.3
+pdn-link: $(LINK)/pdn/cfe_link.odb
+
+$(LINK)/pdn/inputs.sha: $(LINK)/floorplan/cfe_link.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/pdn.tcl $< -- $(COMMON_SETTINGS) $(LINK_PDN) '$(PNR)'
+$(LINK)/pdn/cfe_link.odb: $(LINK)/pdn/inputs.sha
+	$(call run_stage,flow/link/pdn.tcl,$(LINK_PDN) STAGE_DIR=$(dir $@))
+
+# PLACEMENT (cfe_link)
+LINK_PLACE = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/pdn SDC=$(LINK_SDC) \
+  SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 PLACE_DENSITY=0.70 PLACE_SEED=$(LINK_PLACE_SEED) \
+  DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  SCAN_CHAINS=4 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
+  SCAN_ENABLE_FANOUT=24 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R
+place-link: $(LINK)/place/cfe_link.odb
+
+$(LINK)/place/inputs.sha: $(LINK)/pdn/cfe_link.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/place.tcl $< $(LINK_SDC) \
+	  -- $(COMMON_SETTINGS) $(LINK_PLACE) '$(PNR)'
+$(LINK)/place/cfe_link.odb: $(LINK)/place/inputs.sha
+	$(call run_stage,flow/link/place.tcl,$(LINK_PLACE) PLACE_STOP=none STAGE_DIR=$(dir $@))
+
+# The partition through global placement, as CI runs it. The stage scripts
+# stop with an error on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
+ci-place: $(LINK)/ci_place/cfe_link.odb
+
+$(LINK)/ci_place/inputs.sha: $(LINK)/pdn/cfe_link.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/place.tcl $< $(LINK_SDC) \
+	  -- $(COMMON_SETTINGS) $(LINK_PLACE) '$(PNR)'
+$(LINK)/ci_place/cfe_link.odb: $(LINK)/ci_place/inputs.sha
+	$(call run_stage,flow/link/place.tcl,$(LINK_PLACE) PLACE_STOP=global STAGE_DIR=$(dir $@))
+
+# ABSTRACT (cfe_link)
+# One session a corner, so that no view takes another corner's delays.
+LINK_CORNERS := SS TT FF
+LINK_ABSTRACT = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/place SDC=$(LINK_SDC) CFE_PORT_DRIVERS=0
+abstract-link: $(foreach corner,$(LINK_CORNERS),$(LINK)/abstract/cfe_link_$(corner).lib)
+
+$(LINK)/abstract/inputs.sha: $(LINK)/place/cfe_link.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/abstract.tcl $< $(LINK_SDC) \
+	  -- $(COMMON_SETTINGS) $(LINK_ABSTRACT) '$(PNR)'
+$(LINK)/abstract/cfe_link_%.lib: $(LINK)/abstract/inputs.sha
+	$(call run_stage,flow/link/abstract.tcl,$(LINK_ABSTRACT) CORNER=$* STAGE_DIR=$(dir $@),run_$*)
+$(LINK)/abstract/cfe_link.lef: $(LINK)/abstract/cfe_link_SS.lib
+
+# FLOORPLAN (cfe_top)
+# 715 rows and 9630 sites give a core of 520.0 x 193.1 um, which is the die.
+# The partitions stand 2.16 um (eight rows) above the south edge, where their
+# PHY pins meet the top's.
+TOP_NETLIST ?= $(TOP)/synth/netlist.v
+TOP_SDC ?= constraints/cfe_top.sdc
+TOP_BLOCK_LEFS = $(LINK)/abstract/cfe_link.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+TOP_LIBRARIES = EXTRA_LEFS='$(TOP_BLOCK_LEFS)' \
+  EXTRA_LIBS_SS='$(LINK)/abstract/cfe_link_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
+  EXTRA_LIBS_FF='$(LINK)/abstract/cfe_link_FF.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
+  EXTRA_LIBS_TT='$(LINK)/abstract/cfe_link_TT.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
+TOP_FLOORPLAN = $(TOP_LIBRARIES) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+  CORE_ROWS=$(TOP_CORE_ROWS) CORE_SITES=$(TOP_CORE_SITES) CORE_SPACE=$(TOP_CORE_SPACE) \
+  PARTITION_NAMES='u_link0 u_link1 u_link2 u_link3' PARTITION_MARGIN=22 PARTITION_GAP=12 \
+  PARTITION_LIFT=2.16 PROFILE_NAMES='$(TOP_PROFILE_REPLICAS)' CENTRE_PORTS_HALF_WIDTH=15 \
+  MACRO_HALO_X=1.08 MACRO_HALO_Y=0.54 TAP_DISTANCE=25 TAP_CELL=TAPCELL_ASAP7_75t_R \
+  PIN_LAYER_HORIZONTAL='M4 M6' PIN_LAYER_VERTICAL=M5 PIN_CORNER_MARGIN=2.0 \
+  TU_STAGE_NAMES='$(TOP_TU_STAGES)' SCAN_MAP='DFFHQNx SDFHx'
+TOP_CORE_ROWS ?= 715
+TOP_PLACE_SEED ?= 1
+TOP_CORE_SPACE ?= 0
+TOP_CORE_SITES ?= 9630
+TOP_PROFILE_REPLICAS ?= rep[^0-9]*0 rep[^0-9]*1
+TOP_TU_STAGES ?= west_q tu_out
+
+.PHONY: floorplan-top pdn-top place-top
+floorplan-top: $(TOP)/floorplan/cfe_top.odb
+
+$(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(LINK)/abstract/cfe_link.lef FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) \
+	  $(LINK)/abstract/cfe_link.lef $(LINK)/abstract/cfe_link_SS.lib \
+	  -- $(COMMON_SETTINGS) $(TOP_FLOORPLAN) '$(PNR)'
+$(TOP)/floorplan/cfe_top.odb: $(TOP)/floorplan/inputs.sha
+	$(call run_stage,flow/top/floorplan.tcl,$(TOP_FLOORPLAN) STAGE_DIR=$(dir $@))
+
+# POWER GRID (cfe_top)
+# M6 and M7 straps reach the partitions' M5 pins, and M8 and M9 carry the
+# supply from the bumps.
+TOP_PDN = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/floorplan MACRO_HALO_X=1.08 MACRO_HALO_Y=0.54
+pdn-top: $(TOP)/pdn/cfe_top.odb
+
+$(TOP)/pdn/inputs.sha: $(TOP)/floorplan/cfe_top.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/pdn.tcl $< -- $(COMMON_SETTINGS) $(TOP_PDN) '$(PNR)'
+$(TOP)/pdn/cfe_top.odb: $(TOP)/pdn/inputs.sha
+	$(call run_stage,flow/top/pdn.tcl,$(TOP_PDN) STAGE_DIR=$(dir $@))
+
+# PLACEMENT (cfe_top)
+TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) PORT_FLOP_INSET=2.0 \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 PLACE_SEED=$(TOP_PLACE_SEED) \
+  DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
+  SCAN_ENABLE_FANOUT=24 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R
+place-top: $(TOP)/place/cfe_top.odb
+
+$(TOP)/place/inputs.sha: $(TOP)/pdn/cfe_top.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/place.tcl $< $(TOP_SDC) \
+	  -- $(COMMON_SETTINGS) $(TOP_PLACE) '$(PNR)'
+$(TOP)/place/cfe_top.odb: $(TOP)/place/inputs.sha
+	$(call run_stage,flow/top/place.tcl,$(TOP_PLACE) STAGE_DIR=$(dir $@))
+
+# FLOORPLAN AND SCAN CHECK
+# The placed partition and the flow's settings are held to the floorplan and
+# scan targets of the specification.
+CHECK_LINK_DB ?= $(LINK)/place/cfe_link.odb
+LINK_UTILIZATION ?= 52
+CHECK_LINK = $(LINK_LIBRARIES) CHECK_DB=$(CHECK_LINK_DB) CHECK_LEVEL=link \
+  TARGET_UTILIZATION=$(LINK_UTILIZATION) UTILIZATION_TOLERANCE=5 MIN_MACRO_HALO=0.5 \
+  MACRO_ORIENTATIONS='$(LINK_MACRO_PLAN)' \
+  SCAN_CHAINS=4 SCAN_BALANCE=10 SCAN_MAX_FLOPS=2000 SCAN_SYNC_CELLS='*meta*' \
+  SIGNAL_LAYERS=M2-M5 MAX_ROUTING_LAYER=M5
+LINK_MACRO_PLAN ?= fakeregfile_128x64 MY $(word 1,$(LINK_RETRY_BANKS)).*fakeram_256x128 R0 \
+  $(word 2,$(LINK_RETRY_BANKS)).*fakeram_256x128 MY
+CHECK_TOP_DB ?= $(TOP)/place/cfe_top.odb
+CHECK_TOP = $(TOP_LIBRARIES) CHECK_DB=$(CHECK_TOP_DB) CHECK_LEVEL=top \
+  MIN_MACRO_HALO=0.5 MACRO_ORIENTATIONS='$(TOP_MACRO_PLAN)' \
+  PARTITION_NAMES='u_link0 u_link1 u_link2 u_link3' CENTRE_PORTS_HALF_WIDTH=15 MAX_CHANNEL=12 \
+  SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BALANCE=10 SCAN_MAX_FLOPS=2000 SCAN_SYNC_CELLS='*meta*' \
+  SIGNAL_LAYERS=M2-M7 MAX_ROUTING_LAYER=M7
+TOP_MACRO_PLAN ?= cfe_link R0 $(word 1,$(TOP_PROFILE_REPLICAS)).*fakeram_256x64 MY \
+  $(word 2,$(TOP_PROFILE_REPLICAS)).*fakeram_256x64 R0
+
+.PHONY: check-floorplan check-floorplan-top test-check-floorplan
+check-floorplan: $(CHECK_LINK_DB)
+	$(call require_tool,PNR)
+	env $(COMMON_SETTINGS) $(CHECK_LINK) $(PNR) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(CHECK_TOP_DB)
+	$(call require_tool,PNR)
+	env $(COMMON_SETTINGS) $(CHECK_TOP) $(PNR) -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on a broken setting. Each case holds the setting on its
+# first line and the check that must fail on its second.
+CHECK_CASES := $(wildcard tests/cases/check_floorplan/*.case)
+test-check-floorplan: $(CHECK_LINK_DB)
+	$(call require_tool,PNR)
+	@for case in $(CHECK_CASES); do \
+	  setting=$$(sed -n 1p $$case); expected=$$(sed -n 2p $$case); eval "broken=($$setting)"; \
+	  log=$(LINK)/check_$$(basename $$case .case).log; \
+	  if env $(COMMON_SETTINGS) $(CHECK_LINK) "$${broken[@]}" \
+	       $(PNR) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "FAIL $$case: the check passed $$setting"; exit 1; \
+	  elif ! grep -q "^FAIL $$expected:" $$log; then \
+	    echo "FAIL $$case: no failure of $$expected"; exit 1; \
+	  else \
+	    echo "PASS $$case: $$(grep -m1 "^FAIL $$expected:" $$log)"; \
+	  fi; \
+	done
+
+# PICTURES
+.PHONY: picture
+# The viewer leaves out cells narrower than a pixel, so the top needs about
+# four pixels a micron.
+PICTURE = $(COMMON_SETTINGS) QT_QPA_PLATFORM=offscreen
+picture: $(LINK)/place/cfe_link.odb
+	env $(PICTURE) $(LINK_LIBRARIES) PICTURE_WIDTH=700 PICTURE_DEF=$(LINK)/place/cfe_link.def \
+	  PICTURE_PNG=doc/cfe_link.png $(OPENROAD) -no_init -exit scripts/picture.tcl
+	if [ -f $(TOP)/place/cfe_top.def ]; then \
+	  env $(PICTURE) $(TOP_LIBRARIES) PICTURE_WIDTH=2000 PICTURE_DEF=$(TOP)/place/cfe_top.def \
+	    PICTURE_PNG=doc/cfe_top.png $(OPENROAD) -no_init -exit scripts/picture.tcl; \
+	fi
+
+# MODEL
+.PHONY: model
+model:
+	model/murphi/run.sh
+
+# SIGN-OFF
+# The early check runs on each level's placed layout. The whole sign-off needs
+# the routed databases, which no stage writes yet, so it fails.
+.PHONY: signoff-early signoff
+signoff-early: $(LINK)/ci_place/cfe_link.odb
+	$(SIGNOFF) run signoff/cfe_link.toml --early $(LINK)/ci_place/cfe_link.def
+	if [ -f $(TOP)/place/cfe_top.def ]; then \
+	  $(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/place/cfe_top.def; \
+	else \
+	  $(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth/netlist.v; \
+	fi
+signoff:
+	@echo "signoff: the clock tree and routing stages are not written yet"; exit 1
+
+.PHONY: clean
+clean:
+	rm -rf $(LINK) $(TOP)

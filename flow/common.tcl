@@ -1,0 +1,518 @@
+# LIBRARIES
+proc read_libraries {corner} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(VT_TAGS) {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(EXTRA_LEFS) {
+    read_lef $lef
+  }
+
+  set flavors {R RVT L LVT SL SLVT}
+  foreach vt $::env(VT_TAGS) {
+    set name [dict get $flavors $vt]
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_*.lib.gz] 0]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
+  }
+  foreach lib $::env(EXTRA_LIBS_$corner) {
+    read_liberty $lib
+  }
+}
+
+# CONSTRAINTS
+# A constraint that names nothing only warns in STA, so read_sdc's warnings of
+# objects not found or empty lists stop the stage.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set faults [regexp -all -inline -line {^\[WARNING STA-\d+\].*(not found|does nothing|empty|no match).*$} $messages]
+  if {[llength $faults] > 0} {
+    puts "ERROR: [llength $faults] constraints in $sdc name nothing or do nothing"
+    exit 1
+  }
+}
+
+# The platform's clock wire estimate is about 2.7 times M5's resistance, which
+# is where the tree will be routed.
+proc set_wire_estimates {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# A forwarded clock's output port is listed as an unconstrained endpoint, though
+# it is the source of its generated clock, so clock sources are left out.
+proc require_constrained_endpoints {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock
+  set report [utl::teeStringEnd]
+  set faults 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^  (\S+)$} $line -> name] && $name ni $sources} {
+      incr faults
+    }
+  }
+  if {$faults > 0} {
+    puts "ERROR: $faults unconstrained endpoints or unclocked registers"
+    exit 1
+  }
+}
+
+# DATABASE
+proc save_stage {directory name} {
+  file mkdir $directory
+  write_db $directory/$name.odb
+  write_def $directory/$name.def
+}
+
+proc load_stage {directory name corner} {
+  read_libraries $corner
+  read_db $directory/$name.odb
+}
+
+proc microns {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# SUPPLIES
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Before legalization the cells stand off the rails, so only the grid itself
+# and the pins' nets are checked.
+proc require_connected_supplies {{legal 1}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    puts "ERROR: $open supply pins are unconnected"
+    exit 1
+  }
+  foreach net {VDD VSS} {
+    set options [expr {$legal ? {} : {-floorplanning}}]
+    if {[catch {check_power_grid -net $net {*}$options} result] || $result == 0} {
+      puts "ERROR: supply net $net is not one connected grid"
+      exit 1
+    }
+  }
+}
+
+# MACROS
+proc block_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc block_instance {master_name pattern} {
+  set found {}
+  foreach inst [block_instances $master_name] {
+    if {[regexp -- $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    puts "ERROR: [llength $found] instances of $master_name match $pattern"
+    exit 1
+  }
+  return [lindex $found 0]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc place_block {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Macros must lie in the core on the site grid, keep clear of each other and
+# never stand turned by 90 degrees, because their pins and power straps run
+# along one axis.
+proc require_legal_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      puts "macro $name is not placed"
+      incr faults
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name leaves the core"
+      incr faults
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      puts "macro $name is off the site grid"
+      incr faults
+    }
+    if {[lsearch {R0 MX MY R180} [$inst getOrient]] < 0} {
+      puts "macro $name is turned ([$inst getOrient])"
+      incr faults
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set a [[lindex $macros $i] getBBox]
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    puts "ERROR: $faults illegal macro placements"
+    exit 1
+  }
+}
+
+# Rows beside the pin edge of a macro are held at half density, so that the
+# hold buffers of its inputs find room next to the pins.
+proc reserve_pin_strip {inst width} {
+  set box [$inst getBBox]
+  set dbu [microns $width]
+  set orient [$inst getOrient]
+  if {$orient eq "MY" || $orient eq "R180"} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $dbu}]
+  } else {
+    set x0 [expr {[$box xMin] - $dbu}]
+    set x1 [$box xMin]
+  }
+  set region [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns [$box yMin]] \
+                  [ord::dbu_to_microns $x1] [ord::dbu_to_microns [$box yMax]]]
+  create_blockage -region $region -max_density 50
+}
+
+# The strips serve global placement only: the legalizer counts the endcaps
+# inside them as faults, so they are dropped before it runs.
+proc release_pin_strips {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
+# SCAN
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    puts "ERROR: port $name is missing"
+    exit 1
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Plain flops become their scan twins in place (DFFHQNx2 becomes SDFHx2) with
+# the shift enable on scan_en; the shift inputs are joined after placement.
+proc swap_scan_flops {prefix_map} {
+  set db [ord::get_db]
+  set enable [port_net scan_en]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    foreach {plain scan} $prefix_map {
+      if {[string first $plain $name] == 0} {
+        set scan_name $scan[string range $name [string length $plain] end]
+        set scan_master [$db findMaster $scan_name]
+        if {$scan_master eq "NULL"} {
+          puts "ERROR: no scan cell $scan_name for $name"
+          exit 1
+        }
+        set scan_inst [replace_master $inst $scan_master]
+        [$scan_inst findITerm SE] connect $enable
+        incr swapped
+        break
+      }
+    }
+  }
+  set plain 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [$master findMTerm SI] eq "NULL"} {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        incr plain
+        puts "no scan twin for [$inst getName] ([[$inst getMaster] getName])"
+      }
+    }
+  }
+  puts "scan flops: $swapped swapped, [llength [scan_flops]] in all"
+  if {$plain > 0} {
+    puts "ERROR: $plain registers are left without scan"
+    exit 1
+  }
+}
+
+# A scan flop has two pins more than its plain twin, which swapMaster refuses,
+# so the flop is built anew under the same name on the same nets.
+proc replace_master {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  $inst rename ${name}_plain
+  set scan_inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $nets {
+    set iterm [$scan_inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      puts "ERROR: [$master getName] has no pin $pin"
+      exit 1
+    }
+    $iterm connect $net
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $scan_inst
+  }
+  if {[$inst isPlaced]} {
+    $scan_inst setOrient [$inst getOrient]
+    $scan_inst setLocation {*}[$inst getLocation]
+    $scan_inst setPlacementStatus [$inst getPlacementStatus]
+  }
+  odb::dbInst_destroy $inst
+  return $scan_inst
+}
+
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops are ordered along a serpentine of horizontal bands and the order is cut
+# into equal chains, so each chain covers one band of the die. Flops of a
+# second clock come last, so that few chains cross between clocks, and a
+# lockup latch on the launching clock joins each crossing.
+proc stitch_scan_chains {count offset band_height sync_patterns lockup_cell} {
+  set block [ord::get_db_block]
+  set band [microns $band_height]
+  set clocks {}
+  set clock_of {}
+  set keyed {}
+  foreach inst [scan_flops] {
+    set clock [flop_clock $inst]
+    dict incr clocks $clock
+    dict set clock_of $inst $clock
+    lassign [instance_centre $inst] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $clock $row $along $inst]
+  }
+  set ranks {}
+  foreach {clock flops} [lsort -stride 2 -index 1 -integer -decreasing $clocks] {
+    dict set ranks $clock [dict size $ranks]
+    puts "scan flops on clock '$clock': $flops"
+  }
+  set keyed [lmap entry $keyed {linsert $entry 0 [dict get $ranks [lindex $entry 0]]}]
+  set ordered [lmap entry [lsort -command compare_band $keyed] {lindex $entry 4}]
+
+  set total [llength $ordered]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # a chain must not end on the first stage of a synchronizer
+    set last [expr {[llength $members] - 1}]
+    for {set i $last} {$i > 0 && [matches_any [[lindex $members $last] getName] $sync_patterns]} {incr i -1} {
+      if {![matches_any [[lindex $members $i] getName] $sync_patterns]} {
+        set swap [lindex $members $i]
+        lset members $i [lindex $members $last]
+        lset members $last $swap
+      }
+    }
+
+    set index [expr {$chain + $offset}]
+    set previous [port_net "scan_in\[$index\]"]
+    set previous_inst ""
+    set lockups 0
+    foreach inst $members {
+      if {$previous_inst ne "" && [dict get $clock_of $inst] ne [dict get $clock_of $previous_inst]} {
+        set previous [insert_lockup $previous_inst $previous $lockup_cell]
+        incr lockups
+      }
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$inst getName]_q"]
+        $output connect $previous
+      }
+      set previous_inst $inst
+    }
+    connect_scan_out "scan_out\[$index\]" $previous
+    puts "scan chain $index: [llength $members] flops, $lockups lockup latches"
+  }
+}
+
+proc flop_clock {inst} {
+  set clocks [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks]
+  return [lsort [lmap clock $clocks {get_name $clock}]]
+}
+
+# The latch is open while the launching clock is low, so the next flop, on a
+# clock that may arrive late, still takes the launched bit.
+proc insert_lockup {source net cell} {
+  set block [ord::get_db_block]
+  set name "scan_lockup_[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]]"
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}[$source getLocation]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+proc compare_band {a b} {
+  foreach field {0 2 3} {
+    set order [expr {[lindex $a $field] - [lindex $b $field]}]
+    if {$order != 0} {
+      return [expr {$order < 0 ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The RTL ties the scan outputs low; the tie cell goes and the port is moved
+# onto the last flop of its chain.
+proc connect_scan_out {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {[llength [$old getITerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $bterm connect $net
+}
+
+# A two-level tree of buffers on a net of many loads: loads are grouped by
+# place, each group gets a buffer at its centre, and the groups' buffers are
+# grouped again.
+proc build_fanout_tree {net_name group_size buffer_cell} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set level 0
+  while {[llength [$net getITerms]] > $group_size} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [instance_centre [$iterm getInst]] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {([llength $loads] + $columns - 1) / $columns}]
+    set by_x [lsort -integer -index 0 $loads]
+    set index 0
+    for {set column 0} {$column < $columns} {incr column} {
+      set slice [lsort -integer -index 1 [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+      for {set first 0} {$first < [llength $slice]} {incr first $group_size} {
+        set group [lrange $slice $first [expr {$first + $group_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach load $group {
+          incr sum_x [lindex $load 0]
+          incr sum_y [lindex $load 1]
+          set iterm [lindex $load 2]
+          lappend pins [sta::db_to_sta_pin $iterm]
+        }
+        set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+                         [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $centre \
+          -buffer_name ${net_name}_tree${level}_$index -net_name ${net_name}_tree${level}_$index
+        incr index
+      }
+    }
+    puts "$net_name tree level $level: $index buffers"
+    incr level
+  }
+}
+
+# PINS
+proc bus_in_order {name} {
+  set ports [get_ports $name\[*\]]
+  set keyed [lmap port $ports {list [regsub {.*\[(\d+)\]$} [get_full_name $port] {\1}] $port}]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count $::env(THREADS)
+
+# One corner a session: with several loaded, the fast view would take the slow
+# clock-to-output and hide hold at the top.
+set corner $::env(CORNER)
+load_stage $::env(INPUT_DIR) cfe_link $corner
+
+# The constraints are read without input drivers, which would otherwise be
+# counted into every arc of the view.
+read_constraints $::env(SDC)
+set_wire_estimates
+estimate_parasitics -placement
+
+file mkdir $::env(STAGE_DIR)
+write_timing_model -library_name cfe_link_$corner -cell_name cfe_link \
+  $::env(STAGE_DIR)/cfe_link_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/cfe_link.lef
+}

@@ -1,0 +1,61 @@
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count $::env(THREADS)
+
+load_stage $::env(INPUT_DIR) cfe_link SS
+read_constraints $::env(SDC)
+set_wire_estimates
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+
+# FIRST PLACEMENT
+# Wire length alone, to give the scan chains their order.
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# SCAN CHAINS
+stitch_scan_chains $::env(SCAN_CHAINS) 0 $::env(SCAN_BAND_HEIGHT) \
+  $::env(SCAN_SYNC_CELLS) $::env(SCAN_LOCKUP_CELL)
+build_fanout_tree scan_en $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
+connect_supplies
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(PLACE_SEED)
+connect_supplies
+
+require_legal_macros
+require_connected_supplies 0
+require_constrained_endpoints
+report_design_area
+
+# CI stops here
+if {$::env(PLACE_STOP) eq "global"} {
+  save_stage $::env(STAGE_DIR) cfe_link
+  exit
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+connect_supplies
+release_pin_strips
+detailed_placement
+check_placement -verbose
+require_connected_supplies
+save_stage $::env(STAGE_DIR) cfe_link
+
+# REPORTS
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} > $reports/setup.rpt
+report_checks -path_delay max -sort_by_slack -format end -group_path_count 500 -endpoint_path_count 1 > $reports/setup_ends.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/limits.rpt
+report_design_area > $reports/area.rpt
+report_worst_slack -max > $reports/slack.rpt
+report_tns >> $reports/slack.rpt
+
+# Congestion is judged from a global route of the placed cells, which is not kept.
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose

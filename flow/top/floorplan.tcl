@@ -1,0 +1,153 @@
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count $::env(THREADS)
+
+read_libraries SS
+read_verilog $::env(NETLIST)
+link_design cfe_top
+read_constraints $::env(SDC)
+
+# DIE AND ROWS
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -rows $::env(CORE_ROWS) -sites $::env(CORE_SITES) -core_space $::env(CORE_SPACE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+proc on_sites {x} {
+  global core_left site_width
+  return [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+}
+
+# PARTITIONS
+# The four links stand in a row on the south edge, each above its PHY pins,
+# with the side margins and the channels between them as planned. A few rows
+# stay below them for the PHY wires.
+set partitions {}
+set partition_bottom [expr {$core_bottom + $::env(PARTITION_LIFT)}]
+set first_left [on_sites [expr {$core_left + $::env(PARTITION_MARGIN)}]]
+foreach name $::env(PARTITION_NAMES) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "ERROR: partition $name not found"
+    exit 1
+  }
+  lappend partitions $inst
+}
+set partition_width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
+set pitch [expr {floor(($partition_width + $::env(PARTITION_GAP)) / $site_width + 1e-6) * $site_width}]
+foreach inst $partitions {
+  place_block $inst [expr {$first_left + [lsearch $partitions $inst] * $pitch}] $partition_bottom R0
+}
+set partition_top [expr {$partition_bottom + $partition_height}]
+
+# PROFILE REPLICAS
+# Replica A stands in the west margin beside link 0 and replica B in the east
+# margin beside link 3, flush with the die and level with the partitions'
+# top, so that no macro cuts the strip's horizontal tracks. Their pins face
+# the partitions.
+set replica_a [block_instance fakeram_256x64 [lindex $::env(PROFILE_NAMES) 0]]
+set replica_b [block_instance fakeram_256x64 [lindex $::env(PROFILE_NAMES) 1]]
+set replica_width [ord::dbu_to_microns [[$replica_a getMaster] getWidth]]
+set replica_height [ord::dbu_to_microns [[$replica_a getMaster] getHeight]]
+set replica_bottom [expr {$partition_top - $replica_height}]
+place_block $replica_a $core_left $replica_bottom MY
+place_block $replica_b [expr {$core_right - ceil($replica_width / $site_width) * $site_width}] $replica_bottom R0
+
+foreach inst [concat $partitions $replica_a $replica_b] {
+  set box [$inst getBBox]
+  puts [format "macro %-36s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+require_legal_macros
+
+# TAPS
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y)
+
+# TABLE-UPDATE STAGES
+# The first stage sits in the channel between links 0 and 1, the second in the
+# channel between links 2 and 3, away from the crossbar in the strip.
+foreach stage $::env(TU_STAGE_NAMES) pair {{0 1} {2 3}} {
+  set west [[lindex $partitions [lindex $pair 0]] getBBox]
+  set east [[lindex $partitions [lindex $pair 1]] getBBox]
+  set region [odb::dbRegion_create $block tu_$stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+  set group [odb::dbGroup_create $region tu_$stage]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "*tu_pipe.$stage*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "region tu_$stage: $members flops"
+  if {$members == 0} {
+    puts "ERROR: no flops of the table-update stage $stage"
+    exit 1
+  }
+}
+
+# PINS
+# The PHY pins stand straight below the partitions' own PHY pins. Each engine
+# group's ports take their quarter of the north edge, the register port and
+# the test ports its centre, and the table-update bus the strip's height on the
+# west and east edges.
+set phy_pins 0
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match phy_* $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set port [lindex [[$iterm getNet] getBTerms] 0]
+    if {$port eq "" || $port eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    place_pin -pin_name [$port getName] -layer $::env(PIN_LAYER_VERTICAL) \
+      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $core_bottom] \
+      -force_to_die_boundary
+    incr phy_pins
+  }
+}
+if {$phy_pins != [llength [get_ports phy*]]} {
+  puts "ERROR: $phy_pins of [llength [get_ports phy*]] PHY ports reach a partition pin directly"
+  exit 1
+}
+
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set quarter [expr {$die_width / 4}]
+set centre [expr {$die_width / 2}]
+set half_centre $::env(CENTRE_PORTS_HALF_WIDTH)
+set margin $::env(PIN_CORNER_MARGIN)
+set_io_pin_constraint -pin_names [get_ports eg0_*] -region top:$margin-$quarter
+set_io_pin_constraint -pin_names [get_ports eg1_*] -region top:$quarter-[expr {$centre - $half_centre}]
+set_io_pin_constraint -pin_names [get_ports eg2_*] -region top:[expr {$centre + $half_centre}]-[expr {3 * $quarter}]
+set_io_pin_constraint -pin_names [get_ports eg3_*] -region top:[expr {3 * $quarter}]-[expr {$die_width - $margin}]
+set_io_pin_constraint -pin_names [get_ports {s_axi_* cfg_clk clk_core rst_* scan_* test_mode}] \
+  -region top:[expr {$centre - $half_centre}]-[expr {$centre + $half_centre}]
+set strip_bottom [expr {$partition_top + $margin}]
+set_io_pin_constraint -pin_names [get_ports tu_in_data*] -region left:$strip_bottom-[expr {$die_height - $margin}]
+set_io_pin_constraint -pin_names [get_ports tu_out_data*] -region right:$strip_bottom-[expr {$die_height - $margin}]
+foreach bus {tu_in_data tu_out_data} {
+  set_io_pin_constraint -group -order -pin_names [bus_in_order $bus]
+}
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+  -corner_avoidance $margin
+
+# SCAN FLOPS
+swap_scan_flops $::env(SCAN_MAP)
+
+report_design_area
+save_stage $::env(STAGE_DIR) cfe_top
