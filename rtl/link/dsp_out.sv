@@ -6,6 +6,7 @@ module dsp_out (
   input  logic         grant_valid,
   input  logic [1:0]   grant_group,
   input  logic [8:0]   grant_start,
+  input  logic [1:0]   grant_size,          // beats less one
   output logic         grant_take,
   output logic         miss_taken,
   output logic [7:0]   lookup_slot,
@@ -33,9 +34,8 @@ module dsp_out (
   output logic [255:0] dsp_data
 );
 
-  localparam logic [1:0] PHASE_BEATS = 2'd0;
-  localparam logic [1:0] PHASE_HDR   = 2'd1;
-  localparam logic [1:0] PHASE_WAIT  = 2'd2;
+  localparam logic PHASE_BEATS = 1'b0;
+  localparam logic PHASE_HDR   = 1'b1;
 
   typedef struct packed {
     logic       valid;
@@ -112,7 +112,13 @@ module dsp_out (
       next_single <= lookup_single;
       next_hit <= pick_hit;
       next_idx <= pick_idx;
-      next_lng <= lookup_single ? 4'd1 : pool_header[pick_idx][9:6];
+      if (lookup_single) begin
+        next_lng <= 4'd1;
+      end else if (pick_hit) begin
+        next_lng <= pool_header[pick_idx][9:6];
+      end else begin
+        next_lng <= {1'b0, grant_size, 1'b1} + 4'd2;
+      end
     end
   end
 
@@ -125,7 +131,7 @@ module dsp_out (
   logic [2:0]   cur_idx;
   logic [3:0]   cur_lng;
   logic [1:0]   cur_beat;
-  logic [1:0]   cur_phase;
+  logic         cur_phase;
   logic [4:0]   payload;
   logic [4:0]   payload_up;
   logic [2:0]   beats;
@@ -138,7 +144,6 @@ module dsp_out (
   logic         last_read;
   logic [2:0]   credits;
   logic         popped;                    // a beat left the skid for the output register
-  logic         hold_ready;
   logic [63:0]  hold;
   token_t       token_a;
   token_t       token_b;
@@ -191,8 +196,6 @@ module dsp_out (
     end else if (issue_beat) begin
       cur_beat <= cur_beat + 2'd1;
     end else if (issue_hdr) begin
-      cur_phase <= PHASE_WAIT;
-    end else if (cur_phase == PHASE_WAIT && hold_ready) begin
       cur_phase <= PHASE_BEATS;
     end
   end
@@ -205,8 +208,6 @@ module dsp_out (
       cur_hit <= next_hit;
       cur_idx <= next_idx;
       cur_lng <= next_lng;
-    end else if (cur_phase == PHASE_WAIT && hold_ready) begin
-      cur_lng <= hold[9:6];
     end
   end
 
@@ -258,6 +259,7 @@ module dsp_out (
   logic [63:0]  beat_header;
   logic         header_err;
   logic         err_keep;
+  logic [2:0]   kept;
 
   assign lane_header = read_data[token_d.rotate];
 
@@ -273,11 +275,16 @@ module dsp_out (
     end
   end
 
+  // A packet without a stored header is read with the length its size code
+  // gives, which for an even LNG is one flit long, so the header's LNG trims
+  // the last beat to its two quarters.
+  assign kept = (token_d.last && !token_d.single && !token_d.hit && !hold[6]) ? 3'd2 : token_d.quarters;
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [1:0] lane;
       lane = token_d.rotate + j[1:0];
-      if (j[2:0] < token_d.quarters) begin
+      if (j[2:0] < kept) begin
         beat.data[64*j +: 64] = read_data[lane];
       end else begin
         beat.data[64*j +: 64] = 64'd0;
@@ -305,16 +312,6 @@ module dsp_out (
     end
     if (token_d.valid && token_d.hdr_only) begin
       hold <= lane_header;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_ready <= 1'b0;
-    end else if (token_d.valid && token_d.hdr_only) begin
-      hold_ready <= 1'b1;
-    end else if (cur_phase == PHASE_WAIT) begin
-      hold_ready <= 1'b0;
     end
   end
 

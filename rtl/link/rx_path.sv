@@ -88,6 +88,7 @@ module rx_path (
   logic         grant_valid;
   logic [1:0]   grant_group;
   logic [8:0]   grant_start;
+  logic [1:0]   grant_size;
   logic         grant_take;
   logic [7:0]   lookup_slot;
   logic         lookup_single;
@@ -248,6 +249,7 @@ module rx_path (
     .grant_valid        (grant_valid),
     .grant_group        (grant_group),
     .grant_start        (grant_start),
+    .grant_size         (grant_size),
     .grant_take         (grant_take),
     .lookup_slot        (lookup_slot),
     .lookup_single      (lookup_single),
@@ -266,6 +268,7 @@ module rx_path (
     .grant_valid   (grant_valid),
     .grant_group   (grant_group),
     .grant_start   (grant_start),
+    .grant_size    (grant_size),
     .grant_take    (grant_take),
     .miss_taken    (miss_taken),
     .lookup_slot   (lookup_slot),

@@ -19,6 +19,7 @@ module rx_queue (
   output logic        grant_valid,         // oldest grant not yet started
   output logic [1:0]  grant_group,
   output logic [8:0]  grant_start,
+  output logic [1:0]  grant_size,
   input  logic        grant_take,
   input  logic [7:0]  lookup_slot,
   output logic        lookup_single,
@@ -45,6 +46,7 @@ module rx_queue (
   logic [1:0]   grant_group_in;
   logic [1:0]   fifo [8];
   logic [8:0]   fifo_start [8];
+  logic [1:0]   fifo_size  [8];
   logic [1:0]   fill [4];
   logic [1:0]   fill_next [4];
   logic [8:0]   head_start [4];
@@ -252,6 +254,7 @@ module rx_queue (
     if (grant_ok != 4'd0) begin
       fifo[fifo_wr] <= grant_group_in;
       fifo_start[fifo_wr] <= head_start[grant_group_in];
+      fifo_size[fifo_wr] <= head_size[grant_group_in][0];
     end
   end
 
@@ -259,6 +262,7 @@ module rx_queue (
   assign grant_valid = fifo_count != 4'd0;
   assign grant_group = fifo[fifo_rd];
   assign grant_start = fifo_start[fifo_rd];
+  assign grant_size = fifo_size[fifo_rd];
 
   // RECLAIM
   // The reclaim pointer moves over slots that start no waiting packet, up to

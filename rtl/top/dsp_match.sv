@@ -1,8 +1,8 @@
 // Dispatch matcher: one grant per link and per group each cycle, weighed by packet length.
 module dsp_match #(
-  parameter int LINK_LIMIT  = 10,
-  parameter int GROUP_LIMIT = 10,
-  parameter int LATENCY     = 6,
+  parameter int LINK_LIMIT  = 12,
+  parameter int GROUP_LIMIT = 12,
+  parameter int LATENCY     = 8,
   parameter int SLACK       = 1
 ) (
   input  logic       clk,
