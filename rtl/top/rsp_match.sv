@@ -10,7 +10,8 @@ module rsp_match (
 );
 
   logic [3:0] request_q [4];
-  logic [3:0] grant_old [4];
+  logic [1:0] hold      [4][4];
+  logic [3:0] granted   [4];
   logic [3:0] request   [4];
   logic [3:0] choice    [4];
   logic [3:0] credit_q;
@@ -34,12 +35,14 @@ module rsp_match (
   end
 
   // ELIGIBILITY
-  // A request stays high for two cycles after its grant before the group can
-  // lower it, so a pair granted in either of the last two cycles waits.
+  // The grant reaches the pin one cycle after it is chosen and the group's
+  // answer reaches request_q two cycles later, so a granted pair is held off
+  // for three cycles.
   for (genvar group = 0; group < 4; group++) begin : g_request
     for (genvar link = 0; link < 4; link++) begin : g_link
-      assign request[group][link] = request_q[group][link] & ~eg_rsp_gnt[group][link] &
-                                    ~grant_old[group][link] & (credits[link] != 3'd0);
+      assign request[group][link] = request_q[group][link] & (hold[group][link] == 2'd0) &
+                                    (credits[link] != 3'd0);
+      assign granted[group][link] = hold[group][link] == 2'd3;
     end
   end
 
@@ -53,14 +56,33 @@ module rsp_match (
     if (reset) begin
       diag <= 2'd0;
       for (int group = 0; group < 4; group++) begin
-        eg_rsp_gnt[group] <= 4'd0;
-        grant_old[group]  <= 4'd0;
+        for (int link = 0; link < 4; link++) begin
+          hold[group][link] <= 2'd0;
+        end
       end
     end else begin
       diag <= diag + 2'd1;
       for (int group = 0; group < 4; group++) begin
-        eg_rsp_gnt[group] <= choice[group];
-        grant_old[group]  <= eg_rsp_gnt[group];
+        for (int link = 0; link < 4; link++) begin
+          if (choice[group][link])
+            hold[group][link] <= 2'd3;
+          else if (hold[group][link] != 2'd0)
+            hold[group][link] <= hold[group][link] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // GRANT PINS
+  // These flops drive only the pins, so they are placed beside them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int group = 0; group < 4; group++) begin
+        eg_rsp_gnt[group] <= 4'd0;
+      end
+    end else begin
+      for (int group = 0; group < 4; group++) begin
+        eg_rsp_gnt[group] <= granted[group];
       end
     end
   end
@@ -85,12 +107,9 @@ module rsp_match (
   end
 
   // GRANT ORDER TOWARDS THE LINK STAGES
-  // A group starts sending a cycle after it sees its grant, and its first
-  // beat reaches the top one edge later, so the order is pushed from the
-  // grant register itself.
   for (genvar link = 0; link < 4; link++) begin : g_order
-    assign order_push[link]  = eg_rsp_gnt[0][link] | eg_rsp_gnt[1][link] | eg_rsp_gnt[2][link] | eg_rsp_gnt[3][link];
-    assign order_group[link] = {eg_rsp_gnt[2][link] | eg_rsp_gnt[3][link], eg_rsp_gnt[1][link] | eg_rsp_gnt[3][link]};
+    assign order_push[link]  = granted[0][link] | granted[1][link] | granted[2][link] | granted[3][link];
+    assign order_group[link] = {granted[2][link] | granted[3][link], granted[1][link] | granted[3][link]};
   end
 
 endmodule
