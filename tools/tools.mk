@@ -1,0 +1,21 @@
+# COMMANDS
+TOOL_THREADS ?= 4
+
+# $(SYNTH) tools/synth.tcl LEVEL [OUT]
+SYNTH = SYNTH_THREADS=$(TOOL_THREADS) gatesyn
+
+# $(PNR) [options] SCRIPT, with OpenROAD's command line
+PNR = laypnr -no_splash
+
+# $(SIM) -f FILES --top TOP [options]
+SIM = poppy sim
+
+# $(EQUIV) LEVEL NETLIST_OR_DEF [OUT]
+EQUIV = EQUIV_THREADS=$(TOOL_THREADS) tools/equiv.sh
+
+# RECIPES
+# $(call synth,LEVEL) writes build/LEVEL/synth with netlist.v and synth.log.
+synth = tools/synth.sh $(1)
+
+# $(call equiv,LEVEL,NETLIST) proves a netlist or a DEF equal to the RTL.
+equiv = $(EQUIV) $(1) $(2)
