@@ -3,7 +3,8 @@ module dsp_match #(
   parameter int LINK_LIMIT  = 12,
   parameter int GROUP_LIMIT = 12,
   parameter int LATENCY     = 8,
-  parameter int SLACK       = 1
+  parameter int SLACK       = 1,
+  parameter int LEAD        = 1
 ) (
   input  logic       clk,
   input  logic       reset,
@@ -36,6 +37,8 @@ module dsp_match #(
   logic [5:0] group_free [4];
   logic [5:0] start      [4];
   logic [1:0] diag;
+  logic [5:0] link_next_due [4];
+  logic [5:0] group_due     [4];
 
   // ELIGIBILITY
   // The link shows a grant two cycles after it is driven, so the grants of the
@@ -113,7 +116,9 @@ module dsp_match #(
   // granted beat moves at one a cycle. A granted packet starts when both the
   // link and the group are free, and not before the grant latency. A pair is
   // granted only if the group is free by the time the link would start, so
-  // that a link never streams into a group still busy with older grants.
+  // that a link never streams into a group still busy with older grants, and
+  // only if the group is not left idle more than LEAD cycles waiting for a
+  // link booked far ahead, because such holes cost the groups' capacity.
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       link_due[link] = (link_busy[link] > 6'(LATENCY)) ? link_busy[link] : 6'(LATENCY);
@@ -139,6 +144,13 @@ module dsp_match #(
     end
   end
 
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      link_next_due[index] = (link_free[index] > 6'(LATENCY)) ? link_free[index] : 6'(LATENCY);
+      group_due[index]     = (group_free[index] > 6'(LATENCY)) ? group_free[index] : 6'(LATENCY);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int index = 0; index < 4; index++) begin
@@ -151,8 +163,8 @@ module dsp_match #(
         link_busy[link]  <= link_free[link];
         group_busy[link] <= group_free[link];
         for (int group = 0; group < 4; group++) begin
-          pair_ok[link][group] <= group_free[group] <=
-                                  ((link_free[link] > 6'(LATENCY)) ? link_free[link] : 6'(LATENCY)) + 6'(SLACK);
+          pair_ok[link][group] <= (group_due[group] <= link_next_due[link] + 6'(SLACK)) &
+                                  (group_due[group] + 6'(LEAD) >= link_next_due[link]);
         end
       end
     end
