@@ -1,0 +1,142 @@
+package cfe_scoreboard;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cfe_ref_model::*;
+
+  // COMMON STATE
+  localparam realtime DRIVE_DELAY = 0.1;   // ns after a rising edge
+  longint cycle;         // clk_core rising edges since time 0
+  int     errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR @%0d: %s", cycle, message);
+    else if (errors == 41) $display("ERROR @%0d: further errors not printed", cycle);
+  endfunction
+
+  // EXPECTED DISPATCH
+  typedef struct packed {
+    logic [63:0] hdr;
+    payload_t    payload;
+    logic [4:0]  quarters;
+    logic        err;
+    logic        search;
+    logic [1:0]  group;
+    longint      sent;
+  } request_t;
+
+  request_t expected[4][4][$];   // [link][group], arrival order
+
+  function automatic void flush_link(int link);
+    for (int g = 0; g < 4; g++) expected[link][g].delete();
+  endfunction
+
+  function automatic int expected_count();
+    int n = 0;
+    for (int l = 0; l < 4; l++)
+      for (int g = 0; g < 4; g++) n += expected[l][g].size();
+    return n;
+  endfunction
+
+  // DIRECTED REQUESTS
+  typedef struct packed {
+    logic [5:0]  cmd;
+    logic [3:0]  lng;      // 0: the command's own length
+    logic [33:0] adrs;
+    logic [7:0]  prf;
+  } directed_t;
+
+  directed_t directed[4][$];
+
+  // HOST KNOBS, per link
+  localparam int N_KINDS = 8;    // RD32 RD64 RD128 WR32 WR64 WR128 SRCH32 SRCH64
+  bit  host_traffic[4];
+  int  host_mix[4][N_KINDS];
+  int  host_gap_pct[4];
+  int  host_profiles[4][$];
+  int  host_lines[4];            // 0: random addresses, else that many lines
+  int  host_error_pct[4];        // share of line-crossing and wrong-LNG requests
+  bit  host_hold_rrp[4];
+  bit  host_withhold[4];         // return tokens to the link in bursts
+  int  host_corrupt_tx[4];       // corrupt the tail of the next request
+  int  host_corrupt_rx[4];       // corrupt the next sequenced tail from the link
+  int  host_corrupt_both[4];     // both of the above in one cycle
+  bit  host_force_retry[4];      // send a StartRetry run naming host_force_pointer
+  int  host_force_pointer[4];
+  bit  host_force_corrupt[4];    // with its second flit corrupted
+  bit  host_corrupt_run[4];      // corrupt the second flit of our next StartRetry run
+  bit  host_force_rewind[4];     // expect the link to replay from that pointer
+  bit  host_measure[4];          // time the answer to the next injection
+  int  host_limit[4];            // stop after this many requests (0: no limit)
+  int  host_window[4];           // most requests outstanding (0: every tag)
+  int  host_deaf[4];             // StartRetry runs from the link to ignore
+
+  // HOST FIGURES
+  bit     st_up[4];
+  int     st_restarts[4];
+  longint st_req_flits[4];
+  longint st_rsp_flits[4];
+  longint st_requests[4];
+  longint st_responses[4];
+  int     st_outstanding[4];
+  int     st_tokens[4];
+  int     st_owed[4];
+  bit     st_abort[4];
+  bit     st_busy[4];            // replay, rewind or IRTRY run in progress
+  int     st_rows_held[4];       // link rows past the RRP we send
+  int     st_rows_peak[4];
+  int     st_latency_max[4];
+  int     st_latency_count[4];
+  int     st_injected_tx[4];
+  int     st_injected_rx[4];
+  int     st_retry_runs[4];
+  int     st_replays_seen[4];
+  longint st_last_packet[4];     // cycle of the last packet from the link
+  int     st_last_frp[4];
+  int     st_unacked[4];         // our rows the link has not acknowledged
+  int     st_retry_gap[4];       // cycles between the last two StartRetry runs of the link
+  longint st_wait_tokens[4];     // requests held back for tokens
+  longint st_wait_tags[4];       // held back for tags, the window or retry slots
+
+  // ENGINE GROUP KNOBS AND FIGURES
+  int     eg_ready_mode[4];      // 0 always, 1 random, 2 bursty
+  int     eg_ready_pct[4];
+  int     eg_stall_pct[4];       // response beats held back
+  longint eg_beats[4];
+  longint eg_packets[4];
+  longint eg_beat_cycle[4];      // cycle of the group's last request beat
+  longint eg_grants[4];          // response grants, per link
+  int     eg_pending[4];
+
+  function automatic void host_defaults();
+    for (int l = 0; l < 4; l++) begin
+      host_traffic[l] = 0;
+      for (int k = 0; k < N_KINDS; k++) host_mix[l][k] = 0;
+      host_gap_pct[l] = 0;
+      host_profiles[l].delete();
+      host_lines[l] = 0;
+      host_error_pct[l] = 0;
+      host_hold_rrp[l] = 0;
+      host_withhold[l] = 0;
+      host_corrupt_tx[l] = 0;
+      host_corrupt_rx[l] = 0;
+      host_corrupt_both[l] = 0;
+      host_force_retry[l] = 0;
+      host_force_pointer[l] = 0;
+      host_force_corrupt[l] = 0;
+      host_corrupt_run[l] = 0;
+      host_force_rewind[l] = 0;
+      host_measure[l] = 0;
+      host_limit[l] = 0;
+      host_window[l] = 0;
+      host_deaf[l] = 0;
+      directed[l].delete();
+      eg_ready_mode[l] = 0;
+      eg_ready_pct[l] = 100;
+      eg_stall_pct[l] = 0;
+    end
+  endfunction
+
+endpackage

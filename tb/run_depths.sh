@@ -1,0 +1,48 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+sim=${SIM:-$(sed -n 's/^SIM *= *//p' tools/tools.mk)}
+if [ -z "$sim" ]; then
+  echo "SIM is not set and tools/tools.mk does not define it" >&2
+  exit 2
+fi
+seed=${SEED:-1}
+out="$root/build/tb/depths"
+mkdir -p "$out"
+
+stdcells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+{
+  echo rtl/common/cfe_pkg.sv
+  ls rtl/common/*.sv | grep -v cfe_pkg.sv
+  ls rtl/link/*.sv rtl/top/*.sv rtl/models/*.v
+  echo "$stdcells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "$stdcells/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "$stdcells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  echo model/cfe_ref_model.sv
+  echo tb/cfe_scoreboard.sv
+  ls tb/*.sv | grep -v -e cfe_scoreboard.sv -e cfe_tb.sv
+  echo tb/cfe_tb.sv
+} > "$out/files.f"
+
+# Neither simulator takes a parameter below the top from -G, so each depth is
+# set by a defparam unit handed to the simulator as a second top.
+status=0
+for depth in ${DEPTHS:-2 4 8}; do
+  unit="$out/depth_$depth.sv"
+  {
+    echo "module cfe_depth_override;"
+    for link in 0 1 2 3; do
+      echo "  defparam cfe_tb.dut.u_link$link.RESP_SKID_DEPTH = $depth;"
+    done
+    echo "endmodule"
+  } > "$unit"
+  log="$out/skid_depth_$depth.log"
+  $sim -f "$out/files.f" "$unit" --top cfe_tb --top cfe_depth_override \
+    +test=skid +seed="$seed" +period_ns=0.98 > "$log" 2>&1 || true
+  result=$(tail -n 1 "$log")
+  echo "RESP_SKID_DEPTH $depth: $result ($log)"
+  grep "^RATE" "$log" | sed 's/^/  /'
+  if [ "$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then status=1; fi
+done
+exit $status
