@@ -111,7 +111,10 @@ Registers
 The register port is a 32-bit AXI4-Lite slave with 12-bit addresses. Each
 access is a whole word; write and read channels are independent and each
 handles one access at a time. An unmapped address answers SLVERR (2) with
-read data 0, and a write to it has no effect. While the core domain is in
+read data 0, and a write to it has no effect. A write to a read-only
+register answers OKAY and changes nothing. The port takes at most one
+address every two ``clk_cfg`` cycles on each channel, because its ready is
+raised for one cycle at a time. While the core domain is in
 reset the port holds ``awready``, ``wready`` and ``arready`` low.
 
 ========= =============== ===== ========= ==========================================
@@ -126,7 +129,7 @@ offset    name            type  reset     meaning
 0x018     PROF_DATA_HI    RW    0         parameter word [63:32]
 0x01C     PROF_CMD        RW    0         write 1: write PROF_DATA to profile PROF_ADDR;
                                           write 2: read profile PROF_ADDR into PROF_DATA;
-                                          read: bit 31 busy
+                                          read: bit 31 busy, [1:0] last command
 0x100+32L LINK_STATUS     RO    0         [0] link up, [1] error abort, [25:16] host tokens
 0x104+32L RX_ERRORS       RO    0         [15:0] bad packets received
 0x108+32L REPLAYS         RO    0         [15:0] replays started

@@ -174,7 +174,9 @@ the grant).
 Errors and retry
 ~~~~~~~~~~~~~~~~
 
-A packet is bad when its CRC fails, its SEQ is not the expected one, its LNG
+NULL is always one flit and is checked like any other packet, so a corrupted
+NULL is bad. PRET, TRET or IRTRY with a LNG other than 1 is framed by its LNG
+and is bad. A packet is bad when its CRC fails, its SEQ is not the expected one, its LNG
 is 0 or above 9 for a command other than NULL, or its buffer write would pass
 the oldest flit not yet reclaimed (the receive buffer would overflow). A bad
 packet is dropped with every later packet, and the receiver enters error
@@ -197,11 +199,24 @@ order, before any new packet. A replayed packet keeps its FRP, SEQ and RTC;
 only RRP and the CRC are refreshed. A StartRetry pointer outside the
 outstanding rows replays nothing.
 
+Runs of IRTRY flits are counted the same way at both ends. A run is a series
+of good IRTRY flits with the same flag set, with nothing but good NULL flits
+between them; any other flit ends it, and a run acts once. Our transmitter
+sends each run as exactly four IRTRY flits in consecutive PHY words (position
+0, NULL in position 1), never interrupted; when both runs are due, StartRetry
+goes first, and a run may stand between two replayed packets. Every IRTRY we
+send carries the last good inbound FRP in FRP and RRP.
+
 Our receiver leaves error abort on two consecutive good IRTRY flits with
 ClearErrorAbort set, and then expects the SEQ that follows the last good
 packet. The host behaves the same way. Because a receiver in error abort still
 obeys IRTRY and StartRetry repeats after the time-out, errors in both
 directions at once cannot hang the link.
+
+A StartRetry's FRP is not taken as an acknowledgement. ``sts_replays`` counts
+each replay begun after a ClearErrorAbort run, an empty one included. The
+StartRetry run is repeated ``cfg_retry_timeout`` plus one cycles after the
+previous run began, while error abort lasts.
 
 Replay latency: with the transmitter between packets, the first StartRetry
 flit (for a bad inbound tail) or the first ClearErrorAbort flit (for an
@@ -212,9 +227,11 @@ Receive path and dispatch
 -------------------------
 
 The receiver takes a PHY word every cycle with no back-pressure, including
-two one-flit packets in one word. Request packets (RD, WR, SRCH) are written
-whole into the receive buffer, contiguously in arrival order, 256 flits in
-all; other packets are not stored. A packet is queued for dispatch only after
+two one-flit packets in one word. Request packets (RD, WR, SRCH), and packets with a
+command code that is neither a request nor a control packet, are written whole
+into the receive buffer, contiguously in arrival order, 256 flits in all;
+control packets are not stored. The unknown ones are dispatched with
+``dsp_err``. A packet is queued for dispatch only after
 its tail checks good.
 
 Each request goes to the engine group given by a hash. For reads and writes
@@ -235,7 +252,16 @@ order as 256-bit beats on ``dsp_*``. The first beat carries the header on
 ``dsp_hdr``; beat b carries payload quarters 4b to 4b+3, quarter 4b+j in
 ``dsp_data[64j+63:64j]``. A packet without payload is one beat with
 ``dsp_data`` zero. Buffer space is reclaimed in arrival order once the beats
-have been accepted.
+have been accepted. ``dsp_hdr`` is zero on beats after the first.
+
+The headers of multi-flit packets are kept in an eight-entry header store as
+they arrive, because a beat uses all four lanes and the header would cost a
+read of its own. A packet that finds the store full has its header read from
+the buffer ahead of its beats, one cycle more. While such packets wait, the
+link holds back the tokens it owes the host, so the host slows until the
+store frees. ``dsp_pending`` counts only packets already in the queue heads,
+whose sizes ``dsp_beats`` shows, and reads 0 for every group while five
+granted packets have not started.
 
 Beside each count the link shows on ``dsp_beats`` the number of beats less
 one (0, 1 or 3) of the two oldest ungranted packets of that queue, so the top
@@ -259,6 +285,11 @@ SRCH64    5      2     2.0
 WR128     9      4     2.0
 ========= ====== ===== ==========================
 
+Outbound, every read response has at least three flits and so takes two PHY
+words, so one link returns at most one RD_RS every two cycles; a stream of
+one-flit reads is held to that by the host's tags and tokens, not by the
+receiver.
+
 Top dispatch
 ------------
 
@@ -266,9 +297,12 @@ Top dispatch
 with rotating priority, never more packets than a queue holds. It counts the
 beats granted to each link and not yet streamed, and those granted to each
 group and not yet passed on, and grants a pair only while both counts are
-within the depth of the pipeline between grant and group. A link's stream
-then never waits long behind a busy group, while every link and group has
-work queued ahead. Group g serves
+within the depth of the pipeline between grant and group (12 beats). It also
+keeps for each link and group the cycle at which it becomes free, counting
+the eight cycles from a grant to the first beat of an unstalled partition,
+and grants a pair only if neither the link nor the group would idle more than
+one cycle waiting for the other. A queue is not granted in three consecutive
+cycles, because the length of its third packet is not shown. Group g serves
 its grants in grant order: beats of a later grant wait, through ``dsp_ready``,
 until the earlier packet's last beat has passed. The engine group sees beats
 on ``egG_req_*`` with the link number, the header on the first beat, and for
@@ -281,8 +315,9 @@ Profiles
 The profile table holds 256 parameter words, in two replicas of the same
 contents: replica A serves links 0 and 1, replica B links 2 and 3. The top's
 input stage for a link reads the profile named by a search's PRF after the
-grant, and keeps the parameters of the last profile it read, so a repeated
-profile needs no read. A profile write updates both replicas and invalidates
+grant, and keeps the parameters of the last four profiles it read, so a repeated
+profile needs no read. On a miss the search waits in its group's skid for
+the lookup while the link's ``dsp_ready`` is low. A profile write updates both replicas and invalidates
 every link's kept copy of that profile, and any lookup of it in flight, before
 its write response is given. A later search therefore always carries the
 value last written.
@@ -292,18 +327,21 @@ Responses
 
 A link returns a response credit (``rsp_credit``, one cycle) for each whole
 response that it can take: nine host tokens and five free retry rows beyond
-those already promised. It holds at most four credits outstanding. The top
+those already promised. It holds at most four credits outstanding: a credit is outstanding from its
+pulse until the first beat of its response arrives, and its promise of tokens
+and rows lasts until the response starts. The top
 keeps the credits of each link, and matches groups to links: group G shows on
 ``egG_rsp_req[L]`` that it has an ungranted response for link L, and the top
 pulses ``egG_rsp_gnt[L]`` to let it send exactly one whole response to link L,
 spending one credit. A group lowers ``egG_rsp_req[L]`` the cycle after it
 sees a grant unless it has another ungranted response for L, and the top grants
-the same pair at most once in any three consecutive cycles. The top passes
+the same pair at most once in any four consecutive cycles. The top passes
 responses to a link one packet at a time, in grant order.
 
 A response of n flits arrives as max(1, n-1) beats of 128 bits on ``rsp_*``;
 the first carries the header (CMD, LNG, TAG; address and PRF fields as the
-engine sets them). The link adds the tail. It starts a packet only when the
+engine sets them). Beat b carries payload quarter 2b in bits [63:0] and 2b+1
+in bits [127:64]. A group may pause between the beats of a granted response. The link adds the tail. It starts a packet only when the
 rest of it will arrive in time, so a packet leaves without gaps, one PHY word
 a cycle, always from flit position 0; an odd-length packet leaves NULL in
 position 1 of its last word. Back-to-back one-flit responses leave one a
@@ -343,7 +381,11 @@ the synchronizer. While a domain is in reset its ports accept nothing: the
 links drive NULL flits on ``phy_tx_data``, ``egG_*_ready`` and ``egG_req_valid``
 are low, and the register port holds ``awready``, ``wready`` and ``arready``
 low. The first access accepted after a reset ends may come in the first cycle
-after the port's ready rises.
+after the port's ready rises. A profile command cut short by a core reset
+answers SLVERR. During a ``rst_cfg_n`` reset alone, the core side keeps the
+configuration it last received; after release it takes the reset values.
+``cfg_enable`` falling while a link is up restarts that link: a response in
+progress finishes and a replay in progress is dropped.
 
 Scan
 ----
