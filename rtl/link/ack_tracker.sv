@@ -18,7 +18,7 @@ module ack_tracker (
   input  logic        tret_start,
   input  logic        rtc_take,        // a new sequenced packet starts and carries rtc_avail
   input  logic        replay_step,
-  input  logic        resp_arrived,    // first beat of a credited response arrived
+  input  logic        resp_arrived,    // first beat of a credited response taken at the port
   // from link control
   input  logic        replay_begin,
   input  logic [7:0]  replay_from,
@@ -133,39 +133,49 @@ module ack_tracker (
   end
 
   // RESPONSE CREDITS
-  // A credit is out from its pulse until the first beat of its response
-  // arrives. Its promise of nine host tokens and five rows holds until the
-  // response starts, so promises cover credits out and responses held.
-  // A starting response releases its own promise, so only a starting TRET
-  // holds back a credit. The TRET threshold is registered, so it counts a
-  // credit that may be granted in the same cycle.
-  logic       credit_can;
+  // A credit is out from its pulse until the first beat of its response is
+  // taken at the port. Its promise of nine host tokens and five rows holds
+  // until the response starts, so promises cover credits out and responses
+  // held. A starting response releases its own promise, so only a starting
+  // TRET holds back a credit. The arrival is counted a cycle late, and only
+  // the credit pulse sees it at once, through two gates, to keep a cycle out
+  // of the credit loop.
+  logic       arrived_q;
+  logic       credit_res;
+  logic       credit_room;
   logic       credit_ok;
-  logic [7:0] tret_next;
+  logic [7:0] tret_sent;
+  logic [7:0] tret_none;
   logic [3:0] held;
   logic [4:0] promised;
   logic [9:0] tok_need;
   logic [7:0] rows_need;
 
-  assign promised  = 5'(held) + 5'(credits_out) + 5'd1;
-  assign tok_need  = 10'(promised) * 10'd9;
-  assign rows_need = 8'(promised) * 8'd5;
-  assign credit_can = link_up && ((credits_out < 3'd4) || resp_arrived) &&
-                     (host_tok >= tok_need) && (free_rows >= rows_need);
-  assign credit_ok  = credit_can && !tret_start;
-  assign tret_next  = credit_can ? (rows_need + 8'd1) : (rows_need - 8'd4);
+  assign promised    = 5'(held) + 5'(credits_out) + 5'd1;
+  assign tok_need    = 10'(promised) * 10'd9;
+  assign rows_need   = 8'(promised) * 8'd5;
+  assign credit_res  = link_up && (host_tok >= tok_need) && (free_rows >= rows_need) && !tret_start;
+  assign credit_room = (credits_out - 3'(arrived_q)) < 3'd4;
+  assign credit_ok   = (credit_res && credit_room) || (credit_res && resp_arrived);
+
+  // The TRET threshold counts the promise of a credit sent in the last cycle.
+  assign tret_rows = rsp_credit ? tret_sent : tret_none;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_credit  <= 1'b0;
-      tret_rows   <= 8'd1;
+      arrived_q   <= 1'b0;
+      tret_sent   <= 8'd6;
+      tret_none   <= 8'd1;
       credits_out <= '0;
       held        <= '0;
     end else begin
       rsp_credit  <= credit_ok;
-      tret_rows   <= tret_next;
-      credits_out <= credits_out + 3'(credit_ok) - 3'(resp_arrived && (credits_out != 0));
-      held        <= held + 4'(resp_arrived) - 4'(resp_start && (held != 0));
+      arrived_q   <= resp_arrived;
+      tret_sent   <= rows_need + 8'd1;
+      tret_none   <= rows_need - 8'd4;
+      credits_out <= credits_out + 3'(credit_ok) - 3'(arrived_q && (credits_out != 0));
+      held        <= held + 4'(arrived_q) - 4'(resp_start && (held != 0));
     end
   end
 

@@ -15,7 +15,7 @@ module resp_skid #(
   output logic         head_avail,     // its first word is stored, or a one-word packet is stored this cycle
   output logic [3:0]   head_lng,
   output logic         head_ready,     // start rule met
-  output logic         arrived,        // first beat of a response taken from the input registers
+  output logic         arrived,        // first beat of a response taken at the port
   input  logic         reserve,        // scheduler takes one word for the word slot
   input  logic         start,          // scheduler starts the head packet
   // word read for the slot, one cycle after its reservation
@@ -194,18 +194,28 @@ module resp_skid #(
   end
 
   assign pop_word = word_q[rp];
-  assign arrived  = take_beat && h_first;
+  assign arrived  = accept && rsp_first;
 
   // START RULE
-  // A packet starts once all its beats have arrived. When the store fills
-  // before that (a 9-flit response with fewer than four entries), it starts
-  // as soon as the input registers are full, and the remaining beats must
-  // then follow without gaps.
+  // A packet starts once all its beats have arrived. A 9-flit response does
+  // not fit a store of two words, so there it also starts when the store and
+  // the input registers are full and its last beat waits on the port. The
+  // top holds that beat until it is taken, and it is taken in time because
+  // the first pop frees an input register.
   logic any_last_in;
+  logic last_waiting;
   logic stuck;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_waiting <= 1'b0;
+    end else begin
+      last_waiting <= rsp_valid && rsp_last && !rsp_ready;
+    end
+  end
+
   assign any_last_in = (in_valid[0] && in_last[0]) || (in_valid[1] && in_last[1]);
-  assign stuck       = (unreserved == (CW+1)'(DEPTH)) && (in_count == 2'd2);
+  assign stuck       = (unreserved == (CW+1)'(DEPTH)) && (in_count == 2'd2) && last_waiting;
   assign head_avail  = (unreserved > 0) || push_pending;
   assign head_lng    = (unreserved > 0) ? word_q[sp][9:6] : acc[9:6];
   assign head_ready  = head_avail && ((done_pkts != 0) || any_last_in || stuck);

@@ -1,7 +1,7 @@
 // Response path of one link: grant order, beat selection and the output skid beside the link.
 module rsp_link_stage #(
   parameter logic [1:0] LINK_ID     = 2'd0,
-  parameter int         ORDER_DEPTH = 4
+  parameter int         ORDER_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -39,6 +39,9 @@ module rsp_link_stage #(
   logic              load;
 
   // GRANT ORDER
+  // An entry stays until the last beat of its response leaves the group, so
+  // four credits out and the response in progress take five entries. The
+  // FIFO's pointers wrap, so the depth is the next power of two.
   order_fifo #(
     .WIDTH (2),
     .DEPTH (ORDER_DEPTH)

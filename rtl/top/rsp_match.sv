@@ -15,6 +15,7 @@ module rsp_match (
   logic [3:0] request   [4];
   logic [3:0] choice    [4];
   logic [3:0] credit_q;
+  logic [3:0] credit_any;
   logic [2:0] credits   [4];
   logic [3:0] link_taken;
   logic [1:0] diag;
@@ -37,11 +38,16 @@ module rsp_match (
   // ELIGIBILITY
   // The grant reaches the pin one cycle after it is chosen and the group's
   // answer reaches request_q two cycles later, so a granted pair is held off
-  // for three cycles.
+  // for three cycles. A credit counts from its pin register on, which takes
+  // a cycle out of the credit loop.
+  for (genvar link = 0; link < 4; link++) begin : g_credit
+    assign credit_any[link] = (credits[link] != 3'd0) | credit_q[link];
+  end
+
   for (genvar group = 0; group < 4; group++) begin : g_request
     for (genvar link = 0; link < 4; link++) begin : g_link
       assign request[group][link] = request_q[group][link] & (hold[group][link] == 2'd0) &
-                                    (credits[link] != 3'd0);
+                                    credit_any[link];
       assign granted[group][link] = hold[group][link] == 2'd3;
     end
   end
