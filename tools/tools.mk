@@ -19,3 +19,11 @@ synth = tools/synth.sh $(1)
 
 # $(call equiv,LEVEL,NETLIST) proves a netlist or a DEF equal to the RTL.
 equiv = $(EQUIV) $(1) $(2)
+
+# TOOL CHECK
+# A missing tool fails the run instead of skipping a step.
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
