@@ -66,8 +66,9 @@ $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha
 	SYNTH_BLOCK_LIBS=$(LINK)/abstract/cfe_link_SS.lib $(call synth,cfe_top) $(TOP)/synth
 
 # FLOORPLAN (cfe_link)
-# 526 rows of 0.27 um and 2017 sites of 0.054 um give a core of 108.9 x 142.0 um
-# and, with the margin, a die of 110.0 x 143.1 um.
+# 616 rows of 0.27 um and 2362 sites of 0.054 um give a core of 127.5 x 166.3 um
+# (52% utilization of the netlist with its scan flops, taps and macros) and,
+# with the margin, a die of 128.6 x 167.4 um.
 LINK_NETLIST ?= $(LINK)/synth/netlist.v
 LINK_SDC ?= constraints/cfe_link.sdc
 LINK_FLOORPLAN = $(LINK_LIBRARIES) NETLIST=$(LINK_NETLIST) SDC=$(LINK_SDC) \
@@ -78,9 +79,9 @@ LINK_FLOORPLAN = $(LINK_LIBRARIES) NETLIST=$(LINK_NETLIST) SDC=$(LINK_SDC) \
   PIN_LAYER_HORIZONTAL=M4 PIN_LAYER_VERTICAL=M5 PIN_CORNER_MARGIN=1.0 \
   SCAN_MAP='DFFHQNx SDFHx'
 LINK_RETRY_BANKS ?= bank0 bank1
-LINK_CORE_ROWS ?= 526
+LINK_CORE_ROWS ?= 616
 LINK_PLACE_SEED ?= 1
-LINK_CORE_SITES ?= 2017
+LINK_CORE_SITES ?= 2362
 
 .PHONY: floorplan-link pdn-link place-link abstract-link ci-place
 floorplan-link: $(LINK)/floorplan/cfe_link.odb
@@ -142,9 +143,13 @@ $(LINK)/abstract/cfe_link_%.lib: $(LINK)/abstract/inputs.sha
 $(LINK)/abstract/cfe_link.lef: $(LINK)/abstract/cfe_link_SS.lib
 
 # FLOORPLAN (cfe_top)
-# 715 rows and 9630 sites give a core of 520.0 x 193.1 um, which is the die.
-# The partitions stand 2.16 um (eight rows) above the south edge, where their
-# PHY pins meet the top's.
+# 866 rows and 10998 sites give a core of 593.9 x 233.8 um (2.54:1). The four
+# partitions 11.8 um apart and a side margin of 22 um for each profile replica
+# take the width. The strip above the partitions is 64.3 um, because at 2.7:1
+# (50.5 um) 16% of the die lay above the router's capacity. The core stands
+# 2.16 um inside the die, a whole number of rows, sites and M4/M5 tracks, so
+# that the rails and their vias stay in the die. The partitions stand eight
+# rows above the core's south edge, where their PHY pins meet the top's.
 TOP_NETLIST ?= $(TOP)/synth/netlist.v
 TOP_SDC ?= constraints/cfe_top.sdc
 TOP_BLOCK_LEFS = $(LINK)/abstract/cfe_link.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -158,11 +163,11 @@ TOP_FLOORPLAN = $(TOP_LIBRARIES) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
   PARTITION_LIFT=2.16 PROFILE_NAMES='$(TOP_PROFILE_REPLICAS)' CENTRE_PORTS_HALF_WIDTH=15 \
   MACRO_HALO_X=1.08 MACRO_HALO_Y=0.54 TAP_DISTANCE=25 TAP_CELL=TAPCELL_ASAP7_75t_R \
   PIN_LAYER_HORIZONTAL='M4 M6' PIN_LAYER_VERTICAL=M5 PIN_CORNER_MARGIN=2.0 \
-  TU_STAGE_NAMES='$(TOP_TU_STAGES)' SCAN_MAP='DFFHQNx SDFHx'
-TOP_CORE_ROWS ?= 715
+  TU_STAGE_NAMES='$(TOP_TU_STAGES)' TU_STAGE_HEIGHT=30 SCAN_MAP='DFFHQNx SDFHx'
+TOP_CORE_ROWS ?= 866
 TOP_PLACE_SEED ?= 1
-TOP_CORE_SPACE ?= 0
-TOP_CORE_SITES ?= 9630
+TOP_CORE_SPACE ?= 2.16
+TOP_CORE_SITES ?= 10998
 TOP_PROFILE_REPLICAS ?= rep[^0-9]*0 rep[^0-9]*1
 TOP_TU_STAGES ?= west_q tu_out
 
@@ -188,7 +193,7 @@ $(TOP)/pdn/cfe_top.odb: $(TOP)/pdn/inputs.sha
 	$(call run_stage,flow/top/pdn.tcl,$(TOP_PDN) STAGE_DIR=$(dir $@))
 
 # PLACEMENT (cfe_top)
-TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) PORT_FLOP_INSET=2.0 \
+TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 PLACE_SEED=$(TOP_PLACE_SEED) \
   DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
   SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
@@ -208,6 +213,7 @@ CHECK_LINK_DB ?= $(LINK)/place/cfe_link.odb
 LINK_UTILIZATION ?= 52
 CHECK_LINK = $(LINK_LIBRARIES) CHECK_DB=$(CHECK_LINK_DB) CHECK_LEVEL=link \
   TARGET_UTILIZATION=$(LINK_UTILIZATION) UTILIZATION_TOLERANCE=5 MIN_MACRO_HALO=0.5 \
+  DIE_SHAPE=tall DIE_RATIO=1.3 RATIO_TOLERANCE=0.1 \
   MACRO_ORIENTATIONS='$(LINK_MACRO_PLAN)' \
   SCAN_CHAINS=4 SCAN_BALANCE=10 SCAN_MAX_FLOPS=2000 SCAN_SYNC_CELLS='*meta*' \
   SIGNAL_LAYERS=M2-M5 MAX_ROUTING_LAYER=M5
@@ -216,6 +222,7 @@ LINK_MACRO_PLAN ?= fakeregfile_128x64 MY $(word 1,$(LINK_RETRY_BANKS)).*fakeram_
 CHECK_TOP_DB ?= $(TOP)/place/cfe_top.odb
 CHECK_TOP = $(TOP_LIBRARIES) CHECK_DB=$(CHECK_TOP_DB) CHECK_LEVEL=top \
   MIN_MACRO_HALO=0.5 MACRO_ORIENTATIONS='$(TOP_MACRO_PLAN)' \
+  DIE_SHAPE=wide DIE_RATIO=2.5 RATIO_TOLERANCE=0.1 \
   PARTITION_NAMES='u_link0 u_link1 u_link2 u_link3' CENTRE_PORTS_HALF_WIDTH=15 MAX_CHANNEL=12 \
   SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BALANCE=10 SCAN_MAX_FLOPS=2000 SCAN_SYNC_CELLS='*meta*' \
   SIGNAL_LAYERS=M2-M7 MAX_ROUTING_LAYER=M7
@@ -251,15 +258,14 @@ test-check-floorplan: $(CHECK_LINK_DB)
 
 # PICTURES
 .PHONY: picture
-# The viewer leaves out cells narrower than a pixel, so the top needs about
-# four pixels a micron.
+# Each picture stays under about 300 KB.
 PICTURE = $(COMMON_SETTINGS) QT_QPA_PLATFORM=offscreen
 picture: $(LINK)/place/cfe_link.odb
-	env $(PICTURE) $(LINK_LIBRARIES) PICTURE_WIDTH=700 PICTURE_DEF=$(LINK)/place/cfe_link.def \
-	  PICTURE_PNG=doc/cfe_link.png $(OPENROAD) -no_init -exit scripts/picture.tcl
+	env $(PICTURE) $(LINK_LIBRARIES) PICTURE_WIDTH=420 PICTURE_DEF=$(LINK)/place/cfe_link.def \
+	  PICTURE_PNG=doc/cfe_link_place.png $(OPENROAD) -no_init -exit scripts/picture.tcl
 	if [ -f $(TOP)/place/cfe_top.def ]; then \
-	  env $(PICTURE) $(TOP_LIBRARIES) PICTURE_WIDTH=2000 PICTURE_DEF=$(TOP)/place/cfe_top.def \
-	    PICTURE_PNG=doc/cfe_top.png $(OPENROAD) -no_init -exit scripts/picture.tcl; \
+	  env $(PICTURE) $(TOP_LIBRARIES) PICTURE_WIDTH=1000 PICTURE_DEF=$(TOP)/place/cfe_top.def \
+	    PICTURE_PNG=doc/cfe_top_place.png $(OPENROAD) -no_init -exit scripts/picture.tcl; \
 	fi
 
 # MODEL
@@ -284,3 +290,12 @@ signoff:
 .PHONY: clean
 clean:
 	rm -rf $(LINK) $(TOP)
+
+# CONTINUOUS INTEGRATION
+# The project's test command: design and bench checks, the partition through
+# global placement, equivalence, early sign-off and the floorplan check.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+.DEFAULT_GOAL := all

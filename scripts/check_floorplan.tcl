@@ -44,6 +44,39 @@ proc check_utilization {target tolerance} {
     [format "%.1f%% of the core, target %s%% within %s" $utilization $target $tolerance]
 }
 
+# DIE
+# The ratio is the long side over the short one, and the shape says which
+# side is long. Every supply shape, rails and vias included, lies in the die.
+proc check_die {shape ratio tolerance} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [um [$die dx]]
+  set height [um [$die dy]]
+  set found [expr {$shape eq "tall" ? $height / $width : $width / $height}]
+  verdict [expr {abs($found - $ratio) <= $tolerance}] die \
+    [format "%.1f x %.1f um, %s at %.2f:1, planned %s:1 within %s" $width $height $shape $found $ratio $tolerance]
+}
+
+proc check_supply_shapes {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set outside 0
+  set shapes 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        incr shapes
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+          incr outside
+        }
+      }
+    }
+  }
+  verdict [expr {$shapes > 0 && $outside == 0}] die-edge "$outside of $shapes supply shapes reach outside the die"
+}
+
 # KEEP-OUTS
 # No row may come nearer a macro than the halo, and no legalized cell may stand
 # on a macro. Before legalization cells spill over macro edges, so only the
@@ -296,6 +329,8 @@ proc check_link {} {
   set width [um [$die dx]]
   set middle [expr {$width / 2}]
   check_utilization $::env(TARGET_UTILIZATION) $::env(UTILIZATION_TOLERANCE)
+  check_die $::env(DIE_SHAPE) $::env(DIE_RATIO) $::env(RATIO_TOLERANCE)
+  check_supply_shapes
   check_halos $::env(MIN_MACRO_HALO)
   check_orientations $::env(MACRO_ORIENTATIONS)
   check_pin_sides [list \
@@ -340,6 +375,8 @@ proc check_top {} {
   set half $::env(CENTRE_PORTS_HALF_WIDTH)
   lappend rules s_axi_* top [expr {$width / 2 - $half}] [expr {$width / 2 + $half}]
   lappend rules tu_in_* left 0 $height tu_out_* right 0 $height
+  check_die $::env(DIE_SHAPE) $::env(DIE_RATIO) $::env(RATIO_TOLERANCE)
+  check_supply_shapes
   check_halos $::env(MIN_MACRO_HALO)
   check_orientations $::env(MACRO_ORIENTATIONS)
   check_pin_sides $rules

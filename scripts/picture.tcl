@@ -8,7 +8,9 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# supply straps would cover the cells
+# Supply straps would cover the cells. The detailed view draws cells that are
+# narrower than a pixel, which keeps the picture small.
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true} -display_option {Misc/Instances/Pins false} \
   [file normalize $::env(PICTURE_PNG)]

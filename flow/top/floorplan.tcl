@@ -18,18 +18,27 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
-proc on_sites {x} {
-  global core_left site_width
-  return [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-}
-
 # PARTITIONS
 # The four links stand in a row on the south edge, each above its PHY pins,
 # with the side margins and the channels between them as planned. A few rows
-# stay below them for the PHY wires.
+# stay below them for the PHY wires. Their left edges lie on the sites and on
+# the vertical pin layer's tracks, so that their pins meet the top's tracks.
+proc common_multiple {a b} {
+  set x $a
+  set y $b
+  while {$y != 0} {
+    set rest [expr {$x % $y}]
+    set x $y
+    set y $rest
+  }
+  return [expr {$a / $x * $b}]
+}
+set track_pitch [[[ord::get_db_tech] findLayer $::env(PIN_LAYER_VERTICAL)] getPitch]
+set grid [ord::dbu_to_microns [common_multiple [[[lindex [$block getRows] 0] getSite] getWidth] $track_pitch]]
+
 set partitions {}
 set partition_bottom [expr {$core_bottom + $::env(PARTITION_LIFT)}]
-set first_left [on_sites [expr {$core_left + $::env(PARTITION_MARGIN)}]]
+set first_left [expr {ceil(($core_left + $::env(PARTITION_MARGIN)) / $grid - 1e-6) * $grid}]
 foreach name $::env(PARTITION_NAMES) {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -40,7 +49,7 @@ foreach name $::env(PARTITION_NAMES) {
 }
 set partition_width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
 set partition_height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
-set pitch [expr {floor(($partition_width + $::env(PARTITION_GAP)) / $site_width + 1e-6) * $site_width}]
+set pitch [expr {floor(($partition_width + $::env(PARTITION_GAP)) / $grid + 1e-6) * $grid}]
 foreach inst $partitions {
   place_block $inst [expr {$first_left + [lsearch $partitions $inst] * $pitch}] $partition_bottom R0
 }
@@ -74,13 +83,15 @@ tapcell -distance $::env(TAP_DISTANCE) \
 
 # TABLE-UPDATE STAGES
 # The first stage sits in the channel between links 0 and 1, the second in the
-# channel between links 2 and 3, away from the crossbar in the strip.
+# channel between links 2 and 3, away from the crossbar in the strip. Each is
+# held to the channel's upper end, level with the bus pins on the west and
+# east edges: anywhere in the channel, a flop could stand 160 um below them.
 foreach stage $::env(TU_STAGE_NAMES) pair {{0 1} {2 3}} {
   set west [[lindex $partitions [lindex $pair 0]] getBBox]
   set east [[lindex $partitions [lindex $pair 1]] getBBox]
   set region [odb::dbRegion_create $block tu_$stage]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+  odb::dbBox_create $region [$west xMax] [expr {[$west yMax] - [microns $::env(TU_STAGE_HEIGHT)]}] [$east xMin] [$west yMax]
   set group [odb::dbGroup_create $region tu_$stage]
   set members 0
   foreach inst [$block getInsts] {

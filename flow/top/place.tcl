@@ -17,66 +17,14 @@ stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_OFFSET) $::env(SCAN_BAN
 build_fanout_tree scan_en $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
 connect_supplies
 
-# PORT FLOPS
-# Every top port has a flop of its own, which goes beside its pin so that the
-# wire across the top gets a whole cycle. They stay there through the
-# timing-driven placement and are legalized with the rest. Flops of a fenced
-# region stay in it.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set inset [microns $::env(PORT_FLOP_INSET)]
-set moved 0
-set port_flops {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0} {
-    continue
-  }
-  set flops {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      set repeater [regexp {^(BUF|INV)} [$master getName]]
-      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
-        if {$pin eq "D" && [$master isSequential] && ![$master isBlock]} {
-          lappend flops $inst
-        } elseif {$repeater} {
-          lappend nets [[$inst findITerm Y] getNet]
-        }
-      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-        if {$pin eq "QN" && [$master isSequential] && ![$master isBlock]} {
-          lappend flops $inst
-        } elseif {$repeater} {
-          lappend nets [[$inst findITerm A] getNet]
-        }
-      }
-    }
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-  foreach flop $flops {
-    if {[$flop getGroup] eq "NULL" && [$flop getPlacementStatus] ne "FIRM"} {
-      $flop setLocation $x $y
-      $flop setPlacementStatus FIRM
-      lappend port_flops $flop
-      incr moved
-    }
-  }
-}
-puts "port flops moved beside their pins: $moved"
-
 # TIMING-DRIVEN PLACEMENT
+# The port flops are left to this placement, which holds them to their port
+# budgets. Fixed on their pins they stacked there and overflowed global
+# routing, and fenced into a band along the edges they still slid towards the
+# middle of the strip, with worse timing.
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 connect_supplies
-foreach flop $port_flops {
-  $flop setPlacementStatus PLACED
-}
 
 require_legal_macros
 require_connected_supplies 0
@@ -86,6 +34,10 @@ report_design_area
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+report_worst_slack -max
+# Only the worst paths are repaired, which keeps the number of changed cells
+# small for the ECO limits.
+repair_timing -setup -repair_tns 0
 connect_supplies
 detailed_placement
 check_placement -verbose
