@@ -127,6 +127,12 @@ set_input_delay {*}$outside -min 0 $rest_inputs
 set_output_delay {*}$outside -max [expr {$rest_share * $period}] $rest_outputs
 set_output_delay {*}$outside -min 0 $rest_outputs
 
+# RESET PINS
+# The plain share gives the resets' launch a clock, so the flow sees their
+# synchronizer inputs constrained; the maximum delay above still bounds them.
+set_input_delay {*}$outside -max [expr {$rest_share * $period}] $resets
+set_input_delay {*}$outside -min 0 $resets
+
 # REGISTER PORT
 # The host's AXI master runs on cfg_clk, so the budget counts from that pin.
 set axi_inputs [get_ports -filter {direction == input} s_axi_*]
