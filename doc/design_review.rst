@@ -1,0 +1,194 @@
+Design review
+=============
+
+This table tracks every fault found by reviewing the architecture and the
+specification, with the fix that went into the design and the test or run
+that must show the fix works. A finding is closed only when its covering run
+has passed.
+
+Findings R1 to R13 come from the review of the architecture plan. S1 to S5
+come from the later review of the specification. Bench runs are named by
+their plusarg (``+test=NAME``). As of this revision only the two Murphi models
+have been run. No bench run and no flow run exists yet, so every one of them
+is marked "not yet run".
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R1
+     - Both receivers are in error abort at once. Each drops the other's
+       StartRetry, ClearErrorAbort is only sent in answer to one, and the
+       link hangs.
+     - high
+     - A receiver in error abort still obeys IRTRY flits with a good CRC.
+       StartRetry and ClearErrorAbort act on a run of two, and StartRetry
+       is repeated after ``cfg_retry_timeout``.
+     - Murphi ``link_messages_two_errors`` (passed). ``+test=errors`` with
+       one corrupted tail each way in the same cycle and a corrupted
+       StartRetry (not yet run).
+   * - R2
+     - Tokens are lost or counted twice across a retry. Replays with fresh
+       RTC lose the tokens of the dropped packets and the link starves.
+       Tokens returned for rewound packets let the host overrun the receive
+       buffer.
+     - high
+     - A retry row holds the packet as first sent, and a replay refreshes
+       only RRP and the CRC. Tokens travel only in sequenced packets,
+       replays are not charged and dropped packets return nothing.
+     - Murphi token-conservation invariant in both models (passed).
+       ``+test=errors`` with many errors each way, ending idle with every
+       token back (not yet run).
+   * - R3
+     - A port accepts work while the logic behind it is in reset, for
+       example a profile write during a core reset, or PHY flits while the
+       host keeps its SEQ and tokens.
+     - high
+     - The register port holds its readies low while the core domain is in
+       reset. A core reset takes the link down and both ends rerun start-up.
+       Minimum reset lengths cover the synchronizers, the reset pipeline and
+       two ``clk_cfg`` cycles.
+     - ``+test=resets``: each domain alone in mid-traffic at minimum length,
+       with a register access and a host packet in the first cycle after
+       release (not yet run).
+   * - R4
+     - The divider flop starts at X, so ``clk_cfg`` and every ``s_axi_*``
+       output stay unknown. A ``clk_cfg`` strobe seen in ``clk_core`` lasts
+       two cycles and acts twice.
+     - high
+     - The divider is cleared only while both resets are asserted. Every
+       partition port is on ``clk_core``, register outputs are retimed at
+       the top and strobes become one-cycle pulses.
+     - ``+test=resets`` in four states on RTL and netlist, and a strobe
+       check at both divider phases (not yet run).
+   * - R5
+     - With 256 rows and an 8-bit pointer a full buffer looks empty, so a
+       full acknowledgement is lost or a stale one frees every row.
+     - medium
+     - At most 255 rows are outstanding, and a response that would exceed
+       this waits.
+     - Murphi ``tx_pipeline`` at a 2-bit pointer (passed). ``+test=errors``
+       holding RRP through 300 one-flit responses, then a full
+       acknowledgement and a StartRetry (not yet run).
+   * - R6
+     - The profile lookup sat in the grant loop, so a link dispatched one
+       search every five cycles.
+     - high
+     - A search's group is a hash of its key, computed in the link. The
+       profile is read after the grant and each input stage keeps its last
+       profile.
+     - ``+test=searches``: back-to-back 2-, 3- and 9-flit searches with one
+       and with random profiles, one link and four (not yet run).
+   * - R7
+     - Flit-pair reads of the receive buffer take five reads for a 9-flit
+       write, so odd-length packets reach only 1.8 flits a cycle.
+     - high
+     - The four regfiles are 64-bit lanes with their own row addresses, so
+       one read returns any four consecutive quarters.
+     - ``+test=writes``: ``rx_flits_per_cycle`` with 3-, 5- and 9-flit
+       writes on one link (not yet run).
+   * - R8
+     - A link of one-flit reads drains one read a cycle while two arrive.
+     - high
+     - None in structure. The crossbar takes one request per link per
+       cycle, which the requirements fix. Each link offers a count per
+       queue so one queue can be granted every cycle, and the specification
+       states the rate by packet length.
+     - ``+test=reads1``: figures for one and four links of one-flit reads,
+       recorded as measured (not yet run).
+   * - R9
+     - When an engine group lowers its ready, about eight committed beats
+       have nowhere to go and are lost.
+     - medium
+     - ``dsp_*`` has a ready that stalls the link's stream, with a 4-entry
+       output skid in each link.
+     - ``+test=ready``: full load with random and bursty group ready, a
+       scoreboard on every beat, beat rate recorded (not yet run).
+   * - R10
+     - A skid depth of two cannot stage a 9-flit response that must leave
+       in five consecutive cycles.
+     - medium
+     - A 256-bit staging register in the framer, and a start rule that
+       waits until the rest of the packet will arrive in time.
+     - ``+test=skid`` at depths 2, 4 and 8 with back-to-back 9-flit
+       responses and host tokens withheld in bursts, checking
+       ``tx_flits_per_cycle`` and gapless packets (not yet run).
+   * - R11
+     - The unregistered path from group 0's response port to link 3 is
+       about 465 um of wire and misses its 50% budget.
+     - medium
+     - Every top-level input and output has a flop beside its pin, so a
+       wire across the top gets a whole cycle.
+     - Placement timing of ``cfe_top`` on the group-0 to link-3 response
+       path at 943 ps (not yet run).
+   * - R12
+     - A profile replica inside the dispatch strip cuts its horizontal
+       routing to about 1,170 tracks against about 1,860 nets.
+     - medium
+     - The replicas stand in the side margins beside links 0 and 3.
+     - Top global-route overflow at the profile replicas (not yet run).
+   * - R13
+     - The SRAM views give 50 ps of hold at every corner, more than a scan
+       flop beside the pin gives at FF.
+     - low
+     - About 900 hold cells per partition are budgeted, with room left
+       beside the macro pins.
+     - FF hold report on macro inputs after the clock tree (not yet run).
+   * - S1
+     - A search after a profile rewrite carries the old parameters, because
+       a link's input stage kept its copy of that profile.
+     - high
+     - A profile write updates both replicas and invalidates every kept
+       copy of that profile and any lookup of it in flight before its write
+       response is given.
+     - ``+test=searches`` with profile rewrites between searches of the
+       same profile on every link (not yet run).
+   * - S2
+     - A corrupted LNG on a packet arriving at a full receive buffer writes
+       over accepted packets that have not been dispatched.
+     - high
+     - A write that would pass the oldest unreclaimed flit makes the packet
+       bad, so it is dropped and retried like a CRC error.
+     - ``+test=errors`` with the buffer held full by a stalled group and a
+       corrupted LNG (not yet run).
+   * - S3
+     - When both resets are applied the divider stops ``clk_cfg``, so a
+       reset synchronized in ``clk_cfg`` may never see a clock edge and the
+       register block is never reset.
+     - high
+     - After release the ``clk_cfg`` domain is held in reset for 8
+       ``clk_cfg`` cycles, counted in ``clk_core``.
+     - ``+test=resets`` with both resets together at minimum length, in
+       four states (not yet run).
+   * - S4
+     - Link ready is only a snapshot, not a reservation, so several groups
+       can aim at one link. One slow host then blocks every group, and
+       read throughput falls short.
+     - medium
+     - Each link returns response credits. Groups request per link, and the
+       top grants one whole response per credit.
+     - ``+test=read`` for ``tx_flits_per_cycle``, and ``+test=ready`` with
+       one host withholding tokens (not yet run).
+   * - S5
+     - Two overlapping requests from one link can hash to different groups
+       and complete out of order.
+     - high
+     - Groups are chosen by 128-byte line, and a request that crosses a
+       line goes out with ``dsp_err`` and is answered with ERR_RS.
+     - ``+test=lines`` with overlapping and line-crossing accesses
+       (not yet run).
+
+Model results
+-------------
+
+The Murphi runs named above are made by ``model/murphi/run.sh``. Their sizes,
+what they leave out and the counterexamples found on the way are in the
+protocol model note.
