@@ -27,8 +27,8 @@ step() {
 step design-lists python3 scripts/gen_design_json.py --check
 
 # DESIGN AND BENCH
-step signoff-link signoff run signoff/cfe_link.toml --only lock,design,bench --out build/signoff-ci/link -j 4
-step signoff-top signoff run signoff/cfe_top.toml --only lock,design,bench --out build/signoff-ci/top -j 4
+step signoff-link signoff run signoff/cfe_link.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/link -j 7
+step signoff-top signoff run signoff/cfe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/top -j 7
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step place-link make ci-place
