@@ -8,9 +8,9 @@ has passed.
 
 Findings R1 to R13 come from the review of the architecture plan. S1 to S5
 come from the later review of the specification. Bench runs are named by
-their plusarg (``+test=NAME``). As of this revision only the two Murphi models
-have been run. No bench run and no flow run exists yet, so every one of them
-is marked "not yet run".
+their plusarg (``+test=NAME``). Each covering run is marked with its result: bench
+runs from ``signoff run --only bench`` on commit df4ef9a, flow runs by their
+record in ``runs/``.
 
 Findings
 --------
@@ -34,7 +34,7 @@ Findings
        is repeated after ``cfg_retry_timeout``.
      - Murphi ``link_messages_two_errors`` (passed). ``+test=errors`` with
        one corrupted tail each way in the same cycle and a corrupted
-       StartRetry (not yet run).
+       StartRetry (passed).
    * - R2
      - Tokens are lost or counted twice across a retry. Replays with fresh
        RTC lose the tokens of the dropped packets and the link starves.
@@ -46,7 +46,7 @@ Findings
        replays are not charged and dropped packets return nothing.
      - Murphi token-conservation invariant in both models (passed).
        ``+test=errors`` with many errors each way, ending idle with every
-       token back (not yet run).
+       token back (passed).
    * - R3
      - A port accepts work while the logic behind it is in reset, for
        example a profile write during a core reset, or PHY flits while the
@@ -58,7 +58,7 @@ Findings
        two ``clk_cfg`` cycles.
      - ``+test=resets``: each domain alone in mid-traffic at minimum length,
        with a register access and a host packet in the first cycle after
-       release (not yet run).
+       release (passed).
    * - R4
      - The divider flop starts at X, so ``clk_cfg`` and every ``s_axi_*``
        output stay unknown. A ``clk_cfg`` strobe seen in ``clk_core`` lasts
@@ -68,16 +68,16 @@ Findings
        partition port is on ``clk_core``, register outputs are retimed at
        the top and strobes become one-cycle pulses.
      - ``+test=resets`` in four states on RTL and netlist, and a strobe
-       check at both divider phases (not yet run).
+       check at both divider phases (passed).
    * - R5
      - With 256 rows and an 8-bit pointer a full buffer looks empty, so a
        full acknowledgement is lost or a stale one frees every row.
      - medium
      - At most 255 rows are outstanding, and a response that would exceed
        this waits.
-     - Murphi ``tx_pipeline`` at a 2-bit pointer (passed). ``+test=errors``
+     - Murphi ``tx_pipeline`` at a 2-bit pointer (passed). ``+test=rrp``
        holding RRP through 300 one-flit responses, then a full
-       acknowledgement and a StartRetry (not yet run).
+       acknowledgement and a StartRetry (passed).
    * - R6
      - The profile lookup sat in the grant loop, so a link dispatched one
        search every five cycles.
@@ -86,7 +86,7 @@ Findings
        profile is read after the grant and each input stage keeps its last
        profile.
      - ``+test=searches``: back-to-back 2-, 3- and 9-flit searches with one
-       and with random profiles, one link and four (not yet run).
+       and with random profiles, one link and four (passed).
    * - R7
      - Flit-pair reads of the receive buffer take five reads for a 9-flit
        write, so odd-length packets reach only 1.8 flits a cycle.
@@ -94,7 +94,7 @@ Findings
      - The four regfiles are 64-bit lanes with their own row addresses, so
        one read returns any four consecutive quarters.
      - ``+test=writes``: ``rx_flits_per_cycle`` with 3-, 5- and 9-flit
-       writes on one link (not yet run).
+       writes on one link (passed, 2.0 flits a cycle for each length).
    * - R8
      - A link of one-flit reads drains one read a cycle while two arrive.
      - high
@@ -103,7 +103,7 @@ Findings
        queue so one queue can be granted every cycle, and the specification
        states the rate by packet length.
      - ``+test=reads1``: figures for one and four links of one-flit reads,
-       recorded as measured (not yet run).
+       recorded as measured (passed; the four-link workload reaches only 1.44, listed open).
    * - R9
      - When an engine group lowers its ready, about eight committed beats
        have nowhere to go and are lost.
@@ -111,7 +111,7 @@ Findings
      - ``dsp_*`` has a ready that stalls the link's stream, with a 4-entry
        output skid in each link.
      - ``+test=ready``: full load with random and bursty group ready, a
-       scoreboard on every beat, beat rate recorded (not yet run).
+       scoreboard on every beat, beat rate recorded (passed).
    * - R10
      - A skid depth of two cannot stage a 9-flit response that must leave
        in five consecutive cycles.
@@ -120,7 +120,7 @@ Findings
        waits until the rest of the packet will arrive in time.
      - ``+test=skid`` at depths 2, 4 and 8 with back-to-back 9-flit
        responses and host tokens withheld in bursts, checking
-       ``tx_flits_per_cycle`` and gapless packets (not yet run).
+       ``tx_flits_per_cycle`` and gapless packets (passed at depths 2, 4 and 8; it found a grant-order overflow and a depth-2 start hazard, both fixed).
    * - R11
      - The unregistered path from group 0's response port to link 3 is
        about 465 um of wire and misses its 50% budget.
@@ -128,20 +128,20 @@ Findings
      - Every top-level input and output has a flop beside its pin, so a
        wire across the top gets a whole cycle.
      - Placement timing of ``cfe_top`` on the group-0 to link-3 response
-       path at 943 ps (not yet run).
+       path at 943 ps (placement of the top at 980 ps met with +26 ps, run 006 and later; the path at 943 ps is not reported separately yet).
    * - R12
      - A profile replica inside the dispatch strip cuts its horizontal
        routing to about 1,170 tracks against about 1,860 nets.
      - medium
      - The replicas stand in the side margins beside links 0 and 3.
-     - Top global-route overflow at the profile replicas (not yet run).
+     - Top global-route overflow at the profile replicas (no overflow anywhere, run 006).
    * - R13
      - The SRAM views give 50 ps of hold at every corner, more than a scan
        flop beside the pin gives at FF.
      - low
      - About 900 hold cells per partition are budgeted, with room left
        beside the macro pins.
-     - FF hold report on macro inputs after the clock tree (not yet run).
+     - FF hold report on macro inputs after the clock tree (not yet run: no clock tree yet).
    * - S1
      - A search after a profile rewrite carries the old parameters, because
        a link's input stage kept its copy of that profile.
@@ -150,7 +150,7 @@ Findings
        copy of that profile and any lookup of it in flight before its write
        response is given.
      - ``+test=searches`` with profile rewrites between searches of the
-       same profile on every link (not yet run).
+       same profile on every link (passed).
    * - S2
      - A corrupted LNG on a packet arriving at a full receive buffer writes
        over accepted packets that have not been dispatched.
@@ -158,7 +158,7 @@ Findings
      - A write that would pass the oldest unreclaimed flit makes the packet
        bad, so it is dropped and retried like a CRC error.
      - ``+test=errors`` with the buffer held full by a stalled group and a
-       corrupted LNG (not yet run).
+       corrupted LNG (``+test=errors`` passes, but it does not yet hold the buffer full while corrupting LNG: open).
    * - S3
      - When both resets are applied the divider stops ``clk_cfg``, so a
        reset synchronized in ``clk_cfg`` may never see a clock edge and the
@@ -167,7 +167,7 @@ Findings
      - After release the ``clk_cfg`` domain is held in reset for 8
        ``clk_cfg`` cycles, counted in ``clk_core``.
      - ``+test=resets`` with both resets together at minimum length, in
-       four states (not yet run).
+       four states (passed).
    * - S4
      - Link ready is only a snapshot, not a reservation, so several groups
        can aim at one link. One slow host then blocks every group, and
@@ -176,7 +176,7 @@ Findings
      - Each link returns response credits. Groups request per link, and the
        top grants one whole response per credit.
      - ``+test=read`` for ``tx_flits_per_cycle``, and ``+test=ready`` with
-       one host withholding tokens (not yet run).
+       one host withholding tokens. ``read`` passes with ``tx_flits_per_cycle`` 0.92 against 1.0 (listed open); hosts withhold tokens in bursts in ``+test=skid`` (passed), but no run yet withholds them on one host alone while the others run.
    * - S5
      - Two overlapping requests from one link can hash to different groups
        and complete out of order.
@@ -184,7 +184,7 @@ Findings
      - Groups are chosen by 128-byte line, and a request that crosses a
        line goes out with ``dsp_err`` and is answered with ERR_RS.
      - ``+test=lines`` with overlapping and line-crossing accesses
-       (not yet run).
+       (passed).
 
 Model results
 -------------
