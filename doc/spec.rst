@@ -150,6 +150,16 @@ received from the host (0 before the first). An inbound RRP acknowledges all
 our rows up to that pointer, which frees them. PRET is sent when RRP has
 changed and no sequenced packet is waiting to go within 8 cycles.
 
+The receiver also checks FRP on every sequenced packet. A packet must move
+FRP forward from the last good FRP by 1 to 127, modulo 256. The host counts
+FRP in a unit of its own (the testbench's host advances it by one per
+sequenced packet), and the check holds for any unit as long as the host keeps
+fewer than 128 units outstanding. An old packet that is replayed a second time
+then lies behind the last good FRP even when its SEQ is the expected one. The
+first sequenced packet after start-up or a restart is checked for SEQ only,
+and its FRP becomes the last good FRP. Our FRP advances by exactly the row
+count of each packet, so the host can check it exactly.
+
 Tokens
 ~~~~~~
 
@@ -176,13 +186,13 @@ Errors and retry
 
 NULL is always one flit and is checked like any other packet, so a corrupted
 NULL is bad. PRET, TRET or IRTRY with a LNG other than 1 is framed by its LNG
-and is bad. A packet is bad when its CRC fails, its SEQ is not the expected one, its LNG
-is 0 or above 9 for a command other than NULL, or its buffer write would pass
-the oldest flit not yet reclaimed (the receive buffer would overflow). A bad
-packet is dropped with every later packet, and the receiver enters error
-abort. Its buffer write pointer is rewound to the start of the bad packet, and
-no token is owed for the dropped flits, because their replays will fill the
-same space.
+and is bad. A packet is bad when its CRC fails, its SEQ is not the expected
+one, its FRP does not move forward as above, its LNG is 0 or above 9 for a
+command other than NULL, or its buffer write would pass the oldest flit not
+yet reclaimed (the receive buffer would overflow). A bad packet is dropped
+with every later packet, and the receiver enters error abort. Its buffer
+write pointer is rewound to the start of the bad packet, and no token is owed
+for the dropped flits, because their replays will fill the same space.
 
 In error abort the receiver treats every flit as a possible one-flit packet
 and acts only on IRTRY flits with a good CRC, ignoring their SEQ. Our
@@ -194,10 +204,27 @@ cycles after the run started, it sends the run again.
 On receiving two consecutive good IRTRY flits with StartRetry set (whether in
 error abort or not), our transmitter finishes the packet in progress, sends a
 run of four IRTRY flits with ClearErrorAbort set, and then replays every
-unacknowledged row from the row that the StartRetry's FRP field names, in
-order, before any new packet. A replayed packet keeps its FRP, SEQ and RTC;
-only RRP and the CRC are refreshed. A StartRetry pointer outside the
-outstanding rows replays nothing.
+unacknowledged row in order, before any new packet. A replayed packet keeps
+its FRP, SEQ and RTC, and only RRP and the CRC are refreshed.
+
+The replay starts at the later of two rows, the one that the StartRetry's FRP
+field names and the ack pointer (the row after the last acknowledged one). A
+stale StartRetry can name a row that acknowledgements have passed by the end
+of the ClearErrorAbort run, and the rows after the ack pointer must still be
+replayed. A StartRetry pointer outside the outstanding rows is taken as
+passed, so the replay starts at the ack pointer and is empty when every row is
+acknowledged. An acknowledgement that arrives during a replay moves the
+replay pointer past the rows it frees, once the packet being replayed has
+ended, and one NULL word is sent while the pointer moves. The replay pointer
+follows acknowledgements a few cycles late, so a packet acknowledged just
+before its turn can still be sent again. The host drops such a packet by its
+FRP check.
+
+A StartRetry pair that arrives during a ClearErrorAbort run or a replay takes
+effect when the flit or packet in progress ends. An IRTRY run in progress is
+always finished. A new ClearErrorAbort run is then sent, and the replay
+restarts from the new pointer. A ClearErrorAbort run that is followed by such
+a new run begins no replay.
 
 Runs of IRTRY flits are counted the same way at both ends. A run is a series
 of good IRTRY flits with the same flag set, with nothing but good NULL flits
@@ -209,9 +236,10 @@ send carries the last good inbound FRP in FRP and RRP.
 
 Our receiver leaves error abort on two consecutive good IRTRY flits with
 ClearErrorAbort set, and then expects the SEQ that follows the last good
-packet. The host behaves the same way. Because a receiver in error abort still
-obeys IRTRY and StartRetry repeats after the time-out, errors in both
-directions at once cannot hang the link.
+packet. A ClearErrorAbort pair received outside error abort is ignored. The
+host behaves the same way. Because a receiver in error abort still obeys
+IRTRY and StartRetry repeats after the time-out, errors in both directions at
+once cannot hang the link.
 
 A StartRetry's FRP is not taken as an acknowledgement. ``sts_replays`` counts
 each replay begun after a ClearErrorAbort run, an empty one included. The

@@ -31,6 +31,7 @@ module ack_tracker (
   output logic        tret_due,
   output logic        replay_active,
   output logic [7:0]  replay_ptr,
+  output logic        replay_skip,     // acknowledged rows lie at the replay pointer
   output logic        rsp_credit
 );
 
@@ -74,21 +75,67 @@ module ack_tracker (
   end
 
   // REPLAY POINTER
-  // A pointer outside the outstanding rows replays nothing.
+  // A replay starts at the later of the StartRetry pointer and the ack
+  // pointer, and a pointer outside the outstanding rows counts as passed.
+  // The StartRetry pointer is measured a cycle ahead, because it holds still
+  // through the ClearErrorAbort run. During a replay the gap holds the replay
+  // pointer less the ack pointer of the cycle before, kept up by the count of
+  // freed rows rather than by a pointer subtractor. A negative gap means that
+  // an acknowledgement has passed the replay pointer. The framer then sends
+  // nothing for a cycle at the end of the packet in progress, while the
+  // pointer jumps to the ack pointer. Only the registered sign steers the
+  // pointer, which keeps the adders off its select.
   logic [7:0] replay_dist;
+  logic [7:0] from_dist;      // StartRetry pointer less the ack pointer
+  logic       from_held;      // StartRetry pointer within the outstanding rows
+  logic [8:0] begin_gap;
+  logic       acked_all;
+  logic [8:0] replay_gap;
+  logic [8:0] gap_now;
+  logic [8:0] gap_step;
+  logic [7:0] replay_inc;
 
   assign replay_dist = replay_from - ack_ptr;
+  assign acked_all   = ack_ptr == wr_ptr;
+  assign begin_gap   = {1'b0, from_dist} - {1'b0, acked_rows};
+  assign replay_skip = replay_gap[8];
+  assign gap_now     = replay_gap - {1'b0, acked_rows};
+  assign gap_step    = replay_gap + 9'd1 - {1'b0, acked_rows};
+  assign replay_inc  = replay_ptr + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_restart) begin
+      from_dist <= '0;
+      from_held <= 1'b0;
+    end else begin
+      from_dist <= replay_dist;
+      from_held <= replay_dist <= outstanding;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_restart) begin
       replay_active <= 1'b0;
       replay_ptr    <= '0;
-    end else if (replay_begin) begin
-      replay_active <= (replay_dist < outstanding);
+      replay_gap    <= '0;
+    end else if (replay_begin && from_held) begin
+      replay_active <= replay_from != wr_ptr;
       replay_ptr    <= replay_from;
+      replay_gap    <= begin_gap;
+    end else if (replay_begin) begin
+      replay_active <= !acked_all;
+      replay_ptr    <= ack_ptr;
+      replay_gap    <= '0;
     end else if (replay_step) begin
-      replay_active <= (replay_ptr + 8'd1) != wr_ptr;
-      replay_ptr    <= replay_ptr + 8'd1;
+      replay_active <= replay_inc != wr_ptr;
+      replay_ptr    <= replay_inc;
+      replay_gap    <= gap_step;
+    end else if (replay_active && replay_skip) begin
+      replay_active <= !acked_all;
+      replay_ptr    <= ack_ptr;
+      replay_gap    <= '0;
+    end else if (replay_active) begin
+      replay_gap    <= gap_now;
     end
   end
 

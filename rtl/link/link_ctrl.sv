@@ -155,6 +155,11 @@ module link_ctrl (
   end
 
   // RETRY REQUESTS
+  // A StartRetry pair taken during a ClearErrorAbort run leaves another run
+  // pending. The run in progress is finished but begins no replay, and the
+  // replay starts after the next run from the newer pointer. A pair taken with
+  // the last flit of the run still lets the replay begin, to keep the hit off
+  // the replay pointer, but the next run holds it back and it is not counted.
   logic       start_pending;   // send a StartRetry run
   logic       clear_pending;   // send a ClearErrorAbort run, then replay
   logic       run_active;
@@ -175,7 +180,7 @@ module link_ctrl (
   assign irtry_req      = link_up && (run_active || start_pending || clear_pending);
   assign irtry_flags_out = (run_active ? run_clear : first_is_clear) ? 4'b0010 : 4'b0001;
   assign timeout_eff    = (timeout_q < 8'd16) ? 8'd16 : timeout_q;
-  assign replay_begin   = run_end && run_clear;
+  assign replay_begin   = run_end && run_clear && !clear_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_restart) begin
@@ -245,7 +250,7 @@ module link_ctrl (
       end
       if (clear_q) begin
         sts_replays <= '0;
-      end else if (replay_begin && (sts_replays != 16'hFFFF)) begin
+      end else if (replay_begin && !start_hit && (sts_replays != 16'hFFFF)) begin
         sts_replays <= sts_replays + 16'd1;
       end
     end

@@ -76,6 +76,7 @@ module rx_check
   logic         abort;
   logic         run;                       // one ClearErrorAbort seen in the current run
   logic [2:0]   expected_seq;
+  logic         frp_known;                 // a good sequenced packet has set last_frp
   logic [8:0]   commit;                    // end of the last good stored packet
   logic         cur_req;                   // packet in progress is stored
   logic [8:0]   cur_start;
@@ -120,6 +121,14 @@ module rx_check
   logic         p0_seqok;
   logic         p1_seqok;
   logic [2:0]   expected1;
+  logic [7:0]   frp_step0;
+  logic [7:0]   frp_step1;
+  logic [7:0]   frp_step01;
+  logic         ahead0;
+  logic         ahead1;
+  logic         ahead01;
+  logic         p0_frpok;
+  logic         p1_frpok;
   logic         good0;
   logic         good1;
   logic         end0;
@@ -167,6 +176,18 @@ module rx_check
   assign room1 = occupancy < 9'd256;
   assign room2 = occupancy < 9'd255;
 
+  // FRP ADVANCE
+  // A sequenced packet must move FRP forward by 1 to 127. A replay repeated
+  // by a stale StartRetry can carry the expected SEQ, but not a forward FRP.
+  // Position 1 is checked against both possible bases in parallel, so the
+  // CRC verdict of position 0 only drives the final select.
+  assign frp_step0 = frp[0] - last_frp;
+  assign frp_step1 = frp[1] - last_frp;
+  assign frp_step01 = frp[1] - frp[0];
+  assign ahead0 = frp_step0 != 8'd0 && !frp_step0[7];
+  assign ahead1 = frp_step1 != 8'd0 && !frp_step1[7];
+  assign ahead01 = frp_step01 != 8'd0 && !frp_step01[7];
+
   // POSITION 0
   assign p0_req = hdr[0] ? !f_ctrl[0] && !f_lngbad[0] : cur_req;
   assign p0_seqd = hdr[0] ? f_seqd[0] : 1'b1;
@@ -177,7 +198,8 @@ module rx_check
   assign store[0] = norm0 && p0_req;
   assign p0_ovf = (!hdr[0] && cur_ovf) || (store[0] && !room1);
   assign p0_seqok = !p0_seqd || seq[0] == expected_seq;
-  assign good0 = ok0 && p0_lenok && p0_seqok && !p0_ovf;
+  assign p0_frpok = !p0_seqd || !frp_known || ahead0;
+  assign good0 = ok0 && p0_lenok && p0_seqok && p0_frpok && !p0_ovf;
   assign end0 = norm0 && tail[0];
   assign bad0 = end0 && !good0;
   assign done0 = end0 && good0;
@@ -195,7 +217,8 @@ module rx_check
   assign p1_ovf = (!hdr[1] && p0_ovf) || (store[1] && !fits1);
   assign expected1 = expected_seq + {2'd0, done0 && p0_seqd};
   assign p1_seqok = !p1_seqd || seq[1] == expected1;
-  assign good1 = ok1 && p1_lenok && p1_seqok && !p1_ovf;
+  assign p1_frpok = !p1_seqd || ((done0 && p0_seqd) ? ahead01 : (!frp_known || ahead1));
+  assign good1 = ok1 && p1_lenok && p1_seqok && p1_frpok && !p1_ovf;
   assign end1 = norm1 && tail[1];
   assign bad1 = end1 && !good1;
   assign done1 = end1 && good1;
@@ -318,11 +341,13 @@ module rx_check
       abort <= 1'b0;
       run <= 1'b0;
       expected_seq <= 3'd0;
+      frp_known <= 1'b0;
       last_frp <= 8'd0;
     end else if (link_restart) begin
       abort <= 1'b0;
       run <= 1'b0;
       expected_seq <= 3'd0;
+      frp_known <= 1'b0;
       last_frp <= 8'd0;
     end else begin
       if (bad_any) begin
@@ -332,6 +357,7 @@ module rx_check
       end
       run <= abort && !exit0 && !exit1 && !bad_any && run1;
       expected_seq <= expected_seq + {2'd0, seqd_good[0]} + {2'd0, seqd_good[1]};
+      frp_known <= frp_known || seqd_good[0] || seqd_good[1];
       last_frp <= frp_next;
     end
   end

@@ -29,6 +29,7 @@ module tx_frame (
   input  logic         tret_due,
   input  logic         replay_active,
   input  logic [7:0]   replay_ptr,
+  input  logic         replay_skip,
   output logic         replay_step,
   output logic         resp_start,
   output logic [3:0]   resp_flits,
@@ -124,9 +125,11 @@ module tx_frame (
       flags      = irtry_flags;
       irtry_take = 1'b1;
     end else if (replay_active) begin
-      kind        = SLOT_REPLAY;
-      last        = look_last;
-      replay_step = 1'b1;
+      if (!replay_skip) begin
+        kind        = SLOT_REPLAY;
+        last        = look_last;
+        replay_step = 1'b1;
+      end
     end else if (resp_ok) begin
       kind       = SLOT_RESP;
       last       = (head_lng == 4'd1);

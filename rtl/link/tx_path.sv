@@ -123,6 +123,7 @@ module tx_path #(
   logic       replay_active;
   logic [7:0] replay_ptr;
   logic       replay_step;
+  logic       replay_skip;
   logic       resp_start;
   logic [3:0] resp_flits;
   logic [2:0] resp_rows;
@@ -158,6 +159,7 @@ module tx_path #(
     .tret_due           (tret_due),
     .replay_active      (replay_active),
     .replay_ptr         (replay_ptr),
+    .replay_skip        (replay_skip),
     .rsp_credit         (rsp_credit)
   );
 
@@ -204,6 +206,7 @@ module tx_path #(
     .tret_due         (tret_due),
     .replay_active    (replay_active),
     .replay_ptr       (replay_ptr),
+    .replay_skip      (replay_skip),
     .replay_step      (replay_step),
     .resp_start       (resp_start),
     .resp_flits       (resp_flits),
