@@ -152,6 +152,7 @@ module cfe_engine_group #(
         burst_left--;
         return burst_on;
       end
+      3: return 0;
       default: return 1;
     endcase
   endfunction

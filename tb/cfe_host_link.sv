@@ -28,9 +28,15 @@ module cfe_host_link #(
   // START-UP
   state_e state;
   bit     lost;              // the link was reset, requests are not recorded
+  int     core_low;          // cycles the core reset has been low
   int     init_run;
   int     init_ack_seen;
   bit     init_ack;
+  bit     strict;            // every word must be NULL or Init until the link is up
+  longint init_entered;
+  longint init_sent;         // cycle of our first Init word, -1 before
+  longint init_ack_sent;     // cycle of our first Init word with InitAck, -1 before
+  int     init_gap;          // 1: restarted by us, 2: one NULL word due
 
   // TRANSMIT
   logic [127:0] tx_flit[$];
@@ -52,10 +58,18 @@ module cfe_host_link #(
   logic [7:0]   held_rrp;
   bit           clear_run_due;
   logic [7:0]   clear_pointer;
+  logic [7:0]   clear_end;
+  bit           clear_forced;      // replay the recorded rows even if acknowledged
+  longint       answer_due[$];     // delayed answers to StartRetry pairs
+  logic [7:0]   answer_pointer[$];
+  logic [7:0]   answer_end[$];
+  longint       stale_due;
+  logic [7:0]   stale_pointer;
   bit           retry_run_due;
   longint       retry_run_cycle;
   bit           replaying;
   logic [7:0]   replay_slot;
+  logic [7:0]   replay_end;
   bit           corrupt_now;
   bit           tail_in_word;
   longint       last_sent;
@@ -69,6 +83,7 @@ module cfe_host_link #(
 
   // RECEIVE
   bit           rx_abort;
+  longint       abort_cycle;
   bit           rx_in_packet;
   flits_t       rx_flits;
   int           rx_have;
@@ -165,6 +180,14 @@ module cfe_host_link #(
     init_run = 0;
     init_ack_seen = 0;
     init_ack = 0;
+    init_entered = cycle;
+    init_sent = -1;
+    init_ack_sent = -1;
+    init_gap = 0;
+    answer_due.delete();
+    answer_pointer.delete();
+    answer_end.delete();
+    stale_due = -1;
     st_up[LINK] = 0;
     st_restarts[LINK]++;
     drop_tags();
@@ -186,9 +209,15 @@ module cfe_host_link #(
     last_rrp_sent = 0;
     holding = 0;
     clear_run_due = 0;
+    clear_forced = 0;
+    answer_due.delete();
+    answer_pointer.delete();
+    answer_end.delete();
+    stale_due = -1;
     retry_run_due = 0;
     replaying = 0;
     corrupt_now = 0;
+    strict = 0;
     rx_abort = 0;
     rx_in_packet = 0;
     rx_seq = 0;
@@ -208,6 +237,9 @@ module cfe_host_link #(
     init_run = 0;
     init_ack_seen = 0;
     init_ack = 0;
+    init_entered = 0;
+    init_sent = -1;
+    init_ack_sent = -1;
     sent_requests = 0;
     last_sent = 0;
     link_run_cycle = 0;
@@ -231,6 +263,8 @@ module cfe_host_link #(
     st_wait_tags[LINK] = 0;
     st_injected_rx[LINK] = 0;
     st_retry_runs[LINK] = 0;
+    st_retry_pairs[LINK] = 0;
+    st_dup_dropped[LINK] = 0;
     st_replays_seen[LINK] = 0;
     st_last_packet[LINK] = 0;
   endfunction
@@ -238,6 +272,7 @@ module cfe_host_link #(
   // RECEIVE
   function automatic void enter_abort();
     rx_abort = 1;
+    abort_cycle = cycle;
     rx_in_packet = 0;
     retry_run_due = 1;
     start_retry_run = 0;
@@ -263,8 +298,9 @@ module cfe_host_link #(
   function automatic void irtry_flags(logic [127:0] f);
     logic [3:0] flg = f[TAIL_FLG_LSB +: 4];
     if (flg[FLG_INIT]) begin
-      if (!lost) fail($sformatf("link %0d restarted while up", LINK));
+      if (!host_restart_ok[LINK]) fail($sformatf("link %0d restarted while up", LINK));
       enter_init();
+      strict = 1;
       return;
     end
     if (f[TAIL_SEQ_LSB +: 3] != 0 || f[TAIL_RTC_LSB +: 5] != 0)
@@ -289,9 +325,23 @@ module cfe_host_link #(
         if (!in_window(f[TAIL_FRP_LSB +: 8]))
           fail($sformatf("link %0d: StartRetry names %0d outside rows %0d..%0d", LINK,
                          f[TAIL_FRP_LSB +: 8], ack_slot, next_slot));
-        clear_run_due = 1;
-        clear_pointer = f[TAIL_FRP_LSB +: 8];
-        replaying = 0;
+        if (host_expect_pointer[LINK] >= 0) begin
+          if (f[TAIL_FRP_LSB +: 8] != 8'(host_expect_pointer[LINK]))
+            fail($sformatf("link %0d: StartRetry names %0d, the last good FRP is %0d", LINK,
+                           f[TAIL_FRP_LSB +: 8], host_expect_pointer[LINK]));
+          host_expect_pointer[LINK] = -1;
+        end
+        st_retry_pairs[LINK]++;
+        if (host_answer_delay[LINK] > 0) begin
+          answer_due.push_back(cycle + host_answer_delay[LINK]);
+          answer_pointer.push_back(f[TAIL_FRP_LSB +: 8]);
+          answer_end.push_back(next_slot);
+        end else begin
+          clear_run_due = 1;
+          clear_forced = 0;
+          clear_pointer = f[TAIL_FRP_LSB +: 8];
+          replaying = 0;
+        end
       end
     end else if (flg[FLG_CLEAR_ABORT]) begin
       start_retry_run = 0;
@@ -396,6 +446,12 @@ module cfe_host_link #(
       if (rewind_row == rewind_end) rewinding = 0;
       return;
     end
+    // A replay after a stale StartRetry may repeat packets already taken.
+    if (host_dup_ok[LINK] && (8'(tail[15:8] - rx_frp) == 0 || 8'(tail[15:8] - rx_frp) > 127)) begin
+      st_dup_dropped[LINK]++;
+      enter_abort();
+      return;
+    end
     if (tail[18:16] != rx_seq) begin
       fail($sformatf("link %0d: SEQ %0d, expected %0d (packet %h)", LINK, tail[18:16], rx_seq, hdr));
       enter_abort();
@@ -419,34 +475,60 @@ module cfe_host_link #(
     if (tokens > HOST_GRANT) fail($sformatf("link %0d returned %0d tokens of 256", LINK, tokens));
     take_rrp(tail[7:0]);
     case (cmd)
-      CMD_TRET: if (n != 1) fail($sformatf("link %0d: TRET of %0d flits", LINK, n));
+      CMD_TRET: begin
+        if (n != 1) fail($sformatf("link %0d: TRET of %0d flits", LINK, n));
+        if (tail[23:19] == 0) fail($sformatf("link %0d: TRET returns no tokens", LINK));
+      end
       CMD_RD_RS, CMD_WR_RS, CMD_SRCH_RS, CMD_ERR_RS: response(hdr, n);
       default: fail($sformatf("link %0d: unexpected command in %h", LINK, hdr));
     endcase
   endfunction
 
+  function automatic bit good_init(logic [127:0] f);
+    flits_t one = '0;
+    one[127:0] = f;
+    return f[5:0] == CMD_IRTRY && f[9:6] == 1 && f[TAIL_FLG_LSB + FLG_INIT] &&
+           packet_crc(one, 1) == f[127:96];
+  endfunction
+
+  function automatic void link_up_seen();
+    if (init_ack_seen < 8)
+      fail($sformatf("link %0d came up after sending %0d InitAck flits", LINK, init_ack_seen));
+    if (init_ack_sent < 0 || cycle < init_ack_sent + 2)
+      fail($sformatf("link %0d came up before it received InitAck", LINK));
+    enter_up();
+  endfunction
+
   function automatic void startup_receive(logic [255:0] w);
+    // Once the link is quiet or sends Init, it sends nothing else until it is up.
+    // The reset reaches the link some cycles after it falls.
+    if (w === '0 && core_low >= 12 && (lost || state == H_DOWN)) strict = 1;
+    if (good_init(w[127:0])) strict = 1;
+    if (strict && w !== '0 && !(good_init(w[127:0]) && w[255:128] === '0) &&
+        !(state == H_INIT && init_ack_seen >= 2))
+      fail($sformatf("link %0d sends %h in start-up", LINK, w));
+    if (good_init(w[127:0]) && w[TAIL_FLG_LSB + FLG_INIT_ACK] &&
+        (state != H_INIT || init_sent < 0 || cycle < init_sent + 2))
+      fail($sformatf("link %0d sets InitAck before it received Init", LINK));
     for (int p = 0; p < 2; p++) begin
       logic [127:0] f = w[128*p +: 128];
-      flits_t one = '0;
-      one[127:0] = f;
       if (f == '0) continue;
-      if (f[5:0] == CMD_IRTRY && f[9:6] == 1 && f[TAIL_FLG_LSB + FLG_INIT] &&
-          packet_crc(one, 1) == f[127:96]) begin
+      if (good_init(f)) begin
         if (state != H_INIT) enter_init();
+        if (init_gap == 1) init_gap = 2;
         init_run++;
-        if (init_run >= 2) init_ack = 1;
+        if (init_run >= 2 && cycle - init_entered >= host_ack_delay[LINK]) init_ack = 1;
         if (f[TAIL_FLG_LSB + FLG_INIT_ACK]) init_ack_seen++;
       end else begin
         init_run = 0;
         if (state == H_INIT && p == 0 && init_ack_seen >= 2) begin
-          enter_up();
+          link_up_seen();
           normal_receive(w);
           return;
         end
       end
     end
-    if (state == H_INIT && w[127:0] == '0 && init_ack_seen >= 2) enter_up();
+    if (state == H_INIT && w[127:0] == '0 && init_ack_seen >= 2) link_up_seen();
   endfunction
 
   function automatic void normal_receive(logic [255:0] w);
@@ -581,6 +663,7 @@ module cfe_host_link #(
     if (host_corrupt_tx[LINK] > 0) begin
       host_corrupt_tx[LINK]--;
       mark |= MARK_CORRUPT;
+      if (host_expect_pointer[LINK] == -2) host_expect_pointer[LINK] = int'(next_slot);
       if (host_measure[LINK]) begin
         mark |= MARK_BAD_TAIL;
         host_measure[LINK] = 0;
@@ -613,7 +696,7 @@ module cfe_host_link #(
   function automatic bit token_return();
     flits_t f = '0;
     int avail = withholding ? 0 : owed;
-    if (avail == 0 || slots_used() >= 255) return 0;
+    if (avail == 0 || slots_used() >= 255 || host_quiet[LINK]) return 0;
     if (avail < 8 && cycle - owed_since < 16) return 0;
     f[63:0] = make_header(CMD_TRET, 4'd1, 9'd0, 34'd0, 8'd0);
     send_sequenced(f, 1, 0, 0);
@@ -631,6 +714,14 @@ module cfe_host_link #(
   endfunction
 
   function automatic bit add_packet();
+    if (state == H_INIT && init_gap == 2 && tx_flit.size() == 0) begin
+      tx_flit.push_back('0);
+      tx_flit.push_back('0);
+      tx_mark.push_back(0);
+      tx_mark.push_back(0);
+      init_gap = 0;
+      return 1;
+    end
     if (state == H_INIT) begin
       tx_flit.push_back(irtry_flit(init_ack ? 4'b1100 : 4'b0100, 8'd0));
       tx_mark.push_back(0);
@@ -640,16 +731,45 @@ module cfe_host_link #(
       for (int i = 0; i < 4; i++) push_packet(irtry_flit(4'b0010, 8'd0), 1, 0, 0);
       clear_run_due = 0;
       replay_slot = clear_pointer;
-      replaying = in_window(clear_pointer) && clear_pointer != next_slot;
+      if (clear_forced) begin
+        replay_end = clear_end;
+        replaying = clear_pointer != clear_end;
+        // A PRET in position 0 puts the first replayed packet in position 1.
+        if (host_replay_lead[LINK]) begin
+          flits_t f = '0;
+          if (tx_flit.size() % 2 == 1) begin
+            tx_flit.push_back('0);
+            tx_mark.push_back(0);
+          end
+          f[63:0] = make_header(CMD_PRET, 4'd1, 9'd0, 34'd0, 8'd0);
+          f[127:64] = make_tail(rrp_now(), 8'd0, 3'd0, 5'd0, 4'd0);
+          last_rrp_sent = rrp_now();
+          push_packet(seal(f, 1), 1, 0, 0);
+        end
+      end else begin
+        replay_end = next_slot;
+        replaying = in_window(clear_pointer) && clear_pointer != next_slot;
+      end
       return 1;
     end
-    if (retry_run_due) begin
+    if (retry_run_due && cycle >= abort_cycle + host_retry_delay[LINK]) begin
       for (int i = 0; i < 4; i++)
         push_packet(irtry_flit(4'b0001, rx_frp), 1, (i == 1 && host_corrupt_run[LINK]) ? MARK_CORRUPT : 0, 0);
       host_corrupt_run[LINK] = 0;
       retry_run_due = 0;
       retry_run_cycle = cycle;
       st_retry_runs[LINK]++;
+      if (host_stale_retry[LINK] > 0) begin
+        stale_due = cycle + host_stale_retry[LINK];
+        stale_pointer = rx_frp;
+        host_stale_retry[LINK] = 0;
+      end
+      return 1;
+    end
+    // A repeat of our StartRetry run that reaches the link after its answer.
+    if (stale_due >= 0 && cycle >= stale_due) begin
+      for (int i = 0; i < 4; i++) push_packet(irtry_flit(4'b0001, stale_pointer), 1, 0, 0);
+      stale_due = -1;
       return 1;
     end
     if (host_force_retry[LINK]) begin
@@ -673,7 +793,16 @@ module cfe_host_link #(
     if (replaying) begin
       resend(replay_slot);
       replay_slot = replay_slot + 1;
-      if (replay_slot == next_slot) replaying = 0;
+      if (replay_slot == replay_end) replaying = 0;
+      return 1;
+    end
+    if (host_null_bad[LINK] && directed[LINK].size() > 0 && tx_flit.size() == 0) begin
+      logic [127:0] f = '0;
+      f[TAIL_CRC_LSB + 3] = 1'b1;
+      tx_flit.push_back(f);
+      tx_mark.push_back(0);
+      host_null_bad[LINK] = 0;
+      if (host_expect_pointer[LINK] == -2) host_expect_pointer[LINK] = int'(next_slot);
       return 1;
     end
     if (new_request()) return 1;
@@ -714,6 +843,7 @@ module cfe_host_link #(
       end
       if (m & MARK_CORRUPT) begin
         f[TAIL_CRC_LSB + 3] ^= 1'b1;
+        if (host_corrupt_rrp[LINK] && (m & MARK_REQUEST)) f[TAIL_RRP_LSB + 7] ^= 1'b1;
         st_injected_tx[LINK]++;
       end
       if (m & MARK_BAD_TAIL) begin
@@ -725,6 +855,10 @@ module cfe_host_link #(
         measure_start = cycle;
       end
       if (m & MARK_REQUEST) st_req_flits[LINK]++;
+      if (state == H_INIT && f[5:0] == CMD_IRTRY && f[TAIL_FLG_LSB + FLG_INIT]) begin
+        if (init_sent < 0) init_sent = cycle;
+        if (f[TAIL_FLG_LSB + FLG_INIT_ACK] && init_ack_sent < 0) init_ack_sent = cycle;
+      end
       if (!(f[5:0] == CMD_IRTRY && f[TAIL_FLG_LSB + FLG_INIT])) last_sent = cycle;
       w[128*p +: 128] = f;
     end
@@ -732,7 +866,11 @@ module cfe_host_link #(
   endfunction
 
   // CYCLE
+  int init_gap_on;
+
   initial begin
+    core_low = 0;
+    if (!$value$plusargs("host_init_gap=%d", init_gap_on)) init_gap_on = 1;
     reset_host();
     phy_to_link = '0;
   end
@@ -742,6 +880,7 @@ module cfe_host_link #(
   // next one. Driving on the edge itself races the link's gated clocks.
   always @(posedge clk) begin
     #(DRIVE_DELAY);
+    core_low = core_rst_n ? 0 : core_low + 1;
     if (!core_rst_n && state == H_UP && !lost) begin
       lost = 1;
       st_up[LINK] = 0;
@@ -766,6 +905,20 @@ module cfe_host_link #(
       withheld = 0;
     end
 
+    if (host_restart[LINK] && state == H_UP && !lost) begin
+      host_restart[LINK] = 0;
+      enter_init();
+      init_gap = init_gap_on;
+    end
+    if (answer_due.size() > 0 && cycle >= answer_due[0]) begin
+      clear_run_due = 1;
+      clear_forced = 1;
+      clear_pointer = answer_pointer.pop_front();
+      clear_end = answer_end.pop_front();
+      void'(answer_due.pop_front());
+      replaying = 0;
+    end
+
     fill();
     if (state == H_UP && !lost) normal_receive(phy_from_link);
     else startup_receive(phy_from_link);
@@ -781,6 +934,7 @@ module cfe_host_link #(
     st_abort[LINK] = rx_abort;
     st_unacked[LINK] = slots_used();
     st_busy[LINK] = replaying || rewinding || clear_run_due || retry_run_due || rx_abort ||
+                    answer_due.size() > 0 || stale_due >= 0 ||
                     host_force_retry[LINK] || tx_flit.size() > 0 || measure_kind != 0 ||
                     cycle - last_sent < 48;
     st_rows_held[LINK] = int'(8'(rx_frp - rrp_now()));

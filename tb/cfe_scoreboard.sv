@@ -72,6 +72,18 @@ package cfe_scoreboard;
   int  host_limit[4];            // stop after this many requests (0: no limit)
   int  host_window[4];           // most requests outstanding (0: every tag)
   int  host_deaf[4];             // StartRetry runs from the link to ignore
+  bit  host_restart[4];          // send Init without InitAck while up
+  bit  host_restart_ok[4];       // the link may restart while up
+  int  host_ack_delay[4];        // cycles into start-up before InitAck is sent
+  int  host_answer_delay[4];     // cycles before a StartRetry pair is answered
+  bit  host_replay_lead[4];      // a PRET ahead of each late replay
+  int  host_stale_retry[4];      // repeat the next own StartRetry run this many cycles later
+  int  host_retry_delay[4];      // cycles in error abort before our StartRetry run
+  bit  host_dup_ok[4];           // replayed packets behind the last good FRP are dropped
+  bit  host_quiet[4];            // no TRET
+  bit  host_null_bad[4];         // a corrupted NULL ahead of the next directed request
+  bit  host_corrupt_rrp[4];      // corrupted requests also carry a wrong RRP
+  int  host_expect_pointer[4];   // FRP that the next StartRetry pair must name (-1: any)
 
   // HOST FIGURES
   bit     st_up[4];
@@ -97,11 +109,13 @@ package cfe_scoreboard;
   int     st_last_frp[4];
   int     st_unacked[4];         // our rows the link has not acknowledged
   int     st_retry_gap[4];       // cycles between the last two StartRetry runs of the link
+  int     st_retry_pairs[4];     // StartRetry pairs from the link acted on
+  int     st_dup_dropped[4];     // replayed packets dropped as duplicates
   longint st_wait_tokens[4];     // requests held back for tokens
   longint st_wait_tags[4];       // held back for tags, the window or retry slots
 
   // ENGINE GROUP KNOBS AND FIGURES
-  int     eg_ready_mode[4];      // 0 always, 1 random, 2 bursty
+  int     eg_ready_mode[4];      // 0 always, 1 random, 2 bursty, 3 never
   int     eg_ready_pct[4];
   int     eg_stall_pct[4];       // response beats held back
   longint eg_beats[4];
@@ -132,6 +146,18 @@ package cfe_scoreboard;
       host_limit[l] = 0;
       host_window[l] = 0;
       host_deaf[l] = 0;
+      host_restart[l] = 0;
+      host_restart_ok[l] = 0;
+      host_ack_delay[l] = 0;
+      host_answer_delay[l] = 0;
+      host_replay_lead[l] = 0;
+      host_stale_retry[l] = 0;
+      host_retry_delay[l] = 0;
+      host_dup_ok[l] = 0;
+      host_quiet[l] = 0;
+      host_null_bad[l] = 0;
+      host_corrupt_rrp[l] = 0;
+      host_expect_pointer[l] = -1;
       directed[l].delete();
       eg_ready_mode[l] = 0;
       eg_ready_pct[l] = 100;

@@ -327,8 +327,16 @@ module cfe_tb;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
   end
 
+  bit trace_links;
+
+  initial trace_links = $test$plusargs("trace_links");
+
   always @(posedge clk_core)
-    if (cycle >= trace_from && cycle <= trace_to)
+    if (trace_links && cycle >= trace_from && cycle <= trace_to)
+      #(2 * DRIVE_DELAY) $display("%0d tx %h %h %h %h", cycle, phy_tx[0], phy_tx[1], phy_tx[2], phy_tx[3]);
+
+  always @(posedge clk_core)
+    if (!trace_links && cycle >= trace_from && cycle <= trace_to)
       #(2 * DRIVE_DELAY) $display("%0d rst %b%b cfg_clk %b ar %b%b r %b aw %b%b %h w %b%b b %b%b up %b%b%b%b req %b%b%b%b/%b%b%b%b rsp %h%h%h%h/%h%h%h%h beat %b%b%b%b/%b%b%b%b tx0 %h rx0 %h", cycle,
                rst_core_n, rst_cfg_n, cfg_clk, arvalid, arready, rvalid, awvalid, awready, awaddr, wvalid, wready,
                bvalid, bready, st_up[0], st_up[1], st_up[2], st_up[3],
@@ -587,7 +595,7 @@ module cfe_tb;
 
   task automatic test_retry();
     int worst = 0;
-    int timeouts[3] = '{32, 100, 5};
+    int timeouts[4] = '{0, 32, 100, 5};   // 0: the register's reset value, never written
     directed_t d;
     drain();
     // bad tail on an idle link
@@ -645,7 +653,7 @@ module cfe_tb;
     drain();
     // StartRetry runs repeat after RETRY_TIMEOUT (16 at least) while unanswered
     foreach (timeouts[i]) begin
-      reg_write(REG_RETRY_TIMEOUT, timeouts[i]);
+      if (timeouts[i] != 0) reg_write(REG_RETRY_TIMEOUT, timeouts[i]);
       cycles(20);
       for (int l = 0; l < 4; l++) begin
         d.cmd = CMD_WR32;
@@ -658,10 +666,10 @@ module cfe_tb;
       end
       drain();
       for (int l = 0; l < 4; l++) begin
-        int want = timeouts[i] < 16 ? 16 : timeouts[i];
+        int want = timeouts[i] == 0 ? 64 : timeouts[i] < 16 ? 16 : timeouts[i];
         $display("link %0d: StartRetry repeated after %0d cycles at RETRY_TIMEOUT %0d", l,
-                 st_retry_gap[l], timeouts[i]);
-        if (st_retry_gap[l] < want || st_retry_gap[l] > want + 8)
+                 st_retry_gap[l], want);
+        if (st_retry_gap[l] != want + 1)
           fail($sformatf("link %0d: StartRetry repeated after %0d cycles, timeout %0d", l,
                          st_retry_gap[l], want));
       end
@@ -708,6 +716,120 @@ module cfe_tb;
     for (int l = 0; l < 4; l++) begin
       reg_expect(REG_RX_ERRORS + 12'(32 * l), 0, 32'hFFFF);
       reg_expect(REG_REPLAYS + 12'(32 * l), 0, 32'hFFFF);
+    end
+    bad_words();
+    repeated_start_retry();
+    stale_start_retry();
+    end_checks();
+  endtask
+
+  function automatic directed_t read32();
+    directed_t d;
+    d.cmd = CMD_RD32;
+    d.lng = 0;
+    d.adrs = {$urandom(), 2'b00} & ~34'h1F;
+    d.prf = 0;
+    return d;
+  endfunction
+
+  function automatic void pointers_named(string what);
+    for (int l = 0; l < 4; l++)
+      if (host_expect_pointer[l] != -1) begin
+        fail($sformatf("link %0d: no StartRetry after %s", l, what));
+        host_expect_pointer[l] = -1;
+      end
+  endfunction
+
+  // A bad packet in flit position 0 drops the packet in position 1 of the
+  // same word. The receive error counters start at 0.
+  task automatic bad_words();
+    logic [31:0] value;
+    for (int l = 0; l < 4; l++) begin
+      host_null_bad[l] = 1;
+      host_expect_pointer[l] = -2;
+      directed[l].push_back(read32());
+    end
+    drain();
+    pointers_named("a corrupted NULL");
+    // the bad read also carries an RRP beyond every row, which must not act
+    for (int l = 0; l < 4; l++) begin
+      host_corrupt_tx[l] = 1;
+      host_corrupt_rrp[l] = 1;
+      host_expect_pointer[l] = -2;
+      directed[l].push_back(read32());
+      directed[l].push_back(read32());
+    end
+    drain();
+    pointers_named("a corrupted read");
+    for (int l = 0; l < 4; l++) host_corrupt_rrp[l] = 0;
+    for (int l = 0; l < 4; l++) begin
+      reg_read(REG_RX_ERRORS + 12'(32 * l), value);
+      if (value[15:0] != 2)
+        fail($sformatf("link %0d: RX_ERRORS %0d after two bad packets", l, value[15:0]));
+    end
+  endtask
+
+  // Protocol model, duplicate acceptance: our time-out repeats StartRetry
+  // before the host answers, and the host replays the same eight reads twice.
+  // In the second round a PRET leads each replay, so the repeated first read
+  // comes in flit position 1.
+  task automatic repeated_start_retry();
+    logic [31:0] value;
+    int pairs[4];
+    for (int lead = 0; lead < 2; lead++) begin
+      reg_write(REG_COUNTER_CLEAR, 32'hF);
+      reg_write(REG_RETRY_TIMEOUT, 32'd16);
+      for (int l = 0; l < 4; l++) begin
+        pairs[l] = st_retry_pairs[l];
+        host_quiet[l] = 1;
+        host_answer_delay[l] = 20;
+        host_replay_lead[l] = lead;
+        host_corrupt_tx[l] = 1;
+        for (int i = 0; i < 8; i++) directed[l].push_back(read32());
+      end
+      cycles(200);
+      for (int l = 0; l < 4; l++) begin
+        host_quiet[l] = 0;
+        host_answer_delay[l] = 0;
+        host_replay_lead[l] = 0;
+      end
+      drain();
+      reg_write(REG_RETRY_TIMEOUT, 32'h40);
+      for (int l = 0; l < 4; l++) begin
+        $display("link %0d: %0d StartRetry pairs for a corrupted read and a repeated replay", l,
+                 st_retry_pairs[l] - pairs[l]);
+        reg_read(REG_RX_ERRORS + 12'(32 * l), value);
+        if (value[15:0] != 2)
+          fail($sformatf("link %0d: RX_ERRORS %0d after a corrupted read and a repeated replay", l,
+                         value[15:0]));
+        if (st_retry_pairs[l] - pairs[l] < 3)
+          fail($sformatf("link %0d: no retry after the repeated replay", l));
+      end
+    end
+  endtask
+
+  // Protocol model, stale StartRetry: the host repeats its StartRetry run 16
+  // cycles after the first while it acknowledges the replay, so the second run
+  // names rows already acknowledged. Every dropped response must still come.
+  task automatic stale_start_retry();
+    for (int l = 0; l < 4; l++) begin
+      host_dup_ok[l] = 1;
+      host_retry_delay[l] = 30;
+      traffic(l, '{K_RD32, K_WR32});
+    end
+    for (int round = 0; round < 4; round++) begin
+      cycles(150);
+      for (int l = 0; l < 4; l++) begin
+        host_corrupt_rx[l] = 1;
+        host_stale_retry[l] = 16;
+      end
+    end
+    cycles(200);
+    drain();
+    for (int l = 0; l < 4; l++) begin
+      $display("link %0d: %0d replayed packets dropped as duplicates", l, st_dup_dropped[l]);
+      host_dup_ok[l] = 0;
+      host_retry_delay[l] = 0;
     end
   endtask
 
@@ -840,6 +962,14 @@ module cfe_tb;
     issue_total = 0;
     measure("bursty ready", '{0, 1, 2, 3}, 200, 1500, rx, tx);
     $display("bursty ready: %0.3f beats a cycle, peak %0d", real'(issue_total) / 1700.0, issue_peak);
+    // one group stalled while the others run
+    for (int g = 0; g < 4; g++) eg_ready_mode[g] = 0;
+    for (int g = 1; g < 4; g += 2) begin
+      eg_ready_mode[g] = 3;
+      cycles(300);
+      eg_ready_mode[g] = 0;
+      cycles(100);
+    end
     drain();
     end_checks();
   endtask
@@ -970,6 +1100,104 @@ module cfe_tb;
     cycles(300);
     drain();
     end_checks();
+    link_restarts();
+    timeout_after_reset();
+    drain();
+    end_checks();
+  endtask
+
+  task automatic wait_restarted(int restarts[4]);
+    longint start = cycle;
+    for (int l = 0; l < 4; l++)
+      while (st_restarts[l] == restarts[l]) begin
+        @(posedge clk_core);
+        if (cycle - start > 500) begin
+          fail($sformatf("link %0d did not restart", l));
+          return;
+        end
+      end
+  endtask
+
+  // LINK_CTRL low then high restarts every link, and so does a host that sends
+  // Init while up. The hosts hold InitAck back for 60 cycles each time.
+  task automatic link_restarts();
+    int restarts[4];
+    for (int l = 0; l < 4; l++) begin
+      host_restart_ok[l] = 1;
+      host_ack_delay[l] = 60;
+      restarts[l] = st_restarts[l];
+    end
+    $display("%0d: links disabled", cycle);
+    reg_write(REG_LINK_CTRL, 32'h0);
+    cycles(40);
+    for (int l = 0; l < 4; l++) reg_expect(REG_LINK_STATUS + 12'(32 * l), 0, 32'h1);
+    reg_write(REG_LINK_CTRL, 32'hF);
+    wait_restarted(restarts);
+    wait_until_up();
+    for (int l = 0; l < 4; l++) begin
+      host_restart_ok[l] = 0;
+      traffic(l, '{K_RD32, K_WR32, K_WR64, K_SRCH32});
+    end
+    cycles(300);
+    drain();
+    end_checks();
+    for (int l = 0; l < 4; l++) begin
+      restarts[l] = st_restarts[l];
+      host_restart[l] = 1;
+    end
+    $display("%0d: hosts restart", cycle);
+    wait_restarted(restarts);
+    wait_until_up();
+    for (int l = 0; l < 4; l++) traffic(l, '{K_RD32, K_WR32, K_WR64, K_SRCH32});
+    cycles(300);
+    drain();
+    end_checks();
+    for (int l = 0; l < 4; l++) host_ack_delay[l] = 0;
+  endtask
+
+  // A core reset while the register block is held in reset: the links run
+  // with the reset value of RETRY_TIMEOUT (64) until the register block is
+  // released.
+  task automatic timeout_after_reset();
+    reg_write(REG_RETRY_TIMEOUT, 32'h40);
+    $display("%0d: core reset inside a register-block reset", cycle);
+    align_cfg(0);
+    rst_cfg_n = 0;
+    cfg_reset_since = cycle;
+    u_axi.idle();
+    cycles(30);
+    #0.3;
+    rst_core_n = 0;
+    core_reset_since = cycle;
+    repeat (16) @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1;
+    core_reset_since = -1;
+    core_release = cycle;
+    wait_until_up();
+    for (int l = 0; l < 4; l++) begin
+      directed_t d;
+      d.cmd = CMD_WR32;
+      d.lng = 0;
+      d.adrs = 34'h4000;
+      d.prf = 0;
+      host_deaf[l] = 1;
+      host_corrupt_tx[l] = 1;
+      directed[l].push_back(d);
+    end
+    drain();
+    for (int l = 0; l < 4; l++) begin
+      $display("link %0d: StartRetry repeated after %0d cycles with RETRY_TIMEOUT in reset", l,
+               st_retry_gap[l]);
+      if (st_retry_gap[l] != 65)
+        fail($sformatf("link %0d: StartRetry repeated after %0d cycles, timeout 64", l, st_retry_gap[l]));
+    end
+    @(posedge clk_core);
+    #0.3;
+    rst_cfg_n = 1;
+    cfg_reset_since = -1;
+    cycles(60);
+    check_reset_values(0);
   endtask
 
   task automatic test_lines();
