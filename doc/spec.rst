@@ -127,6 +127,16 @@ the link is up means that the host restarted: the link drops back to start-up
 (its retry buffer and queues are emptied as by a reset of the link state,
 packets already queued for dispatch are still dispatched).
 
+Init flits are not counted as IRTRY runs, so the rule that a run acts once
+does not apply to them. The start-up conditions count every good Init flit
+received while the link is down with ``cfg_enable`` high, starting afresh
+each time the link enters start-up. Two good flits with the flags in question
+are consecutive when they arrive in one PHY word or in the words of successive
+cycles, with no good IRTRY flit that lacks those flags between them. A host that restarts may therefore send Init without
+a break. Its first Init flits bring the link down, and the ones that follow
+set InitAck. The restart is the only use of Init that acts once, and the
+flits of the cycle that detects it do not count toward start-up.
+
 The host side mirrors this: on Init flits from us it resets its sequence
 numbers, tokens and retry buffer and answers with Init flits, and it stops
 sending Init once it sees a flit from us that is not Init.
@@ -399,7 +409,8 @@ rst_core_n 16 clk_core cycles    clears every partition and the top's dispatch a
 rst_cfg_n  16 clk_core cycles    clears the register block (registers to reset values,
                                  AXI handshakes idle); the core domain keeps running
                                  with the configuration it last received
-both        16 clk_core cycles   the divider is held cleared, so ``clk_cfg`` stops;
+both        16 clk_core cycles   the ``clk_cfg`` domain takes its reset, then the
+                                 divider is held cleared, so ``clk_cfg`` stops;
                                  after release the ``clk_cfg`` domain is held in reset
                                  for 8 ``clk_cfg`` cycles counted in ``clk_core``
 ========== ===================== =================================================
@@ -408,7 +419,11 @@ The core reset reaches the partitions 4 ``clk_core`` cycles after it leaves
 the synchronizer. While a domain is in reset its ports accept nothing: the
 links drive NULL flits on ``phy_tx_data``, ``egG_*_ready`` and ``egG_req_valid``
 are low, and the register port holds ``awready``, ``wready`` and ``arready``
-low. The first access accepted after a reset ends may come in the first cycle
+low. This includes a joint reset, both while ``clk_cfg`` is stopped and while
+one reset is still applied after the other is released. The divider is
+therefore cleared only 8 ``clk_core`` cycles after the joint reset has left
+the synchronizers, by which time every ``clk_cfg`` flop has taken its reset.
+The first access accepted after a reset ends may come in the first cycle
 after the port's ready rises. A profile command cut short by a core reset
 answers SLVERR. During a ``rst_cfg_n`` reset alone, the core side keeps the
 configuration it last received; after release it takes the reset values.

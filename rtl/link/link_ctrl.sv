@@ -104,6 +104,9 @@ module link_ctrl (
   assign start_next = run_step(start_run, irtry_valid, is_start, irtry_frp[0], irtry_frp[1]);
 
   // START-UP
+  // Init flits are counted afresh in start-up and are not subject to the
+  // one-shot run rule. A restarting host sends Init without a break, and the
+  // flits after the drop must still set InitAck.
   logic       init_acked;      // two Init flits received: set InitAck
   logic       peer_acked;      // two Init+InitAck flits received
   logic [3:0] acks_sent;
@@ -124,8 +127,8 @@ module link_ctrl (
       ack_run      <= '0;
     end else begin
       link_restart <= drop;
-      init_run     <= init_next.count;
-      ack_run      <= ack_next.count;
+      init_run     <= (link_up || !enable_q) ? 2'd0 : init_next.count;
+      ack_run      <= (link_up || !enable_q) ? 2'd0 : ack_next.count;
       if (link_up) begin
         if (drop) begin
           link_up    <= 1'b0;
@@ -138,10 +141,10 @@ module link_ctrl (
         peer_acked <= 1'b0;
         acks_sent  <= '0;
       end else begin
-        if (init_next.hit) begin
+        if (init_next.count == 2'd2) begin
           init_acked <= 1'b1;
         end
-        if (ack_next.hit) begin
+        if (ack_next.count == 2'd2) begin
           peer_acked <= 1'b1;
         end
         if (init_take && init_acked && !acks_sent[3]) begin

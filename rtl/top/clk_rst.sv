@@ -15,15 +15,18 @@ module clk_rst (
 
   localparam int PIPE_STAGES = 4;
   localparam int CFG_HOLD_CYCLES = 16;
+  localparam int STOP_DELAY = 7;
 
   logic       core_sync_n;
   logic       cfg_core_sync_n;
   logic       both_reset;
+  logic       div_clear;
   logic       div_clk;
   logic [4:0] hold_count;
   logic       cfg_hold;
   logic       cfg_sync_n;
 
+  logic [STOP_DELAY-1:0]  stop_pipe;
   logic [PIPE_STAGES-1:0] top_pipe_n;
   logic [PIPE_STAGES-1:0] link_pipe_n [4];
 
@@ -45,16 +48,28 @@ module clk_rst (
   end
 
   // DIVIDER AND PHASE
+  // A joint reset clears the divider only after STOP_DELAY cycles. cfg_hold
+  // takes up to five clk_core cycles to pass through cfg_reset into the
+  // register flops, and a clock stopped sooner would freeze the register port
+  // with its readies and responses as they were. Seven leave one clk_cfg
+  // cycle to spare. The clear is left unregistered, so clk_cfg restarts in
+  // the cycle after both_reset falls.
+  always_ff @(posedge clk_core) begin
+    stop_pipe <= {stop_pipe[STOP_DELAY-2:0], both_reset};
+  end
+
+  assign div_clear = both_reset & stop_pipe[STOP_DELAY-1];
+
   cfe_clk_div u_cfg_div (
     .clk     (clk_core),
-    .clear   (both_reset),
+    .clear   (div_clear),
     .clk_out (div_clk)
   );
 
   // Follows the divider flop exactly, so it is high in the clk_core cycle that
   // starts with a clk_cfg rising edge.
   always_ff @(posedge clk_core) begin
-    if (both_reset)
+    if (div_clear)
       cfg_phase <= 1'b0;
     else
       cfg_phase <= ~cfg_phase;
@@ -92,7 +107,7 @@ module clk_rst (
 
   // CFG DOMAIN RESET
   // clk_cfg is stopped during a joint reset, so the hold after it is counted in
-  // clk_core and covers the cfg synchronizer's unknown state.
+  // clk_core.
   always_ff @(posedge clk_core) begin
     if (both_reset)
       hold_count <= 5'(CFG_HOLD_CYCLES);
