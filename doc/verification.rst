@@ -288,21 +288,20 @@ well.
 Faults and open points
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- A link restarted by its host never comes up when the host sends Init
-  without a break. The host sends Init while the link is up, the link drops
-  to start-up and sends Init, and the host answers with Init and then with
-  Init and InitAck, but the link never sets InitAck (``+host_init_gap=0`` in
-  the resets run; links not up after 3,000 cycles). One NULL word from the
-  host after the link's first Init flit lets it start. The link appears to
-  count Init flits as an IRTRY run that acts once, and the run that made it
-  drop has already acted. The specification's start-up rules and its run
-  rule disagree here.
+- A link restarted by its host never came up when the host sent Init
+  without a break (``+host_init_gap=0`` in the resets run: links not up after
+  3,000 cycles), because start-up counted Init flits as an IRTRY run that had
+  already acted. Fixed in commit "Fix host restart start-up"; the resets run
+  with ``+host_init_gap=0`` now passes on seeds 1 to 4 in Verilator and in the
+  four-state simulator. The bench still sends one NULL word by default.
 - With both resets applied in the same cycle and ``rst_cfg_n`` held low
   after ``rst_core_n`` rises, the register port raised ``awready``,
-  ``wready`` and ``arready`` for two cycles shortly after the core release,
-  while ``rst_cfg_n`` was still low. The resets run therefore
-  applies the core reset inside a longer register-block reset, which does
-  not show this.
+  ``wready`` and ``arready`` for two cycles while ``rst_cfg_n`` was still
+  low. Fixed in the same commit (the divider now stops only after the
+  ``clk_cfg`` domain has taken its reset). A directed check outside this
+  bench showed the fault and its fix; the resets run itself still applies the
+  core reset inside a longer register-block reset, so it does not judge this
+  case, and a mutant of that delay would survive here.
 - The workload inbound rate is 1.435 flits a cycle against the goal of 1.98,
   and the read run gives 0.917 outbound flits a cycle against 1.0.
 
@@ -312,9 +311,8 @@ Not covered
 - A link restart under traffic. Both restarts are made with the link idle,
   because the specification does not say which responses to requests taken
   before a restart still reach the host.
-- Requests with unknown command codes are not sent, because the
-  specification says both that only requests are stored and that an unknown
-  command is dispatched with ``dsp_err``.
+- Requests with unknown command codes are not sent (the specification now
+  stores and dispatches them with ``dsp_err``).
 - The register-port ready signals are not judged while both resets are
   applied, since ``clk_cfg`` is stopped then.
 - The figures are printed, not judged by the bench.
