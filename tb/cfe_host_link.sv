@@ -36,6 +36,7 @@ module cfe_host_link #(
   longint init_entered;
   longint init_sent;         // cycle of our first Init word, -1 before
   longint init_ack_sent;     // cycle of our first Init word with InitAck, -1 before
+  bit     reset_acted = 0;   // the first core reset has reached the link
   int     init_gap;          // 1: restarted by us, 2: one NULL word due
 
   // TRANSMIT
@@ -507,7 +508,8 @@ module cfe_host_link #(
     if (strict && w !== '0 && !(good_init(w[127:0]) && w[255:128] === '0) &&
         !(state == H_INIT && init_ack_seen >= 2))
       fail($sformatf("link %0d sends %h in start-up", LINK, w));
-    if (good_init(w[127:0]) && w[TAIL_FLG_LSB + FLG_INIT_ACK] &&
+    // From a random start the link may send anything until the reset arrives.
+    if (reset_acted && good_init(w[127:0]) && w[TAIL_FLG_LSB + FLG_INIT_ACK] &&
         (state != H_INIT || init_sent < 0 || cycle < init_sent + 2))
       fail($sformatf("link %0d sets InitAck before it received Init", LINK));
     for (int p = 0; p < 2; p++) begin
@@ -881,6 +883,7 @@ module cfe_host_link #(
   always @(posedge clk) begin
     #(DRIVE_DELAY);
     core_low = core_rst_n ? 0 : core_low + 1;
+    if (core_low >= 12) reset_acted = 1;
     if (!core_rst_n && state == H_UP && !lost) begin
       lost = 1;
       st_up[LINK] = 0;
