@@ -39,6 +39,7 @@ LINK_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/le
 LINK_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 LINK_LIBRARIES = EXTRA_LEFS='$(LINK_MACRO_LEFS)' EXTRA_LIBS_SS='$(LINK_MACRO_LIBS)' \
   EXTRA_LIBS_FF='$(LINK_MACRO_LIBS)' EXTRA_LIBS_TT='$(LINK_MACRO_LIBS)'
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: all FORCE
 all: place-link abstract-link place-top
@@ -107,7 +108,7 @@ $(LINK)/pdn/cfe_link.odb: $(LINK)/pdn/inputs.sha
 # PLACEMENT (cfe_link)
 LINK_PLACE = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/pdn SDC=$(LINK_SDC) \
   SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 PLACE_DENSITY=0.70 PLACE_SEED=$(LINK_PLACE_SEED) \
-  DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  DONT_USE='$(DONT_USE_CELLS)' \
   SCAN_CHAINS=4 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
   SCAN_ENABLE_FANOUT=24 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R
 place-link: $(LINK)/place/cfe_link.odb
@@ -129,13 +130,77 @@ $(LINK)/ci_place/inputs.sha: $(LINK)/pdn/cfe_link.odb FORCE
 $(LINK)/ci_place/cfe_link.odb: $(LINK)/ci_place/inputs.sha
 	$(call run_stage,flow/link/place.tcl,$(LINK_PLACE) PLACE_STOP=global STAGE_DIR=$(dir $@))
 
+# CLOCK TREE (cfe_link)
+# Setup and hold are repaired with the slow and fast corners loaded together.
+# The tree aims at 60 ps of clock-pin slew at the slow corner, the sign-off
+# limit at the typical one.
+REPAIR_CORNERS := SS FF
+CTS_SETTINGS = CORNERS='$(REPAIR_CORNERS)' \
+  CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+  CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L CTS_MACRO_LEVELS=3 CTS_MAX_SLEW=60 CTS_MAX_SKEW=40 SETUP_MARGIN=10 HOLD_MARGIN=10 \
+  PORT_BUFFER=BUFx4_ASAP7_75t_R DONT_USE='$(DONT_USE_CELLS)'
+LINK_CTS = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/place SDC=$(LINK_SDC) $(CTS_SETTINGS) \
+  SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 MEMORY_MASTERS='fakeram_* fakeregfile_*'
+
+.PHONY: cts-link route-link finish-link
+cts-link: $(LINK)/cts/cfe_link.odb
+
+$(LINK)/cts/inputs.sha: $(LINK)/place/cfe_link.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/cts.tcl $< $(LINK_SDC) \
+	  -- $(COMMON_SETTINGS) $(LINK_CTS) '$(PNR)'
+$(LINK)/cts/cfe_link.odb: $(LINK)/cts/inputs.sha
+	$(call run_stage,flow/link/cts.tcl,$(LINK_CTS) STAGE_DIR=$(dir $@))
+
+# ROUTING (cfe_link)
+# The partition routes on M2 to M5, under the top's M6 straps. Detailed
+# routing runs on eight threads, in up to three calls of 40 minutes at most.
+ROUTE_SETTINGS = CORNERS='$(REPAIR_CORNERS)' SETUP_MARGIN=5 HOLD_MARGIN=10 DONT_USE='$(DONT_USE_CELLS)' \
+  ROUTING_ADJUSTMENT=0.25 ROUTE_THREADS=8 ROUTE_ITERATIONS=64 ROUTE_TIME_LIMIT=2400 ROUTE_ROUNDS=3 ROUTE_MIN_SLACK=-30 \
+  FILL_CELLS='FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*'
+LINK_ROUTE = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/cts SDC=$(LINK_SDC) $(ROUTE_SETTINGS) \
+  SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5
+route-link: $(LINK)/route/cfe_link.odb
+
+$(LINK)/route/inputs.sha: $(LINK)/cts/cfe_link.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/route.tcl $< $(LINK_SDC) \
+	  -- $(COMMON_SETTINGS) $(LINK_ROUTE) '$(PNR)'
+$(LINK)/route/cfe_link.odb: $(LINK)/route/inputs.sha
+	$(call run_stage,flow/link/route.tcl,$(LINK_ROUTE) STAGE_DIR=$(dir $@))
+
+# FINISH (cfe_link)
+# The final database is the routed one. Each corner gets its SPEF and timing
+# reports, and the GDS takes the cells' layouts from the platform's libraries.
+FINISH_CORNERS := SS TT FF
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL \
+  FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+LINK_FINISH = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/route SDC=$(LINK_SDC) CORNERS='$(FINISH_CORNERS)' \
+  PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# The memories have no layout.
+STREAM = klayout -b -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fake.*'
+finish-link: $(LINK)/final/final.gds $(foreach corner,$(LINK_CORNERS),$(LINK)/abstract/cfe_link_$(corner).lib)
+
+$(LINK)/final/inputs.sha: $(LINK)/route/cfe_link.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/finish.tcl $< $(LINK_SDC) \
+	  -- $(COMMON_SETTINGS) $(LINK_FINISH) '$(PNR)'
+$(LINK)/final/cfe_link.odb: $(LINK)/final/inputs.sha
+	$(call run_stage,flow/link/finish.tcl,$(LINK_FINISH) STAGE_DIR=$(dir $@))
+
+$(LINK)/final/final.gds: $(LINK)/final/cfe_link.odb scripts/stream_gds.py
+	$(STREAM) -rd lefs='$(CELL_LEFS) $(LINK_MACRO_LEFS)' -rd def=$(LINK)/final/cfe_link.def \
+	  -rd design=cfe_link -rd gds='$(CELL_GDS)' \
+	  -rd out=$@ > $(LINK)/final/stream.log 2>&1 || { tail $(LINK)/final/stream.log; exit 1; }
+
 # ABSTRACT (cfe_link)
-# One session a corner, so that no view takes another corner's delays.
+# The views of the routed partition, with its extracted wires, one session a
+# corner, so that no view takes another corner's delays.
 LINK_CORNERS := SS TT FF
-LINK_ABSTRACT = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/place SDC=$(LINK_SDC) CFE_PORT_DRIVERS=0
+LINK_ABSTRACT = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/final SDC=$(LINK_SDC) CFE_PORT_DRIVERS=0
 abstract-link: $(foreach corner,$(LINK_CORNERS),$(LINK)/abstract/cfe_link_$(corner).lib)
 
-$(LINK)/abstract/inputs.sha: $(LINK)/place/cfe_link.odb FORCE
+$(LINK)/abstract/inputs.sha: $(LINK)/final/cfe_link.odb FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/abstract.tcl $< $(LINK_SDC) \
 	  -- $(COMMON_SETTINGS) $(LINK_ABSTRACT) '$(PNR)'
 $(LINK)/abstract/cfe_link_%.lib: $(LINK)/abstract/inputs.sha
@@ -195,7 +260,7 @@ $(TOP)/pdn/cfe_top.odb: $(TOP)/pdn/inputs.sha
 # PLACEMENT (cfe_top)
 TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 PLACE_SEED=$(TOP_PLACE_SEED) \
-  DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  DONT_USE='$(DONT_USE_CELLS)' \
   SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
   SCAN_ENABLE_FANOUT=24 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R
 place-top: $(TOP)/place/cfe_top.odb
@@ -205,6 +270,70 @@ $(TOP)/place/inputs.sha: $(TOP)/pdn/cfe_top.odb FORCE
 	  -- $(COMMON_SETTINGS) $(TOP_PLACE) '$(PNR)'
 $(TOP)/place/cfe_top.odb: $(TOP)/place/inputs.sha
 	$(call run_stage,flow/top/place.tcl,$(TOP_PLACE) STAGE_DIR=$(dir $@))
+
+# CLOCK TREE (cfe_top)
+# The partitions stay on the tree, which reads their insertion delay from
+# their timing views; the profile memories are hung on the register tree.
+# The configuration clock's divider is clocked from the root, so that the
+# divided clock reaches its registers about when clk_core reaches its own.
+TOP_CTS = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/place SDC=$(TOP_SDC) $(CTS_SETTINGS) \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MEMORY_MASTERS='fakeram_*' \
+  CLOCK_DIVIDERS='u_clk_rst.u_cfg_div.div_q*' DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_INVERTER=INVx8_ASAP7_75t_SL \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R
+# Hold buffers at the top crowd the strip's centre, so hold is repaired to
+# zero slack there and the margin for flat timing is left to the partition.
+TOP_HOLD_MARGIN ?= 0
+
+.PHONY: cts-top route-top finish-top
+cts-top: $(TOP)/cts/cfe_top.odb
+
+LINK_VIEWS := $(foreach corner,$(LINK_CORNERS),$(LINK)/abstract/cfe_link_$(corner).lib)
+$(TOP)/cts/inputs.sha: $(TOP)/place/cfe_top.odb $(LINK_VIEWS) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/cts.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_CTS) '$(PNR)'
+$(TOP)/cts/cfe_top.odb: $(TOP)/cts/inputs.sha
+	$(call run_stage,flow/top/cts.tcl,$(TOP_CTS) STAGE_DIR=$(dir $@))
+
+# ROUTING (cfe_top)
+# Signals route on M2 to M7; M8 and M9 carry the supply alone.
+# The strip's centre, above the channel between links 1 and 2, is full to
+# the router's capacity, so global routing takes a smaller reserve there.
+TOP_ROUTE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/cts SDC=$(TOP_SDC) $(ROUTE_SETTINGS) \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTING_ADJUSTMENT=0.1 \
+  ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_MIN_SLACK=$(TOP_ROUTE_MIN_SLACK) ROUTE_ROUNDS=2 ROUTE_TIME_LIMIT=900
+# The first pass routes the top as the tree's stage left it, without the
+# repair on global routes, and with the setup miss that the detours bring.
+# Detailed routing gets two calls of 15 minutes at most.
+TOP_ROUTE_REPAIR ?= 0
+TOP_ROUTE_MIN_SLACK ?= -250
+route-top: $(TOP)/route/cfe_top.odb
+
+$(TOP)/route/inputs.sha: $(TOP)/cts/cfe_top.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/route.tcl $< $(TOP_SDC) \
+	  -- $(COMMON_SETTINGS) $(TOP_ROUTE) '$(PNR)'
+$(TOP)/route/cfe_top.odb: $(TOP)/route/inputs.sha
+	$(call run_stage,flow/top/route.tcl,$(TOP_ROUTE) STAGE_DIR=$(dir $@))
+
+# FINISH (cfe_top)
+# The top's GDS takes the partition's own GDS for each of its four instances.
+TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
+  PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
+finish-top: $(TOP)/final/final.gds
+
+$(TOP)/final/inputs.sha: $(TOP)/route/cfe_top.odb $(LINK_VIEWS) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_FINISH) '$(PNR)'
+$(TOP)/final/cfe_top.odb: $(TOP)/final/inputs.sha
+	$(call run_stage,flow/top/finish.tcl,$(TOP_FINISH) STAGE_DIR=$(dir $@))
+
+$(TOP)/final/final.gds: $(TOP)/final/cfe_top.odb $(LINK)/final/final.gds scripts/stream_gds.py
+	$(STREAM) -rd lefs='$(CELL_LEFS) $(TOP_BLOCK_LEFS)' -rd def=$(TOP)/final/cfe_top.def -rd design=cfe_top \
+	  -rd gds='$(CELL_GDS) $(LINK)/final/final.gds' -rd out=$@ > $(TOP)/final/stream.log 2>&1 \
+	  || { tail $(TOP)/final/stream.log; exit 1; }
+
+# ALL STAGES
+.PHONY: final
+final: finish-link finish-top
 
 # FLOORPLAN AND SCAN CHECK
 # The placed partition and the flow's settings are held to the floorplan and
@@ -274,8 +403,9 @@ model:
 	model/murphi/run.sh
 
 # SIGN-OFF
-# The early check runs on each level's placed layout. The whole sign-off needs
-# the routed databases, which no stage writes yet, so it fails.
+# The early check runs on each level's placed layout, the whole sign-off on
+# the final layouts, the partition first, since the top's check of its levels
+# reads the partition's report.
 .PHONY: signoff-early signoff
 signoff-early: $(LINK)/ci_place/cfe_link.odb
 	$(SIGNOFF) run signoff/cfe_link.toml --early $(LINK)/ci_place/cfe_link.def
@@ -284,8 +414,11 @@ signoff-early: $(LINK)/ci_place/cfe_link.odb
 	else \
 	  $(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth/netlist.v; \
 	fi
-signoff:
-	@echo "signoff: the clock tree and routing stages are not written yet"; exit 1
+# With eight jobs a whole run of the partition ran out of memory beside other
+# work on the machine.
+signoff: final
+	$(SIGNOFF) run signoff/cfe_link.toml --out $(BUILD)/signoff/link -j 4
+	$(SIGNOFF) run signoff/cfe_top.toml --out $(BUILD)/signoff/top -j 4
 
 .PHONY: clean
 clean:

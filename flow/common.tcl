@@ -1,5 +1,5 @@
 # LIBRARIES
-proc read_libraries {corner} {
+proc read_lefs {} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $::env(VT_TAGS) {
@@ -8,17 +8,34 @@ proc read_libraries {corner} {
   foreach lef $::env(EXTRA_LEFS) {
     read_lef $lef
   }
+}
 
+proc read_corner_liberty {corner args} {
+  set platform $::env(PLATFORM_DIR)
   set flavors {R RVT L LVT SL SLVT}
   foreach vt $::env(VT_TAGS) {
     set name [dict get $flavors $vt]
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_*.lib.gz] 0]
+      read_liberty {*}$args [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_*.lib.gz] 0]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
+    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
   }
   foreach lib $::env(EXTRA_LIBS_$corner) {
-    read_liberty $lib
+    read_liberty {*}$args $lib
+  }
+}
+
+proc read_libraries {corner} {
+  read_lefs
+  read_corner_liberty $corner
+}
+
+# The first corner is the one that commands and reports default to.
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  read_lefs
+  foreach corner $corners {
+    read_corner_liberty $corner -corner $corner
   }
 }
 
@@ -76,6 +93,11 @@ proc save_stage {directory name} {
 
 proc load_stage {directory name corner} {
   read_libraries $corner
+  read_db $directory/$name.odb
+}
+
+proc load_stage_corners {directory name corners} {
+  read_corner_libraries $corners
   read_db $directory/$name.odb
 }
 
@@ -145,6 +167,16 @@ proc block_instance {master_name pattern} {
 
 proc compare_names {a b} {
   return [string compare [$a getName] [$b getName]]
+}
+
+# The memories' pins are small squares centred on M4 tracks of the macro's own
+# grid, so a macro whose origin lies off the die's M4 grid leaves the router no
+# access to any pin. Origins are moved onto that grid, up or down.
+proc on_track_grid {y layer_name {direction up}} {
+  set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer_name] getPitch]]
+  set steps [expr {$y / $pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$steps * $pitch}]
 }
 
 proc place_block {inst x y orient} {
@@ -515,4 +547,261 @@ proc bus_in_order {name} {
   set ports [get_ports $name\[*\]]
   set keyed [lmap port $ports {list [regsub {.*\[(\d+)\]$} [get_full_name $port] {\1}] $port}]
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+# CLOCK TREE
+# The tree builder puts memories on a tree of their own, clocked well before
+# the registers that feed them, and hold repair then pads every memory input.
+# Their clock pins are taken off before the tree and hung on the register tree
+# after it.
+proc detach_macro_clocks {master_patterns} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![matches_any [$master getName] $master_patterns]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set clocks [get_property [sta::db_to_sta_pin $iterm] clocks]
+      if {[llength $clocks] == 0} {
+        continue
+      }
+      lappend detached [list $iterm [lsort [lmap clock $clocks {get_name $clock}]]]
+      $iterm disconnect
+    }
+  }
+  puts "macro clock pins taken off the tree: [llength $detached]"
+  return $detached
+}
+
+# A memory clock pin loads a net as much as 50 registers, so a leaf net that
+# took it would clock its own registers late. Each memory gets a buffer of its
+# own instead, driven from a net the given number of levels above the nearest
+# leaf buffer.
+proc attach_macro_clocks {detached buffer_cell levels} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {[dict exists $leaves $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set parent [driver_input_net $driver]
+    for {set level 1} {$level < $levels && $parent ne "NULL" && [$parent getFirstOutput] ne "NULL"} {incr level} {
+      set above [driver_input_net [$parent getFirstOutput]]
+      if {$above eq "NULL"} {
+        break
+      }
+      set parent $above
+    }
+    if {$parent eq "NULL"} {
+      continue
+    }
+    lassign [instance_centre [$driver getInst]] x y
+    dict set leaves $net [list [flop_clock $inst] $x $y $parent]
+  }
+
+  set by_inst {}
+  foreach entry $detached {
+    lassign $entry iterm clocks
+    dict lappend by_inst [[$iterm getInst] getName] $entry
+  }
+  dict for {name entries} $by_inst {
+    lassign [lindex $entries 0] iterm clocks
+    lassign [instance_centre [$iterm getInst]] centre_x centre_y
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    dict for {net leaf} $leaves {
+      lassign $leaf leaf_clocks x y parent
+      if {$leaf_clocks ne $clocks} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $parent
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "ERROR: no register tree of clock $clocks for $name"
+      exit 1
+    }
+    set pins {}
+    foreach entry $entries {
+      set iterm [lindex $entry 0]
+      $iterm connect $best
+      lappend pins [sta::db_to_sta_pin $iterm]
+    }
+    # The buffer stands just off the pin edge, outside the macro and its halo.
+    set side [expr {$pin_x < $centre_x ? -1 : 1}]
+    set location [list [ord::dbu_to_microns [expr {$pin_x + $side * [microns 3]}]] [ord::dbu_to_microns $pin_y]]
+    set buffer_name "[regsub -all {[^A-Za-z0-9_]} $name _]_clock"
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "macro clock %s: %d pins on %s through %s" $name [llength $pins] [$best getName] $buffer_name]
+  }
+}
+
+# A register that divides the clock is a sink of the tree like any other, so
+# its divided clock comes a whole tree late. It is moved to the net that the
+# root buffer drives.
+proc attach_to_root {clock_port patterns} {
+  set block [ord::get_db_block]
+  set root ""
+  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          set root [$output getNet]
+        }
+      }
+    }
+  }
+  if {$root eq ""} {
+    puts "ERROR: no root buffer on $clock_port"
+    exit 1
+  }
+  foreach inst [$block getInsts] {
+    if {[matches_any [$inst getName] $patterns]} {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $root
+      puts "[$inst getName] clocked from the root net [$root getName]"
+    }
+  }
+}
+
+# The divided clock's own cells are the strongest of their kind, which takes
+# about 100 ps off its latency at the slow corner.
+proc strengthen_divider {patterns flop_cell inverter_cell} {
+  set db [ord::get_db]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![matches_any [$inst getName] $patterns]} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $flop_cell]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [string match INV* [[$load_inst getMaster] getName]]} {
+          $load_inst swapMaster [$db findMaster $inverter_cell]
+        }
+      }
+    }
+  }
+}
+
+# The divider's output also starts the next hop of its scan chain. Hold repair
+# leaves clock nets alone, so the shift input gets a buffer of its own, which
+# puts that hop on a data net that the repair can pad.
+proc isolate_scan_hops {patterns buffer_cell} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![matches_any [$inst getName] $patterns]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+          lappend loads [sta::db_to_sta_pin $load]
+        }
+      }
+      if {[llength $loads] > 0} {
+        set name "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_scan"
+        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name $name -net_name ${name}_net
+        puts "scan hop from [$inst getName] buffered by $name"
+      }
+    }
+  }
+}
+
+proc driver_input_net {driver} {
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# buffer_ports leaves out inputs under case analysis, such as scan_en in the
+# functional mode, so those get their buffer here.
+proc buffer_port {name buffer_cell} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [lmap iterm [$net getITerms] {sta::db_to_sta_pin $iterm}]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name ${name}_port -net_name ${name}_port
+}
+
+# The functional constraints hold scan_en at 0, which leaves its own paths
+# untimed and its slews unrepaired, so both are repaired once more under the
+# shift mode's constraints.
+proc repair_shift_hold {sdc margin {estimate placement}} {
+  set ::CFE_MODE shift
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -$estimate
+  repair_design
+  set before [count_instances]
+  repair_timing -hold -hold_margin $margin
+  puts "shift hold buffers: [expr {[count_instances] - $before}]"
+  set ::CFE_MODE func
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc count_instances {} {
+  return [llength [[ord::get_db_block] getInsts]]
+}
+
+# REPORTS
+proc count_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+proc report_corner_slack {corners} {
+  foreach corner $corners {
+    puts [format "corner %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
+
+proc write_timing_reports {directory corners} {
+  file mkdir $directory
+  foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -sort_by_slack -group_path_count 20 \
+      -endpoint_path_count 1 -fields {slew capacitance fanout} > $directory/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -sort_by_slack -group_path_count 20 \
+      -endpoint_path_count 1 -fields {slew capacitance fanout} > $directory/hold_$corner.rpt
+    report_clock_skew -scenes $corner > $directory/skew_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $directory/limits.rpt
+  report_design_area > $directory/area.rpt
+  report_corner_slack $corners
 }

@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every figure is at the slow corner (SS, 5% OCV) with ideal clocks and the
-placement's wire estimates, read after legalization and a global route of the
-placed cells; overflow is what the global route ended with. Hold and DRC wait for the clock tree and detailed routing.
-Runs 001 and 002 are taken from the figures of the previous round.
+Up to run 006 every figure is at the slow corner (SS, 5% OCV) with ideal
+clocks and the placement's wire estimates, read after legalization and a
+global route of the placed cells; overflow is what the global route ended
+with. From run 007 on, the layouts are routed: setup is the worst at SS and
+hold the worst of SS and FF, on extracted wires with the clock tree, and DRC
+counts the router's markers. Runs 001 and 002 are taken from the figures of
+the previous round.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +138,48 @@ Runs 001 and 002 are taken from the figures of the previous round.
      - 0
      - not run
      - 598.2 x 238.1 um, 70%
+   * - 007
+     - cfe_link
+     - GDS
+     - +38.0
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 5 markers at a regfile pin
+     - 128.6 x 167.4 um, 55%
+   * - 008, M8/M9 straps 0.8 um apart
+     - cfe_top
+     - GDS
+     - -102.8
+     - -950
+     - -8.9 (FF)
+     - 0
+     - 34 markers between supply straps
+     - 598.2 x 238.1 um, 70% placed
+   * - 008, final
+     - cfe_top
+     - GDS
+     - -3.0
+     - -3
+     - -5.9 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um, 70% placed
+   * - 009, sign-off (whole run)
+     - cfe_link
+     - GDS
+     - +47.0
+     - 0
+     - -7.6 (shift, FF)
+     - 0
+     - 4 markers at a regfile pin
+     - 128.6 x 167.4 um
+   * - 009, sign-off (first checks)
+     - cfe_top
+     - GDS
+     - -1.5
+     - see run 009
+     - -8.4 (SS)
+     - 0
+     - not finished
+     - 598.2 x 238.1 um

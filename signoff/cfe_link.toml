@@ -3,7 +3,8 @@ design = "designs/cfe_link.json"
 
 [files]
 synth = "build/cfe_link/synth/netlist.v"
-def = "build/cfe_link/place/cfe_link.def"
+def = "build/cfe_link/final/cfe_link.def"
+gds = "build/cfe_link/final/final.gds"
 
 # MODES
 [[mode]]

@@ -3,7 +3,8 @@ design = "designs/cfe_top.json"
 
 [files]
 synth = "build/cfe_top/synth/netlist.v"
-def = "build/cfe_top/place/cfe_top.def"
+def = "build/cfe_top/final/cfe_top.def"
+gds = "build/cfe_top/final/final.gds"
 
 # MODES
 [[mode]]

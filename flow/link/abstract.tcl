@@ -8,9 +8,10 @@ load_stage $::env(INPUT_DIR) cfe_link $corner
 
 # The constraints are read without input drivers, which would otherwise be
 # counted into every arc of the view.
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
-set_wire_estimates
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(INPUT_DIR)/cfe_link_$corner.spef
 
 file mkdir $::env(STAGE_DIR)
 write_timing_model -library_name cfe_link_$corner -cell_name cfe_link \

@@ -27,7 +27,8 @@ proc on_sites {x} {
 # Four lanes stacked on the west edge from the south up, mirrored so that the
 # pins on the macro's left edge face the receive logic.
 set regfiles [block_instances fakeregfile_128x64]
-set y $core_bottom
+set macro_bottom [on_track_grid $core_bottom M4]
+set y $macro_bottom
 foreach inst $regfiles {
   place_block $inst $core_left $y MY
   set regfile_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
@@ -43,8 +44,8 @@ set bank1 [block_instance fakeram_256x128 [lindex $::env(RETRY_BANK_NAMES) 1]]
 set bank_width [ord::dbu_to_microns [[$bank0 getMaster] getWidth]]
 set bank0_left [on_sites [expr {$core_right - $bank_width}]]
 set bank1_left [on_sites [expr {($core_left + $core_right - $bank_width) / 2}]]
-place_block $bank0 $bank0_left $core_bottom R0
-place_block $bank1 $bank1_left $core_bottom MY
+place_block $bank0 $bank0_left $macro_bottom R0
+place_block $bank1 $bank1_left $macro_bottom MY
 
 foreach inst [concat $regfiles $bank0 $bank1] {
   set box [$inst getBBox]

@@ -64,7 +64,7 @@ set replica_a [block_instance fakeram_256x64 [lindex $::env(PROFILE_NAMES) 0]]
 set replica_b [block_instance fakeram_256x64 [lindex $::env(PROFILE_NAMES) 1]]
 set replica_width [ord::dbu_to_microns [[$replica_a getMaster] getWidth]]
 set replica_height [ord::dbu_to_microns [[$replica_a getMaster] getHeight]]
-set replica_bottom [expr {$partition_top - $replica_height}]
+set replica_bottom [on_track_grid [expr {$partition_top - $replica_height}] M4 down]
 place_block $replica_a $core_left $replica_bottom MY
 place_block $replica_b [expr {$core_right - ceil($replica_width / $site_width) * $site_width}] $replica_bottom R0
 
