@@ -73,7 +73,7 @@ set_timing_derate -late -cell_delay 1.10 $memories
 # Both resets go straight into two-flop synchronizers. Their delay is bounded
 # to one core period, and hold is not checked on an asynchronous pin.
 set resets [get_ports {rst_core_n rst_cfg_n}]
-set_max_delay 980 -ignore_clock_latency -from $resets
+set_max_delay $period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # PORT BUDGETS

@@ -76,3 +76,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "plain flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a test port of the partition's pin plan; the partition has no clock gate or test mux yet that reads it"
