@@ -438,3 +438,54 @@ balanced within 10% at each level and at most 2,000 flops each. In ``capture``
 and ``shift`` ``test_mode`` selects ``clk_core`` for the ``clk_cfg`` domain and
 opens every clock gate. The RTL declares the scan ports; the chains are
 stitched after placement.
+
+Size and floorplan
+------------------
+
+The first synthesis at the slow corner gave the partition 40,832 cells
+(9,760 flops) and the top's own logic 47,261 cells (12,481 flops), against
+the plan's 27,000 and 18,000. ``RESP_SKID_DEPTH`` moves the partition by about
+200 flops per entry, so no legal depth comes near the plan. We keep 4: at
+depth 2 a 9-flit response can start only once its last beat waits at the
+port, which costs outbound rate, and the saving is small against the gap.
+The receive side's queue maps, header store and output skid, and the top's
+crossbar and response stages, hold most of the flops.
+
+The partition core is sized for 52% utilization from that netlist:
+
+========================================== ==========
+part                                       area (um2)
+========================================== ==========
+cells after the scan swap                  7,022
+taps and end caps                          83
+four regfiles and two retry banks          3,933
+sum                                        11,037
+core 127.548 x 166.32 um (2362 sites, 616 rows) 21,214
+========================================== ==========
+
+That is 52.0% at the floorplan; the die adds 0.54 um all round (128.6 x
+167.4 um, 1.30:1). The regfiles are stacked on the west edge, mirrored so
+their pins face east; retry bank 1 stands mirrored at the centre and bank 0
+on the east edge, both from the south edge up. PHY pins are on the south
+edge, everything else on the north edge (dispatch north-west, responses
+north-east).
+
+The top is 598.2 x 238.1 um (2.51:1). Four partitions wide with 11.77 um
+channels (a grid common to sites and M5 tracks) and 22 um side margins for
+the profile replicas set the width; the strip above the partitions was made
+64 um tall instead of 50 um because at 2.7:1 15.7% of the die was above what
+the router can fill. The table-update stages stand in the channels between
+links 0 and 1 and between links 2 and 3, held to the top 30 um, level with the
+bus pins.
+
+Clocking
+--------
+
+``clk_core`` feeds one tree per level. The SRAM clock pins are taken off the
+tree before it is built and each SRAM gets a buffer three levels above the
+nearest leaf, which clocks the SRAMs about 80 ps before the registers at SS
+and keeps hold repair at their inputs small. The partitions' insertion delay
+(150 to 270 ps) is read from their views by the top's tree. The ``clk_cfg``
+divider flop is clocked from the root net, with the generated clock defined
+on the test mux's output; the paths between the two clocks are timed as
+synchronous.
