@@ -453,15 +453,15 @@ crossbar and response stages, hold most of the flops.
 
 The partition core is sized for 52% utilization from that netlist:
 
-========================================== ==========
-part                                       area (um2)
-========================================== ==========
-cells after the scan swap                  7,022
-taps and end caps                          83
-four regfiles and two retry banks          3,933
-sum                                        11,037
+=============================================== ==========
+part                                            area (um2)
+=============================================== ==========
+cells after the scan swap                       7,022
+taps and end caps                               83
+four regfiles and two retry banks               3,933
+sum                                             11,037
 core 127.548 x 166.32 um (2362 sites, 616 rows) 21,214
-========================================== ==========
+=============================================== ==========
 
 That is 52.0% at the floorplan; the die adds 0.54 um all round (128.6 x
 167.4 um, 1.30:1). The regfiles are stacked on the west edge, mirrored so
