@@ -10,6 +10,9 @@ PNR = laypnr -no_splash
 # $(SIM) -f FILES --top TOP [options]
 SIM = poppy sim
 
+# $(SIM) $(SIM_GATE_OPTIONS) runs a routed netlist with the cell models.
+SIM_GATE_OPTIONS = -nospecify --threads $(TOOL_THREADS)
+
 # $(EQUIV) LEVEL NETLIST_OR_DEF [OUT]
 EQUIV = EQUIV_THREADS=$(TOOL_THREADS) tools/equiv.sh
 
