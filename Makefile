@@ -6,6 +6,7 @@ SHELL := /bin/bash
 # The tool commands come from the make include; the flow scripts keep to
 # OpenROAD's commands and variables.
 include tools/tools.mk
+include tools/hooks.mk
 PYTHON ?= python3
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
@@ -154,7 +155,7 @@ $(LINK)/cts/cfe_link.odb: $(LINK)/cts/inputs.sha
 # ROUTING (cfe_link)
 # The partition routes on M2 to M5, under the top's M6 straps. Detailed
 # routing runs on eight threads, in up to three calls of 40 minutes at most.
-ROUTE_SETTINGS = CORNERS='$(REPAIR_CORNERS)' SETUP_MARGIN=5 HOLD_MARGIN=10 DONT_USE='$(DONT_USE_CELLS)' \
+ROUTE_SETTINGS = PNR_HOOKS=$(PNR_HOOKS) CORNERS='$(REPAIR_CORNERS)' SETUP_MARGIN=5 HOLD_MARGIN=10 DONT_USE='$(DONT_USE_CELLS)' \
   ROUTING_ADJUSTMENT=0.25 ROUTE_THREADS=8 ROUTE_ITERATIONS=64 ROUTE_TIME_LIMIT=2400 ROUTE_ROUNDS=3 ROUTE_MIN_SLACK=-30 \
   FILL_CELLS='FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*'
 LINK_ROUTE = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/cts SDC=$(LINK_SDC) $(ROUTE_SETTINGS) \
@@ -162,27 +163,51 @@ LINK_ROUTE = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/cts SDC=$(LINK_SDC) $(ROUTE_SET
 route-link: $(LINK)/route/cfe_link.odb
 
 $(LINK)/route/inputs.sha: $(LINK)/cts/cfe_link.odb FORCE
-	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/route.tcl $< $(LINK_SDC) \
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/link/route.tcl $< $(LINK_SDC) \
 	  -- $(COMMON_SETTINGS) $(LINK_ROUTE) '$(PNR)'
 $(LINK)/route/cfe_link.odb: $(LINK)/route/inputs.sha
 	$(call run_stage,flow/link/route.tcl,$(LINK_ROUTE) STAGE_DIR=$(dir $@))
 
+# ECO (cfe_link)
+# The routed partition is repaired on its extracted wires: slews and hold in
+# the shift mode, then setup and hold in func. Routed cells stay in place, and
+# only the nets of new or resized cells, and of router markers, are routed
+# again.
+ECO_SETTINGS = PNR_HOOKS=$(PNR_HOOKS) CORNERS='$(REPAIR_CORNERS)' SETUP_MARGIN=5 DONT_USE='$(DONT_USE_CELLS)' \
+  ROUTE_THREADS=8 ROUTE_ITERATIONS=64 ROUTE_TIME_LIMIT=1800 \
+  FILL_CELLS='FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*'
+# Sign-off times each corner in a session of its own, where the reference
+# register of the port budgets can differ from the flow's by a few
+# picoseconds of clock arrival, so the partition keeps 8 ps of hold.
+LINK_ECO_HOLD_MARGIN ?= 8
+LINK_ECO = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/route SDC=$(LINK_SDC) $(ECO_SETTINGS) DESIGN=cfe_link \
+  HOLD_MARGIN=$(LINK_ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=1 \
+  SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 ROUTE_REPORT=$(LINK)/route/reports/drc_final.rpt
+.PHONY: eco-link eco-top
+eco-link: $(LINK)/eco/cfe_link.odb
+
+$(LINK)/eco/inputs.sha: $(LINK)/route/cfe_link.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(LINK)/route/reports/drc_final.rpt $(LINK_SDC) \
+	  -- $(COMMON_SETTINGS) $(LINK_ECO) '$(PNR)'
+$(LINK)/eco/cfe_link.odb: $(LINK)/eco/inputs.sha
+	$(call run_stage,flow/eco.tcl,$(LINK_ECO) STAGE_DIR=$(dir $@))
+
 # FINISH (cfe_link)
-# The final database is the routed one. Each corner gets its SPEF and timing
+# The final database is the repaired one. Each corner gets its SPEF and timing
 # reports, and the GDS takes the cells' layouts from the platform's libraries.
 FINISH_CORNERS := SS TT FF
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL \
   FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
-LINK_FINISH = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/route SDC=$(LINK_SDC) CORNERS='$(FINISH_CORNERS)' \
+LINK_FINISH = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/eco SDC=$(LINK_SDC) CORNERS='$(FINISH_CORNERS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
 CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # The memories have no layout.
 STREAM = klayout -b -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fake.*'
-finish-link: $(LINK)/final/final.gds $(foreach corner,$(LINK_CORNERS),$(LINK)/abstract/cfe_link_$(corner).lib)
+finish-link: $(LINK)/final/final.gds abstract-link
 
-$(LINK)/final/inputs.sha: $(LINK)/route/cfe_link.odb FORCE
+$(LINK)/final/inputs.sha: $(LINK)/eco/cfe_link.odb FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/finish.tcl $< $(LINK_SDC) \
 	  -- $(COMMON_SETTINGS) $(LINK_FINISH) '$(PNR)'
 $(LINK)/final/cfe_link.odb: $(LINK)/final/inputs.sha
@@ -262,7 +287,9 @@ TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 PLACE_SEED=$(TOP_PLACE_SEED) \
   DONT_USE='$(DONT_USE_CELLS)' \
   SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
-  SCAN_ENABLE_FANOUT=24 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R
+  SCAN_ENABLE_FANOUT=16 TEST_MODE_FANOUT=4 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R
+# At 24 loads a scan-enable leaf reached 370 ps of slew on the top's routed
+# wires, over the 320 ps limit.
 place-top: $(TOP)/place/cfe_top.odb
 
 $(TOP)/place/inputs.sha: $(TOP)/pdn/cfe_top.odb FORCE
@@ -300,7 +327,7 @@ $(TOP)/cts/cfe_top.odb: $(TOP)/cts/inputs.sha
 # the router's capacity, so global routing takes a smaller reserve there.
 TOP_ROUTE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/cts SDC=$(TOP_SDC) $(ROUTE_SETTINGS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTING_ADJUSTMENT=0.1 \
-  ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_MIN_SLACK=$(TOP_ROUTE_MIN_SLACK) ROUTE_ROUNDS=2 ROUTE_TIME_LIMIT=900
+  ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_MIN_SLACK=$(TOP_ROUTE_MIN_SLACK) ROUTE_ROUNDS=2 ROUTE_TIME_LIMIT=900
 # The first pass routes the top as the tree's stage left it, without the
 # repair on global routes, and with the setup miss that the detours bring.
 # Detailed routing gets two calls of 15 minutes at most.
@@ -309,18 +336,33 @@ TOP_ROUTE_MIN_SLACK ?= -250
 route-top: $(TOP)/route/cfe_top.odb
 
 $(TOP)/route/inputs.sha: $(TOP)/cts/cfe_top.odb FORCE
-	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/route.tcl $< $(TOP_SDC) \
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/top/route.tcl $< $(TOP_SDC) \
 	  -- $(COMMON_SETTINGS) $(TOP_ROUTE) '$(PNR)'
 $(TOP)/route/cfe_top.odb: $(TOP)/route/inputs.sha
 	$(call run_stage,flow/top/route.tcl,$(TOP_ROUTE) STAGE_DIR=$(dir $@))
 
+# ECO (cfe_top)
+# The top keeps no margin beyond the partitions' own (see TOP_HOLD_MARGIN).
+# Its slews are mended on global routes, before detailed routing.
+TOP_ECO = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) $(ECO_SETTINGS) DESIGN=cfe_top \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_REPORT=$(TOP)/route/reports/drc_final.rpt HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_REPAIR_DESIGN=0
+TOP_ECO_HOLD_MARGIN ?= 2
+eco-top: $(TOP)/eco/cfe_top.odb
+
+$(TOP)/eco/inputs.sha: $(TOP)/route/cfe_top.odb $(LINK_VIEWS) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/route/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_ECO) '$(PNR)'
+$(TOP)/eco/cfe_top.odb: $(TOP)/eco/inputs.sha
+	$(call run_stage,flow/eco.tcl,$(TOP_ECO) STAGE_DIR=$(dir $@))
+
 # FINISH (cfe_top)
 # The top's GDS takes the partition's own GDS for each of its four instances.
-TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
+TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
 finish-top: $(TOP)/final/final.gds
 
-$(TOP)/final/inputs.sha: $(TOP)/route/cfe_top.odb $(LINK_VIEWS) FORCE
+$(TOP)/final/inputs.sha: $(TOP)/eco/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_FINISH) '$(PNR)'
 $(TOP)/final/cfe_top.odb: $(TOP)/final/inputs.sha
@@ -414,11 +456,22 @@ signoff-early: $(LINK)/ci_place/cfe_link.odb
 	else \
 	  $(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth/netlist.v; \
 	fi
-# With eight jobs a whole run of the partition ran out of memory beside other
-# work on the machine.
+# The runs go to the command's own folders (build/signoff/cfe_link and
+# cfe_top), where the top's check of its levels finds the partition's report.
+# Every check runs before the target fails. With eight jobs a whole run of the
+# partition ran out of memory beside other work on the machine.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: final
-	$(SIGNOFF) run signoff/cfe_link.toml --out $(BUILD)/signoff/link -j 4
-	$(SIGNOFF) run signoff/cfe_top.toml --out $(BUILD)/signoff/top -j 4
+	@status=0; \
+	$(SIGNOFF) run signoff/cfe_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/cfe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of what the command does not measure.
+.PHONY: own-checks
+own-checks: scan-shift reset-sim flat-timing check-layout
 
 .PHONY: clean
 clean:
@@ -430,5 +483,10 @@ clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# OWN CHECKS
+# Gate-level simulation of scan shift and reset, the layout targets and flat
+# timing across the hierarchy.
+include mk/gatesim.mk mk/layout.mk mk/flat.mk
 
 .DEFAULT_GOAL := all

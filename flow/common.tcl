@@ -755,21 +755,30 @@ proc buffer_port {name buffer_cell} {
   insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name ${name}_port -net_name ${name}_port
 }
 
+# A mode's constraints are read over the last mode's. A case analysis stays
+# until it is unset, and the shift mode sets none on scan_en, so it is unset
+# first: left in place, it kept every scan-enable path untimed.
+proc read_mode_constraints {sdc mode} {
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set ::CFE_MODE $mode
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
+
 # The functional constraints hold scan_en at 0, which leaves its own paths
 # untimed and its slews unrepaired, so both are repaired once more under the
 # shift mode's constraints.
 proc repair_shift_hold {sdc margin {estimate placement}} {
-  set ::CFE_MODE shift
-  read_constraints $sdc
-  set_propagated_clock [all_clocks]
+  read_mode_constraints $sdc shift
   estimate_parasitics -$estimate
+  report_corner_slack $::env(CORNERS)
   repair_design
   set before [count_instances]
   repair_timing -hold -hold_margin $margin
   puts "shift hold buffers: [expr {[count_instances] - $before}]"
-  set ::CFE_MODE func
-  read_constraints $sdc
-  set_propagated_clock [all_clocks]
+  read_mode_constraints $sdc func
 }
 
 proc count_instances {} {

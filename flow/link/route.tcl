@@ -74,7 +74,10 @@ require_connected_supplies
 save_stage $::env(STAGE_DIR) cfe_link
 
 # REPORTS
-puts "wiring faults: [check_wiring]"
+# The wiring check by metal alone uses the tool's own command, kept in the
+# tool's hook file.
+source $::env(PNR_HOOKS)
+puts "wiring faults: [count_wiring_faults]"
 detailed_route -check_only -output_drc $reports/drc_final.rpt
 estimate_parasitics -global_routing
 write_timing_reports $reports $corners

@@ -15,6 +15,9 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_OFFSET) $::env(SCAN_BAND_HEIGHT) \
   $::env(SCAN_SYNC_CELLS) $::env(SCAN_LOCKUP_CELL)
 build_fanout_tree scan_en $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
+# test_mode is held by case analysis in every mode, so no repair buffers it,
+# and its dozen loads lie across the whole die.
+build_fanout_tree test_mode $::env(TEST_MODE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
 connect_supplies
 
 # TIMING-DRIVEN PLACEMENT

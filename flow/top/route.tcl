@@ -20,8 +20,23 @@ estimate_parasitics -global_routing
 report_corner_slack $corners
 
 # REPAIR ON GLOBAL ROUTES
-# The repair's buffers and hold cells overflowed the strip's centre, and the
-# detours cost more than the repair gained, so it can be left out.
+# DESIGN REPAIR ON GLOBAL ROUTES
+# Slews and loads are mended before detailed routing. On the routed top the
+# same repair buffered about 4,900 nets that run into or over the partitions,
+# and routing them again in the ECO stage cost 235 ps of setup.
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  global_route -start_incremental
+  repair_design
+  connect_supplies
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack $corners
+}
+
+# The timing repair's buffers and hold cells overflowed the strip's centre,
+# and the detours cost more than the repair gained, so it can be left out.
 if {$::env(ROUTE_REPAIR)} {
   global_route -start_incremental
   repair_design
@@ -79,7 +94,10 @@ require_connected_supplies
 save_stage $::env(STAGE_DIR) cfe_top
 
 # REPORTS
-puts "wiring faults: [check_wiring]"
+# The wiring check by metal alone uses the tool's own command, kept in the
+# tool's hook file.
+source $::env(PNR_HOOKS)
+puts "wiring faults: [count_wiring_faults]"
 detailed_route -check_only -output_drc $reports/drc_final.rpt
 estimate_parasitics -global_routing
 write_timing_reports $reports $corners

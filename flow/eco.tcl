@@ -1,0 +1,157 @@
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count $::env(THREADS)
+
+set design $::env(DESIGN)
+set corners $::env(CORNERS)
+set stage $::env(STAGE_DIR)
+set reports $stage/reports
+file mkdir $reports
+load_stage_corners $::env(INPUT_DIR) $design $corners
+set ::clock_tree_built 1
+set_wire_estimates
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# Repair works on the routed wires' parasitics; the nets that it changes fall
+# back to estimates.
+proc read_extracted {directory name corners} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+  foreach corner $corners {
+    write_spef $directory/${name}_$corner.spef
+    read_spef -corner $corner $directory/${name}_$corner.spef
+  }
+}
+
+# The port budgets count from the mean clock arrival on these wires, so the
+# constraints are read after them.
+read_extracted $stage routed $corners
+read_mode_constraints $::env(SDC) func
+puts "routed, func:"
+report_corner_slack $corners
+
+# FROZEN PLACEMENT
+# Every routed cell stays where it is. Only new cells and resized ones are
+# legalized, so the wires of untouched nets stay valid.
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+
+# SHIFT MODE
+# The functional constraints hold scan_en at 0, so the hold paths of the
+# scan-enable tree and of the chains are repaired under the shift mode's.
+# Design repair is left out here: on the routed top it buffered 5,100 chain
+# nets for length, and the rerouting cost 235 ps of setup.
+read_mode_constraints $::env(SDC) shift
+puts "routed, shift:"
+report_corner_slack $corners
+set before [count_instances]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts "shift hold buffers: [expr {[count_instances] - $before}]"
+
+# CAPTURE MODE
+# test_mode moves the configuration domain onto clk_core, so its paths to and
+# from the core domain get hold checks of their own.
+read_mode_constraints $::env(SDC) capture
+puts "routed, capture:"
+report_corner_slack $corners
+set before [count_instances]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts "capture hold buffers: [expr {[count_instances] - $before}]"
+
+# FUNCTIONAL MODE
+read_mode_constraints $::env(SDC) func
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+set before [count_instances]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts "func hold buffers: [expr {[count_instances] - $before}]"
+
+# LEGALIZE NEW AND RESIZED CELLS
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set new [expr {![dict exists $masters $name]}]
+  if {$new || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+puts "new or resized cells: [llength $touched]"
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# REROUTED NETS
+# The nets of every touched cell, and those that the router left with a
+# marker, lose their wires and are routed again.
+set nets [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set file [open $::env(ROUTE_REPORT)]
+foreach {line name} [regexp -all -inline -line {^\s*srcs:.*?net:(\S+)} [read $file]] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    dict set nets [$net getName] $net
+  }
+}
+close $file
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets to route again: [dict size $nets]"
+connect_supplies
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# DETAILED ROUTE
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -droute_time_limit $::env(ROUTE_TIME_LIMIT) -or_seed 0 -verbose 1
+puts "router violations: [count_markers $reports/drc.rpt]"
+set_thread_count $::env(THREADS)
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+check_placement -verbose
+require_connected_supplies
+save_stage $stage $design
+
+# REPORTS
+# The wiring check by metal alone uses the tool's own command, kept in the
+# tool's hook file.
+source $::env(PNR_HOOKS)
+puts "wiring faults: [count_wiring_faults]"
+detailed_route -check_only -output_drc $reports/drc_final.rpt
+read_extracted $stage eco $corners
+puts "after the change, func:"
+write_timing_reports $reports $corners
+foreach mode {shift capture} {
+  read_mode_constraints $::env(SDC) $mode
+  puts "after the change, $mode:"
+  report_corner_slack $corners
+}
