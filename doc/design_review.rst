@@ -157,8 +157,14 @@ Findings
      - high
      - A write that would pass the oldest unreclaimed flit makes the packet
        bad, so it is dropped and retried like a CRC error.
-     - ``+test=errors`` with the buffer held full by a stalled group and a
-       corrupted LNG (``+test=errors`` passes, but it does not yet hold the buffer full while corrupting LNG: open).
+     - ``+test=errors`` with every group stalled and the buffer left with
+       room for exactly the request as sent: a read with LNG 9 and a bad
+       CRC, then a write sent whole as 7 flits with a good CRC. Both are
+       bad, the replays fill the buffer exactly, and every stored read
+       reaches its group unchanged (passed in ``signoff run
+       signoff/cfe_top.toml --only design,bench --out build/bench_sig/top``
+       and the same run of ``signoff/cfe_link.toml``; builds without the
+       room check or without the overflow verdict fail it).
    * - S3
      - When both resets are applied the divider stops ``clk_cfg``, so a
        reset synchronized in ``clk_cfg`` may never see a clock edge and the

@@ -63,6 +63,9 @@ Monitors in ``cfe_tb`` check that no control output is unknown once the first
 reset has acted, and that while a domain is held in reset (from 12
 ``clk_core`` cycles after the reset input falls) the links send NULL flits,
 the group ports are idle and the register port holds its ready signals low.
+The readies are judged through a joint reset as well, while ``clk_cfg`` is
+stopped, and ``bvalid`` and ``rvalid`` must be low during a register-block
+reset.
 The table-update checker compares ``tu_out_data`` in every cycle of every
 run with the word driven two cycles earlier.
 
@@ -97,7 +100,8 @@ errors       24 rounds of injected errors per link (inbound, outbound or      To
              a corrupted NULL and then a corrupted read (with a wrong
              RRP), each in position 0 of a word with a good read in
              position 1 (StartRetry names the last good FRP, RX_ERRORS
-             reads exactly 2); the two protocol model cases below
+             reads exactly 2); the two protocol model cases below; a
+             corrupted LNG at a full receive buffer (S2, below)
 rrp          RRP held through 300 one-flit responses (never more than 255     Sequence
              rows), a retry request for every held row, a full                numbers and
              acknowledgement, then retry requests that must replay nothing    retry
@@ -119,7 +123,9 @@ resets       each reset alone in mid-traffic at 16 cycles, then both, in      Re
              high, then a host restart, each with InitAck held back 60
              cycles by the host and traffic after; a core reset inside a
              longer register-block reset, with StartRetry repeated after
-             65 cycles
+             65 cycles; both resets falling together with one released
+             40 cycles before the other, in each order, and an ID read
+             raised while only the core is held
 lines        line-crossing accesses (a 128-byte write at 0x1040 among them)   Receive path
              and wrong lengths get ``dsp_err`` and ERR_RS; requests to two    and dispatch
              lines keep their order; unmapped registers answer SLVERR
@@ -149,6 +155,31 @@ the errors run, on all four links.
   ahead of the last good one is dropped as a duplicate and answered with a
   retry. A packet that skips a dropped one fails on its SEQ, and the run must
   drain with every response and every token back.
+
+Corrupted LNG at a full buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This case covers design review S2 and ends the errors run. Every group holds
+its ready low, and each host sends one-flit reads until its link's buffer has
+room for exactly the request that follows. The host then holds that many
+tokens, and the run waits until 100 cycles pass with no read sent and no
+token returned. Two rounds are made on all four links:
+
+- A RD32 with LNG 9 in its header and one flit free. The CRC still covers
+  LNG 1, so the packet is bad twice over, and its flits must not be written
+  past the oldest stored one.
+- A WR32 sent as a whole 7-flit packet with three flits free. Its CRC, SEQ
+  and FRP are good, so only the overflow rule makes it bad.
+
+In each round the StartRetry pair must name the last good FRP, RX_ERRORS must
+count the bad packet, and the link must leave error abort. The replay (the
+request as first built) must then fill the buffer exactly, leaving the host
+no token. The groups are released last, and every stored read must reach its
+group unchanged. Two hand-made faults of the receive check were run against
+the case. With the room check taken off the buffer writes, every group
+receives stored reads with a zero header ("header 0000000000000000, expected
+..."). With the overflow verdict taken off, the 7-flit write is accepted
+("no StartRetry after LNG 7 at a full buffer", and RX_ERRORS one short).
 
 The two seeded faults of the models are covered as well. The corrupted read
 of the bad-word case carries an RRP beyond every row, which must not act,
@@ -226,6 +257,17 @@ resets       pass        pass        StartRetry repeated after 65 cycles with th
 lines        pass        pass
 ============ =========== =========== ============================================
 
+The full-buffer case and the joint resets with one reset held longer came
+later. With them the errors run takes 14,306 cycles and the resets run 10,125
+(11,194 and 8,147 before). Both pass in Verilator on seeds 1 to 4 and in the
+four-state simulator on seed 1. The sign-off bench runs of this revision
+(``signoff run signoff/cfe_top.toml --only design,bench --out
+build/bench_sig/top -j 4``, and the same for ``cfe_link``) pass at both
+levels with 8.0 s and 6.9 s of simulation for the twelve runs, against 5.9 s
+in the last whole run of the partition. Coverage (``--only coverage``) is
+99.7% of lines and 99.4% of branches at the top, and 100% and 99.6% in the
+partition.
+
 The two protocol model cases fail on the RTL of the last commit, which still
 has the old rules, in a build of that RTL with this bench. In the repeated
 StartRetry case every link dispatches the eight reads a second time
@@ -243,19 +285,34 @@ reset, since the links send random words before the reset reaches them.
 Mutants
 ~~~~~~~
 
-The sign-off mutant check (30 mutants over all modules, 26 needed; 20 in
-control logic, 14 needed) was run with this bench on the RTL above. The
-draw follows the RTL, so the one after the RTL change differs in a few
-mutants from the one before.
+The sign-off mutant check draws 30 mutants over all modules (26 must be
+caught) and 20 more in control logic (14 must be caught). The draw follows
+the RTL, so the one after the RTL change differs in a few mutants from the
+one before. It was last run with this bench at both levels, each as its own
+run:
 
-============ ============= ============
-draw         before        this bench
-============ ============= ============
-all          25 of 30      28 of 30
-control      16 of 20      18 of 20
-============ ============= ============
+- ``signoff run signoff/cfe_top.toml --only mutants --out build/bench_sig/mut_top -j 4``
+  (21 minutes)
+- ``signoff run signoff/cfe_link.toml --only mutants --out build/bench_sig/mut_link -j 4``
+  (7.5 minutes)
 
-The earlier survivors that are caught now, and the check that catches each:
+============ ======== =============== ============
+level        draw     earlier bench   this bench
+============ ======== =============== ============
+cfe_top      all      28 of 30        28 of 30
+cfe_top      control  18 of 20        18 of 20
+cfe_link     all      27 of 30        27 of 30
+cfe_link     control  14 of 20        14 of 20
+============ ======== =============== ============
+
+The earlier column for ``cfe_top`` is the run made after the RTL change
+with the bench before this revision, and for ``cfe_link`` the last whole
+run of the partition. Both levels pass. The survivors are the same as
+before, because every one of them that was examined is out of reach of
+any check of the specification's rules (below).
+
+The survivors of older runs that the bench before this revision catches, and
+the check that catches each:
 
 - ``link_ctrl`` ``peer_acked`` after a drop: resets run, "link 0 came up
   before it received InitAck", because the host holds InitAck back.
@@ -269,21 +326,46 @@ The earlier survivors that are caught now, and the check that catches each:
 - ``rx_check`` ``p1_frpok`` (new with the FRP rule): errors run, second round
   of the repeated StartRetry case.
 
-The survivors of the last run, and one earlier survivor that was not drawn
-again, are listed below. Hand-made copies of them in Verilator survive as
-well.
+The survivors of the run before this bench revision, and one earlier
+survivor that was not drawn again, are listed below with the reason that no
+check of the specification's rules can catch them. Hand-made copies of each
+were built and run in Verilator, and all twelve runs pass on each of them.
+A probe copy of the RTL (not part of the bench) watched the guarded
+conditions in all twelve runs.
 
-- ``tx_frame`` ``st_null`` reset value (links 2 and 3). The words on all
-  four ``phyL_tx_data`` are identical with and without the mutant in every
-  cycle of the resets run, so no port shows it from a start of zeros.
-- ``ack_tracker`` ``held != 0``. The guard only acts when a response starts
-  while no arrival is counted. The link words are identical with and
-  without the mutant in the errors, skid, workload and read runs. A link
-  restart with responses waiting might reach it, and that is not driven.
-- ``rx_queue`` ``starts`` of link 1 (retire in any group). The group stalls
-  added to the ready run do not reach it.
-- ``dsp_match`` ``link_busy`` (not drawn in the last run). It changes only
-  the timing of grants, which the bench does not judge.
+- ``tx_frame`` ``st_null`` reset value (links 2 and 3). The framer's NULL
+  flag differs for one cycle after each reset release. In that cycle the
+  probe saw a zero word marked first and last, and the RRP it would carry is
+  the receiver's last good FRP, which the same reset has cleared. The PHY
+  word is therefore zero either way. Only a reset shorter than the pipeline
+  to the framer could show it, and the minimum reset length rules that out.
+  We take it as equivalent.
+- ``ack_tracker`` ``held != 0``. The guard acts only when a response starts
+  while no arrival is counted. The skid needs a cycle to pack a first beat,
+  so a response starts at the earliest in the cycle in which its arrival is
+  counted, and the condition cannot arise. The probe never saw it.
+- ``rx_queue`` ``starts`` of link 1 (retire in any group). The mutant clears
+  a retired packet's start bit in every group, which differs only when two
+  stored packets start in the same buffer slot. The overflow rule keeps
+  every stored packet in place until it is reclaimed, so that cannot
+  happen. The new full-buffer case drives exactly this situation (a write
+  that would reach the oldest stored flit), and the probe never saw a second
+  start bit at a retired slot.
+- ``dsp_match`` ``link_busy`` (not drawn in the last two runs). It changes
+  only when grants are made. A hand-made copy lowers the four-link workload
+  figure from 1.435 to 1.156 flits a cycle and the four-link search rate
+  from about 1.55 to 1.26, while every run passes. The specification gives a
+  rate for one link only, which the copy keeps, and a bench bound on the
+  four-link figure would come from the RTL rather than the specification.
+  The sign-off goal for ``bench_rx_flits_per_cycle`` judges that figure.
+
+The partition's draw leaves nine survivors, the ``rx_queue`` one above among
+them. The other eight were not examined in this round: ``ack_tracker``
+``tret_rows``, ``rx_check`` ``last_frp`` on a link restart, ``exit1`` with
+``link_up`` inverted and ``run``, ``tx_frame`` ``pret_age``, the header
+store's ``pool_free_any`` and ``pool_write``, and ``link_ctrl``
+``run_first``. Control logic stands at exactly the bar there, so one more
+survivor in a later draw fails the partition.
 
 Faults and open points
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -298,10 +380,13 @@ Faults and open points
   after ``rst_core_n`` rises, the register port raised ``awready``,
   ``wready`` and ``arready`` for two cycles while ``rst_cfg_n`` was still
   low. Fixed in the same commit (the divider now stops only after the
-  ``clk_cfg`` domain has taken its reset). A directed check outside this
-  bench showed the fault and its fix; the resets run itself still applies the
-  core reset inside a longer register-block reset, so it does not judge this
-  case, and a mutant of that delay would survive here.
+  ``clk_cfg`` domain has taken its reset). The resets run now judges this
+  case: both resets fall together and either one is released 40 cycles
+  before the other, and the readies are judged through the joint reset too.
+  Built with the register-block files from before the fix, the run fails in
+  both orders ("register port ready 111 with rst_core_n 1 rst_cfg_n 0" two
+  cycles running, and the same with the core held) and shows ``arready``
+  high through the joint reset. It passes on the present RTL.
 - The workload inbound rate is 1.435 flits a cycle against the goal of 1.98,
   and the read run gives 0.917 outbound flits a cycle against 1.0.
 
@@ -313,6 +398,4 @@ Not covered
   before a restart still reach the host.
 - Requests with unknown command codes are not sent (the specification now
   stores and dispatches them with ``dsp_err``).
-- The register-port ready signals are not judged while both resets are
-  applied, since ``clk_cfg`` is stopped then.
 - The figures are printed, not judged by the bench.

@@ -26,6 +26,7 @@ module cfe_axi_master (
 
   longint write_accepted;   // core cycle of the last write address handshake
   longint write_done;       // core cycle of the last write response
+  longint read_accepted;    // core cycle of the last read address handshake
 
   initial begin
     awvalid = 0;
@@ -100,6 +101,7 @@ module cfe_axi_master (
       if (ar_now) begin
         arvalid = 0;
         ar_done = 1;
+        read_accepted = cycle;
       end
       if (r_now) begin
         if (!ar_done) fail($sformatf("AXI read data from %h before its address", addr));

@@ -166,6 +166,23 @@ module cfe_host_link #(
     push_packet(seal(f, n), n, tail_mark, body_mark);
   endfunction
 
+  // Replaces the packet just queued (n flits) by one of lng flits with the same
+  // header, SEQ, FRP and RTC, random payload and a good CRC.
+  function automatic void corrupt_sealed(int n, int lng);
+    logic [7:0] slot = next_slot - 1;
+    flits_t     f = '0;
+    f[63:0] = rb_flits[slot][63:0];
+    f[HDR_LNG_LSB +: 4] = 4'(lng);
+    for (int q = 1; q < 2 * lng - 1; q++) f[64*q +: 64] = {$urandom(), $urandom()};
+    f[128*(lng-1) + 64 +: 64] = rb_flits[slot][128*(n-1) + 64 +: 64];
+    f[128*(lng-1) + TAIL_RRP_LSB +: 8] = rrp_now();
+    for (int k = 0; k < n; k++) begin
+      void'(tx_flit.pop_back());
+      void'(tx_mark.pop_back());
+    end
+    push_packet(seal(f, lng), lng, MARK_TAIL, MARK_REQUEST);
+  endfunction
+
   function automatic void resend(logic [7:0] slot);
     int n = rb_lng[slot];
     flits_t f = rb_flits[slot];
@@ -671,7 +688,20 @@ module cfe_host_link #(
         host_measure[LINK] = 0;
       end
     end
+    if (host_corrupt_lng[LINK] != 0 && host_expect_pointer[LINK] == -2)
+      host_expect_pointer[LINK] = int'(next_slot);
     send_sequenced(f, n, mark, MARK_REQUEST);
+    // Only the flits on the wire carry the wrong LNG, so a replay is sound.
+    if (host_corrupt_lng[LINK] != 0) begin
+      if (host_lng_sealed[LINK]) begin
+        corrupt_sealed(n, host_corrupt_lng[LINK]);
+        host_lng_sealed[LINK] = 0;
+      end else begin
+        tx_flit[tx_flit.size() - n][HDR_LNG_LSB +: 4] = 4'(host_corrupt_lng[LINK]);
+      end
+      host_corrupt_lng[LINK] = 0;
+      st_injected_tx[LINK]++;
+    end
     tokens -= n;
     sent_requests++;
     st_requests[LINK]++;

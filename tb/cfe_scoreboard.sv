@@ -83,6 +83,8 @@ package cfe_scoreboard;
   bit  host_quiet[4];            // no TRET
   bit  host_null_bad[4];         // a corrupted NULL ahead of the next directed request
   bit  host_corrupt_rrp[4];      // corrupted requests also carry a wrong RRP
+  int  host_corrupt_lng[4];      // LNG sent in the header of the next request (0: its own)
+  bit  host_lng_sealed[4];       // and sent as a whole packet of that length with a good CRC
   int  host_expect_pointer[4];   // FRP that the next StartRetry pair must name (-1: any)
 
   // HOST FIGURES
@@ -157,6 +159,8 @@ package cfe_scoreboard;
       host_quiet[l] = 0;
       host_null_bad[l] = 0;
       host_corrupt_rrp[l] = 0;
+      host_corrupt_lng[l] = 0;
+      host_lng_sealed[l] = 0;
       host_expect_pointer[l] = -1;
       directed[l].delete();
       eg_ready_mode[l] = 0;

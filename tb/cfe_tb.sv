@@ -288,13 +288,14 @@ module cfe_tb;
   end
 
   // Outputs of a domain are judged from 12 cycles into its reset (synchronizer
-  // and partition pipeline) until it is released.
+  // and partition pipeline) until it is released. The register port's readies
+  // stay low through a joint reset too, while clk_cfg is stopped.
   always @(posedge clk_core) begin
     bit core_held;
     bit cfg_held;
     #(2 * DRIVE_DELAY);
     core_held = core_reset_since >= 0 && cycle - core_reset_since >= 12;
-    cfg_held = cfg_reset_since >= 0 && cycle - cfg_reset_since >= 12 && rst_core_n;
+    cfg_held = cfg_reset_since >= 0 && cycle - cfg_reset_since >= 12;
     if (judging) begin
       if ($isunknown({cfg_clk, awready, wready, bvalid, arready, rvalid}))
         fail("register port control output unknown");
@@ -312,11 +313,12 @@ module cfe_tb;
         if (eg_req_valid[i] !== 1'b0 || eg_rsp_ready[i] !== 1'b0 || eg_rsp_gnt[i] !== 4'h0)
           fail($sformatf("group %0d port active during core reset", i));
       end
-      if (rst_cfg_n && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0))
-        fail("register port ready during core reset");
     end
-    if (cfg_held && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0))
-      fail("register port ready during its reset");
+    if ((core_held || cfg_held) && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0))
+      fail($sformatf("register port ready %b%b%b with rst_core_n %b rst_cfg_n %b", awready, wready,
+                     arready, rst_core_n, rst_cfg_n));
+    if (cfg_held && (bvalid !== 1'b0 || rvalid !== 1'b0))
+      fail($sformatf("register port response %b%b during its reset", bvalid, rvalid));
   end
 
   // TRACE
@@ -720,6 +722,7 @@ module cfe_tb;
     bad_words();
     repeated_start_retry();
     stale_start_retry();
+    full_buffer_lng();
     end_checks();
   endtask
 
@@ -766,6 +769,66 @@ module cfe_tb;
       reg_read(REG_RX_ERRORS + 12'(32 * l), value);
       if (value[15:0] != 2)
         fail($sformatf("link %0d: RX_ERRORS %0d after two bad packets", l, value[15:0]));
+    end
+  endtask
+
+  // Stalls every group and sends one-flit reads until each link's buffer has
+  // exactly room flits free, which the host then holds as tokens.
+  task automatic fill_buffers(int room);
+    bit settled = 0;
+    for (int g = 0; g < 4; g++) eg_ready_mode[g] = 3;
+    // Settled means a whole pass with nothing sent and no token returned.
+    for (int pass = 0; pass < 10 && !settled; pass++) begin
+      settled = 1;
+      for (int l = 0; l < 4; l++)
+        for (int i = st_tokens[l] - room - directed[l].size(); i > 0; i--) begin
+          directed[l].push_back(read32());
+          settled = 0;
+        end
+      cycles(100);
+      for (int l = 0; l < 4; l++)
+        if (st_tokens[l] != room || directed[l].size() != 0) settled = 0;
+    end
+    for (int l = 0; l < 4; l++)
+      if (st_tokens[l] != room)
+        fail($sformatf("link %0d: host holds %0d tokens with the groups stalled, expected %0d", l,
+                       st_tokens[l], room));
+  endtask
+
+  // Design review S2: a request whose LNG is corrupted upward reaches a buffer
+  // with room for the request as sent only. It must be bad, the replay must
+  // fill the buffer exactly, and no stored request may change.
+  task automatic full_buffer_lng();
+    logic [31:0] value;
+    directed_t   d;
+    int          room [2] = '{1, 3};
+    logic [5:0]  cmds [2] = '{CMD_RD32, CMD_WR32};
+    int          lngs [2] = '{9, 7};
+    reg_write(REG_COUNTER_CLEAR, 32'hF);
+    // The second request reaches the buffer whole with a good CRC, so only the
+    // overflow rule makes it bad.
+    for (int round = 0; round < 2; round++) begin
+      fill_buffers(room[round]);
+      for (int l = 0; l < 4; l++) begin
+        d = read32();
+        d.cmd = cmds[round];
+        host_corrupt_lng[l] = lngs[round];
+        host_lng_sealed[l] = round == 1;
+        host_expect_pointer[l] = -2;
+        directed[l].push_back(d);
+      end
+      cycles(200);
+      pointers_named($sformatf("LNG %0d at a full buffer", lngs[round]));
+      for (int l = 0; l < 4; l++) begin
+        if (st_tokens[l] != 0 || directed[l].size() != 0)
+          fail($sformatf("link %0d: %0d tokens left after the replay into a full buffer", l, st_tokens[l]));
+        reg_expect(REG_LINK_STATUS + 12'(32 * l), 32'h1, 32'h3);
+        reg_read(REG_RX_ERRORS + 12'(32 * l), value);
+        if (value[15:0] != 16'(round + 1))
+          fail($sformatf("link %0d: RX_ERRORS %0d after %0d corrupted LNG fields", l, value[15:0], round + 1));
+      end
+      for (int g = 0; g < 4; g++) eg_ready_mode[g] = 0;
+      drain();
     end
   endtask
 
@@ -1096,6 +1159,14 @@ module cfe_tb;
       wait_until_up();
       profiles_random(0, 16);
       for (int l = 0; l < 4; l++) own_profiles(l, 4 * l, 4);
+      // both, one released 40 cycles before the other
+      for (int core_first = 0; core_first < 2; core_first++) begin
+        cycles(200);
+        joint_release(core_first, phase);
+        check_reset_values(1);
+        reg_write(REG_RETRY_TIMEOUT, 32'h30);
+        wait_until_up();
+      end
     end
     cycles(300);
     drain();
@@ -1104,6 +1175,54 @@ module cfe_tb;
     timeout_after_reset();
     drain();
     end_checks();
+  endtask
+
+  // Both resets fall in one cycle and one is held 40 cycles longer. The
+  // readies stay low until both are released (the monitor judges them). With
+  // the core held last, an ID read raised once the register block runs must
+  // wait for the core.
+  task automatic joint_release(bit core_first, int phase);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    if (core_first) $display("%0d: joint reset, core released first", cycle);
+    else $display("%0d: joint reset, register block released first", cycle);
+    align_cfg(phase);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    core_reset_since = cycle;
+    cfg_reset_since = cycle;
+    u_axi.idle();
+    repeat (16) @(posedge clk_core);
+    #0.3;
+    if (core_first) begin
+      rst_core_n = 1;
+      core_reset_since = -1;
+      core_release = cycle;
+      repeat (40) @(posedge clk_core);
+      #0.3;
+      rst_cfg_n = 1;
+      cfg_reset_since = -1;
+      return;
+    end
+    rst_cfg_n = 1;
+    cfg_reset_since = -1;
+    fork
+      begin
+        repeat (40) @(posedge clk_core);
+        #0.3;
+        rst_core_n = 1;
+        core_reset_since = -1;
+        core_release = cycle;
+      end
+      begin
+        cycles(20);
+        u_axi.read(REG_ID, data, resp);
+        if (data !== ID_VALUE || resp !== 2'b00)
+          fail($sformatf("ID read across the core reset gave %h/%b", data, resp));
+        if (rst_core_n !== 1'b1 || u_axi.read_accepted < core_release)
+          fail("register read accepted while the core was in reset");
+      end
+    join
   endtask
 
   task automatic wait_restarted(int restarts[4]);
