@@ -174,6 +174,7 @@ $(LINK)/route/cfe_link.odb: $(LINK)/route/inputs.sha
 # only the nets of new or resized cells, and of router markers, are routed
 # again.
 ECO_SETTINGS = PNR_HOOKS=$(PNR_HOOKS) CORNERS='$(REPAIR_CORNERS)' SETUP_MARGIN=5 DONT_USE='$(DONT_USE_CELLS)' \
+  SLEW_BUFFER=BUFx4_ASAP7_75t_R \
   ROUTE_THREADS=8 ROUTE_ITERATIONS=64 ROUTE_TIME_LIMIT=1800 \
   FILL_CELLS='FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*'
 # Sign-off times each corner in a session of its own, where the reference
@@ -327,7 +328,7 @@ $(TOP)/cts/cfe_top.odb: $(TOP)/cts/inputs.sha
 # the router's capacity, so global routing takes a smaller reserve there.
 TOP_ROUTE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/cts SDC=$(TOP_SDC) $(ROUTE_SETTINGS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTING_ADJUSTMENT=0.1 \
-  ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_MIN_SLACK=$(TOP_ROUTE_MIN_SLACK) ROUTE_ROUNDS=2 ROUTE_TIME_LIMIT=900
+  ROUTE_REPAIR_DESIGN=0 ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_MIN_SLACK=$(TOP_ROUTE_MIN_SLACK) ROUTE_ROUNDS=2 ROUTE_TIME_LIMIT=900
 # The first pass routes the top as the tree's stage left it, without the
 # repair on global routes, and with the setup miss that the detours bring.
 # Detailed routing gets two calls of 15 minutes at most.
@@ -343,12 +344,14 @@ $(TOP)/route/cfe_top.odb: $(TOP)/route/inputs.sha
 
 # ECO (cfe_top)
 # The top keeps no margin beyond the partitions' own (see TOP_HOLD_MARGIN).
-# Its slews are mended on global routes, before detailed routing.
+# Its design repair on routed or global-routed wires buffered 4,900 to
+# 24,000 nets for length and for the partitions' pins, and overflowed, so
+# only the nets over a slew limit get a buffer here.
 TOP_ECO = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) $(ECO_SETTINGS) DESIGN=cfe_top \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_REPORT=$(TOP)/route/reports/drc_final.rpt HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_REPAIR_DESIGN=0
 TOP_ECO_HOLD_MARGIN ?= 2
-eco-top: $(TOP)/eco/cfe_top.odb
+eco-top: $(TOP)/eco2/cfe_top.odb
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/route/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
@@ -356,13 +359,22 @@ $(TOP)/eco/inputs.sha: $(TOP)/route/cfe_top.odb $(LINK_VIEWS) FORCE
 $(TOP)/eco/cfe_top.odb: $(TOP)/eco/inputs.sha
 	$(call run_stage,flow/eco.tcl,$(TOP_ECO) STAGE_DIR=$(dir $@))
 
+# A second round mends the few setup misses that the first round's hold cells
+# and new wires leave; it changes few cells, so its routing is short.
+TOP_ECO2 = $(subst INPUT_DIR=$(TOP)/route,INPUT_DIR=$(TOP)/eco,$(subst $(TOP)/route/reports,$(TOP)/eco/reports,$(TOP_ECO)))
+$(TOP)/eco2/inputs.sha: $(TOP)/eco/cfe_top.odb $(LINK_VIEWS) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/eco/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_ECO2) '$(PNR)'
+$(TOP)/eco2/cfe_top.odb: $(TOP)/eco2/inputs.sha
+	$(call run_stage,flow/eco.tcl,$(TOP_ECO2) STAGE_DIR=$(dir $@))
+
 # FINISH (cfe_top)
 # The top's GDS takes the partition's own GDS for each of its four instances.
-TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
+TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco2 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
 finish-top: $(TOP)/final/final.gds
 
-$(TOP)/final/inputs.sha: $(TOP)/eco/cfe_top.odb $(LINK_VIEWS) FORCE
+$(TOP)/final/inputs.sha: $(TOP)/eco2/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_FINISH) '$(PNR)'
 $(TOP)/final/cfe_top.odb: $(TOP)/final/inputs.sha

@@ -31,6 +31,75 @@ read_mode_constraints $::env(SDC) func
 puts "routed, func:"
 report_corner_slack $corners
 
+# SLEW REPAIR BY NET
+# Design repair on the routed top buffered thousands of nets that met their
+# limits, so there each net over a slew limit gets one buffer instead, halfway
+# between its driver and its loads.
+proc slew_violator_nets {} {
+  set block [ord::get_db_block]
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set split [string last / $name]
+    if {$split < 0} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    }
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+proc buffer_slew_violators {buffer_cell round} {
+  set count 0
+  foreach net [slew_violator_nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [instance_centre [$iterm getInst]]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [instance_centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {([lindex $driver 0] + $sum_x / [llength $loads]) / 2}]
+    set y [expr {([lindex $driver 1] + $sum_y / [llength $loads]) / 2}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name slew_${round}_$count -net_name slew_${round}_$count
+    incr count
+  }
+  puts "slew buffers, round $round: $count"
+}
+
+proc repair_slew {buffer_cell} {
+  if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design
+  } else {
+    foreach round {1 2} {
+      buffer_slew_violators $buffer_cell $round
+    }
+  }
+}
+
 # FROZEN PLACEMENT
 # Every routed cell stays where it is. Only new cells and resized ones are
 # legalized, so the wires of untouched nets stay valid.
@@ -47,11 +116,12 @@ global_route -start_incremental
 # SHIFT MODE
 # The functional constraints hold scan_en at 0, so the hold paths of the
 # scan-enable tree and of the chains are repaired under the shift mode's.
-# Design repair is left out here: on the routed top it buffered 5,100 chain
-# nets for length, and the rerouting cost 235 ps of setup.
 read_mode_constraints $::env(SDC) shift
 puts "routed, shift:"
 report_corner_slack $corners
+if {!$::env(ECO_REPAIR_DESIGN)} {
+  repair_slew $::env(SLEW_BUFFER)
+}
 set before [count_instances]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "shift hold buffers: [expr {[count_instances] - $before}]"
@@ -68,9 +138,7 @@ puts "capture hold buffers: [expr {[count_instances] - $before}]"
 
 # FUNCTIONAL MODE
 read_mode_constraints $::env(SDC) func
-if {$::env(ECO_REPAIR_DESIGN)} {
-  repair_design
-}
+repair_slew $::env(SLEW_BUFFER)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 set before [count_instances]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

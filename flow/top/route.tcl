@@ -21,9 +21,9 @@ report_corner_slack $corners
 
 # REPAIR ON GLOBAL ROUTES
 # DESIGN REPAIR ON GLOBAL ROUTES
-# Slews and loads are mended before detailed routing. On the routed top the
-# same repair buffered about 4,900 nets that run into or over the partitions,
-# and routing them again in the ECO stage cost 235 ps of setup.
+# Slews and loads can be mended before detailed routing. On this top the
+# repair buffered 24,000 nets that run into or over the partitions and
+# overflowed, so it is left out and the ECO stage buffers the violators.
 if {$::env(ROUTE_REPAIR_DESIGN)} {
   global_route -start_incremental
   repair_design
