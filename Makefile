@@ -223,14 +223,14 @@ $(LINK)/final/final.gds: $(LINK)/final/cfe_link.odb scripts/stream_gds.py
 # The views of the routed partition, with its extracted wires, one session a
 # corner, so that no view takes another corner's delays.
 LINK_CORNERS := SS TT FF
-LINK_ABSTRACT = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/final SDC=$(LINK_SDC) CFE_PORT_DRIVERS=0
+LINK_ABSTRACT = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/final SDC=$(LINK_SDC) CFE_PORT_DRIVERS=0 DESIGN=cfe_link
 abstract-link: $(foreach corner,$(LINK_CORNERS),$(LINK)/abstract/cfe_link_$(corner).lib)
 
 $(LINK)/abstract/inputs.sha: $(LINK)/final/cfe_link.odb FORCE
-	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/link/abstract.tcl $< $(LINK_SDC) \
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/abstract.tcl $< $(LINK_SDC) \
 	  -- $(COMMON_SETTINGS) $(LINK_ABSTRACT) '$(PNR)'
 $(LINK)/abstract/cfe_link_%.lib: $(LINK)/abstract/inputs.sha
-	$(call run_stage,flow/link/abstract.tcl,$(LINK_ABSTRACT) CORNER=$* STAGE_DIR=$(dir $@),run_$*)
+	$(call run_stage,flow/abstract.tcl,$(LINK_ABSTRACT) CORNER=$* STAGE_DIR=$(dir $@),run_$*)
 $(LINK)/abstract/cfe_link.lef: $(LINK)/abstract/cfe_link_SS.lib
 
 # FLOORPLAN (cfe_top)
@@ -372,7 +372,7 @@ $(TOP)/eco2/cfe_top.odb: $(TOP)/eco2/inputs.sha
 # The top's GDS takes the partition's own GDS for each of its four instances.
 TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco2 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
-finish-top: $(TOP)/final/final.gds
+finish-top: $(TOP)/final/final.gds abstract-top
 
 $(TOP)/final/inputs.sha: $(TOP)/eco2/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
@@ -384,6 +384,20 @@ $(TOP)/final/final.gds: $(TOP)/final/cfe_top.odb $(LINK)/final/final.gds scripts
 	$(STREAM) -rd lefs='$(CELL_LEFS) $(TOP_BLOCK_LEFS)' -rd def=$(TOP)/final/cfe_top.def -rd design=cfe_top \
 	  -rd gds='$(CELL_GDS) $(LINK)/final/final.gds' -rd out=$@ > $(TOP)/final/stream.log 2>&1 \
 	  || { tail $(TOP)/final/stream.log; exit 1; }
+
+# ABSTRACT (cfe_top)
+# The views that chip integration places the top with, made as the
+# partition's are.
+TOP_ABSTRACT = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) CFE_PORT_DRIVERS=0 DESIGN=cfe_top
+.PHONY: abstract-top
+abstract-top: $(foreach corner,$(LINK_CORNERS),$(TOP)/abstract/cfe_top_$(corner).lib)
+
+$(TOP)/abstract/inputs.sha: $(TOP)/final/cfe_top.odb FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/abstract.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_ABSTRACT) '$(PNR)'
+$(TOP)/abstract/cfe_top_%.lib: $(TOP)/abstract/inputs.sha
+	$(call run_stage,flow/abstract.tcl,$(TOP_ABSTRACT) CORNER=$* STAGE_DIR=$(dir $@),run_$*)
+$(TOP)/abstract/cfe_top.lef: $(TOP)/abstract/cfe_top_SS.lib
 
 # ALL STAGES
 .PHONY: final

@@ -8,12 +8,33 @@ specification.
 Views and state of the hand-off
 -------------------------------
 
-Both levels are placed, not routed. ``make all`` builds the placed databases
-and the partition's LEF and per-corner Liberty views (written from the placed
-partition, one corner per session, from an SDC without driving cells). The
-routed revisions, GDS, SPEF and the top's own Liberty view follow with the
-routing stages; until then any timing figure is a placement estimate, and the
-SRAM views are typical-only, so figures that rest on them are estimates.
+Both levels are routed to GDS (run 010). ``make final`` builds them from the
+committed files into ``build/``:
+
+============================== ==============================================
+view                           file under ``build/``
+============================== ==============================================
+routed database and DEF        ``cfe_link/final/cfe_link.odb``, ``.def``;
+                               ``cfe_top/final/cfe_top.odb``, ``.def``
+netlist                        ``cfe_link/final/cfe_link.v``,
+                               ``cfe_top/final/cfe_top.v``
+SPEF, SS, TT and FF            ``cfe_link/final/cfe_link_CORNER.spef``,
+                               ``cfe_top/final/cfe_top_CORNER.spef``
+GDS                            ``cfe_link/final/final.gds``;
+                               ``cfe_top/final/final.gds``, which holds the
+                               partition's GDS under each of its four
+                               instances
+LEF and Liberty, SS, TT and FF ``cfe_link/abstract/``, ``cfe_top/abstract/``
+SDC                            ``constraints/cfe_link.sdc``,
+                               ``constraints/cfe_top.sdc`` with ``CFE_MODE``
+                               set to ``func``, ``capture`` or ``shift``
+============================== ==============================================
+
+Each Liberty view is written in a session of its own from the extracted
+layout, with the constraints read without input drivers, so that no view
+takes another corner's delays and no arc counts a driver twice. The SRAM
+views are typical-only (the constraints derate them by 10%), so every figure
+on a path through a memory is an estimate.
 
 Clocks
 ------
@@ -34,7 +55,7 @@ Resets
 16 ``clk_core`` cycles long. They are synchronized inside and may be released
 in any order. While the core domain is in reset the links send NULL flits and
 the register port holds its ready signals low. The resets are timed with a
-980 ps maximum delay and no hold check.
+maximum delay of one period of the mode's clock and no hold check.
 
 Port timing
 -----------
@@ -58,8 +79,8 @@ with the supply pins on M9. Partitions route M1 to M5.
 Known limits
 ------------
 
-- The scan chains are longer than the specification allows (2,443 flops in
-  the partition, 3,121 at the top, against 2,000), because both levels have
+- The scan chains are longer than the specification allows (2,448 flops in
+  the partition, 3,122 at the top, against 2,000), because both levels have
   more flops than planned.
 - The inbound and outbound rates of the workload and read runs are below
   their goals (1.44 against 1.98 and 0.92 against 1.0 flits a cycle).

@@ -183,3 +183,30 @@ the previous round.
      - 0
      - not finished
      - 598.2 x 238.1 um
+   * - 010, ECO stage
+     - cfe_link
+     - GDS
+     - +41.5 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 128.6 x 167.4 um, 54.8%
+   * - 010, first ECO with design repair
+     - cfe_top
+     - GDS
+     - -235.7
+     - -18,890
+     - +7.8 (FF)
+     - 0
+     - 116 markers
+     - 598.2 x 238.1 um
+   * - 010, two ECO rounds, slew buffers by net
+     - cfe_top
+     - GDS
+     - +0.7
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um, 70.4%
