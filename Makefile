@@ -465,6 +465,14 @@ picture: $(LINK)/place/cfe_link.odb
 	    PICTURE_PNG=doc/cfe_top_place.png $(OPENROAD) -no_init -exit scripts/picture.tcl; \
 	fi
 
+# The routed layouts, from the final databases.
+.PHONY: picture-final
+picture-final: $(LINK)/final/cfe_link.odb $(TOP)/final/cfe_top.odb
+	env $(PICTURE) $(LINK_LIBRARIES) PICTURE_WIDTH=420 PICTURE_DEF=$(LINK)/final/cfe_link.def \
+	  PICTURE_PNG=doc/cfe_link_final.png $(OPENROAD) -no_init -exit scripts/picture.tcl
+	env $(PICTURE) $(TOP_LIBRARIES) PICTURE_WIDTH=1000 PICTURE_DEF=$(TOP)/final/cfe_top.def \
+	  PICTURE_PNG=doc/cfe_top_final.png $(OPENROAD) -no_init -exit scripts/picture.tcl
+
 # MODEL
 .PHONY: model
 model:

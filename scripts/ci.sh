@@ -43,6 +43,7 @@ step early-top signoff run signoff/cfe_top.toml --early build/ci/synth_top/netli
 
 # FLOORPLAN
 step floorplan make check-floorplan CHECK_LINK_DB=build/cfe_link/ci_place/cfe_link.odb
+step floorplan-cases make test-check-floorplan CHECK_LINK_DB=build/cfe_link/ci_place/cfe_link.odb
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
