@@ -60,3 +60,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["capture", "shift"]
 reason = "in test the tester holds both resets, and the scan chains shift through the synchronizers' flops"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chain segments that are clocked apart (a chain that crosses from clk_core's tree to the divided clock's flops)"

@@ -14,6 +14,46 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 # SCAN CHAINS
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_OFFSET) $::env(SCAN_BAND_HEIGHT) \
   $::env(SCAN_SYNC_CELLS) $::env(SCAN_LOCKUP_CELL)
+
+# The tie-low outputs of the top's own chains reach their ports through
+# synthesis's buffers, which stitching leaves with no load. Their nets keep
+# the ports' names, so a netlist written from the layout would give each port
+# two drivers; the dead buffers and their tie go.
+proc remove_dead_drivers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 || [llength [$net getITerms]] == 0} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match TIE* [$master getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+          incr removed
+          set found 1
+        }
+      }
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "dead drivers removed: $removed"
+}
+remove_dead_drivers
 build_fanout_tree scan_en $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
 # test_mode is held by case analysis in every mode, so no repair buffers it,
 # and its dozen loads lie across the whole die.
