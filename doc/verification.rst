@@ -399,3 +399,30 @@ Not covered
 - Requests with unknown command codes are not sent (the specification now
   stores and dispatches them with ``dsp_err``).
 - The figures are printed, not judged by the bench.
+
+Gate-level checks of the final netlists
+---------------------------------------
+
+Two short simulations of the routed netlists stand beside the sign-off
+command's gate-level runs (``make scan-shift reset-sim``). Both run in the
+four-state simulator with the platform's cell models and the project's
+memory models, the top flat with the partition's netlist under each of its
+four instances.
+
+- Scan shift: every chain is traced in the netlist from its ``scan_in`` to
+  its ``scan_out`` (flops, lockup latches and the inversion of each QN-only
+  scan flop), and a pattern is shifted through all chains at once at 100 MHz
+  with ``scan_en`` and ``test_mode`` high. Each chain must give the pattern
+  back after exactly its traced length. Every flop must lie on a chain.
+- Reset: every flop, latch and memory row starts at X, both resets are held
+  for the specification's 16 ``clk_core`` cycles, and the valid, ready,
+  credit, grant, count, status and error outputs and the PHY words are
+  sampled from 48 to 63 cycles after release. None may be X or Z. Beat and
+  response fields that only count with their valid, ``tu_out_data`` and
+  ``scan_out`` are left out.
+
+Run 011 gives PASS for both at both levels (4 and 20 chains). Each check
+fails on broken copies of the partition's netlist (``make test-scan-shift
+test-reset-sim``): an open SI pin, a chain flop with a stuck clock, a
+control flop whose D is X, and a cut core reset. Neither simulation has
+delays, so hold is left to static timing, and capture cycles are not run.
