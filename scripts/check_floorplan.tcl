@@ -1,43 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
-set failures 0
-
-# OPEN ITEMS
-# A miss that the project has listed in signoff/pending, under the key
-# floorplan.LEVEL.ITEM, is printed as open and does not fail the run; a listed
-# item that passes fails, so that its row is removed.
-set listed [dict create]
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
-  foreach line [split [read $pending] "\n"] {
-    if {[regexp {^(floorplan\.\S+)\s+(.*)$} $line -> key reason]} {
-      dict set listed $key $reason
-    }
-  }
-  close $pending
-}
-
-proc verdict {ok item text} {
-  global failures listed
-  set key "floorplan.$::env(CHECK_LEVEL).$item"
-  if {[dict exists $listed $key]} {
-    if {$ok} {
-      puts "FAIL $item: $text, but $key is still listed as open"
-      incr failures
-    } else {
-      puts "OPEN $item: $text ([dict get $listed $key])"
-    }
-  } elseif {$ok} {
-    puts "PASS $item: $text"
-  } else {
-    puts "FAIL $item: $text"
-    incr failures
-  }
-}
-
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
+set check_prefix floorplan
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc layer_number {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]

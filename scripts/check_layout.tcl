@@ -1,43 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
-set failures 0
-
-# OPEN ITEMS
-# A miss listed in signoff/pending under the key layout.LEVEL.ITEM prints as
-# open and does not fail the run. A listed item that passes fails, so that its
-# row is taken out.
-set listed [dict create]
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
-  foreach line [split [read $pending] "\n"] {
-    if {[regexp {^(layout\.\S+)\s+(.*)$} $line -> key reason]} {
-      dict set listed $key $reason
-    }
-  }
-  close $pending
-}
-
-proc verdict {ok item text} {
-  global failures listed
-  set key "layout.$::env(CHECK_LEVEL).$item"
-  if {[dict exists $listed $key]} {
-    if {$ok} {
-      puts "FAIL $item: $text, but $key is still listed as open"
-      incr failures
-    } else {
-      puts "OPEN $item: $text ([dict get $listed $key])"
-    }
-  } elseif {$ok} {
-    puts "PASS $item: $text"
-  } else {
-    puts "FAIL $item: $text"
-    incr failures
-  }
-}
-
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
+set check_prefix layout
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc percent {part whole} {
   return [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]

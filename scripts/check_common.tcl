@@ -1,0 +1,39 @@
+set failures 0
+
+# OPEN ITEMS
+# A miss listed in signoff/pending under the key PREFIX.LEVEL.ITEM, with the
+# prefix that the sourcing check sets in check_prefix, prints as open and does
+# not fail the run. A listed item that passes fails, so that its row is taken
+# out.
+set listed [dict create]
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp "^(${check_prefix}\\.\\S+)\\s+(.*)\$" $line -> key reason]} {
+      dict set listed $key $reason
+    }
+  }
+  close $pending
+}
+
+proc verdict {ok item text} {
+  global failures listed check_prefix
+  set key "$check_prefix.$::env(CHECK_LEVEL).$item"
+  if {[dict exists $listed $key]} {
+    if {$ok} {
+      puts "FAIL $item: $text, but $key is still listed as open"
+      incr failures
+    } else {
+      puts "OPEN $item: $text ([dict get $listed $key])"
+    }
+  } elseif {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr failures
+  }
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
