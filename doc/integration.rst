@@ -82,6 +82,10 @@ Known limits
 - The scan chains are longer than the specification allows (2,448 flops in
   the partition, 3,122 at the top, against 2,000), because both levels have
   more flops than planned.
+- The top is not signed off (run 011). Its static drop reaches 6% at the
+  partitions against 2%, so its M7 to M9 straps must be strengthened before
+  the top's grid is joined to the chip's, and 201 pins of its scan-enable
+  tree are over the slew limit at SS, which matters in shift only.
 - The inbound and outbound rates of the workload and read runs are below
   their goals (1.44 against 1.98 and 0.92 against 1.0 flits a cycle).
 - The top's port flops are placed by timing, a median 66 um from their pins,

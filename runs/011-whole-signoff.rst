@@ -61,7 +61,51 @@ that joins the divided clock's segment of chain 19 is listed as allowed. We
 stopped that run and routed the top again; it came out at +12.0 ps of setup
 at SS and +6.2 ps of hold at FF in the flow's view.
 
-TOP_RESULT
+The whole run on the new layout,
+``signoff run signoff/cfe_top.toml -j 4 --record`` at commit 2d88501,
+had given these results after 90 minutes. Its routing, macros, clocks and
+levels checks and the audits of the constraints (sdc, constrained,
+exceptions) had not ended when this record was written, so its figures are
+not yet recorded::
+
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  bench        15 of 15 items passed, 176 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  rtl          6 of 6 items passed
+    PASS  placement    4 of 4 items passed, 620 s
+    PASS  crossings    8 of 8 items passed, 642 s
+    PASS  gatesim      24 of 24 items passed, 732 s
+    PASS  lvs          7 of 7 items passed, 1017 s
+    PASS  power        3 of 3 items passed, 2326 s
+    PASS  grid         7 of 7 items passed, 3406 s
+    PASS  mutants      2 of 2 items passed, 4342 s
+    FAIL  ir           0 of 2 items passed, 4396 s
+        fail drop/VDD: 6.031 % (at most 2), 42.2 mV at u_link1 (227.724, 88.02)
+    FAIL  electrical   10 of 19 items passed, 4745 s
+        fail slew/func/SS: 201 pins over; worst scan_en_tree0_729730/A 1.159 ns (at most 0.32)
+    PASS  slack        54 of 54 items passed, 4751 s
+    PASS  drc          3 of 3 items passed, 5381 s
+
+Timing passes in every mode and corner: setup +13.7 ps at SS in func (4.2 ns
+in shift), hold +10.4 ps at FF. The partition's whole run counts as its level
+(levels check, not ended). Two checks fail, and both stand in ``signoff/pending``:
+
+- ir: 6.03% on VDD and 6.14% on VSS against 2%. The worst nodes are the four
+  partitions' own (42 mV each, at their centres), and the next worst are top
+  cells in the channel beside ``u_link1`` at 2.2%. The top's grid was drawn
+  for its own cells; its M7 straps (0.544 um, 10.8 um apart) and M8 and M9
+  straps (1.6 um, 25 um apart) also carry the partitions' 282 mW, and
+  ASAP7's M7 to M9 have 0.4 ohm a square in the sign-off's extraction.
+- electrical: 201 pins over the 320 ps slew limit at SS and 8 at TT and FF,
+  at most 1.159 ns, on inputs of scan-enable tree buffers. One such net,
+  driven from the ECO's slew buffer ``slew_1_135606``, carries 14 SE pins and
+  four leaf buffers of the tree from x = 142 to 435 um: after placement the
+  tree's nets were reconnected across the die. The flow's repairs treat these
+  nets as constant in func, and the ECO stage checks slews in the shift mode
+  before its functional repairs, where the second round found no violator, so
+  the miss first shows in sign-off. Not mended yet.
+
 
 Own checks
 ----------

@@ -210,3 +210,21 @@ the previous round.
      - 0
      - 0
      - 598.2 x 238.1 um, 70.4%
+   * - 011, whole sign-off
+     - cfe_link
+     - GDS
+     - +41.5
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (DRC pass)
+     - 128.6 x 167.4 um, 54.9%
+   * - 011, whole sign-off
+     - cfe_top
+     - GDS
+     - +13.7
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0 (DRC pass)
+     - 598.2 x 238.1 um
