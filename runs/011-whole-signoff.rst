@@ -63,10 +63,8 @@ at SS and +6.2 ps of hold at FF in the flow's view.
 
 The whole run on the new layout,
 ``signoff run signoff/cfe_top.toml -j 4 --record`` at commit 2d88501,
-had given these results after 90 minutes. Its routing, macros, clocks and
-levels checks and the audits of the constraints (sdc, constrained,
-exceptions) had not ended when this record was written, so its figures are
-not yet recorded::
+took 2 hours 45 minutes, most of it in single-threaded audits of the
+constraints, and recorded 17 figures::
 
     PASS  size         2 of 2 items passed, 63 s
     PASS  structure    7 of 7 items passed, 69 s
@@ -86,10 +84,18 @@ not yet recorded::
         fail slew/func/SS: 201 pins over; worst scan_en_tree0_729730/A 1.159 ns (at most 0.32)
     PASS  slack        54 of 54 items passed, 4751 s
     PASS  drc          3 of 3 items passed, 5381 s
+    PASS  macros       11 of 11 items passed, 8328 s
+    FAIL  clocks       15 of 18 items passed, 9737 s
+        fail slew/func/TT: 103.19 ps (at most 60), u_clk_rst.u_cfg_div.div_q$_DFF_P_/CLK; 1 of 12489 pins over
+    PASS  sdc          29 of 29 items passed, 9744 s
+    PASS  routing      6 of 6 items passed, 10046 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 4 items passed, 0 s
+    SIGNOFF FAIL cfe_top (not signed off): 25 passed; failed: ir, clocks, electrical; open: goals
 
 Timing passes in every mode and corner: setup +13.7 ps at SS in func (4.2 ns
 in shift), hold +10.4 ps at FF. The partition's whole run counts as its level
-(levels check, not ended). Two checks fail, and both stand in ``signoff/pending``:
+(levels check). Three checks fail, and both stand in ``signoff/pending``:
 
 - ir: 6.03% on VDD and 6.14% on VSS against 2%. The worst nodes are the four
   partitions' own (42 mV each, at their centres), and the next worst are top
@@ -105,6 +111,10 @@ in shift), hold +10.4 ps at FF. The partition's whole run counts as its level
   nets as constant in func, and the ECO stage checks slews in the shift mode
   before its functional repairs, where the second round found no violator, so
   the miss first shows in sign-off. Not mended yet.
+- clocks: one clock pin over the 60 ps slew limit at TT (103 ps), that of
+  the configuration clock's divider flop, which the tree stage hangs on the
+  root buffer's net (run 008) so that the divided clock starts early. It
+  needs a buffer of its own off the root.
 
 
 Own checks
