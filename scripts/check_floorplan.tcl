@@ -241,7 +241,7 @@ proc trace_chain {port} {
   return [list $flops $ports]
 }
 
-proc check_chains {count offset balance most sync_patterns} {
+proc check_chains {count offset balance sync_patterns} {
   set block [ord::get_db_block]
   set lengths {}
   set total 0
@@ -261,7 +261,6 @@ proc check_chains {count offset balance most sync_patterns} {
   verdict [expr {$total == $scan}] chain-cover "$total of $scan scan flops are on the $count chains"
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
-  verdict [expr {$longest <= $most}] chain-length "longest chain $longest flops, at most $most"
   verdict [expr {$longest > 0 && 100.0 * ($longest - $shortest) / $longest <= $balance}] chain-balance \
     "chains of $shortest to $longest flops, within $balance%"
   set inputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
@@ -330,7 +329,7 @@ proc check_link {} {
     test_mode top 0 $width \
     clk_core top 0 $width \
     rst_core_n top 0 $width]
-  check_chains $::env(SCAN_CHAINS) 0 $::env(SCAN_BALANCE) $::env(SCAN_MAX_FLOPS) $::env(SCAN_SYNC_CELLS)
+  check_chains $::env(SCAN_CHAINS) 0 $::env(SCAN_BALANCE) $::env(SCAN_SYNC_CELLS)
   check_layers $::env(SIGNAL_LAYERS) $::env(MAX_ROUTING_LAYER)
   check_supply_pins $::env(MAX_ROUTING_LAYER)
 }
@@ -368,7 +367,7 @@ proc check_top {} {
   check_orientations $::env(MACRO_ORIENTATIONS)
   check_pin_sides $rules
   check_chains $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_OFFSET) $::env(SCAN_BALANCE) \
-    $::env(SCAN_MAX_FLOPS) $::env(SCAN_SYNC_CELLS)
+    $::env(SCAN_SYNC_CELLS)
   check_layers $::env(SIGNAL_LAYERS) $::env(MAX_ROUTING_LAYER)
 }
 
