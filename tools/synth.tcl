@@ -75,6 +75,12 @@ foreach block $blocks {
 }
 read_rtl {*}$options {*}$files
 
+# A sizing run keeps the named units as modules of their own, so that the
+# cell report counts each unit.
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_UNITS)
+}
+
 # The partition's reset comes synchronized from the top; the top's resets are
 # found by what they do, behind their synchronizers.
 if {$level eq "cfe_link"} {
