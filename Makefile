@@ -67,6 +67,23 @@ $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha
 	$(call require_tool,SYNTH)
 	SYNTH_BLOCK_LIBS=$(LINK)/abstract/cfe_link_SS.lib $(call synth,cfe_top) $(TOP)/synth
 
+# UNIT SIZES
+# A second synthesis of each level keeps its units as modules, and the cell
+# report is tallied per unit. Keeping the borders costs about 6% more cells
+# than the flat netlist that the layout uses.
+LINK_UNITS := rx_frame rx_crc rx_buffer rx_queue rx_hdrpool rx_check rx_req_check dsp_out \
+  resp_skid tx_frame tx_crc retry_buffer ack_tracker link_ctrl
+TOP_UNITS := dsp_match alloc4 req_xbar req_group_stage beat_fifo order_fifo rsp_match rsp_xbar \
+  rsp_group_stage rsp_link_stage profile axi_regs cfg_core clk_rst tu_pipe
+
+.PHONY: unit-sizes
+unit-sizes:
+	$(call require_tool,SYNTH)
+	SYNTH_KEEP_UNITS='$(LINK_UNITS)' $(call synth,cfe_link) $(LINK)/units
+	SYNTH_KEEP_UNITS='$(TOP_UNITS)' $(call synth,cfe_top) $(TOP)/units
+	python3 scripts/unit_sizes.py $(LINK)/units/cells.txt --top cfe_link --units '$(LINK_UNITS)'
+	python3 scripts/unit_sizes.py $(TOP)/units/cells.txt --top cfe_top --units '$(TOP_UNITS)'
+
 # FLOORPLAN (cfe_link)
 # 616 rows of 0.27 um and 2362 sites of 0.054 um give a core of 127.5 x 166.3 um
 # (52% utilization of the netlist with its scan flops, taps and macros) and,
