@@ -434,7 +434,8 @@ Scan
 ----
 
 Every flop is a scan flop. Each partition has four chains and the top four,
-balanced within 10% at each level and at most 2,000 flops each. In ``capture``
+balanced within 10% at each level. The chain length follows from the flop
+count (about 2,450 a chain in a partition and 3,100 at the top). In ``capture``
 and ``shift`` ``test_mode`` selects ``clk_core`` for the ``clk_cfg`` domain and
 opens every clock gate. The RTL declares the scan ports; the chains are
 stitched after placement.
