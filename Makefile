@@ -477,6 +477,7 @@ picture-final: $(LINK)/final/cfe_link.odb $(TOP)/final/cfe_top.odb
 .PHONY: model
 model:
 	model/murphi/run.sh
+	python3 model/dispatch_rates.py
 
 # SIGN-OFF
 # The early check runs on each level's placed layout, the whole sign-off on

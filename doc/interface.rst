@@ -73,8 +73,9 @@ rst_core_n                in    1       synchronous reset, active low, from the 
 phy_rx_data               in    256     PHY word from the host
 phy_tx_data               out   256     PHY word to the host
 dsp_pending               out   8       [2g+1:2g]: queued, ungranted packets of group g (3 = 3 or more)
-dsp_beats                 out   16      [4g+1:4g]: beats less one of the oldest ungranted packet of group g,
-                                          [4g+3:4g+2]: of the next one (0 where there is no such packet)
+dsp_beats                 out   24      [6g+1:6g]: beats less one of the oldest ungranted packet of group g,
+                                          [6g+2]: its header is read from the buffer,
+                                          [6g+5:6g+3]: the same for the next one (0 where there is no such packet)
 dsp_grant                 in    4       one-hot: grant one packet of group g
 dsp_valid                 out   1       dispatch beat valid
 dsp_ready                 in    1       the top takes the beat

@@ -292,36 +292,72 @@ order as 256-bit beats on ``dsp_*``. The first beat carries the header on
 ``dsp_data`` zero. Buffer space is reclaimed in arrival order once the beats
 have been accepted. ``dsp_hdr`` is zero on beats after the first.
 
-The headers of multi-flit packets are kept in an eight-entry header store as
+The headers of multi-flit packets are kept in a 16-entry header store as
 they arrive, because a beat uses all four lanes and the header would cost a
 read of its own. A packet that finds the store full has its header read from
-the buffer ahead of its beats, one cycle more. While such packets wait, the
-link holds back the tokens it owes the host, so the host slows until the
-store frees. ``dsp_pending`` counts only packets already in the queue heads,
-whose sizes ``dsp_beats`` shows, and reads 0 for every group while five
-granted packets have not started.
+the buffer ahead of its beats, one cycle more, and the top books that cycle.
+``dsp_pending`` counts only packets already in the queue heads, whose sizes
+``dsp_beats`` shows.
 
-Beside each count the link shows on ``dsp_beats`` the number of beats less
-one (0, 1 or 3) of the two oldest ungranted packets of that queue, so the top
-can weigh its grants by length. The link samples ``dsp_grant`` at a rising
-edge and lowers that group's count at the next one, so a grant driven in cycle
-t shows in ``dsp_pending`` and ``dsp_beats`` from cycle t+2. A grant for an
-empty queue is a fault of the top and is ignored.
+Beside each count the link shows on ``dsp_beats`` the two oldest ungranted
+packets of that queue, each as its number of beats less one (0, 1 or 3) and a
+bit that is set when its header must be read from the buffer. The link
+samples ``dsp_grant`` at a rising edge and lowers that group's count at the
+same edge, so a grant driven in cycle t shows in ``dsp_pending`` and
+``dsp_beats`` from cycle t+1. ``dsp_grant`` has at most one bit set, and a
+grant for an empty queue is a fault of the top and is ignored. The link's
+first beat of a packet granted in cycle t is on ``dsp_valid`` in cycle t+8
+when the link is idle and ``dsp_ready`` has been high. A packet granted while
+the link streams starts in the cycle after the earlier packet's last beat,
+so the top keeps a link busy without a gap by granting its next packet as
+many cycles after the last grant as that packet took.
 
-Sustained inbound rate (one link, always-ready groups, host with ample
-tokens): every request stream reaches 2 flits a cycle except one-flit reads,
-which reach 1 (one request per beat, one beat a cycle per link).
+The cycle budget of a packet is listed below.
 
-========= ====== ===== ==========================
-command   flits  beats inbound flits a cycle
-========= ====== ===== ==========================
-RD*       1      1     1.0
-WR32      3      1     2.0
-SRCH32    3      1     2.0
-WR64      5      2     2.0
-SRCH64    5      2     2.0
-WR128     9      4     2.0
-========= ====== ===== ==========================
+=================================================== ========
+step                                                cycles
+=================================================== ========
+good tail to ``dsp_pending``                        4
+grant driven to ``dsp_pending`` and ``dsp_beats``   1
+grant driven to first beat on ``dsp_valid``         8
+beat slots of a packet (header read, then beats)    b, or b+1
+last beat accepted to tokens in the host's counter  8
+=================================================== ========
+
+The sustained rate follows from the beat slots. A link issues one beat slot a
+cycle, so a stream of n-flit packets of b beats each reaches min(2, n/b)
+flits a cycle when no slot is lost between packets, and min(2, n/(b+d)) when
+d slots are lost after each packet. The workload averages 5 flits and 2
+beats a packet, so at 2 flits a cycle a link fills 0.8 of its beat slots and
+each group about as much. One lost slot a packet would ask for 1.2 slots a
+cycle and hold the link to at most 5/3 flits a cycle. The matcher therefore never leaves a link
+or a group idle between packets while work is queued for it, and the header
+store keeps the host at line rate. With an ideal matcher a link of the
+workload holds a median of five and at most about 19 queued packets, and stalling the host at 8 of
+them costs about 1%. In the cycle model a 16-entry store is full for about
+0.07% of multi-flit packets, and the slot that such a packet adds is booked
+by the matcher.
+
+The table gives the sustained inbound rate by command, from the cycle
+budget alone for one link with ample tokens, and from the cycle model of
+four links with uniformly random groups, always-ready groups and host
+tokens back eight cycles after the last beat (lowest link over 5,000
+cycles, searches modelled as writes of their length). One-flit reads are
+held to one request per beat slot. A link of
+WR128 alone fills 0.89 of its slots, so collisions between the four links
+at a group cost it some slots that the mixed workload does not lose.
+
+========= ====== ===== ============ ============
+command   flits  beats one link     four links
+========= ====== ===== ============ ============
+RD*       1      1     1.0          0.95
+WR32      3      1     2.0          2.00
+SRCH32    3      1     2.0          2.00
+WR64      5      2     2.0          2.00
+SRCH64    5      2     2.0          2.00
+WR128     9      4     2.0          1.85
+workload  5      2     2.0          2.00
+========= ====== ===== ============ ============
 
 Outbound, every read response has at least three flits and so takes two PHY
 words, so one link returns at most one RD_RS every two cycles; a stream of
@@ -332,18 +368,25 @@ Top dispatch
 ------------
 
 ``dsp_match`` grants each cycle at most one packet per link and one per group
-with rotating priority, never more packets than a queue holds. It counts the
-beats granted to each link and not yet streamed, and those granted to each
-group and not yet passed on, and grants a pair only while both counts are
-within the depth of the pipeline between grant and group (12 beats). It also
-keeps for each link and group the cycle at which it becomes free, counting
-the eight cycles from a grant to the first beat of an unstalled partition,
-and grants a pair only if neither the link nor the group would idle more than
-one cycle waiting for the other. A queue is not granted in three consecutive
-cycles, because the length of its third packet is not shown. Group g serves
-its grants in grant order: beats of a later grant wait, through ``dsp_ready``,
-until the earlier packet's last beat has passed. The engine group sees beats
-on ``egG_req_*`` with the link number, the header on the first beat, and for
+with rotating priority, never more packets than a queue holds. It keeps for
+each link and each group the number of cycles for which its grants already
+fill its beat slots, and grants a pair only when both are free in the next
+cycle. A grant of s slots (b beats, plus one when ``dsp_beats`` asks for a
+header read) books the link and the group for s cycles, so the next packet
+of either is granted in the cycle after the last booked slot and its first
+beat follows the last beat of the earlier one. A queue that was granted in
+the previous cycle offers its second packet, whose size is shown beside the
+first. The matcher also counts the beats granted to each link and not yet
+streamed, and those granted to each group and not yet passed on, and grants
+a pair only while both counts are below 14. In the workload the cycle model
+keeps them at 13 or below, so this bound acts only while a group stalls, where it
+keeps the grant-order queues of 16 entries from overflowing.
+
+Group g serves its grants in grant order: beats of a later grant wait,
+through ``dsp_ready``, until the earlier packet's last beat has passed. A
+stall therefore delays the booked stream without reordering it, and the
+booking catches up at the next free slot. The engine group sees beats on
+``egG_req_*`` with the link number, the header on the first beat, and for
 searches the 64-bit profile parameter word on ``egG_req_param`` of the first
 beat (0 for other commands).
 
