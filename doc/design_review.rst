@@ -204,10 +204,17 @@ Findings
        also said to count only the packets that ``dsp_beats`` shows, which
        caps it at 2.
      - medium
-     - open
-     - ``+test=reads1`` on one link to one line at 1.0 requests a cycle.
-       ``+test=writes`` with a queue of WR32, WR32, WR128 and no gap and no
-       overlapping beats at the group.
+     - The partition's outputs reach the matcher without a top flop, and
+       the link applies a grant at the edge that samples it, so only the
+       choice made while a grant is driven is blind. It takes the queue's
+       second packet, whose size and header-read bit ``dsp_beats`` shows.
+       The specification writes out the loop and defines a count of 3 as
+       two packets shown and at least one more queued.
+     - ``+test=writes`` with WR32 and WR128 to one line on one link, judged
+       at 1.98 flits a cycle (2.000, passed). ``+test=reads1`` with
+       one-flit reads to one line reaches 0.80 requests a cycle (passed),
+       held by the host's tags while it waits for responses, which
+       return at most one every two cycles as the specification states.
    * - D2
      - The link lowers a count at the edge that samples ``dsp_grant``. In
        that cycle a partition input drives the count update, the
@@ -217,9 +224,12 @@ Findings
        same way. Both exceed two gates unless every next state is computed
        ahead and the input only selects.
      - medium
-     - open
-     - Synthesis of ``cfe_link`` with a report of the logic depth from
-       every input to its first flop (two gates at most).
+     - Dispatch: every queue's next state is computed for both values of its
+       grant bit, and ``dsp_grant[g]``, after one AND with the queue's
+       non-empty flag, only selects. The grant-queue write and the buffer
+       read start a cycle later from a registered copy.
+     - Synthesis of ``cfe_link`` with the paths from ``dsp_grant`` to their
+       first flops.
    * - D3
      - Link 0 has work queued only for group 2, and link 1's WR128s have
        booked group 2 for four cycles. Link 0 then idles with work queued,
@@ -227,18 +237,23 @@ Findings
        matcher never leaves a link or group idle while work is queued cannot
        hold, and a testbench check written from it fails.
      - low
-     - open
-     - Assertion in the workload run that when a link and a group are both
-       unbooked and share a queued packet, at least one of them is granted.
+     - The rule is restated for eligible links and groups (free for the next
+       cycle, caught up, within the packet limit): when both of a pair with
+       a queued packet are eligible, at least one of them is granted.
+     - An assertion in ``dsp_match`` checks the rule in every run (passed
+       in every bench run).
    * - D4
      - With the five-packet limit removed, only the per-link count of fewer
        than 14 beats bounds the granted packets that have not started. A
        stalled group with one-beat packets can leave 14 of them at one link,
        and no depth is stated for the link's grant queue.
      - low
-     - open
-     - ``+test=ready`` with one group's ready low for 200 cycles under
-       one-flit reads from one link, with a scoreboard on every packet.
+     - The limit now counts packets: fewer than 14 open per link and per
+       group when compared, at most 15 with the lag, and the link's grant
+       queue has 16 entries like the top's grant-order queues.
+     - ``+test=ready``, whose last part holds groups 1 and 3 not ready for
+       300 cycles each under a mix with one-flit reads on every link, with
+       the scoreboard on every packet (passed).
    * - D5
      - A host restart or ``cfg_enable`` going low clears host tokens and
        retry rows while the top still holds credits and groups hold granted

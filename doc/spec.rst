@@ -296,8 +296,10 @@ The headers of multi-flit packets are kept in a 16-entry header store as
 they arrive, because a beat uses all four lanes and the header would cost a
 read of its own. A packet that finds the store full has its header read from
 the buffer ahead of its beats, one cycle more, and the top books that cycle.
-``dsp_pending`` counts only packets already in the queue heads, whose sizes
-``dsp_beats`` shows.
+``dsp_pending`` reads the number of queued, ungranted packets up to 3, but
+counts a packet only once the link has found it in the buffer. The link finds
+one packet of a queue a cycle, so a count of 3 means that the two oldest are
+shown on ``dsp_beats`` and at least one more is queued.
 
 Beside each count the link shows on ``dsp_beats`` the two oldest ungranted
 packets of that queue, each as its number of beats less one (0, 1 or 3) and a
@@ -305,7 +307,11 @@ bit that is set when its header must be read from the buffer. The link
 samples ``dsp_grant`` at a rising edge and lowers that group's count at the
 same edge, so a grant driven in cycle t shows in ``dsp_pending`` and
 ``dsp_beats`` from cycle t+1. ``dsp_grant`` has at most one bit set, and a
-grant for an empty queue is a fault of the top and is ignored. The link's
+grant for an empty queue is a fault of the top and is ignored. To keep the
+input within two gates of a flop, the link computes the next state of every
+queue for both values of its grant bit, and ``dsp_grant`` only selects
+between them. The link's copy of the grant is registered, and the granted
+packet enters the link's 16-entry grant queue one cycle later. The link's
 first beat of a packet granted in cycle t is on ``dsp_valid`` in cycle t+8
 when the link is idle and ``dsp_ready`` has been high. A packet granted while
 the link streams starts in the cycle after the earlier packet's last beat,
@@ -321,8 +327,13 @@ good tail to ``dsp_pending``                        4
 grant driven to ``dsp_pending`` and ``dsp_beats``   1
 grant driven to first beat on ``dsp_valid``         8
 beat slots of a packet (header read, then beats)    b, or b+1
-last beat accepted to tokens in the host's counter  8
+last beat accepted to tokens in the host's counter  13
 =================================================== ========
+
+The first step counts from the cycle in which the tail's flit pair is
+registered at the port. The last is a mean measured in the testbench, of
+which four cycles are spent in the link up to its freed-token count and the
+rest in the transmitter and the host.
 
 The sustained rate follows from the beat slots. A link issues one beat slot a
 cycle, so a stream of n-flit packets of b beats each reaches min(2, n/b)
@@ -330,18 +341,19 @@ flits a cycle when no slot is lost between packets, and min(2, n/(b+d)) when
 d slots are lost after each packet. The workload averages 5 flits and 2
 beats a packet, so at 2 flits a cycle a link fills 0.8 of its beat slots and
 each group about as much. One lost slot a packet would ask for 1.2 slots a
-cycle and hold the link to at most 5/3 flits a cycle. The matcher therefore never leaves a link
-or a group idle between packets while work is queued for it, and the header
-store keeps the host at line rate. With an ideal matcher a link of the
-workload holds a median of five and at most about 19 queued packets, and stalling the host at 8 of
-them costs about 1%. In the cycle model a 16-entry store is full for about
-0.07% of multi-flit packets, and the slot that such a packet adds is booked
-by the matcher.
+cycle and hold the link to at most 5/3 flits a cycle. The matcher therefore
+books no slot between packets, and the header store keeps the host at line
+rate. With an ideal matcher a link of the workload holds a median of five
+and at most about 19 queued packets, and stalling the host at 8 of them
+costs about 1%. The slot that a packet without a stored header adds is
+booked by the matcher. With a 16-entry store such packets are about 0.07%
+in the cycle model and about 4% on a link of the testbench's workload run,
+whose queues are longer.
 
 The table gives the sustained inbound rate by command, from the cycle
 budget alone for one link with ample tokens, and from the cycle model of
 four links with uniformly random groups, always-ready groups and host
-tokens back eight cycles after the last beat (lowest link over 5,000
+tokens back 13 cycles after the last beat (lowest link over 5,000
 cycles, searches modelled as writes of their length). One-flit reads are
 held to one request per beat slot. A link of
 WR128 alone fills 0.89 of its slots, so collisions between the four links
@@ -350,12 +362,12 @@ at a group cost it some slots that the mixed workload does not lose.
 ========= ====== ===== ============ ============
 command   flits  beats one link     four links
 ========= ====== ===== ============ ============
-RD*       1      1     1.0          0.95
+RD*       1      1     1.0          0.97
 WR32      3      1     2.0          2.00
 SRCH32    3      1     2.0          2.00
 WR64      5      2     2.0          2.00
 SRCH64    5      2     2.0          2.00
-WR128     9      4     2.0          1.85
+WR128     9      4     2.0          1.86
 workload  5      2     2.0          2.00
 ========= ====== ===== ============ ============
 
@@ -374,21 +386,46 @@ fill its beat slots, and grants a pair only when both are free in the next
 cycle. A grant of s slots (b beats, plus one when ``dsp_beats`` asks for a
 header read) books the link and the group for s cycles, so the next packet
 of either is granted in the cycle after the last booked slot and its first
-beat follows the last beat of the earlier one. A queue that was granted in
-the previous cycle offers its second packet, whose size is shown beside the
-first. The matcher also counts the beats granted to each link and not yet
-streamed, and those granted to each group and not yet passed on, and grants
-a pair only while both counts are below 14. In the workload the cycle model
-keeps them at 13 or below, so this bound acts only while a group stalls, where it
-keeps the grant-order queues of 16 entries from overflowing.
+beat follows the last beat of the earlier one. A link or group is eligible
+while it is free for the next cycle, has caught up and is within the
+packet limit, both given below. In every cycle in which a link and a group
+are both eligible and the link has a packet queued for that group, at least
+one of the two is granted. An assertion in ``dsp_match`` checks this rule
+in every run.
+
+The matcher sees ``dsp_pending`` and ``dsp_beats`` straight from the link's
+output flops. A choice made in cycle m is driven on ``dsp_grant`` in m+1,
+applied by the link at the edge that ends m+1, and shown from m+2. Only the
+choice in m+1 is therefore made without seeing the grant of m, and for a
+queue granted in m it takes the second packet, whose size is shown beside
+the first. A queue can therefore be granted in every cycle, which one-beat
+packets of one group need.
+
+The booking assumes that every beat moves one a cycle. A stall (a group's
+ready, a search waiting for its profile) delays every later beat of that
+link and of the groups that wait on it, so the matcher also counts for each
+link and group the beats granted and not yet taken at the crossbar's input.
+An unstalled stream holds at most 10 such beats when its booking ends,
+because the count lags the port by two cycles and a grant reaches the port
+eight cycles after it is driven. A link or group has caught up while its
+count is 10 or less (9 or less after a one-beat grant in the same cycle).
+After a stall it is therefore not granted until its own stream has caught
+up, and no packet is booked behind beats that are late.
+
+The packet limit counts for each link and group the packets granted and not
+yet ended, a packet ending when its last beat is taken at the crossbar's
+input, and grants only while both counts are below 14. The compared count
+lags one grant, so at most 15 granted packets are open per link or group,
+within the 16 entries of the top's grant-order queues and of the link's
+grant queue. In the workload the cycle model keeps the counts at 10 or
+below, so the limit acts only while a group stalls.
 
 Group g serves its grants in grant order: beats of a later grant wait,
 through ``dsp_ready``, until the earlier packet's last beat has passed. A
-stall therefore delays the booked stream without reordering it, and the
-booking catches up at the next free slot. The engine group sees beats on
-``egG_req_*`` with the link number, the header on the first beat, and for
-searches the 64-bit profile parameter word on ``egG_req_param`` of the first
-beat (0 for other commands).
+stall therefore delays the booked stream without reordering it. The engine
+group sees beats on ``egG_req_*`` with the link number, the header on the
+first beat, and for searches the 64-bit profile parameter word on
+``egG_req_param`` of the first beat (0 for other commands).
 
 Profiles
 ~~~~~~~~
