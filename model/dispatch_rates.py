@@ -32,12 +32,13 @@ class Design:
         self.withhold = settings.get("withhold", False)        # tokens kept back while misses wait
         self.start_limit = settings.get("start_limit", None)   # pending reads 0 at this many unstarted grants
         self.token_delay = settings.get("token_delay", 8)      # last beat to host tokens, cycles
-        self.limit = settings.get("limit", 14)                 # beats granted and not passed, per link and group
+        self.limit = settings.get("limit", 14)                 # granted and not passed, per link and group
+        self.count = settings.get("count", "packets")          # what the limit counts
 
     def budget(self):
         return [
             ("grant driven to first beat at dsp_valid", f"{LATENCY} cycles"),
-            ("good tail to dsp_pending", f"{self.tail_shown} cycles"),
+            ("tail sent to dsp_pending", f"{self.tail_shown} cycles"),
             ("grant driven to dsp_pending and dsp_beats", f"{self.grant_shown} cycles"),
             ("header store", f"{self.pool} entries"),
             ("header read booked by the matcher", "yes" if self.miss_booked else "no"),
@@ -45,13 +46,13 @@ class Design:
             ("dsp_pending forced to 0", f"at {self.start_limit} unstarted grants"
              if self.start_limit else "never"),
             ("last beat to host tokens", f"{self.token_delay} cycles"),
-            ("outstanding beats per link and group", f"below {self.limit}"),
+            (f"outstanding {self.count} per link and group", f"below {self.limit}"),
         ]
 
 
 PRESENT = Design("scheduled", matcher="scheduled", grant_shown=2, pool=8, miss_booked=False,
-                 withhold=True, start_limit=5, limit=12)
-PROPOSED = Design("booked", grant_shown=1)
+                 withhold=True, start_limit=5, limit=12, count="beats")
+PROPOSED = Design("booked", grant_shown=1, tail_shown=5, token_delay=13)
 GOAL = 1.98
 LATENCY = 8        # grant driven to first beat at the link port
 ISSUE_TO_PORT = 4  # buffer read issue to dsp_valid
@@ -330,11 +331,13 @@ class Top:
         return choice, choice_len
 
     def book(self, choice, choice_len, passed_now):
-        link_next = [self.link_count[l] + self.grant_len[l][1] - self.link_streamed[l] for l in range(LINKS)]
+        added = [self.grant_len[l][1] if self.design.count == "beats" else int(self.grant[l] is not None)
+                 for l in range(LINKS)]
+        link_next = [self.link_count[l] + added[l] - self.link_streamed[l] for l in range(LINKS)]
         group_add = [0] * GROUPS
         for link in range(LINKS):
             if self.grant[link] is not None:
-                group_add[self.grant[link]] = self.grant_len[link][1]
+                group_add[self.grant[link]] = added[link]
         group_next = [self.group_count[g] + group_add[g] - passed_now[g] for g in range(GROUPS)]
 
         if self.design.matcher == "scheduled":
@@ -419,9 +422,12 @@ def run(design, mixes, seed, warm=500, window=5000):
             packet, index = beat[1], beat[2]
             if top.group_order[packet.group][0] != link or top.link_order[link][0] != packet.group:
                 raise RuntimeError("beat out of grant order")
-            passed[packet.group] = 1
+            last = index == packet.beats - 1
+            if design.count == "packets":
+                top.link_streamed[link] = int(last)
+            passed[packet.group] = 1 if design.count == "beats" or last else 0
             issued += 1
-            if index == packet.beats - 1:
+            if last:
                 packet.done = now
                 top.link_order[link].popleft()
                 top.group_order[packet.group].popleft()
