@@ -9,7 +9,7 @@ module cfe_link #(
   output logic [255:0] phy_tx_data,
   // dispatch
   output logic [7:0]   dsp_pending,
-  output logic [15:0]  dsp_beats,
+  output logic [23:0]  dsp_beats,
   input  logic [3:0]   dsp_grant,
   output logic         dsp_valid,
   input  logic         dsp_ready,

@@ -8,17 +8,16 @@ module dsp_out (
   input  logic [8:0]   grant_start,
   input  logic [1:0]   grant_size,          // beats less one
   output logic         grant_take,
-  output logic         miss_taken,
   output logic [7:0]   lookup_slot,
   input  logic         lookup_single,
   output logic         retire_valid,
   output logic [8:0]   retire_start,
   output logic [1:0]   retire_group,
   // header store
-  input  logic [7:0]   pool_busy,
-  input  logic [8:0]   pool_start  [8],
-  input  logic [63:0]  pool_header [8],
-  output logic [7:0]   pool_release,
+  input  logic [15:0]  pool_busy,
+  input  logic [8:0]   pool_start  [16],
+  input  logic [63:0]  pool_header [16],
+  output logic [15:0]  pool_release,
   // buffer read
   output logic [8:0]   read_quarter,
   output logic [3:0]   read_lanes,
@@ -47,7 +46,7 @@ module dsp_out (
     logic [2:0] quarters;                  // payload quarters in the beat
     logic       single;
     logic       hit;
-    logic [2:0] idx;
+    logic [3:0] idx;
     logic [8:0] start;
   } token_t;
 
@@ -67,12 +66,12 @@ module dsp_out (
   logic [8:0]   next_start;
   logic         next_single;
   logic         next_hit;
-  logic [2:0]   next_idx;
+  logic [3:0]   next_idx;
   logic [3:0]   next_lng;
   logic [8:0]   pick_start;
-  logic [7:0]   pick_hits;
+  logic [15:0]  pick_hits;
   logic         pick_hit;
-  logic [2:0]   pick_idx;
+  logic [3:0]   pick_idx;
   logic         take;
   logic         load;
 
@@ -81,19 +80,18 @@ module dsp_out (
 
   always_comb begin
     pick_hit = 1'b0;
-    pick_idx = 3'd0;
-    for (int e = 0; e < 8; e++) begin
+    pick_idx = 4'd0;
+    for (int e = 0; e < 16; e++) begin
       pick_hits[e] = pool_busy[e] && pool_start[e] == pick_start;
       if (pick_hits[e]) begin
         pick_hit = 1'b1;
-        pick_idx = e[2:0];
+        pick_idx = e[3:0];
       end
     end
   end
 
   assign take = grant_valid && (!next_valid || load);
   assign grant_take = take;
-  assign miss_taken = take && !lookup_single && !pick_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,7 +126,7 @@ module dsp_out (
   logic [8:0]   cur_start;
   logic         cur_single;
   logic         cur_hit;
-  logic [2:0]   cur_idx;
+  logic [3:0]   cur_idx;
   logic [3:0]   cur_lng;
   logic [1:0]   cur_beat;
   logic         cur_phase;
@@ -304,7 +302,7 @@ module dsp_out (
   );
 
   assign beat_valid = token_d.valid && !token_d.hdr_only;
-  assign pool_release = (beat_valid && token_d.first && token_d.hit) ? (8'd1 << token_d.idx) : 8'd0;
+  assign pool_release = (beat_valid && token_d.first && token_d.hit) ? (16'd1 << token_d.idx) : 16'd0;
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin

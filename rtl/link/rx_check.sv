@@ -37,12 +37,12 @@ module rx_check
   output logic [1:0]   write_en,           // position i is written
   // header store
   input  logic         pool_free_any,
-  input  logic [2:0]   pool_free_idx,
+  input  logic [3:0]   pool_free_idx,
   output logic         pool_write,
   output logic [8:0]   pool_write_start,
   output logic [63:0]  pool_write_hdr,
   output logic         pool_alloc,
-  output logic [7:0]   pool_drop,
+  output logic [15:0]  pool_drop,
   // committed requests, registered
   output logic [1:0]   commit_valid,
   output logic [8:0]   commit_start  [2],
@@ -86,7 +86,7 @@ module rx_check
   logic [1:0]   cur_ahash;
   logic [1:0]   cur_khash;
   logic         cur_pool;
-  logic [2:0]   cur_pool_idx;
+  logic [3:0]   cur_pool_idx;
 
   logic [1:0]   cea;
   logic [1:0]   null_good;
@@ -294,7 +294,7 @@ module rx_check
   assign pool_write_hdr = hdr[1] ? word[191:128] : word[63:0];
   assign pool_alloc = pool_write && going_on && !p1_ovf;
   assign drop_cur = cur_pool && !hdr[0] && (bad0 || link_restart || (bad1 && !hdr[1]));
-  assign pool_drop = drop_cur ? (8'd1 << cur_pool_idx) : 8'd0;
+  assign pool_drop = drop_cur ? (16'd1 << cur_pool_idx) : 16'd0;
 
   // COMMITS
   always_ff @(posedge clk) begin

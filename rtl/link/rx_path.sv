@@ -23,7 +23,7 @@ module rx_path (
   output logic         tokens_freed_valid,
   // dispatch port
   output logic [7:0]   dsp_pending,
-  output logic [15:0]  dsp_beats,
+  output logic [23:0]  dsp_beats,
   input  logic [3:0]   dsp_grant,
   output logic         dsp_valid,
   input  logic         dsp_ready,
@@ -67,22 +67,21 @@ module rx_path (
   logic [1:0]   store;
   logic [1:0]   write_en;
   logic         pool_free_any;
-  logic [2:0]   pool_free_idx;
+  logic [3:0]   pool_free_idx;
   logic         pool_write;
   logic [8:0]   pool_write_start;
   logic [63:0]  pool_write_hdr;
   logic         pool_alloc;
-  logic [7:0]   pool_drop;
-  logic [7:0]   pool_release;
-  logic [7:0]   pool_busy;
-  logic [8:0]   pool_start  [8];
-  logic [63:0]  pool_header [8];
+  logic [15:0]  pool_drop;
+  logic [15:0]  pool_release;
+  logic [15:0]  pool_busy;
+  logic [8:0]   pool_start  [16];
+  logic [63:0]  pool_header [16];
   logic [1:0]   commit_valid;
   logic [8:0]   commit_start [2];
   logic [1:0]   commit_group [2];
   logic [1:0]   commit_single;
   logic [1:0]   commit_miss;
-  logic         miss_taken;
   logic [8:0]   commit_ptr;
   logic         restart_q;
   logic         grant_valid;
@@ -201,7 +200,7 @@ module rx_path (
 
   // HEADER STORE
   rx_hdrpool #(
-    .ENTRIES (8)
+    .ENTRIES (16)
   ) u_hdrpool (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -240,7 +239,6 @@ module rx_path (
     .commit_group       (commit_group),
     .commit_single      (commit_single),
     .commit_miss        (commit_miss),
-    .miss_taken         (miss_taken),
     .commit_ptr         (commit_ptr),
     .restart_q          (restart_q),
     .dsp_grant          (dsp_grant),
@@ -270,7 +268,6 @@ module rx_path (
     .grant_start   (grant_start),
     .grant_size    (grant_size),
     .grant_take    (grant_take),
-    .miss_taken    (miss_taken),
     .lookup_slot   (lookup_slot),
     .lookup_single (lookup_single),
     .retire_valid  (retire_valid),

@@ -7,14 +7,13 @@ module rx_queue (
   input  logic [8:0]  commit_start  [2],
   input  logic [1:0]  commit_group  [2],
   input  logic [1:0]  commit_single,
-  input  logic [1:0]  commit_miss,
-  input  logic        miss_taken,          // dispatch started a packet without a stored header
+  input  logic [1:0]  commit_miss,         // header not in the store
   input  logic [8:0]  commit_ptr,
   input  logic        restart_q,
   // grants from the top
   input  logic [3:0]  dsp_grant,
   output logic [7:0]  dsp_pending,
-  output logic [15:0] dsp_beats,
+  output logic [23:0] dsp_beats,
   // to the dispatch stream
   output logic        grant_valid,         // oldest grant not yet started
   output logic [1:0]  grant_group,
@@ -37,27 +36,24 @@ module rx_queue (
   // group's packets in arrival order, so no group waits on another.
   logic [255:0] starts [4];
   logic [255:0] single;
-  logic [1:0]   size [256];                // beats less one of the packet starting here
+  logic [2:0]   size [256];                // header read, beats less one of the packet starting here
   logic [255:0] active;
   logic [8:0]   seen_ptr;                  // commit pointer in step with the bitmaps
   logic [8:0]   count [4];                 // committed packets not yet granted
+  logic [3:0]   pop;
   logic [3:0]   grant_q;
-  logic [3:0]   grant_ok;
   logic [1:0]   grant_group_in;
-  logic [1:0]   fifo [8];
-  logic [8:0]   fifo_start [8];
-  logic [1:0]   fifo_size  [8];
+  logic [1:0]   fifo [16];
+  logic [8:0]   fifo_start [16];
+  logic [1:0]   fifo_size  [16];
   logic [1:0]   fill [4];
-  logic [1:0]   fill_next [4];
-  logic [8:0]   head_start [4];
-  logic [1:0]   head_size [4][2];
-  logic [1:0]   size_next [4][2];
-  logic [2:0]   fifo_wr;
-  logic [2:0]   fifo_rd;
-  logic [3:0]   fifo_count;
+  logic [8:0]   taken_start [4];           // queue head of the last cycle
+  logic [1:0]   taken_size [4];
+  logic [3:0]   fifo_wr;
+  logic [3:0]   fifo_rd;
+  logic [4:0]   fifo_count;
   logic [8:0]   stale;                     // flits from before a restart, owed to nobody
-  logic [8:0]   missing;                   // queued packets whose header must be read
-  logic [8:0]   withheld;                  // tokens kept back while any are queued
+  logic [8:0]   withheld;                  // freed tokens above the 15 a cycle
 
   // BITMAPS
   always_ff @(posedge clk) begin
@@ -97,7 +93,7 @@ module rx_queue (
     for (int i = 0; i < 2; i++) begin
       if (commit_valid[i]) begin
         single[commit_start[i][7:0]] <= commit_single[i];
-        size[commit_start[i][7:0]] <= commit_size[i];
+        size[commit_start[i][7:0]] <= {commit_miss[i], commit_size[i]};
       end
     end
   end
@@ -115,7 +111,9 @@ module rx_queue (
 
   // WALKERS
   // Each walker keeps the two oldest ungranted packets of its group with
-  // their sizes, and a grant takes the first.
+  // their sizes, and a grant takes the first. The grant acts at the edge
+  // that samples it, so every next state is computed for both values of the
+  // grant bit and dsp_grant only selects.
   for (genvar g = 0; g < 4; g++) begin : g_walk
     logic [8:0]  walk;
     logic [15:0] block;
@@ -125,12 +123,28 @@ module rx_queue (
     logic [8:0]  behind;
     logic [8:0]  left;
     logic [8:0]  slot [2];
-    logic [8:0]  slot_next [2];
+    logic [2:0]  head_size [2];
     logic [8:0]  found_slot;
-    logic [1:0]  found_size;
-    logic        pop;
-    logic        room;
-    logic        push;
+    logic [2:0]  found_size;
+    logic        nonempty;
+    logic [1:0]  arrivals;
+    logic        push_hold;
+    logic [8:0]  walk_hold;
+    logic [8:0]  walk_take;
+    logic [8:0]  slot_hold [2];
+    logic [8:0]  slot_take [2];
+    logic [2:0]  size_hold [2];
+    logic [2:0]  size_take [2];
+    logic [1:0]  fill_hold;
+    logic [1:0]  fill_take;
+    logic [8:0]  count_hold;
+    logic [8:0]  count_take;
+    logic [1:0]  pending_hold;
+    logic [1:0]  pending_take;
+    logic [5:0]  beats_hold;
+    logic [5:0]  beats_take;
+    logic [1:0]  pending_q;
+    logic [5:0]  beats_q;
 
     assign block = starts[g][{walk[7:4], 4'd0} +: 16];
     assign ahead = block & ~((16'd1 << walk[3:0]) - 16'd1);
@@ -148,118 +162,129 @@ module rx_queue (
 
     assign behind = seen_ptr - walk;
     assign left = 9'd16 - {5'd0, walk[3:0]};
-    assign pop = grant_ok[g];
-    assign room = fill[g] != 2'd2 || pop;
-    assign push = found && room;
     assign found_slot = {walk[8:4], first};
     assign found_size = size[found_slot[7:0]];
+    assign nonempty = fill[g] != 2'd0;
+    assign pop[g] = dsp_grant[g] && nonempty;
+    assign arrivals = 2'(commit_valid[0] && commit_group[0] == g[1:0]) + 2'(commit_valid[1] && commit_group[1] == g[1:0]);
+
+    // without a grant a packet is found only while a head is free
+    assign push_hold = found && fill[g] != 2'd2;
+    assign fill_hold = fill[g] + {1'b0, push_hold};
+    assign count_hold = count[g] + {7'd0, arrivals};
 
     always_comb begin
-      slot_next[0] = pop ? slot[1] : slot[0];
-      slot_next[1] = slot[1];
-      size_next[g][0] = pop ? head_size[g][1] : head_size[g][0];
-      size_next[g][1] = head_size[g][1];
-      if (push) begin
-        if (fill[g] == 2'd0 || (fill[g] == 2'd1 && pop)) begin
-          slot_next[0] = found_slot;
-          size_next[g][0] = found_size;
+      slot_hold = slot;
+      size_hold = head_size;
+      if (push_hold) begin
+        slot_hold[fill[g][0]] = found_slot;
+        size_hold[fill[g][0]] = found_size;
+      end
+    end
+
+    // with a grant the second head moves up and a free head always remains
+    assign fill_take = fill[g] + {1'b0, found} - 2'd1;
+    assign count_take = count_hold - 9'd1;
+
+    always_comb begin
+      slot_take[0] = slot[1];
+      slot_take[1] = slot[1];
+      size_take[0] = head_size[1];
+      size_take[1] = head_size[1];
+      if (found) begin
+        if (fill[g] == 2'd1) begin
+          slot_take[0] = found_slot;
+          size_take[0] = found_size;
         end else begin
-          slot_next[1] = found_slot;
-          size_next[g][1] = found_size;
+          slot_take[1] = found_slot;
+          size_take[1] = found_size;
         end
       end
     end
 
-    assign fill_next[g] = fill[g] + {1'b0, push} - {1'b0, pop};
+    always_comb begin
+      walk_hold = walk;
+      walk_take = walk;
+      if (!found && behind >= left) begin
+        walk_hold = {walk[8:4] + 5'd1, 4'd0};
+        walk_take = {walk[8:4] + 5'd1, 4'd0};
+      end
+      if (push_hold) begin
+        walk_hold = found_slot + 9'd1;
+      end
+      if (found) begin
+        walk_take = found_slot + 9'd1;
+      end
+    end
+
+    // shown counts and sizes
+    always_comb begin
+      pending_hold = (fill_hold == 2'd2 && count_hold >= 9'd3) ? 2'd3 : fill_hold;
+      pending_take = (fill_take == 2'd2 && count_take >= 9'd3) ? 2'd3 : fill_take;
+      beats_hold[2:0] = (fill_hold != 2'd0) ? size_hold[0] : 3'd0;
+      beats_hold[5:3] = (fill_hold == 2'd2) ? size_hold[1] : 3'd0;
+      beats_take[2:0] = (fill_take != 2'd0) ? size_take[0] : 3'd0;
+      beats_take[5:3] = (fill_take == 2'd2) ? size_take[1] : 3'd0;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         walk <= 9'd0;
         fill[g] <= 2'd0;
+        count[g] <= 9'd0;
+        pending_q <= 2'd0;
+        beats_q <= 6'd0;
       end else begin
-        if (push) begin
-          walk <= found_slot + 9'd1;
-        end else if (!found && behind >= left) begin
-          walk <= {walk[8:4] + 5'd1, 4'd0};
-        end
-        fill[g] <= fill_next[g];
+        walk <= pop[g] ? walk_take : walk_hold;
+        fill[g] <= pop[g] ? fill_take : fill_hold;
+        count[g] <= pop[g] ? count_take : count_hold;
+        pending_q <= pop[g] ? pending_take : pending_hold;
+        beats_q <= pop[g] ? beats_take : beats_hold;
       end
     end
 
     always_ff @(posedge clk) begin
-      slot <= slot_next;
-      head_size[g] <= size_next[g];
+      slot <= pop[g] ? slot_take : slot_hold;
+      head_size <= pop[g] ? size_take : size_hold;
+      taken_start[g] <= slot[0];
+      taken_size[g] <= head_size[0][1:0];
     end
 
-    assign head_start[g] = slot[0];
+    assign dsp_pending[2*g +: 2] = pending_q;
+    assign dsp_beats[6*g +: 6] = beats_q;
   end
 
-  // GRANTS
+  // GRANT QUEUE
+  // The granted head was copied at the grant's edge, so the queue is written
+  // from registers one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_q <= 4'd0;
+      fifo_wr <= 4'd0;
+      fifo_rd <= 4'd0;
+      fifo_count <= 5'd0;
     end else begin
-      grant_q <= dsp_grant;
-    end
-  end
-
-  always_comb begin
-    grant_ok = 4'd0;
-    for (int g = 3; g >= 0; g--) begin
-      if (grant_q[g] && fill[g] != 2'd0) begin
-        grant_ok = 4'd1 << g;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int g = 0; g < 4; g++) begin
-        count[g] <= 9'd0;
-      end
-      fifo_wr <= 3'd0;
-      fifo_rd <= 3'd0;
-      fifo_count <= 4'd0;
-      dsp_pending <= 8'd0;
-      dsp_beats <= 16'd0;
-    end else begin
-      for (int g = 0; g < 4; g++) begin
-        logic [8:0] next;
-        next = count[g] + {8'd0, commit_valid[0] && commit_group[0] == g[1:0]} + {8'd0, commit_valid[1] && commit_group[1] == g[1:0]} - {8'd0, grant_ok[g]};
-        count[g] <= next;
-        // Only packets whose size is shown are offered. Grants are held back
-        // while five granted packets wait to start, so that the grants
-        // already on their way still fit.
-        if (fifo_count >= 4'd5) begin
-          dsp_pending[2*g +: 2] <= 2'd0;
-        end else if (fill_next[g] == 2'd2 && next >= 9'd3) begin
-          dsp_pending[2*g +: 2] <= 2'd3;
-        end else begin
-          dsp_pending[2*g +: 2] <= fill_next[g];
-        end
-        dsp_beats[4*g +: 2] <= (fill_next[g] != 2'd0) ? size_next[g][0] : 2'd0;
-        dsp_beats[4*g+2 +: 2] <= (fill_next[g] == 2'd2) ? size_next[g][1] : 2'd0;
-      end
-      if (grant_ok != 4'd0) begin
-        fifo_wr <= fifo_wr + 3'd1;
+      grant_q <= pop;
+      if (grant_q != 4'd0) begin
+        fifo_wr <= fifo_wr + 4'd1;
       end
       if (grant_take) begin
-        fifo_rd <= fifo_rd + 3'd1;
+        fifo_rd <= fifo_rd + 4'd1;
       end
-      fifo_count <= fifo_count + {3'd0, grant_ok != 4'd0} - {3'd0, grant_take};
+      fifo_count <= fifo_count + {4'd0, grant_q != 4'd0} - {4'd0, grant_take};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant_ok != 4'd0) begin
+    if (grant_q != 4'd0) begin
       fifo[fifo_wr] <= grant_group_in;
-      fifo_start[fifo_wr] <= head_start[grant_group_in];
-      fifo_size[fifo_wr] <= head_size[grant_group_in][0];
+      fifo_start[fifo_wr] <= taken_start[grant_group_in];
+      fifo_size[fifo_wr] <= taken_size[grant_group_in];
     end
   end
 
-  assign grant_group_in = {grant_ok[3] | grant_ok[2], grant_ok[3] | grant_ok[1]};
-  assign grant_valid = fifo_count != 4'd0;
+  assign grant_group_in = {grant_q[3] | grant_q[2], grant_q[3] | grant_q[1]};
+  assign grant_valid = fifo_count != 5'd0;
   assign grant_group = fifo[fifo_rd];
   assign grant_start = fifo_start[fifo_rd];
   assign grant_size = fifo_size[fifo_rd];
@@ -305,21 +330,11 @@ module rx_queue (
 
   assign owed = ({5'd0, advance} > stale) ? advance - stale[3:0] : 4'd0;
 
-  // Tokens are kept back while packets without a stored header wait, so the
-  // host slows until they are gone and new requests find the store free.
   logic [8:0]   pay_total;
   logic [3:0]   pay;
 
   assign pay_total = withheld + {5'd0, owed};
-  assign pay = (missing != 9'd0) ? 4'd0 : (pay_total > 9'd15) ? 4'd15 : pay_total[3:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      missing <= 9'd0;
-    end else begin
-      missing <= missing + {8'd0, commit_miss[0]} + {8'd0, commit_miss[1]} - {8'd0, miss_taken};
-    end
-  end
+  assign pay = (pay_total > 9'd15) ? 4'd15 : pay_total[3:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

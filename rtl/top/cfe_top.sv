@@ -119,7 +119,7 @@ module cfe_top (
   logic [255:0] phy_rx_data [4];
   logic [255:0] phy_tx_data [4];
   logic [7:0]   dsp_pending [4];
-  logic [15:0]  dsp_beats   [4];
+  logic [23:0]  dsp_beats   [4];
   logic [3:0]   dsp_grant   [4];
   logic [3:0]   dsp_valid;
   logic [3:0]   dsp_ready;
@@ -167,7 +167,9 @@ module cfe_top (
 
   // DISPATCH AND PROFILE
   logic [3:0]   link_streamed;
-  logic [3:0]   group_passed;
+  logic [3:0]   link_ended;
+  logic [3:0]   group_taken;
+  logic [3:0]   group_ended;
   logic [7:0]   look_prf   [4];
   logic [3:0]   look_hit;
   logic [63:0]  hit_param  [4];
@@ -460,7 +462,9 @@ module cfe_top (
     .pending       (dsp_pending),
     .beats         (dsp_beats),
     .link_streamed (link_streamed),
-    .group_passed  (group_passed),
+    .link_ended    (link_ended),
+    .group_taken   (group_taken),
+    .group_ended   (group_ended),
     .grant         (dsp_grant)
   );
 
@@ -478,7 +482,9 @@ module cfe_top (
     .dsp_data       (dsp_data),
     .grant          (dsp_grant),
     .link_streamed  (link_streamed),
-    .group_passed   (group_passed),
+    .link_ended     (link_ended),
+    .group_taken    (group_taken),
+    .group_ended    (group_ended),
     .look_prf       (look_prf),
     .look_hit       (look_hit),
     .hit_param      (hit_param),

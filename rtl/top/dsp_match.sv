@@ -1,60 +1,66 @@
-// Dispatch matcher: one grant per link and per group each cycle, weighed by packet length.
+// Dispatch matcher: one grant per link and per group each cycle, booked by packet length.
 module dsp_match #(
-  parameter int LINK_LIMIT  = 12,
-  parameter int GROUP_LIMIT = 12,
-  parameter int LATENCY     = 8,
-  parameter int SLACK       = 1,
-  parameter int LEAD        = 1
+  parameter int LINK_LIMIT  = 14,
+  parameter int GROUP_LIMIT = 14,
+  parameter int AHEAD       = 10
 ) (
-  input  logic       clk,
-  input  logic       reset,
-  input  logic [7:0] pending       [4],
-  input  logic [15:0] beats        [4],
-  input  logic [3:0] link_streamed,
-  input  logic [3:0] group_passed,
-  output logic [3:0] grant         [4]
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [7:0]  pending       [4],
+  input  logic [23:0] beats         [4],
+  input  logic [3:0]  link_streamed,
+  input  logic [3:0]  link_ended,
+  input  logic [3:0]  group_taken,
+  input  logic [3:0]  group_ended,
+  output logic [3:0]  grant         [4]
 );
 
-  logic [3:0] grant_old  [4];
-  logic [2:0] grant_len  [4];
-  logic [3:0] request    [4];
-  logic [3:0] choice     [4];
-  logic [2:0] length     [4][4];
-  logic [2:0] choice_len [4];
-  logic [2:0] group_len  [4];
-  logic [2:0] group_add  [4];
-  logic [5:0] link_count  [4];
-  logic [5:0] group_count [4];
-  logic [5:0] link_next   [4];
-  logic [5:0] group_next  [4];
+  logic [3:0] request      [4];
+  logic [3:0] choice       [4];
+  logic [2:0] length       [4][4];
+  logic [2:0] slots        [4][4];
+  logic [2:0] choice_slots [4];
+  logic [2:0] grant_len    [4];            // beats of the driven grant
+  logic [2:0] group_len    [4];
+  logic [3:0] group_add;
+  logic [3:0] group_chosen;
+  logic [2:0] link_busy    [4];            // cycles still booked after this one
+  logic [2:0] group_busy   [4];
+  logic [2:0] link_book    [4];
+  logic [2:0] group_book   [4];
+  logic [3:0] link_free;
+  logic [3:0] group_free;
+  logic [4:0] link_beats   [4];            // beats granted and not yet taken
+  logic [4:0] group_beats  [4];
+  logic [4:0] link_beats_next  [4];
+  logic [4:0] group_beats_next [4];
+  logic [3:0] link_caught;
+  logic [3:0] group_caught;
+  logic [4:0] link_count   [4];            // packets granted and not ended
+  logic [4:0] group_count  [4];
+  logic [4:0] link_next    [4];
+  logic [4:0] group_next   [4];
   logic [3:0] link_ok;
   logic [3:0] group_ok;
-  logic [3:0] pair_ok    [4];
-  logic [5:0] link_due   [4];
-  logic [5:0] link_busy  [4];
-  logic [5:0] group_busy [4];
-  logic [5:0] link_free  [4];
-  logic [5:0] group_free [4];
-  logic [5:0] start      [4];
   logic [1:0] diag;
-  logic [5:0] link_next_due [4];
-  logic [5:0] group_due     [4];
 
   // ELIGIBILITY
-  // The link shows a grant two cycles after it is driven, so the grants of the
-  // current and the previous cycle are not yet in pending or beats. A queue
-  // already granted in both is skipped, because its third packet's length is
-  // not shown.
+  // The link shows a grant from the cycle after it is driven, so only the
+  // grant being driven is missing from pending and beats. A queue granted
+  // now offers its second packet.
   for (genvar link = 0; link < 4; link++) begin : g_request
     for (genvar group = 0; group < 4; group++) begin : g_group
-      logic [1:0] in_flight;
-      logic [1:0] shown;
+      logic       in_flight;
+      logic [2:0] shown;
 
-      assign in_flight = 2'(grant[link][group]) + 2'(grant_old[link][group]);
-      assign shown     = (in_flight == 2'd0) ? beats[link][4*group +: 2] : beats[link][4*group+2 +: 2];
-      assign length[link][group] = 3'(shown) + 3'd1;
-      assign request[link][group] = (pending[link][2*group +: 2] > in_flight) & (in_flight != 2'd2) &
-                                    link_ok[link] & group_ok[group] & pair_ok[link][group];
+      assign in_flight = grant[link][group];
+      assign shown     = in_flight ? beats[link][6*group+3 +: 3] : beats[link][6*group +: 3];
+      assign length[link][group] = 3'(shown[1:0]) + 3'd1;
+      assign slots[link][group]  = 3'(shown[1:0]) + 3'(shown[2]);
+      assign request[link][group] = (pending[link][2*group +: 2] > 2'(in_flight)) &
+                                    link_free[link] & group_free[group] &
+                                    link_caught[link] & group_caught[group] &
+                                    link_ok[link] & group_ok[group];
     end
   end
 
@@ -64,23 +70,23 @@ module dsp_match #(
     .grant         (choice)
   );
 
-  // GRANTED LENGTHS
-  always_comb begin
-    for (int link = 0; link < 4; link++) begin
-      choice_len[link] = 3'd0;
-      for (int group = 0; group < 4; group++) begin
-        if (choice[link][group])
-          choice_len[link] = length[link][group];
-      end
+  // MATCH CHECK
+  // An eligible pair that is not granted has lost its link or its group to
+  // another grant of the same cycle.
+  for (genvar link = 0; link < 4; link++) begin : g_check
+    for (genvar group = 0; group < 4; group++) begin : g_group
+      assert property (@(posedge clk) disable iff (reset)
+                       request[link][group] |-> (|choice[link]) || group_chosen[group]);
     end
   end
 
+  // GRANTED LENGTHS
   always_comb begin
-    for (int group = 0; group < 4; group++) begin
-      group_add[group] = 3'd0;
-      for (int link = 0; link < 4; link++) begin
-        if (grant[link][group])
-          group_add[group] = grant_len[link];
+    for (int link = 0; link < 4; link++) begin
+      choice_slots[link] = 3'd0;
+      for (int group = 0; group < 4; group++) begin
+        if (choice[link][group])
+          choice_slots[link] = slots[link][group];
       end
     end
   end
@@ -90,83 +96,110 @@ module dsp_match #(
       diag <= 2'd0;
       for (int link = 0; link < 4; link++) begin
         grant[link]     <= 4'd0;
-        grant_old[link] <= 4'd0;
         grant_len[link] <= 3'd0;
       end
     end else begin
       diag <= diag + 2'd1;
       for (int link = 0; link < 4; link++) begin
         grant[link]     <= choice[link];
-        grant_old[link] <= grant[link];
-        grant_len[link] <= choice_len[link];
+        grant_len[link] <= 3'd0;
+        for (int group = 0; group < 4; group++) begin
+          if (choice[link][group])
+            grant_len[link] <= length[link][group];
+        end
       end
     end
   end
 
-  // OUTSTANDING BEATS
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      link_next[index]  = link_count[index] + 6'(grant_len[index]) - 6'(link_streamed[index]);
-      group_next[index] = group_count[index] + 6'(group_add[index]) - 6'(group_passed[index]);
-    end
-  end
-
-  // STREAM SCHEDULE
-  // Each link and group keeps the number of cycles until it is free, if every
-  // granted beat moves at one a cycle. A granted packet starts when both the
-  // link and the group are free, and not before the grant latency. A pair is
-  // granted only if the group is free by the time the link would start, so
-  // that a link never streams into a group still busy with older grants, and
-  // only if the group is not left idle more than LEAD cycles waiting for a
-  // link booked far ahead, because such holes cost the groups' capacity.
-  always_comb begin
-    for (int link = 0; link < 4; link++) begin
-      link_due[link] = (link_busy[link] > 6'(LATENCY)) ? link_busy[link] : 6'(LATENCY);
-    end
     for (int group = 0; group < 4; group++) begin
-      group_free[group] = (group_busy[group] != 6'd0) ? group_busy[group] - 6'd1 : 6'd0;
-    end
-    for (int link = 0; link < 4; link++) begin
-      link_free[link] = (link_busy[link] != 6'd0) ? link_busy[link] - 6'd1 : 6'd0;
-      start[link]     = link_due[link];
-      for (int group = 0; group < 4; group++) begin
-        if (grant[link][group] && group_busy[group] > link_due[link])
-          start[link] = group_busy[group];
-      end
-      if (|grant[link])
-        link_free[link] = start[link] + 6'(grant_len[link]) - 6'd1;
-    end
-    for (int group = 0; group < 4; group++) begin
+      group_add[group]    = grant[0][group] | grant[1][group] | grant[2][group] | grant[3][group];
+      group_chosen[group] = choice[0][group] | choice[1][group] | choice[2][group] | choice[3][group];
+      group_len[group]    = 3'd0;
       for (int link = 0; link < 4; link++) begin
         if (grant[link][group])
-          group_free[group] = start[link] + 6'(grant_len[link]) - 6'd1;
+          group_len[group] = grant_len[link];
       end
     end
   end
 
+  // BOOKING
+  // A grant of s slots books its link and group for s cycles from the one
+  // in which it is driven, so the next grant of either is driven right after
+  // and, with the fixed grant-to-beat latency, its first beat follows the
+  // earlier last beat. The count held is the slots less one.
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      link_next_due[index] = (link_free[index] > 6'(LATENCY)) ? link_free[index] : 6'(LATENCY);
-      group_due[index]     = (group_free[index] > 6'(LATENCY)) ? group_free[index] : 6'(LATENCY);
+      link_book[index]  = (link_busy[index] != 3'd0) ? link_busy[index] - 3'd1 : 3'd0;
+      group_book[index] = (group_busy[index] != 3'd0) ? group_busy[index] - 3'd1 : 3'd0;
+    end
+    for (int link = 0; link < 4; link++) begin
+      if (|choice[link])
+        link_book[link] = choice_slots[link];
+      for (int group = 0; group < 4; group++) begin
+        if (choice[link][group])
+          group_book[group] = choice_slots[link];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      link_free  <= 4'd0;
+      group_free <= 4'd0;
       for (int index = 0; index < 4; index++) begin
-        pair_ok[index]    <= 4'd0;
-        link_busy[index]  <= 6'd0;
-        group_busy[index] <= 6'd0;
+        link_busy[index]  <= 3'd0;
+        group_busy[index] <= 3'd0;
       end
     end else begin
-      for (int link = 0; link < 4; link++) begin
-        link_busy[link]  <= link_free[link];
-        group_busy[link] <= group_free[link];
-        for (int group = 0; group < 4; group++) begin
-          pair_ok[link][group] <= (group_due[group] <= link_next_due[link] + 6'(SLACK)) &
-                                  (group_due[group] + 6'(LEAD) >= link_next_due[link]);
-        end
+      for (int index = 0; index < 4; index++) begin
+        link_busy[index]  <= link_book[index];
+        group_busy[index] <= group_book[index];
+        link_free[index]  <= link_book[index] == 3'd0;
+        group_free[index] <= group_book[index] == 3'd0;
       end
+    end
+  end
+
+  // CATCH-UP
+  // The booking does not see a stall, after which every later beat of that
+  // link or group comes late. A link or group is therefore granted only
+  // while its beats granted and not yet taken are no more than the AHEAD
+  // that an unstalled stream holds when its booking ends. The counts lag the
+  // port by two cycles, and a one-beat grant made now is counted ahead.
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      link_beats_next[index]  = link_beats[index] + 5'(grant_len[index]) - 5'(link_streamed[index]);
+      group_beats_next[index] = group_beats[index] + 5'(group_len[index]) - 5'(group_taken[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_caught  <= 4'd0;
+      group_caught <= 4'd0;
+      for (int index = 0; index < 4; index++) begin
+        link_beats[index]  <= 5'd0;
+        group_beats[index] <= 5'd0;
+      end
+    end else begin
+      for (int index = 0; index < 4; index++) begin
+        link_beats[index]   <= link_beats_next[index];
+        group_beats[index]  <= group_beats_next[index];
+        link_caught[index]  <= (|choice[index]) ? link_beats_next[index] < 5'(AHEAD) :
+                                                  link_beats_next[index] <= 5'(AHEAD);
+        group_caught[index] <= group_chosen[index] ? group_beats_next[index] < 5'(AHEAD) :
+                                                     group_beats_next[index] <= 5'(AHEAD);
+      end
+    end
+  end
+
+  // OUTSTANDING PACKETS
+  // Counted in packets, because the grant-order queues hold packets.
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      link_next[index]  = link_count[index] + 5'(|grant[index]) - 5'(link_ended[index]);
+      group_next[index] = group_count[index] + 5'(group_add[index]) - 5'(group_ended[index]);
     end
   end
 
@@ -175,15 +208,15 @@ module dsp_match #(
       link_ok  <= 4'd0;
       group_ok <= 4'd0;
       for (int index = 0; index < 4; index++) begin
-        link_count[index]  <= 6'd0;
-        group_count[index] <= 6'd0;
+        link_count[index]  <= 5'd0;
+        group_count[index] <= 5'd0;
       end
     end else begin
       for (int index = 0; index < 4; index++) begin
         link_count[index]  <= link_next[index];
         group_count[index] <= group_next[index];
-        link_ok[index]     <= link_next[index] < 6'(LINK_LIMIT);
-        group_ok[index]    <= group_next[index] < 6'(GROUP_LIMIT);
+        link_ok[index]     <= link_next[index] < 5'(LINK_LIMIT);
+        group_ok[index]    <= group_next[index] < 5'(GROUP_LIMIT);
       end
     end
   end

@@ -15,7 +15,6 @@ module req_group_stage #(
   output logic         next_valid,
   output logic [1:0]   next_link,
   output logic         space_next,
-  output logic         passed,
 
   // BEAT FROM THE SELECTED LINK
   input  logic         in_push,
@@ -61,8 +60,6 @@ module req_group_stage #(
   logic              load_valid;
   logic [BEAT_W-1:0] load_beat;
   logic [63:0]       load_param;
-  logic              ready_q;
-  logic              valid_q;
   logic              gclk;
 
   // GRANT ORDER
@@ -188,18 +185,5 @@ module req_group_stage #(
       eg_req_param <= load_param;
     end
   end
-
-  // PASSED BEATS
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ready_q <= 1'b0;
-      valid_q <= 1'b0;
-    end else begin
-      ready_q <= eg_req_ready;
-      valid_q <= eg_req_valid;
-    end
-  end
-
-  assign passed = ready_q & valid_q;
 
 endmodule

@@ -19,7 +19,9 @@ module req_xbar #(
   // GRANTS AND PROGRESS
   input  logic [3:0]   grant     [4],
   output logic [3:0]   link_streamed,
-  output logic [3:0]   group_passed,
+  output logic [3:0]   link_ended,
+  output logic [3:0]   group_taken,
+  output logic [3:0]   group_ended,
 
   // PROFILE LOOKUP
   output logic [7:0]   look_prf   [4],
@@ -63,6 +65,7 @@ module req_xbar #(
   logic [1:0]  group_next_link [4];
   logic [3:0]  space_next;
   logic [3:0]  in_push;
+  logic [3:0]  in_last;
   logic [1:0]  res_here    [4];
 
   // LINK SIDE
@@ -111,9 +114,11 @@ module req_xbar #(
     if (reset) begin
       dsp_ready     <= 4'd0;
       link_streamed <= 4'd0;
+      link_ended    <= 4'd0;
     end else begin
       dsp_ready     <= ready_next;
       link_streamed <= xfer;
+      link_ended    <= xfer & dsp_last;
     end
   end
 
@@ -126,6 +131,7 @@ module req_xbar #(
 
     assign sel            = sel_link[group];
     assign in_push[group] = sel_valid[group] & xfer[sel] & (dsp_group[sel] == 2'(group));
+    assign in_last[group] = dsp_last[sel];
 
     for (genvar rep = 0; rep < 2; rep++) begin : g_res
       assign res_here[group][rep] = res_valid[rep] & (res_group[rep] == 2'(group));
@@ -145,7 +151,6 @@ module req_xbar #(
       .next_valid   (group_next_valid[group]),
       .next_link    (group_next_link[group]),
       .space_next   (space_next[group]),
-      .passed       (group_passed[group]),
       .in_push      (in_push[group]),
       .in_first     (dsp_first[sel]),
       .in_last      (dsp_last[sel]),
@@ -167,6 +172,17 @@ module req_xbar #(
       .eg_req_param (eg_req_param[group]),
       .eg_req_data  (eg_req_data[group])
     );
+  end
+
+  // TAKEN BEATS AND PACKETS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_taken <= 4'd0;
+      group_ended <= 4'd0;
+    end else begin
+      group_taken <= in_push;
+      group_ended <= in_push & in_last;
+    end
   end
 
 endmodule
