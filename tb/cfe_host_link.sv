@@ -37,6 +37,8 @@ module cfe_host_link #(
   longint init_sent;         // cycle of our first Init word, -1 before
   longint init_ack_sent;     // cycle of our first Init word with InitAck, -1 before
   bit     reset_acted = 0;   // the first core reset has reached the link
+  bit     seeded = 0;        // own random stream drawn from the run's seed
+  int     seed;
   int     init_gap;          // 1: restarted by us, 2: one NULL word due
 
   // TRANSMIT
@@ -912,6 +914,15 @@ module cfe_host_link #(
   // next one. Driving on the edge itself races the link's gated clocks.
   always @(posedge clk) begin
     #(DRIVE_DELAY);
+
+    // Every host starts from the same random state otherwise, and then the
+    // four links send the same packets to the same groups in step.
+    if (!seeded) begin
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      void'($urandom(4 * seed + LINK));
+      seeded = 1;
+    end
+
     core_low = core_rst_n ? 0 : core_low + 1;
     if (core_low >= 12) reset_acted = 1;
     if (!core_rst_n && state == H_UP && !lost) begin

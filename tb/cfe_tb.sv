@@ -582,6 +582,7 @@ module cfe_tb;
     $display("workload: %0.3f request beats a cycle to the groups", real'(issue_total) / 5500.0);
     $display("FIGURE rx_flits_per_cycle %0.3f", rx);
     $display("FIGURE issue_peak %0d", issue_peak);
+    if (rx < 1.98) fail($sformatf("lowest inbound rate %0.3f flits a cycle, below 1.98", rx));
     drain();
     end_checks();
   endtask
@@ -994,6 +995,14 @@ module cfe_tb;
       $display("sustained %s (%0d flits) %0.3f flits a cycle", names[k], flits[k], rx);
       drain();
     end
+    // one line, so one queue holds WR32 and WR128 back to back
+    host_lines[0] = 1;
+    traffic(0, '{K_WR32, K_WR128});
+    measure("WR32 and WR128 to one line", '{0}, 200, 800, rx, tx);
+    $display("sustained WR32 and WR128 to one line %0.3f flits a cycle", rx);
+    if (rx < 1.98) fail($sformatf("WR32 and WR128 to one line reach %0.3f flits a cycle, below 1.98", rx));
+    drain();
+    host_lines[0] = 0;
     end_checks();
   endtask
 
@@ -1002,6 +1011,11 @@ module cfe_tb;
     traffic(0, '{K_RD32});
     measure("one-flit reads one link", '{0}, 100, 600, rx, tx);
     drain();
+    host_lines[0] = 1;
+    traffic(0, '{K_RD32});
+    measure("one-flit reads one link one line", '{0}, 100, 600, rx, tx);
+    drain();
+    host_lines[0] = 0;
     for (int l = 0; l < 4; l++) traffic(l, '{K_RD32});
     measure("one-flit reads four links", '{0, 1, 2, 3}, 100, 600, rx, tx);
     drain();

@@ -8,7 +8,7 @@ if [ -z "$sim" ]; then
   exit 2
 fi
 seed=${SEED:-1}
-out="$root/build/tb/depths"
+out="${BUILD:-$root/build}/tb/depths"
 mkdir -p "$out"
 
 stdcells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
@@ -37,12 +37,15 @@ for depth in ${DEPTHS:-2 4 8}; do
     done
     echo "endmodule"
   } > "$unit"
-  log="$out/skid_depth_$depth.log"
-  $sim -f "$out/files.f" "$unit" --top cfe_tb --top cfe_depth_override \
-    +test=skid +seed="$seed" +period_ns=0.98 > "$log" 2>&1 || true
-  result=$(tail -n 1 "$log")
-  echo "RESP_SKID_DEPTH $depth: $result ($log)"
-  grep "^RATE" "$log" | sed 's/^/  /'
-  if [ "$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then status=1; fi
+  for test in ${TESTS:-workload read skid}; do
+    log="$out/${test}_depth_$depth.log"
+    code=0
+    $sim -f "$out/files.f" "$unit" --top cfe_tb --top cfe_depth_override \
+      +test="$test" +seed="$seed" +period_ns=0.98 > "$log" 2>&1 || code=$?
+    result=$(tail -n 1 "$log")
+    echo "RESP_SKID_DEPTH $depth $test: $result, exit $code ($log)"
+    grep -e "^RATE" -e "^FIGURE" "$log" | sed 's/^/  /'
+    if [ "$code" != 0 ] || [ "$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then status=1; fi
+  done
 done
 exit $status
