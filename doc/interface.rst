@@ -30,7 +30,9 @@ egG_req_hdr               out   64      header, valid on the first beat
 egG_req_param             out   64      search parameters on the first beat of a search, else 0
 egG_req_data              out   256     payload quarters
 egG_rsp_req               in    4       bit L: group G has an ungranted response for link L
-egG_rsp_gnt               out   4       bit L: one cycle, send one whole response to link L
+egG_rsp_beats             in    12      [3L+2:3L]: beats less one of the oldest ungranted response for link L
+egG_rsp_gnt               out   4       bit L: one cycle, send that response to link L
+egG_rsp_link_ready        out   4       bit L: link L holds a credit and can take a whole response now
 egG_rsp_valid             in    1       response beat valid
 egG_rsp_ready             out   1       the top takes the beat
 egG_rsp_link              in    2       destination link
@@ -62,6 +64,15 @@ scan_in                   in    20      chain inputs (4L+k: link L chain k; 16..
 scan_out                  out   20      chain outputs
 ========================= ===== ======= ===================================================
 
+A group sends a response only after its grant. It sends the first beat in the
+cycle after it sees ``egG_rsp_gnt`` or right after the last beat of the
+responses granted to it earlier, in grant order, and then sends every beat
+back to back. It may pause inside a response only while ``egG_rsp_ready`` is
+low, because the link starts a response before all its beats are in. A pause
+at any other time is a fault of the group and can put a gap into the packet
+on the link. A group updates ``egG_rsp_req`` and ``egG_rsp_beats`` in the
+cycle after it sees a grant.
+
 cfe_link
 --------
 
@@ -84,7 +95,7 @@ dsp_last                  out   1       last beat
 dsp_err                   out   1       request must not be performed
 dsp_hdr                   out   64      header, on the first beat
 dsp_data                  out   256     payload quarters
-rsp_credit                out   1       one response credit returned
+rsp_credit                out   1       one response credit returned (at most six outstanding)
 rsp_valid                 in    1       response beat valid
 rsp_ready                 out   1       the link takes the beat
 rsp_first                 in    1       first beat

@@ -24,7 +24,7 @@ scan shift clock          100 MHz (10 ns) in modes ``capture`` and ``shift``
 slow corner               SS, 0.63 V, 100 C, 5% OCV
 hold corner               FF (and SS)
 uncertainty               setup 30 ps, hold 8 ps
-``RESP_SKID_DEPTH``       4 (legal range 2 to 8)
+``RESP_SKID_DEPTH``       2 (legal range 2 to 8)
 ========================= ==============================================
 
 Flits and packets
@@ -179,8 +179,11 @@ nothing. Our receive buffer holds 256 flits, and space frees when a packet has
 been dispatched and every older packet has too; those flits are returned to the
 host in the RTC field (at most 31 per packet) of our next new sequenced packet
 (a response or a TRET). TRET is sent when at least 8 tokens are owed, or any
-token has been owed for 32 cycles, and no response is waiting. NULL, PRET and
-IRTRY carry RTC 0. A replay resends RTC as first sent and returns nothing new.
+token has been owed for 32 cycles, and the oldest waiting response cannot
+start in that cycle: its row count of beats is not in, or it lacks host
+tokens or free rows. A response that can start goes first and carries the
+tokens itself. A TRET needs one free row beyond those promised to credits.
+NULL, PRET and IRTRY carry RTC 0. A replay resends RTC as first sent and returns nothing new.
 
 Our transmitter starts with zero host tokens; the host grants them in the RTC
 of its sequenced packets (usually a run of TRETs after start-up). A response
@@ -205,7 +208,10 @@ write pointer is rewound to the start of the bad packet, and no token is owed
 for the dropped flits, because their replays will fill the same space.
 
 In error abort the receiver treats every flit as a possible one-flit packet
-and acts only on IRTRY flits with a good CRC, ignoring their SEQ. Our
+and acts only on IRTRY flits with a good CRC, ignoring their SEQ. The RRP of
+an IRTRY with a good CRC acknowledges our rows in error abort and outside it,
+so rows keep freeing while the host retries. Init flits are not taken as
+acknowledgements. Our
 transmitter, once the packet in progress has ended, sends a run of IRTRY
 flits with StartRetry set and FRP set to the last good inbound FRP: at least
 four, one a cycle. If error abort has not cleared ``cfg_retry_timeout``
@@ -365,25 +371,111 @@ Responses
 
 A link returns a response credit (``rsp_credit``, one cycle) for each whole
 response that it can take: nine host tokens and five free retry rows beyond
-those already promised. It holds at most four credits outstanding: a credit is outstanding from its
-pulse until the first beat of its response arrives, and its promise of tokens
-and rows lasts until the response starts. The top
-keeps the credits of each link, and matches groups to links: group G shows on
-``egG_rsp_req[L]`` that it has an ungranted response for link L, and the top
-pulses ``egG_rsp_gnt[L]`` to let it send exactly one whole response to link L,
-spending one credit. A group lowers ``egG_rsp_req[L]`` the cycle after it
-sees a grant unless it has another ungranted response for L, and the top grants
-the same pair at most once in any four consecutive cycles. The top passes
-responses to a link one packet at a time, in grant order.
+those already promised. It holds at most six credits outstanding. A credit
+is outstanding from its pulse until the first beat of its response arrives,
+and its promise of tokens and rows lasts until the response starts. The top
+keeps the credits of each link and shows every group which links hold one on
+``egG_rsp_link_ready``, so a group knows which links can take a whole
+response now.
+
+Group G shows on ``egG_rsp_req[L]`` that it has an ungranted response for
+link L, and on ``egG_rsp_beats`` the number of beats less one of the oldest
+such response. The top pulses ``egG_rsp_gnt[L]`` to let it send exactly that
+response to link L, spending one credit. A group updates both the cycle after
+it sees a grant. The top counts for each group and each link the beats
+granted and not yet passed through the crossbar. It grants each cycle at most
+one link per group and one group per link, and grants a pair only when all of
+these hold:
+
+- the group requests the link and the link holds a credit
+- both counts are three or less
+- the pair was not granted in the two cycles before, because the top sees the
+  group's updated request and length only in the third
+
+Three beats is the time from a grant to its first beat at the crossbar, so a
+pair that is granted as soon as both counts allow it carries its first beat
+in the cycle after the last beat granted before it at either end. The
+priority diagonal of the matcher turns only in cycles with a grant. Turned
+every cycle, it
+would meet a pair on the same diagonal each time that pair became eligible,
+because read responses are four and eight beats long, and that pair would
+starve.
+
+A group sends the first beat of a granted response in the cycle after it sees
+the grant, or right after the last beat of the responses granted to it
+earlier, and then sends every beat back to back. It may pause inside a
+response only while ``egG_rsp_ready`` is low. The top passes responses to a
+link one packet at a time, in grant order, through a register on the group
+side and an output register with a one-beat skid on the link side.
 
 A response of n flits arrives as max(1, n-1) beats of 128 bits on ``rsp_*``;
 the first carries the header (CMD, LNG, TAG; address and PRF fields as the
 engine sets them). Beat b carries payload quarter 2b in bits [63:0] and 2b+1
-in bits [127:64]. A group may pause between the beats of a granted response. The link adds the tail. It starts a packet only when the
-rest of it will arrive in time, so a packet leaves without gaps, one PHY word
-a cycle, always from flit position 0; an odd-length packet leaves NULL in
-position 1 of its last word. Back-to-back one-flit responses leave one a
-cycle.
+in bits [127:64]. The link adds the tail. It starts a packet once
+ceil(n/2) of its beats (its row count) have been taken at ``rsp_*``, or its
+last beat has. Because the rest then arrives one beat a cycle, each word is
+in the store before the framer reads it, and the packet leaves without gaps,
+one PHY word a cycle, always from flit position 0. An odd-length packet
+leaves NULL in position 1 of its last word. Back-to-back one-flit responses
+leave one a cycle. ``rsp_ready`` falls only when the store is full, which
+happens only while the framer sends other packets (a replay, an IRTRY run, a
+TRET), and the top then holds the beats back.
+
+At ``RESP_SKID_DEPTH`` 2 the store, the packing register and the two input
+registers hold seven beats, more than the five that a 9-flit response needs
+before it starts. Every depth from 2 to 8 therefore starts each response as
+soon as its row count of beats is in, and the depth only sets how long the
+framer may be busy with other packets before ``rsp_ready`` falls.
+
+Response timing
+~~~~~~~~~~~~~~~
+
+Cycle c is the cycle in which the matcher grants a pair.
+
+===== =============================================================
+cycle event
+===== =============================================================
+c     pair granted, its beats counted at the group and at the link
+c+1   ``egG_rsp_gnt`` at the pin
+c+2   the group drives the first beat on ``egG_rsp_*``
+c+3   first beat in the group register, passes the crossbar
+c+4   first beat in the output register at ``rsp_*``, taken by the link
+c+5   ``rsp_credit`` pulse
+c+6   credit in the top's register, usable by the matcher
+===== =============================================================
+
+The credit loop is therefore six cycles, and six credits let a link be
+granted in every cycle, as a stream of one-beat responses from several groups
+needs. The read run uses at most two of them at a time, because a link is
+granted again only when three or fewer of its beats are outstanding.
+
+The read run (RD64 and RD128 in equal shares, answered with 5 and 9 flits in
+4 and 8 beats) carries 7 flits in 6 beats on average. One beat a cycle at
+``rsp_*`` limits a link to 7/6 = 1.167 flits a cycle, and each dead cycle
+between two responses at ``rsp_*`` costs one beat time, so a link sustains
+7/(6 + d) flits a cycle with d dead cycles per response. The rate of at least
+1.0 flit a cycle therefore allows one dead cycle per response on average.
+
+- A pair granted on time has no dead cycle, because the grant goes three beats
+  ahead, which is exactly the grant's latency to the crossbar.
+- Credits never stop a grant, because six cover the loop.
+- The start rule never stops ``rsp_*``, because the store holds the row count
+  of the longest response at depth 2, and the framer then reads faster than
+  beats arrive.
+
+What remains is the matching itself, when no group can be paired with a link
+as it frees. The cycle model (``make model``) reproduces the present rules,
+with a pair granted at most once in four cycles, whole packets held by the
+framer and the priority turned every cycle. It gives 0.626 flits a cycle on
+the lowest link at depth 2 and 0.885 at depths 4 and 8, where the testbench
+gives 0.627 and 0.909 (seed 1). With the rules above it gives 1.144 to 1.164
+on the lowest link at depths 2, 4 and 8 (seeds 1 to 3), so matching costs
+about 0.02 flits a cycle. A grant made two beats ahead instead of three gives
+1.00, with one dead cycle per response.
+
+One pair is granted at most once in three cycles, so a stream of one-beat
+responses from a single group to a single link leaves at one in three cycles.
+Responses from several groups to one link fill the cycles between.
 
 Table-update bus
 ----------------
