@@ -476,6 +476,7 @@ picture-final: $(LINK)/final/cfe_link.odb $(TOP)/final/cfe_top.odb
 # MODEL
 .PHONY: model
 model:
+	python3 model/response_rates.py
 	model/murphi/run.sh
 
 # SIGN-OFF

@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=${MURPHI_OUT:-$root/build/murphi}
 limit=300
-threads=4
+threads=3
 mkdir -p "$out"
 
 if ! command -v rumur >/dev/null; then
