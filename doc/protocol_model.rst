@@ -6,7 +6,7 @@ models, run by the explicit-state checker Rumur. The message model has two
 link ends that exchange packets over channels that corrupt flits. The
 pipeline model follows our transmitter cycle by cycle, with its pointer and
 SEQ registers and its ack table, against an abstract host. Both are scaled
-down far enough to be checked exhaustively in under five minutes on four
+down far enough to be checked exhaustively in under five minutes on three
 threads.
 
 ``model/murphi/run.sh`` installs Rumur if it is missing, builds every model,
@@ -93,8 +93,8 @@ flit or a ClearErrorAbort pair. The word goes into the port register, and the
 host takes it in the next cycle.
 
 The stalls are those of the specification. A response waits for host tokens
-and free rows (at most rows-1 held), a TRET goes only when no response waits,
-and new packets wait for any retry work. A StartRetry pair that arrives during
+and free rows (at most rows-1 held), a TRET goes when no waiting response can
+start, and new packets wait for any retry work. A StartRetry pair that arrives during
 a packet or run takes effect when it ends. The start check uses the registered
 free-row count, and an acknowledgement and a start in one cycle update it
 together.
@@ -140,14 +140,14 @@ What the models leave out
 Results
 -------
 
-Runs of ``model/murphi/run.sh`` with Rumur 2025.02.02 on four threads.
+Runs of ``model/murphi/run.sh`` with Rumur 2025.02.02 on three threads.
 
 =============================== ========== ======== ==========
 model                           states     time (s) result
 =============================== ========== ======== ==========
-``link_messages``               10,090,728 171      passed
-``link_messages_two_errors``     1,710,396  25      passed
-``tx_pipeline``                  6,088,608 167      passed
+``link_messages``               10,090,728 191      passed
+``link_messages_two_errors``     1,710,396  27      passed
+``tx_pipeline``                  6,088,608 230      passed
 =============================== ========== ======== ==========
 
 We seeded one wrong rule into a copy of each model in ``build/murphi`` to
@@ -261,7 +261,16 @@ wrong. The models use the rules below, and all of them pass with them.
 #. An acknowledgement that arrives during a replay moves the replay pointer
    past the rows it frees.
 #. RRP of a good PRET acts outside error abort. RRP of a good IRTRY acts in
-   and out of error abort.
+   and out of error abort, so rows free while the host retries. Init flits
+   are not acknowledgements. Bench case (``+test=errors``): the host
+   withholds acknowledgements until every retry row is held and a response
+   waits for rows. It then corrupts a request, so that our receiver is in
+   error abort when the host's ClearErrorAbort run arrives with an RRP that
+   acknowledges every row. Pass: the waiting response starts before the
+   first good sequenced host packet after the run. A second case sends the
+   same acknowledgement in a StartRetry run while our receiver is not in
+   error abort. Pass: the replay that follows is empty, and the waiting
+   response starts before any sequenced host packet.
 #. A ClearErrorAbort pair received outside error abort is ignored.
 #. A StartRetry pair that arrives during a ClearErrorAbort run or a replay
    takes effect when the flit or packet in progress ends. A new
@@ -275,6 +284,13 @@ wrong. The models use the rules below, and all of them pass with them.
 #. The response start check uses the registered free-row count. An
    acknowledgement and a start in the same cycle update it together (free
    rows + freed - used).
-#. The models keep TRET back while any response waits, even one stalled for
-   tokens. That is safe with decision 2 but was one link of the hang above,
-   so the RTL may also send TRET when the waiting response cannot start.
+#. TRET goes when tokens are due and the oldest waiting response cannot start
+   (too few of its beats are in, or it lacks host tokens or free rows). The
+   first models held TRET back while any response waited. That is safe with
+   decision 2, but it was one link of the hang above, and a response stalled
+   for host tokens that only a TRET can bring back would wait for the
+   32-cycle timer forever. ``tx_pipeline`` checks the rule as stated. Bench
+   case (``+test=errors``): the host holds back its RTC so that a 9-flit
+   response waits for host tokens, while requests are dispatched and we owe
+   the host at least 8 tokens. Pass: a TRET with the owed tokens leaves while
+   the response waits, and the response leaves once the host returns tokens.

@@ -176,7 +176,8 @@ begin
   case P_RESPONSE:
     return startAllowed() & response > 0 & freeRows >= response & tokens >= flits(response);
   case P_TRET:
-    return startAllowed() & response = 0 & rxOwed > 0 & freeRows >= 1;
+    return startAllowed() & (response = 0 | freeRows < response | tokens < flits(response))
+           & rxOwed > 0 & freeRows >= 1;
   case P_REPLAY:
     return replaying & !clearDue;
   case P_START_RETRY:
