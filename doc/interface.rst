@@ -71,7 +71,9 @@ back to back. It may pause inside a response only while ``egG_rsp_ready`` is
 low, because the link starts a response before all its beats are in. A pause
 at any other time is a fault of the group and can put a gap into the packet
 on the link. A group updates ``egG_rsp_req`` and ``egG_rsp_beats`` in the
-cycle after it sees a grant.
+cycle after it sees a grant. Its request may be high while
+``egG_rsp_link_ready`` for that link is low. The groups take ``rst_core_n``
+and drop partial requests and granted or partial responses.
 
 cfe_link
 --------

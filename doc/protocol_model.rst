@@ -260,17 +260,22 @@ wrong. The models use the rules below, and all of them pass with them.
    after the ack pointer must still be replayed.
 #. An acknowledgement that arrives during a replay moves the replay pointer
    past the rows it frees.
-#. RRP of a good PRET acts outside error abort. RRP of a good IRTRY acts in
-   and out of error abort, so rows free while the host retries. Init flits
-   are not acknowledgements. Bench case (``+test=errors``): the host
-   withholds acknowledgements until every retry row is held and a response
-   waits for rows. It then corrupts a request, so that our receiver is in
-   error abort when the host's ClearErrorAbort run arrives with an RRP that
-   acknowledges every row. Pass: the waiting response starts before the
-   first good sequenced host packet after the run. A second case sends the
-   same acknowledgement in a StartRetry run while our receiver is not in
-   error abort. Pass: the replay that follows is empty, and the waiting
-   response starts before any sequenced host packet.
+#. RRP of a good PRET acts outside error abort. RRP of a good IRTRY acts
+   outside error abort, and in error abort when two consecutive good IRTRY
+   flits carry the same RRP, so rows free while the host retries but a
+   payload flit that passes as an IRTRY cannot free them. Init flits are not
+   acknowledgements, and an RRP outside the outstanding rows is ignored. The
+   message model sends IRTRY as runs of two, so it covers the paired rule.
+   Bench cases (``+test=errors``): the host withholds RRP until the link's
+   credits stop for want of rows, then corrupts a request so that our
+   receiver is in error abort when its ClearErrorAbort run arrives with an
+   RRP that acknowledges every row. Pass: a credit comes back and a
+   response starts before the first good sequenced host packet after the
+   run. The same acknowledgement in a StartRetry run outside error abort
+   gives an empty replay and the same pass. A WR128 whose payload holds one
+   flit that passes as an IRTRY with an RRP ahead of the acknowledged rows,
+   sent right after a corrupted request, must free no row, and the replay
+   resends every unacknowledged response.
 #. A ClearErrorAbort pair received outside error abort is ignored.
 #. A StartRetry pair that arrives during a ClearErrorAbort run or a replay
    takes effect when the flit or packet in progress ends. A new
@@ -284,13 +289,14 @@ wrong. The models use the rules below, and all of them pass with them.
 #. The response start check uses the registered free-row count. An
    acknowledgement and a start in the same cycle update it together (free
    rows + freed - used).
-#. TRET goes when tokens are due and the oldest waiting response cannot start
-   (too few of its beats are in, or it lacks host tokens or free rows). The
-   first models held TRET back while any response waited. That is safe with
-   decision 2, but it was one link of the hang above, and a response stalled
-   for host tokens that only a TRET can bring back would wait for the
-   32-cycle timer forever. ``tx_pipeline`` checks the rule as stated. Bench
-   case (``+test=errors``): the host holds back its RTC so that a 9-flit
-   response waits for host tokens, while requests are dispatched and we owe
-   the host at least 8 tokens. Pass: a TRET with the owed tokens leaves while
-   the response waits, and the response leaves once the host returns tokens.
+#. TRET goes when tokens are due and no response can start (none waits, or
+   the oldest lacks beats, host tokens or free rows). The first models held
+   TRET back while any response waited. That is safe with decision 2, but it
+   was one link of the hang above. ``tx_pipeline`` has no response credits,
+   so a waiting response there can lack tokens or rows. In the RTL a credit
+   holds both, and what the rule changes is that a TRET no longer waits for
+   a response that has not been granted or whose beats are still coming.
+   Bench case (``+test=errors``): the host withholds RTC, so no credit is
+   returned and responses stay ungranted at the groups, while requests are
+   dispatched and we owe the host at least 8 tokens. Pass: a TRET with the
+   owed tokens leaves, and the responses leave once the host returns tokens.

@@ -179,10 +179,12 @@ nothing. Our receive buffer holds 256 flits, and space frees when a packet has
 been dispatched and every older packet has too; those flits are returned to the
 host in the RTC field (at most 31 per packet) of our next new sequenced packet
 (a response or a TRET). TRET is sent when at least 8 tokens are owed, or any
-token has been owed for 32 cycles, and the oldest waiting response cannot
-start in that cycle: its row count of beats is not in, or it lacks host
-tokens or free rows. A response that can start goes first and carries the
-tokens itself. A TRET needs one free row beyond those promised to credits.
+token has been owed for 32 cycles, and no response can start in that cycle,
+because none is waiting or the oldest has fewer than its row count of beats
+in. A response that can start goes first and carries the tokens itself. A
+TRET needs one free row beyond those promised to credits. A credited response
+never lacks host tokens or rows, because its credit holds them, so TRET is
+never held back by a response that waits for tokens.
 NULL, PRET and IRTRY carry RTC 0. A replay resends RTC as first sent and returns nothing new.
 
 Our transmitter starts with zero host tokens; the host grants them in the RTC
@@ -209,9 +211,12 @@ for the dropped flits, because their replays will fill the same space.
 
 In error abort the receiver treats every flit as a possible one-flit packet
 and acts only on IRTRY flits with a good CRC, ignoring their SEQ. The RRP of
-an IRTRY with a good CRC acknowledges our rows in error abort and outside it,
-so rows keep freeing while the host retries. Init flits are not taken as
-acknowledgements. Our
+an IRTRY with a good CRC acknowledges our rows outside error abort. In error
+abort it acts only when two consecutive good IRTRY flits carry the same RRP,
+the same rule as for their flags, because every flit is then examined and a
+payload flit of a dropped packet can pass as one IRTRY. Rows keep freeing
+while the host retries. Init flits are not taken as acknowledgements, and an
+RRP outside the outstanding rows (stale or repeated) is ignored. Our
 transmitter, once the packet in progress has ended, sends a run of IRTRY
 flits with StartRetry set and FRP set to the last good inbound FRP: at least
 four, one a cycle. If error abort has not cleared ``cfg_retry_timeout``
@@ -376,7 +381,11 @@ is outstanding from its pulse until the first beat of its response arrives,
 and its promise of tokens and rows lasts until the response starts. The top
 keeps the credits of each link and shows every group which links hold one on
 ``egG_rsp_link_ready``, so a group knows which links can take a whole
-response now.
+response now. The bit is registered after the grants of the cycle, so it
+reaches the pin together with ``egG_rsp_gnt``. A group may raise
+``egG_rsp_req[L]`` while the bit is low, and the top then grants nothing for
+L. A group may send its responses for different links in any order, but
+those for one link in the order it shows them.
 
 Group G shows on ``egG_rsp_req[L]`` that it has an ungranted response for
 link L, and on ``egG_rsp_beats`` the number of beats less one of the oldest
@@ -411,17 +420,19 @@ side and an output register with a one-beat skid on the link side.
 A response of n flits arrives as max(1, n-1) beats of 128 bits on ``rsp_*``;
 the first carries the header (CMD, LNG, TAG; address and PRF fields as the
 engine sets them). Beat b carries payload quarter 2b in bits [63:0] and 2b+1
-in bits [127:64]. The link adds the tail. It starts a packet once
-ceil(n/2) of its beats (its row count) have been taken at ``rsp_*``, or its
-last beat has. Because the rest then arrives one beat a cycle, each word is
-in the store before the framer reads it, and the packet leaves without gaps,
+in bits [127:64]. The link adds the tail. It starts a packet in the cycle
+after ceil(n/2) of its beats (its row count) have been taken into its input
+registers at ``rsp_*``, or after its last beat has, and reads each word of it
+in the cycle after the word is chosen. Because the rest then arrives one beat
+a cycle, each word is in the store before the framer reads it, with no cycle
+to spare at depth 2, and the packet leaves without gaps,
 one PHY word a cycle, always from flit position 0. An odd-length packet
 leaves NULL in position 1 of its last word. Back-to-back one-flit responses
 leave one a cycle. ``rsp_ready`` falls only when the store is full, which
 happens only while the framer sends other packets (a replay, an IRTRY run, a
 TRET), and the top then holds the beats back.
 
-At ``RESP_SKID_DEPTH`` 2 the store, the packing register and the two input
+At ``RESP_SKID_DEPTH`` 2 the link's store, packing register and two input
 registers hold seven beats, more than the five that a 9-flit response needs
 before it starts. Every depth from 2 to 8 therefore starts each response as
 soon as its row count of beats is in, and the depth only sets how long the
@@ -473,9 +484,24 @@ on the lowest link at depths 2, 4 and 8 (seeds 1 to 3), so matching costs
 about 0.02 flits a cycle. A grant made two beats ahead instead of three gives
 1.00, with one dead cycle per response.
 
-One pair is granted at most once in three cycles, so a stream of one-beat
-responses from a single group to a single link leaves at one in three cycles.
-Responses from several groups to one link fill the cycles between.
+One pair is granted at most once in three cycles (the present rules allow
+once in four), so a stream of one-beat responses from a single group to a
+single link leaves at one in three cycles. Responses from several groups to
+one link fill the cycles between. Writes to a single line all go to one
+group, so a link that writes WR32 to one line is held to one write in three
+cycles (1.0 flit a cycle inbound) once the group's response backlog is full.
+
+While a link is down (after a restart or with ``cfg_enable`` low) it keeps
+taking beats at ``rsp_*``. The framer finishes the packet in progress and
+then discards every response in its store and every response that arrives,
+one word a cycle, so ``rsp_ready`` stays up and no group pauses. The link
+keeps its count of outstanding credits across the restart and returns no
+credit until it is up and holds host tokens, so the top's count and the
+link's agree. A response that arrives after the link is up again is sent;
+it can belong to a request dispatched before the restart, which the host no
+longer expects. The engine groups take ``rst_core_n`` with the block and drop
+partial requests and every granted or partial response, because the top's
+grants and credits restart from zero.
 
 Table-update bus
 ----------------
@@ -537,9 +563,9 @@ Size and floorplan
 The first synthesis at the slow corner gave the partition 40,832 cells
 (9,760 flops) and the top's own logic 47,261 cells (12,481 flops), against
 the plan's 27,000 and 18,000. ``RESP_SKID_DEPTH`` moves the partition by about
-200 flops per entry, so no legal depth comes near the plan. We keep 4: at
-depth 2 a 9-flit response can start only once its last beat waits at the
-port, which costs outbound rate, and the saving is small against the gap.
+200 flops per entry, so no legal depth comes near the plan. These figures
+are at depth 4. We use 2, the legal depth nearest the plan, because a
+response now starts at its row count of beats and every depth keeps the rate.
 The receive side's queue maps, header store and output skid, and the top's
 crossbar and response stages, hold most of the flops.
 
