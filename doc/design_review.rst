@@ -7,7 +7,8 @@ that must show the fix works. A finding is closed only when its covering run
 has passed.
 
 Findings R1 to R13 come from the review of the architecture plan. S1 to S5
-come from the later review of the specification. Bench runs are named by
+come from the later review of the specification. Findings D1 to D11 come
+from the review of the dispatch and response redesign. Bench runs are named by
 their plusarg (``+test=NAME``). Each covering run is marked with its result: bench
 runs from ``signoff run --only bench`` on commit df4ef9a, flow runs by their
 record in ``runs/``.
@@ -191,6 +192,133 @@ Findings
        line goes out with ``dsp_err`` and is answered with ERR_RS.
      - ``+test=lines`` with overlapping and line-crossing accesses
        (passed).
+   * - D1
+     - The matcher cannot see its grant of cycle m until m+3, because the
+       top registers its inputs and outputs. Two decisions are therefore
+       blind, but ``dsp_beats`` shows only two packets a queue, and the rule
+       against three grants in a row was dropped. On one link with
+       one-flit reads to one line, holding back the third grant gives 0.67
+       requests a cycle against 1.0 in the table. Granting it blind books a
+       third-place WR128 or header-read packet as one slot, so the group's
+       booking overlaps the next link and stalls it. ``dsp_pending`` is
+       also said to count only the packets that ``dsp_beats`` shows, which
+       caps it at 2.
+     - medium
+     - open
+     - ``+test=reads1`` on one link to one line at 1.0 requests a cycle.
+       ``+test=writes`` with a queue of WR32, WR32, WR128 and no gap and no
+       overlapping beats at the group.
+   * - D2
+     - The link lowers a count at the edge that samples ``dsp_grant``. In
+       that cycle a partition input drives the count update, the
+       empty-queue check, the shift of the second packet's fields, the
+       grant-queue push and the buffer read. ``rsp_credit`` at c+5 puts the
+       first-beat strobe through the token, row and six-credit check in the
+       same way. Both exceed two gates unless every next state is computed
+       ahead and the input only selects.
+     - medium
+     - open
+     - Synthesis of ``cfe_link`` with a report of the logic depth from
+       every input to its first flop (two gates at most).
+   * - D3
+     - Link 0 has work queued only for group 2, and link 1's WR128s have
+       booked group 2 for four cycles. Link 0 then idles with work queued,
+       and a group idles through every header-read slot. The rule that the
+       matcher never leaves a link or group idle while work is queued cannot
+       hold, and a testbench check written from it fails.
+     - low
+     - open
+     - Assertion in the workload run that when a link and a group are both
+       unbooked and share a queued packet, at least one of them is granted.
+   * - D4
+     - With the five-packet limit removed, only the per-link count of fewer
+       than 14 beats bounds the granted packets that have not started. A
+       stalled group with one-beat packets can leave 14 of them at one link,
+       and no depth is stated for the link's grant queue.
+     - low
+     - open
+     - ``+test=ready`` with one group's ready low for 200 cycles under
+       one-flit reads from one link, with a scoreboard on every packet.
+   * - D5
+     - A host restart or ``cfg_enable`` going low clears host tokens and
+       retry rows while the top still holds credits and groups hold granted
+       responses. Their row counts arrive, but they cannot start, the store
+       fills and ``rsp_ready`` falls. Each group pauses inside a response,
+       and in grant order its responses to the other three links stop too,
+       for good while ``cfg_enable`` stays low. If the link forgets its
+       outstanding credits instead, the top can hold twelve.
+     - high
+     - open
+     - ``+test=resets`` in the read run: an Init restart of one host with
+       credits outstanding and beats streaming, and ``cfg_enable`` low for
+       2,000 cycles. The other links keep ``tx_flits_per_cycle`` at 1.0 or
+       more, no pre-restart response reaches the host, and the credit counts
+       agree once the link is up.
+   * - D6
+     - A credited response keeps its tokens and rows until it starts, so
+       the TRET rule's "lacks host tokens or free rows" never applies. The
+       two new ``+test=errors`` cases rely on it. With credits, a response
+       never waits at the link for host tokens, and the retry rows are
+       never all held while a response waits. The Murphi models leave
+       credits out.
+     - medium
+     - open
+     - ``+test=errors`` cases rewritten in terms of credits: RTC withheld
+       with 8 tokens owed and no credit returned, so a TRET must leave, and
+       RRP withheld until credits stop, so the IRTRY RRP must bring back a
+       credit.
+   * - D7
+     - In error abort every flit is taken as a one-flit packet, and one good
+       IRTRY now frees rows through its RRP. A dropped WR128 whose payload
+       holds a valid IRTRY image with an RRP ahead of the host frees rows
+       that the host never received. The replay then starts past them and
+       those responses are lost. An RRP outside the outstanding rows is
+       never said to be ignored.
+     - medium
+     - open
+     - ``+test=errors`` with such a payload after a corrupted request, and
+       a stale IRTRY RRP behind the ack pointer. No row frees, and the
+       replay resends every unacknowledged response.
+   * - D8
+     - ``rst_core_n`` is asserted while a group is in beat 3 of an 8-beat
+       response. The top forgets the grant, and after release the group
+       sends beats 4 to 7 with no grant and no first beat. A request cut
+       off by reset likewise leaves a group with a first beat and no last.
+       The interface does not say what a group does across the core reset.
+     - medium
+     - open
+     - ``+test=resets`` with the core reset in mid-response and
+       mid-request on every group, and a scoreboard that allows no orphan
+       beat after release.
+   * - D9
+     - One pair is granted at most once in three cycles. A link streaming
+       WR32 to one line (one group) needs 0.67 WR_RS a cycle but gets 0.33.
+       The group's backlog then grows until it stops taking requests, which
+       holds the link to about 1.0 flit a cycle against 2.0 in the rate
+       table.
+     - low
+     - open
+     - ``+test=writes`` with one link sending WR32 to one line for 2,000
+       cycles, reporting ``rx_flits_per_cycle`` and the response rate.
+   * - D10
+     - It is not stated whether ``egG_rsp_req[L]`` must be gated by
+       ``egG_rsp_link_ready[L]``, as the architecture plan has it. Nor is it
+       stated which response is the oldest for ``egG_rsp_beats`` when a
+       group reorders, or how many cycles ``egG_rsp_link_ready`` lags a
+       spent credit.
+     - low
+     - open
+     - ``+test=read`` with one host withholding tokens alone, checking that
+       no group holds the other links' responses behind it.
+   * - D11
+     - The size section still keeps ``RESP_SKID_DEPTH`` at 4, on the grounds
+       that depth 2 delays 9-flit responses. The parameter table and the
+       response section now say 2, and the plan wants the size derived at
+       depth 2. The scan section bounds chains at 2,000 flops, but 9,760
+       flops in four chains come to about 2,440 each.
+     - low
+     - open
+     - ``+test=skid`` at depth 2, and the CI check of scan-chain length.
 
 Model results
 -------------
