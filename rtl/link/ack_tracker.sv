@@ -13,6 +13,7 @@ module ack_tracker (
   // from the scheduler
   input  logic [7:0]  wr_ptr,          // row after the last started packet
   input  logic        resp_start,
+  input  logic        resp_drop,       // a response discarded while the link is down
   input  logic [3:0]  resp_flits,
   input  logic [2:0]  resp_rows,       // rows of the head response
   input  logic        tret_start,
@@ -184,7 +185,9 @@ module ack_tracker (
   // taken at the port. Its promise of nine host tokens and five rows holds
   // until the response starts, so promises cover credits out and responses
   // held. A starting response releases its own promise, so only a starting
-  // TRET holds back a credit. The arrival is counted a cycle late, and only
+  // TRET holds back a credit. Six credits cover the six-cycle loop through
+  // the top. Neither count is cleared by a restart, so they stay equal to
+  // the top's. The arrival is counted a cycle late, and only
   // the credit pulse sees it at once, through two gates, to keep a cycle out
   // of the credit loop.
   logic       arrived_q;
@@ -202,7 +205,7 @@ module ack_tracker (
   assign tok_need    = 10'(promised) * 10'd9;
   assign rows_need   = 8'(promised) * 8'd5;
   assign credit_res  = link_up && (host_tok >= tok_need) && (free_rows >= rows_need) && !tret_start;
-  assign credit_room = (credits_out - 3'(arrived_q)) < 3'd4;
+  assign credit_room = (credits_out - 3'(arrived_q)) < 3'd6;
   assign credit_ok   = (credit_res && credit_room) || (credit_res && resp_arrived);
 
   // The TRET threshold counts the promise of a credit sent in the last cycle.
@@ -222,7 +225,7 @@ module ack_tracker (
       tret_sent   <= rows_need + 8'd1;
       tret_none   <= rows_need - 8'd4;
       credits_out <= credits_out + 3'(credit_ok) - 3'(arrived_q && (credits_out != 0));
-      held        <= held + 4'(arrived_q) - 4'(resp_start && (held != 0));
+      held        <= held + 4'(arrived_q) - 4'((resp_start || resp_drop) && (held != 0));
     end
   end
 

@@ -1,6 +1,6 @@
 // Link partition: one host link, its receive path and its transmitter.
 module cfe_link #(
-  parameter int RESP_SKID_DEPTH = 4
+  parameter int RESP_SKID_DEPTH = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -48,6 +48,12 @@ module resp_skid #(
   logic [CW-1:0] count;
   logic signed [CW:0] unreserved;
   logic [3:0]    done_pkts;
+  logic          open_q;         // arriving packet is incomplete and not started
+  logic          start_open;     // the framer starts the arriving packet
+  logic          open_started;   // arriving packet started before its last beat
+  logic [3:0]    packed_beats;
+  logic [3:0]    packed_lng;
+  logic          rows_in;
 
   logic         h_valid;
   logic         h_first;
@@ -189,7 +195,8 @@ module resp_skid #(
       end
       count      <= count + CW'(push) - CW'(pop);
       unreserved <= unreserved + (CW+1)'(push) - (CW+1)'(reserve);
-      done_pkts  <= done_pkts + 4'(take_beat && h_last) - 4'(start);
+      done_pkts  <= done_pkts + 4'(take_beat && h_last && !open_started && !start_open) -
+                    4'(start && !start_open);
     end
   end
 
@@ -197,27 +204,50 @@ module resp_skid #(
   assign arrived  = accept && rsp_first;
 
   // START RULE
-  // A packet starts once all its beats have arrived. A 9-flit response does
-  // not fit a store of two words, so there it also starts when the store and
-  // the input registers are full and its last beat waits on the port. The
-  // top holds that beat until it is taken, and it is taken in time because
-  // the first pop frees an input register.
-  logic any_last_in;
-  logic last_waiting;
-  logic stuck;
-
+  // A packet that has all its beats packed starts at once. The packet still
+  // arriving starts once its row count less one of beats is packed, if its
+  // next beat is even (packed without space) and waits in an input register
+  // and the one after it is sure to follow. From then on one beat a cycle
+  // fills each word in the cycle before the framer reads it. After a stall
+  // the stream may be short of that, so the packet then waits for one beat
+  // more. done_pkts counts only packets that are complete and not started,
+  // so an early start is kept apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_waiting <= 1'b0;
+      open_q       <= 1'b0;
+      open_started <= 1'b0;
+      packed_beats <= '0;
+      packed_lng   <= '0;
     end else begin
-      last_waiting <= rsp_valid && rsp_last && !rsp_ready;
+      if (take_beat && h_first) begin
+        packed_beats <= 4'd1;
+        packed_lng   <= h_hdr[9:6];
+      end else if (take_beat) begin
+        packed_beats <= packed_beats + 4'd1;
+      end
+      if (take_beat && h_last) begin
+        open_q       <= 1'b0;
+        open_started <= 1'b0;
+      end else if (start_open) begin
+        open_q       <= 1'b0;
+        open_started <= 1'b1;
+      end else if (take_beat && h_first) begin
+        open_q       <= 1'b1;
+      end
     end
   end
 
-  assign any_last_in = (in_valid[0] && in_last[0]) || (in_valid[1] && in_last[1]);
-  assign stuck       = (unreserved == (CW+1)'(DEPTH)) && (in_count == 2'd2) && last_waiting;
+  assign start_open  = start && (done_pkts == 4'd0);
+  logic rows_met;
+  logic rows_near;
+  logic flowing;
+
+  assign rows_met   = {packed_beats, 1'b0} > {1'b0, packed_lng};
+  assign rows_near  = {packed_beats + 4'd1, 1'b0} > {1'b0, packed_lng};
+  assign flowing    = !packed_beats[0] && (in_count == 2'd2 || (in_count == 2'd1 && rsp_ready));
+  assign rows_in    = open_q && (rows_met || (rows_near && flowing));
   assign head_avail  = (unreserved > 0) || push_pending;
   assign head_lng    = (unreserved > 0) ? word_q[sp][9:6] : acc[9:6];
-  assign head_ready  = head_avail && ((done_pkts != 0) || any_last_in || stuck);
+  assign head_ready  = head_avail && ((done_pkts != 0) || rows_in);
 
 endmodule

@@ -75,6 +75,8 @@ module rx_check
 
   logic         abort;
   logic         run;                       // one ClearErrorAbort seen in the current run
+  logic         irtry_seen;                // the current run holds a good IRTRY
+  logic [7:0]   irtry_seen_rrp;            // and this was its RRP
   logic [2:0]   expected_seq;
   logic         frp_known;                 // a good sequenced packet has set last_frp
   logic [8:0]   commit;                    // end of the last good stored packet
@@ -362,6 +364,36 @@ module rx_check
     end
   end
 
+  // IRTRY ACKNOWLEDGEMENTS
+  // Outside error abort one good IRTRY acknowledges through its RRP. In error
+  // abort every flit is examined, so a payload flit of a dropped packet can
+  // pass as an IRTRY. There two consecutive good IRTRY flits must carry the
+  // same RRP, as their flags must, and NULL flits between them keep the run.
+  logic [1:0] irtry_good;
+  logic [1:0] irtry_ack;
+  logic       seen0;
+  logic [7:0] seen0_rrp;
+
+  for (genvar i = 0; i < 2; i++) begin : g_irtry
+    assign irtry_good[i] = single_ok[i] && f_irtry[i] && hdr[i] && !flg[i][FLG_INIT];
+  end
+
+  assign seen0     = irtry_good[0] || (null_good[0] && irtry_seen);
+  assign seen0_rrp = irtry_good[0] ? rrp[0] : irtry_seen_rrp;
+
+  assign irtry_ack[0] = irtry_good[0] && (!abort || (irtry_seen && irtry_seen_rrp == rrp[0]));
+  assign irtry_ack[1] = irtry_good[1] && ((!abort || exit0) || (seen0 && seen0_rrp == rrp[1]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_restart) begin
+      irtry_seen     <= 1'b0;
+      irtry_seen_rrp <= 8'd0;
+    end else begin
+      irtry_seen     <= irtry_good[1] || (null_good[1] && seen0);
+      irtry_seen_rrp <= irtry_good[1] ? rrp[1] : seen0_rrp;
+    end
+  end
+
   // EVENTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,7 +407,8 @@ module rx_check
     end else begin
       irtry_valid[0] <= single_ok[0] && f_irtry[0] && hdr[0];
       irtry_valid[1] <= single_ok[1] && f_irtry[1] && hdr[1];
-      ack_valid <= (done0 && (p0_seqd || (hdr[0] && f_pret[0]))) || (done1 && (p1_seqd || (hdr[1] && f_pret[1])));
+      ack_valid <= (done0 && (p0_seqd || (hdr[0] && f_pret[0]))) || (done1 && (p1_seqd || (hdr[1] && f_pret[1]))) ||
+                   (irtry_ack != 2'b00);
       host_tokens <= tokens_sum;
       last_frp_changed <= !link_restart && frp_next != last_frp;
       bad_packet <= bad_any && !link_restart;
@@ -396,7 +429,7 @@ module rx_check
       irtry_flags[1] <= flg[1];
       irtry_frp[0] <= frp[0];
       irtry_frp[1] <= frp[1];
-      ack_rrp <= (done1 && (p1_seqd || (hdr[1] && f_pret[1]))) ? rrp[1] : rrp[0];
+      ack_rrp <= ((done1 && (p1_seqd || (hdr[1] && f_pret[1]))) || irtry_ack[1]) ? rrp[1] : rrp[0];
     end
   end
 

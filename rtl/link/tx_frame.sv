@@ -32,6 +32,7 @@ module tx_frame (
   input  logic         replay_skip,
   output logic         replay_step,
   output logic         resp_start,
+  output logic         resp_drop,
   output logic [3:0]   resp_flits,
   output logic [2:0]   resp_rows,
   output logic         tret_start,
@@ -73,6 +74,7 @@ module tx_frame (
   logic [4:0] pkt_rtc;
   logic       pret_pending;
   logic [3:0] pret_age;
+  logic [2:0] drop_left;       // words of a discarded response still to reserve
 
   // CHOICE
   logic [2:0] head_rows;
@@ -85,12 +87,19 @@ module tx_frame (
   logic       last;
   logic [3:0] flags;
   logic       boundary;
+  logic       dropping;
 
   assign head_rows     = 3'((head_lng + 4'd1) >> 1);
   assign resp_ok       = head_ready && (host_tok >= 10'(head_lng)) && (free_rows >= 8'(head_rows));
   assign tret_ok       = tret_due && (free_rows >= tret_rows);
   assign pret_ok       = pret_pending && pret_age[3];
   assign boundary      = (words_left == 3'd0) && !replay_more;
+  assign dropping      = drop_left != 3'd0;
+
+  // DISCARD WHILE DOWN
+  // While the link is down the store is emptied one word a cycle, beside the
+  // Init flits, so that the top never holds a group inside a response.
+  assign resp_drop = !link_up && boundary && !dropping && head_ready;
 
   always_comb begin
     kind        = SLOT_NULL;
@@ -130,7 +139,7 @@ module tx_frame (
         last        = look_last;
         replay_step = 1'b1;
       end
-    end else if (resp_ok) begin
+    end else if (resp_ok && !dropping) begin
       kind       = SLOT_RESP;
       last       = (head_lng == 4'd1);
       reserve    = 1'b1;
@@ -144,9 +153,12 @@ module tx_frame (
     end else if (pret_ok) begin
       kind = SLOT_PRET;
     end
+    if (resp_drop || dropping) begin
+      reserve = 1'b1;
+    end
   end
 
-  assign start      = resp_start;
+  assign start      = resp_start || resp_drop;
   assign resp_rows  = head_rows;
   assign tret_start = (kind == SLOT_TRET);
   assign resp_flits = head_lng;
@@ -164,7 +176,13 @@ module tx_frame (
       pkt_rtc      <= '0;
       pret_pending <= 1'b0;
       pret_age     <= '0;
+      drop_left    <= '0;
     end else begin
+      if (resp_drop) begin
+        drop_left <= head_rows - 3'd1;
+      end else if (dropping) begin
+        drop_left <= drop_left - 3'd1;
+      end
       if (resp_start) begin
         words_left <= head_rows - 3'd1;
       end else if (words_left != 3'd0) begin
@@ -210,12 +228,15 @@ module tx_frame (
   logic       c0_last;
   logic [3:0] c0_flags;
   logic [7:0] c0_row;
+  logic       c0_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_kind <= SLOT_NULL;
+      c0_drop <= 1'b0;
     end else begin
       c0_kind <= kind;
+      c0_drop <= resp_drop || dropping;
     end
   end
 
@@ -226,7 +247,7 @@ module tx_frame (
     c0_row   <= (kind == SLOT_REPLAY) ? replay_ptr : wr_row;
   end
 
-  assign pop = (c0_kind == SLOT_RESP);
+  assign pop = (c0_kind == SLOT_RESP) || c0_drop;
 
   // STAGING
   // The staged word holds FRP, SEQ, RTC and FLG. RRP and the CRC stay zero

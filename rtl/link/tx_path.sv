@@ -1,6 +1,6 @@
 // Transmit side of the link: response store, framer, CRC, retry buffer and link control.
 module tx_path #(
-  parameter int RESP_SKID_DEPTH = 4
+  parameter int RESP_SKID_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -125,6 +125,7 @@ module tx_path #(
   logic       replay_step;
   logic       replay_skip;
   logic       resp_start;
+  logic       resp_drop;
   logic [3:0] resp_flits;
   logic [2:0] resp_rows;
   logic       tret_start;
@@ -143,6 +144,7 @@ module tx_path #(
     .tokens_freed_valid (tokens_freed_valid),
     .wr_ptr             (wr_ptr),
     .resp_start         (resp_start),
+    .resp_drop          (resp_drop),
     .resp_flits         (resp_flits),
     .resp_rows          (resp_rows),
     .tret_start         (tret_start),
@@ -209,6 +211,7 @@ module tx_path #(
     .replay_skip      (replay_skip),
     .replay_step      (replay_step),
     .resp_start       (resp_start),
+    .resp_drop        (resp_drop),
     .resp_flits       (resp_flits),
     .resp_rows        (resp_rows),
     .tret_start       (tret_start),

@@ -22,7 +22,9 @@ module cfe_top (
   output logic [63:0]   eg0_req_param,
   output logic [255:0]  eg0_req_data,
   input  logic [3:0]    eg0_rsp_req,
+  input  logic [11:0]   eg0_rsp_beats,
   output logic [3:0]    eg0_rsp_gnt,
+  output logic [3:0]    eg0_rsp_link_ready,
   input  logic          eg0_rsp_valid,
   output logic          eg0_rsp_ready,
   input  logic [1:0]    eg0_rsp_link,
@@ -40,7 +42,9 @@ module cfe_top (
   output logic [63:0]   eg1_req_param,
   output logic [255:0]  eg1_req_data,
   input  logic [3:0]    eg1_rsp_req,
+  input  logic [11:0]   eg1_rsp_beats,
   output logic [3:0]    eg1_rsp_gnt,
+  output logic [3:0]    eg1_rsp_link_ready,
   input  logic          eg1_rsp_valid,
   output logic          eg1_rsp_ready,
   input  logic [1:0]    eg1_rsp_link,
@@ -58,7 +62,9 @@ module cfe_top (
   output logic [63:0]   eg2_req_param,
   output logic [255:0]  eg2_req_data,
   input  logic [3:0]    eg2_rsp_req,
+  input  logic [11:0]   eg2_rsp_beats,
   output logic [3:0]    eg2_rsp_gnt,
+  output logic [3:0]    eg2_rsp_link_ready,
   input  logic          eg2_rsp_valid,
   output logic          eg2_rsp_ready,
   input  logic [1:0]    eg2_rsp_link,
@@ -76,7 +82,9 @@ module cfe_top (
   output logic [63:0]   eg3_req_param,
   output logic [255:0]  eg3_req_data,
   input  logic [3:0]    eg3_rsp_req,
+  input  logic [11:0]   eg3_rsp_beats,
   output logic [3:0]    eg3_rsp_gnt,
+  output logic [3:0]    eg3_rsp_link_ready,
   input  logic          eg3_rsp_valid,
   output logic          eg3_rsp_ready,
   input  logic [1:0]    eg3_rsp_link,
@@ -156,7 +164,9 @@ module cfe_top (
   logic [63:0]  eg_req_param [4];
   logic [255:0] eg_req_data  [4];
   logic [3:0]   eg_rsp_req   [4];
+  logic [11:0]  eg_rsp_beats [4];
   logic [3:0]   eg_rsp_gnt   [4];
+  logic [3:0]   eg_rsp_link_ready [4];
   logic [3:0]   eg_rsp_valid;
   logic [3:0]   eg_rsp_ready;
   logic [1:0]   eg_rsp_link  [4];
@@ -220,12 +230,14 @@ module cfe_top (
   assign eg0_req_param = eg_req_param[0];
   assign eg0_req_data = eg_req_data[0];
   assign eg0_rsp_gnt = eg_rsp_gnt[0];
+  assign eg0_rsp_link_ready = eg_rsp_link_ready[0];
   assign eg0_rsp_ready = eg_rsp_ready[0];
   assign eg_req_ready[0] = eg0_req_ready;
   assign eg_rsp_valid[0] = eg0_rsp_valid;
   assign eg_rsp_first[0] = eg0_rsp_first;
   assign eg_rsp_last[0] = eg0_rsp_last;
   assign eg_rsp_req[0] = eg0_rsp_req;
+  assign eg_rsp_beats[0] = eg0_rsp_beats;
   assign eg_rsp_link[0] = eg0_rsp_link;
   assign eg_rsp_hdr[0] = eg0_rsp_hdr;
   assign eg_rsp_data[0] = eg0_rsp_data;
@@ -239,12 +251,14 @@ module cfe_top (
   assign eg1_req_param = eg_req_param[1];
   assign eg1_req_data = eg_req_data[1];
   assign eg1_rsp_gnt = eg_rsp_gnt[1];
+  assign eg1_rsp_link_ready = eg_rsp_link_ready[1];
   assign eg1_rsp_ready = eg_rsp_ready[1];
   assign eg_req_ready[1] = eg1_req_ready;
   assign eg_rsp_valid[1] = eg1_rsp_valid;
   assign eg_rsp_first[1] = eg1_rsp_first;
   assign eg_rsp_last[1] = eg1_rsp_last;
   assign eg_rsp_req[1] = eg1_rsp_req;
+  assign eg_rsp_beats[1] = eg1_rsp_beats;
   assign eg_rsp_link[1] = eg1_rsp_link;
   assign eg_rsp_hdr[1] = eg1_rsp_hdr;
   assign eg_rsp_data[1] = eg1_rsp_data;
@@ -258,12 +272,14 @@ module cfe_top (
   assign eg2_req_param = eg_req_param[2];
   assign eg2_req_data = eg_req_data[2];
   assign eg2_rsp_gnt = eg_rsp_gnt[2];
+  assign eg2_rsp_link_ready = eg_rsp_link_ready[2];
   assign eg2_rsp_ready = eg_rsp_ready[2];
   assign eg_req_ready[2] = eg2_req_ready;
   assign eg_rsp_valid[2] = eg2_rsp_valid;
   assign eg_rsp_first[2] = eg2_rsp_first;
   assign eg_rsp_last[2] = eg2_rsp_last;
   assign eg_rsp_req[2] = eg2_rsp_req;
+  assign eg_rsp_beats[2] = eg2_rsp_beats;
   assign eg_rsp_link[2] = eg2_rsp_link;
   assign eg_rsp_hdr[2] = eg2_rsp_hdr;
   assign eg_rsp_data[2] = eg2_rsp_data;
@@ -277,12 +293,14 @@ module cfe_top (
   assign eg3_req_param = eg_req_param[3];
   assign eg3_req_data = eg_req_data[3];
   assign eg3_rsp_gnt = eg_rsp_gnt[3];
+  assign eg3_rsp_link_ready = eg_rsp_link_ready[3];
   assign eg3_rsp_ready = eg_rsp_ready[3];
   assign eg_req_ready[3] = eg3_req_ready;
   assign eg_rsp_valid[3] = eg3_rsp_valid;
   assign eg_rsp_first[3] = eg3_rsp_first;
   assign eg_rsp_last[3] = eg3_rsp_last;
   assign eg_rsp_req[3] = eg3_rsp_req;
+  assign eg_rsp_beats[3] = eg3_rsp_beats;
   assign eg_rsp_link[3] = eg3_rsp_link;
   assign eg_rsp_hdr[3] = eg3_rsp_hdr;
   assign eg_rsp_data[3] = eg3_rsp_data;
@@ -526,7 +544,9 @@ module cfe_top (
     .clk          (clk_core),
     .reset        (core_reset),
     .eg_rsp_req   (eg_rsp_req),
+    .eg_rsp_beats (eg_rsp_beats),
     .eg_rsp_gnt   (eg_rsp_gnt),
+    .eg_rsp_link_ready (eg_rsp_link_ready),
     .eg_rsp_valid (eg_rsp_valid),
     .eg_rsp_ready (eg_rsp_ready),
     .eg_rsp_link  (eg_rsp_link),

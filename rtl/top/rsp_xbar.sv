@@ -5,7 +5,9 @@ module rsp_xbar (
 
   // ENGINE GROUP PORTS
   input  logic [3:0]   eg_rsp_req   [4],
+  input  logic [11:0]  eg_rsp_beats [4],
   output logic [3:0]   eg_rsp_gnt   [4],
+  output logic [3:0]   eg_rsp_link_ready [4],
   input  logic [3:0]   eg_rsp_valid,
   output logic [3:0]   eg_rsp_ready,
   input  logic [1:0]   eg_rsp_link  [4],
@@ -34,16 +36,21 @@ module rsp_xbar (
   logic [3:0]   leave      [4];
   logic [3:0]   order_push;
   logic [1:0]   order_group [4];
+  logic [3:0]   link_passed;
 
   // GRANTS AND CREDITS
   rsp_match u_match (
     .clk         (clk),
     .reset       (reset),
-    .eg_rsp_req  (eg_rsp_req),
-    .eg_rsp_gnt  (eg_rsp_gnt),
-    .rsp_credit  (rsp_credit),
-    .order_push  (order_push),
-    .order_group (order_group)
+    .eg_rsp_req        (eg_rsp_req),
+    .eg_rsp_beats      (eg_rsp_beats),
+    .eg_rsp_gnt        (eg_rsp_gnt),
+    .eg_rsp_link_ready (eg_rsp_link_ready),
+    .rsp_credit        (rsp_credit),
+    .group_passed      (src_leave),
+    .link_passed       (link_passed),
+    .order_push        (order_push),
+    .order_group       (order_group)
   );
 
   // GROUP STAGES
@@ -93,6 +100,8 @@ module rsp_xbar (
       .rsp_hdr     (rsp_hdr[link]),
       .rsp_data    (rsp_data[link])
     );
+
+    assign link_passed[link] = leave[link] != 4'd0;
   end
 
 endmodule
