@@ -420,12 +420,15 @@ side and an output register with a one-beat skid on the link side.
 A response of n flits arrives as max(1, n-1) beats of 128 bits on ``rsp_*``;
 the first carries the header (CMD, LNG, TAG; address and PRF fields as the
 engine sets them). Beat b carries payload quarter 2b in bits [63:0] and 2b+1
-in bits [127:64]. The link adds the tail. It starts a packet in the cycle
-after ceil(n/2) of its beats (its row count) have been taken into its input
-registers at ``rsp_*``, or after its last beat has, and reads each word of it
-in the cycle after the word is chosen. Because the rest then arrives one beat
-a cycle, each word is in the store before the framer reads it, with no cycle
-to spare at depth 2, and the packet leaves without gaps,
+in bits [127:64]. The link adds the tail and packs the beats into words as
+they arrive. It starts a packet once all its beats are packed, or once
+ceil(n/2) of them (its row count) are packed. It starts one beat earlier, at
+its row count less one, when that beat count is even, so that the next beat
+packs without space in the store, and the next beat waits in an input
+register with the one after it sure to follow. It reads each word of the
+packet in the cycle after it chooses the word. Because the rest then arrives
+one beat a cycle, each word is in the store before the framer reads it, and
+the packet leaves without gaps,
 one PHY word a cycle, always from flit position 0. An odd-length packet
 leaves NULL in position 1 of its last word. Back-to-back one-flit responses
 leave one a cycle. ``rsp_ready`` falls only when the store is full, which
@@ -433,10 +436,10 @@ happens only while the framer sends other packets (a replay, an IRTRY run, a
 TRET), and the top then holds the beats back.
 
 At ``RESP_SKID_DEPTH`` 2 the link's store, packing register and two input
-registers hold seven beats, more than the five that a 9-flit response needs
-before it starts. Every depth from 2 to 8 therefore starts each response as
-soon as its row count of beats is in, and the depth only sets how long the
-framer may be busy with other packets before ``rsp_ready`` falls.
+registers hold seven beats, more than the six that a 9-flit response can
+need before it starts. Every depth from 2 to 8 therefore starts each response
+as early as the rule allows, and the depth only sets how long the framer may
+be busy with other packets before ``rsp_ready`` falls.
 
 Response timing
 ~~~~~~~~~~~~~~~
@@ -481,7 +484,7 @@ framer and the priority turned every cycle. It gives 0.626 flits a cycle on
 the lowest link at depth 2 and 0.885 at depths 4 and 8, where the testbench
 gives 0.627 and 0.909 (seed 1). With the rules above it gives 1.144 to 1.164
 on the lowest link at depths 2, 4 and 8 (seeds 1 to 3), so matching costs
-about 0.02 flits a cycle. A grant made two beats ahead instead of three gives
+about 0.02 flits a cycle. The testbench gives 1.145 at depths 2, 4 and 8. A grant made two beats ahead instead of three gives
 1.00, with one dead cycle per response.
 
 One pair is granted at most once in three cycles (the present rules allow

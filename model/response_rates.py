@@ -133,15 +133,20 @@ class Skid:
         self.done = 0
         self.ready = 0
         self.last_waiting = 0
-        self.packets = deque()                # [beats, taken at the port, tag], not started
+        self.packets = deque()                # [beats, taken at the port, tag, packed], not started
 
     def head_ready(self, push_pending):
         avail = self.unreserved > 0 or push_pending
         if not avail or not self.packets:
             return False
-        beats, taken, _ = self.packets[0]
+        beats, _, _, packed = self.packets[0]
         if self.new:
-            return taken >= min(rows(beats), beats)
+            # all beats packed, the row count packed, or one less while the
+            # stream is sure to go on and the next beat needs no space
+            if packed == beats or packed >= rows(beats):
+                return True
+            flowing = len(self.inregs) == 2 or (len(self.inregs) == 1 and self.ready)
+            return packed >= rows(beats) - 1 and packed % 2 == 0 and flowing
         any_last = any(beat[2] for beat in self.inregs)
         stuck = (self.unreserved == self.depth and len(self.inregs) == 2 and self.last_waiting)
         return self.done > 0 or any_last or stuck
@@ -160,6 +165,9 @@ class Skid:
         head = self.inregs[0] if take else None
         if take:
             self.inregs.popleft()
+            for packet in self.packets:
+                if packet[2] == head[4]:
+                    packet[3] += 1
             self.acc_odd = head[1] or not self.acc_odd
             self.acc_pending = head[2]
         elif self.acc_pending and (self.count < self.depth or pop):
@@ -173,7 +181,7 @@ class Skid:
         if accept_beat is not None:
             self.inregs.append(accept_beat)
             if accept_beat[1]:
-                self.packets.append([accept_beat[3], 0, accept_beat[4]])
+                self.packets.append([accept_beat[3], 0, accept_beat[4], 0])
             for packet in reversed(self.packets):
                 if packet[2] == accept_beat[4]:
                     packet[1] += 1
@@ -295,7 +303,7 @@ def run(depth, new, seed=1):
                 reserve = True
                 state.words_left -= 1
             elif skid.head_ready(push_pending):
-                beats, _, _ = skid.packets.popleft()
+                beats = skid.packets.popleft()[0]
                 start = True
                 reserve = True
                 state.words_left = rows(beats) - 1
