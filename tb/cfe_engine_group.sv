@@ -15,7 +15,9 @@ module cfe_engine_group #(
   input  logic [255:0] req_data,
   // responses
   output logic [3:0]   rsp_req,
+  output logic [11:0]  rsp_beats,
   input  logic [3:0]   rsp_gnt,
+  input  logic [3:0]   rsp_link_ready,
   output logic         rsp_valid,
   input  logic         rsp_ready,
   output logic [1:0]   rsp_link,
@@ -55,6 +57,8 @@ module cfe_engine_group #(
   response_t   granted[$];
   int          beat;
   bit          offered;        // a beat is on the port and not yet taken
+  bit          in_response;    // the next beat is not the first of its response
+  bit          ready_was;      // rsp_ready in the previous cycle
   longint      last_grant[4];
 
   function automatic void clear_state();
@@ -69,6 +73,8 @@ module cfe_engine_group #(
     granted.delete();
     beat = 0;
     offered = 0;
+    in_response = 0;
+    ready_was = 0;
   endfunction
 
   function automatic void check_packet();
@@ -161,9 +167,13 @@ module cfe_engine_group #(
   function automatic void drive_beat();
     response_t r;
     int last;
-    // A beat once offered is held until it is taken; gaps fall between beats.
+    // A beat once offered is held until it is taken. Gaps fall only between
+    // responses, because the link starts a response before its last beat.
     if (granted.size() == 0 ||
-        (!offered && eg_stall_pct[GROUP] > 0 && int'($urandom_range(99)) < eg_stall_pct[GROUP])) begin
+        (!offered && beat == 0 && eg_stall_pct[GROUP] > 0 &&
+         int'($urandom_range(99)) < eg_stall_pct[GROUP])) begin
+      if (in_response && ready_was)
+        fail($sformatf("group %0d: paused inside a response while ready was high", GROUP));
       rsp_valid = 0;
       rsp_first = 0;
       rsp_last = 0;
@@ -186,12 +196,22 @@ module cfe_engine_group #(
         beat++;
       end
     end
+    in_response = beat != 0;
+  endfunction
+
+  function automatic logic [11:0] beats_shown();
+    logic [11:0] b = '0;
+    for (int l = 0; l < 4; l++)
+      if (ungranted[l].size() > 0)
+        b[3*l +: 3] = 3'(ungranted[l][0].flits == 1 ? 0 : int'(ungranted[l][0].flits) - 2);
+    return b;
   endfunction
 
   initial begin
     clear_state();
     req_ready = 0;
     rsp_req = '0;
+    rsp_beats = '0;
     rsp_valid = 0;
     rsp_link = '0;
     rsp_first = 0;
@@ -209,12 +229,16 @@ module cfe_engine_group #(
       clear_state();
       req_ready = 0;
       rsp_req = '0;
+      rsp_beats = '0;
       rsp_valid = 0;
       rsp_first = 0;
       rsp_last = 0;
     end else begin
+      if ($isunknown(rsp_link_ready)) fail($sformatf("group %0d: link ready unknown", GROUP));
       for (int l = 0; l < 4; l++) rsp_req[l] = ungranted[l].size() > 0;
+      rsp_beats = beats_shown();
       drive_beat();
+      ready_was = rsp_ready === 1'b1;
 
       for (int l = 0; l < 4; l++) begin
         if (rsp_gnt[l] === 1'b1) begin

@@ -121,7 +121,8 @@ module cfe_host_link #(
   function automatic logic [127:0] irtry_flit(logic [3:0] flg, logic [7:0] frp);
     flits_t f = '0;
     f[63:0] = make_header(CMD_IRTRY, 4'd1, 9'd0, 34'd0, 8'd0);
-    f[127:64] = make_tail(flg[FLG_INIT] ? 8'd0 : rrp_now(), frp, 3'd0, 5'd0, flg);
+    f[127:64] = make_tail(flg[FLG_INIT] ? 8'd0 : host_irtry_rrp[LINK] ? rx_frp : rrp_now(), frp, 3'd0,
+                          5'd0, flg);
     f = seal(f, 1);
     return f[127:0];
   endfunction
@@ -927,7 +928,9 @@ module cfe_host_link #(
     end else if (!host_hold_rrp[LINK]) begin
       holding = 0;
     end
-    if (!host_withhold[LINK]) begin
+    if (host_starve[LINK]) begin
+      withholding = 1;
+    end else if (!host_withhold[LINK]) begin
       withholding = 0;
     end else if (cycle >= withhold_until) begin
       withholding = !withholding;

@@ -59,6 +59,8 @@ package cfe_scoreboard;
   int  host_lines[4];            // 0: random addresses, else that many lines
   int  host_error_pct[4];        // share of line-crossing and wrong-LNG requests
   bit  host_hold_rrp[4];
+  bit  host_irtry_rrp[4];        // IRTRY flits carry the true RRP while RRP is held
+  bit  host_starve[4];           // return no tokens to the link
   bit  host_withhold[4];         // return tokens to the link in bursts
   int  host_corrupt_tx[4];       // corrupt the tail of the next request
   int  host_corrupt_rx[4];       // corrupt the next sequenced tail from the link
@@ -135,6 +137,8 @@ package cfe_scoreboard;
       host_lines[l] = 0;
       host_error_pct[l] = 0;
       host_hold_rrp[l] = 0;
+      host_irtry_rrp[l] = 0;
+      host_starve[l] = 0;
       host_withhold[l] = 0;
       host_corrupt_tx[l] = 0;
       host_corrupt_rx[l] = 0;

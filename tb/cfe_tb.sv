@@ -52,7 +52,9 @@ module cfe_tb;
   wire  [63:0]  eg_req_param [4];
   wire  [255:0] eg_req_data  [4];
   logic [3:0]   eg_rsp_req   [4];
+  logic [11:0]  eg_rsp_beats [4];
   wire  [3:0]   eg_rsp_gnt   [4];
+  wire  [3:0]   eg_rsp_link_ready [4];
   logic         eg_rsp_valid [4];
   wire          eg_rsp_ready [4];
   logic [1:0]   eg_rsp_link  [4];
@@ -95,7 +97,9 @@ module cfe_tb;
     .eg0_req_param   (eg_req_param[0]),
     .eg0_req_data    (eg_req_data[0]),
     .eg0_rsp_req     (eg_rsp_req[0]),
+    .eg0_rsp_beats   (eg_rsp_beats[0]),
     .eg0_rsp_gnt     (eg_rsp_gnt[0]),
+    .eg0_rsp_link_ready (eg_rsp_link_ready[0]),
     .eg0_rsp_valid   (eg_rsp_valid[0]),
     .eg0_rsp_ready   (eg_rsp_ready[0]),
     .eg0_rsp_link    (eg_rsp_link[0]),
@@ -113,7 +117,9 @@ module cfe_tb;
     .eg1_req_param   (eg_req_param[1]),
     .eg1_req_data    (eg_req_data[1]),
     .eg1_rsp_req     (eg_rsp_req[1]),
+    .eg1_rsp_beats   (eg_rsp_beats[1]),
     .eg1_rsp_gnt     (eg_rsp_gnt[1]),
+    .eg1_rsp_link_ready (eg_rsp_link_ready[1]),
     .eg1_rsp_valid   (eg_rsp_valid[1]),
     .eg1_rsp_ready   (eg_rsp_ready[1]),
     .eg1_rsp_link    (eg_rsp_link[1]),
@@ -131,7 +137,9 @@ module cfe_tb;
     .eg2_req_param   (eg_req_param[2]),
     .eg2_req_data    (eg_req_data[2]),
     .eg2_rsp_req     (eg_rsp_req[2]),
+    .eg2_rsp_beats   (eg_rsp_beats[2]),
     .eg2_rsp_gnt     (eg_rsp_gnt[2]),
+    .eg2_rsp_link_ready (eg_rsp_link_ready[2]),
     .eg2_rsp_valid   (eg_rsp_valid[2]),
     .eg2_rsp_ready   (eg_rsp_ready[2]),
     .eg2_rsp_link    (eg_rsp_link[2]),
@@ -149,7 +157,9 @@ module cfe_tb;
     .eg3_req_param   (eg_req_param[3]),
     .eg3_req_data    (eg_req_data[3]),
     .eg3_rsp_req     (eg_rsp_req[3]),
+    .eg3_rsp_beats   (eg_rsp_beats[3]),
     .eg3_rsp_gnt     (eg_rsp_gnt[3]),
+    .eg3_rsp_link_ready (eg_rsp_link_ready[3]),
     .eg3_rsp_valid   (eg_rsp_valid[3]),
     .eg3_rsp_ready   (eg_rsp_ready[3]),
     .eg3_rsp_link    (eg_rsp_link[3]),
@@ -205,7 +215,9 @@ module cfe_tb;
       .req_param  (eg_req_param[g]),
       .req_data   (eg_req_data[g]),
       .rsp_req    (eg_rsp_req[g]),
+      .rsp_beats  (eg_rsp_beats[g]),
       .rsp_gnt    (eg_rsp_gnt[g]),
+      .rsp_link_ready (eg_rsp_link_ready[g]),
       .rsp_valid  (eg_rsp_valid[g]),
       .rsp_ready  (eg_rsp_ready[g]),
       .rsp_link   (eg_rsp_link[g]),
@@ -591,6 +603,7 @@ module cfe_tb;
     for (int l = 0; l < 4; l++) traffic(l, '{K_RD64, K_RD128});
     measure("read", '{0, 1, 2, 3}, 600, 3000, rx, tx);
     $display("FIGURE tx_flits_per_cycle %0.3f", tx);
+    if (tx < 1.0) fail($sformatf("read: lowest link sends %0.3f flits a cycle, below 1.0", tx));
     drain();
     end_checks();
   endtask
@@ -723,7 +736,80 @@ module cfe_tb;
     repeated_start_retry();
     stale_start_retry();
     full_buffer_lng();
+    irtry_acknowledges();
+    tret_while_starved();
     end_checks();
+  endtask
+
+  // Protocol model decision 4: the RRP of a good IRTRY acknowledges, alone
+  // outside error abort and as a pair in error abort. The host holds the RRP
+  // of its sequenced packets, so only its IRTRY flits can free our rows, and
+  // a StartRetry naming the oldest held row must then replay only the few
+  // packets sent after the acknowledgement, never the held rows.
+  task automatic irtry_acknowledges();
+    int held[4];
+    int seen[4];
+    for (int in_abort = 0; in_abort < 2; in_abort++) begin
+      for (int l = 0; l < 4; l++) begin
+        host_hold_rrp[l] = 1;
+        traffic(l, '{K_WR32, K_RD32});
+      end
+      cycles(150);
+      for (int l = 0; l < 4; l++) host_traffic[l] = 0;
+      cycles(300);
+      for (int l = 0; l < 4; l++) begin
+        held[l] = int'(8'(st_last_frp[l] - st_rows_held[l]));
+        if (st_rows_held[l] < 16)
+          fail($sformatf("link %0d: %0d rows held for the IRTRY case", l, st_rows_held[l]));
+        host_irtry_rrp[l] = 1;
+        host_dup_ok[l] = 1;
+      end
+      if (in_abort) begin
+        // our receiver is in error abort when the host's ClearErrorAbort run arrives
+        for (int l = 0; l < 4; l++) begin
+          host_corrupt_tx[l] = 1;
+          directed[l].push_back(read32());
+        end
+        cycles(200);
+        for (int l = 0; l < 4; l++) host_irtry_rrp[l] = 0;
+      end
+      for (int l = 0; l < 4; l++) begin
+        seen[l] = st_replays_seen[l] + st_dup_dropped[l];
+        host_force_pointer[l] = held[l];
+        host_force_retry[l] = 1;
+      end
+      cycles(200);
+      for (int l = 0; l < 4; l++) begin
+        seen[l] = st_replays_seen[l] + st_dup_dropped[l] - seen[l];
+        $display("link %0d: %0d packets replayed after an IRTRY acknowledgement %s error abort", l,
+                 seen[l], in_abort ? "in" : "outside");
+        if (seen[l] > 4)
+          fail($sformatf("link %0d: %0d packets replayed after an IRTRY acknowledged them (%s error abort)",
+                         l, seen[l], in_abort ? "in" : "outside"));
+        host_irtry_rrp[l] = 0;
+        host_hold_rrp[l] = 0;
+        host_dup_ok[l] = 0;
+      end
+      drain();
+    end
+  endtask
+
+  // Protocol model decision 10: with no host tokens returned no response can
+  // start, and the tokens we owe must still go back in TRET.
+  task automatic tret_while_starved();
+    for (int l = 0; l < 4; l++) begin
+      host_starve[l] = 1;
+      traffic(l, '{K_RD64, K_RD128});
+    end
+    cycles(400);
+    for (int l = 0; l < 4; l++) host_traffic[l] = 0;
+    cycles(300);
+    for (int l = 0; l < 4; l++) begin
+      if (st_tokens[l] != HOST_GRANT)
+        fail($sformatf("link %0d: host holds %0d of 256 tokens while no response can start", l, st_tokens[l]));
+      host_starve[l] = 0;
+    end
+    drain();
   endtask
 
   function automatic directed_t read32();
