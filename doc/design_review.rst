@@ -248,12 +248,20 @@ Findings
        for good while ``cfg_enable`` stays low. If the link forgets its
        outstanding credits instead, the top can hold twelve.
      - high
-     - open
-     - ``+test=resets`` in the read run: an Init restart of one host with
-       credits outstanding and beats streaming, and ``cfg_enable`` low for
-       2,000 cycles. The other links keep ``tx_flits_per_cycle`` at 1.0 or
-       more, no pre-restart response reaches the host, and the credit counts
-       agree once the link is up.
+     - While the link is down it keeps taking beats, and the framer discards
+       every response in the store or arriving, one word a cycle, beside
+       the Init flits, so ``rsp_ready`` stays up and no group pauses. The
+       link's count of outstanding credits and of responses held survives
+       the restart, and no credit goes out until the link is up and holds
+       host tokens, so the top's count and the link's agree (specification,
+       Responses). A response arriving after the link is up is sent, and
+       the host drops it by its tag.
+     - Not yet written or run. Planned: ``+test=resets`` in the read run
+       with an Init restart of one host while beats stream, and
+       ``cfg_enable`` low for 2,000 cycles. The other links must keep 1.0
+       flit a cycle and the credit counts must agree once the link is up.
+       The bench host must first learn to drop responses for requests sent
+       before its restart.
    * - D6
      - A credited response keeps its tokens and rows until it starts, so
        the TRET rule's "lacks host tokens or free rows" never applies. The
@@ -262,11 +270,20 @@ Findings
        never all held while a response waits. The Murphi models leave
        credits out.
      - medium
-     - open
-     - ``+test=errors`` cases rewritten in terms of credits: RTC withheld
-       with 8 tokens owed and no credit returned, so a TRET must leave, and
-       RRP withheld until credits stop, so the IRTRY RRP must bring back a
-       credit.
+     - Right. The specification now says that TRET goes when no response
+       can start, because none waits or the oldest lacks its beats, and
+       that a credited response never lacks tokens or rows. The Murphi
+       pipeline model has no credits, so its wider rule stays there. The
+       bench cases are rewritten in terms of credits.
+     - ``+test=errors``, "TRET while starved": the host returns no tokens
+       under RD64 and RD128 traffic, and must hold all 256 of its own tokens
+       after the requests stop (passed). "IRTRY acknowledges": the host
+       holds the RRP of its sequenced packets while our rows fill, then
+       sends a StartRetry run, or a ClearErrorAbort run into our error
+       abort, carrying the true RRP, and a StartRetry naming the oldest held
+       row replays nothing (passed; with the IRTRY acknowledgement removed
+       from a copy of ``rx_check`` the run fails). Neither case runs the
+       rows down to the point where credits stop.
    * - D7
      - In error abort every flit is taken as a one-flit packet, and one good
        IRTRY now frees rows through its RRP. A dropped WR128 whose payload
@@ -275,10 +292,17 @@ Findings
        those responses are lost. An RRP outside the outstanding rows is
        never said to be ignored.
      - medium
-     - open
-     - ``+test=errors`` with such a payload after a corrupted request, and
-       a stale IRTRY RRP behind the ack pointer. No row frees, and the
-       replay resends every unacknowledged response.
+     - Right. In error abort the RRP acts only when two consecutive good
+       IRTRY flits (NULL flits between them allowed) carry the same RRP, as
+       for the flags, and an RRP outside the outstanding rows is ignored, as
+       ``ack_tracker`` already did (specification, Errors and retry).
+     - ``+test=errors``, "IRTRY in payload": with our rows held, a corrupted
+       read is followed by a WR128 whose payload holds one sealed IRTRY with
+       an RRP acknowledging every held row, and a StartRetry naming the
+       oldest held row must replay from it (passed). A copy of ``rx_check``
+       in which one IRTRY acts in error abort fails this run ("replayed
+       packet at row 177 differs"). A stale IRTRY RRP behind the ack
+       pointer is not tested on its own.
    * - D8
      - ``rst_core_n`` is asserted while a group is in beat 3 of an 8-beat
        response. The top forgets the grant, and after release the group
@@ -286,10 +310,13 @@ Findings
        off by reset likewise leaves a group with a first beat and no last.
        The interface does not say what a group does across the core reset.
      - medium
-     - open
-     - ``+test=resets`` with the core reset in mid-response and
-       mid-request on every group, and a scoreboard that allows no orphan
-       beat after release.
+     - The groups take ``rst_core_n`` with the block and drop partial
+       requests and every granted or partial response (interface,
+       specification Responses). The bench groups already clear their state
+       in the core reset.
+     - ``+test=resets`` applies the core reset in mid-traffic (passed), but
+       not timed to fall inside a response on every group, so this case is
+       not yet covered as stated.
    * - D9
      - One pair is granted at most once in three cycles. A link streaming
        WR32 to one line (one group) needs 0.67 WR_RS a cycle but gets 0.33.
@@ -297,9 +324,11 @@ Findings
        holds the link to about 1.0 flit a cycle against 2.0 in the rate
        table.
      - low
-     - open
-     - ``+test=writes`` with one link sending WR32 to one line for 2,000
-       cycles, reporting ``rx_flits_per_cycle`` and the response rate.
+     - Noted beside the rate in the specification (Responses). The present
+       rules allow one grant of a pair in four cycles, so this is no loss.
+       A second length on ``egG_rsp_beats`` would need a second count and
+       three lengths per link, as on the dispatch side, and was not taken.
+     - Not run. The limit is stated, not tested.
    * - D10
      - It is not stated whether ``egG_rsp_req[L]`` must be gated by
        ``egG_rsp_link_ready[L]``, as the architecture plan has it. Nor is it
@@ -307,9 +336,13 @@ Findings
        group reorders, or how many cycles ``egG_rsp_link_ready`` lags a
        spent credit.
      - low
-     - open
-     - ``+test=read`` with one host withholding tokens alone, checking that
-       no group holds the other links' responses behind it.
+     - Stated in the specification and the interface. A request may be high
+       while ``egG_rsp_link_ready`` is low and is then not granted. A group
+       may order its responses across links but keeps its order within a
+       link. The bit is registered after the cycle's grants and reaches the
+       pin with ``egG_rsp_gnt``.
+     - The bench groups check that ``egG_rsp_link_ready`` is never
+       unknown. The case with one host withholding tokens is not yet run.
    * - D11
      - The size section still keeps ``RESP_SKID_DEPTH`` at 4, on the grounds
        that depth 2 delays 9-flit responses. The parameter table and the
@@ -317,8 +350,10 @@ Findings
        depth 2. The scan section bounds chains at 2,000 flops, but 9,760
        flops in four chains come to about 2,440 each.
      - low
-     - open
-     - ``+test=skid`` at depth 2, and the CI check of scan-chain length.
+     - Response half: the size section now says depth 2 is used and that
+       its figures are at depth 4. The figures themselves and the scan
+       bound belong to the size and scan sections.
+     - ``+test=skid`` at depth 2, the default (passed), and at 4 and 8.
 
 Model results
 -------------

@@ -87,6 +87,7 @@ workload     four links at line rate, equal shares of WR32, WR64, WR128,      Re
              groups; 500 cycles of warm-up and a 5,000-cycle window;          Top dispatch
              prints ``rx_flits_per_cycle`` and ``issue_peak``
 read         four links of RD64 and RD128; prints ``tx_flits_per_cycle``      Responses
+             and fails when the lowest link sends less than 1.0 flit a cycle
 retry        a bad tail on an idle link and a StartRetry run on an idle       Errors and
              link, three times each, timed; a corrupted tail each way in      retry; R1
              one cycle under load; a corrupted StartRetry idle and under
@@ -101,7 +102,10 @@ errors       24 rounds of injected errors per link (inbound, outbound or      To
              RRP), each in position 0 of a word with a good read in
              position 1 (StartRetry names the last good FRP, RX_ERRORS
              reads exactly 2); the two protocol model cases below; a
-             corrupted LNG at a full receive buffer (S2, below)
+             corrupted LNG at a full receive buffer (S2, below); an IRTRY
+             acknowledging held rows outside and in error abort, an IRTRY
+             image in a dropped payload that must not, and TRET while the
+             host returns no tokens
 rrp          RRP held through 300 one-flit responses (never more than 255     Sequence
              rows), a retry request for every held row, a full                numbers and
              acknowledgement, then retry requests that must replay nothing    retry
@@ -334,16 +338,22 @@ A probe copy of the RTL (not part of the bench) watched the guarded
 conditions in all twelve runs.
 
 - ``tx_frame`` ``st_null`` reset value (links 2 and 3). The framer's NULL
-  flag differs for one cycle after each reset release. In that cycle the
+  flag differs for one cycle after each reset release. The framer's
+  pipeline is unchanged by the response redesign, and a hand-made copy
+  still passes all twelve runs. In that cycle the
   probe saw a zero word marked first and last, and the RRP it would carry is
   the receiver's last good FRP, which the same reset has cleared. The PHY
   word is therefore zero either way. Only a reset shorter than the pipeline
   to the framer could show it, and the minimum reset length rules that out.
   We take it as equivalent.
 - ``ack_tracker`` ``held != 0``. The guard acts only when a response starts
-  while no arrival is counted. The skid needs a cycle to pack a first beat,
-  so a response starts at the earliest in the cycle in which its arrival is
-  counted, and the condition cannot arise. The probe never saw it.
+  (or is discarded while the link is down) with no response counted as
+  held. The arrival is counted a cycle after the first beat is taken, and
+  a response starts at the earliest two cycles after that beat, once it is
+  packed and its first word stored, so the condition cannot arise. After
+  the response redesign a probe on every link saw no such start in the
+  twelve runs at skid depth 2, and a hand-made copy without the guard
+  passes all twelve.
 - ``rx_queue`` ``starts`` of link 1 (retire in any group). The mutant clears
   a retired packet's start bit in every group, which differs only when two
   stored packets start in the same buffer slot. The overflow rule keeps
@@ -387,8 +397,9 @@ Faults and open points
   both orders ("register port ready 111 with rst_core_n 1 rst_cfg_n 0" two
   cycles running, and the same with the core held) and shows ``arready``
   high through the joint reset. It passes on the present RTL.
-- The workload inbound rate is 1.435 flits a cycle against the goal of 1.98,
-  and the read run gives 0.917 outbound flits a cycle against 1.0.
+- The workload inbound rate is 1.435 flits a cycle against the goal of 1.98.
+  The read run gave 0.917 outbound flits a cycle against 1.0 before the
+  response redesign, and gives 1.145 after it, at skid depths 2, 4 and 8.
 
 Not covered
 ~~~~~~~~~~~

@@ -678,6 +678,17 @@ module cfe_host_link #(
     hdr = make_header(cmd, 4'(n), tag, adrs, prf);
     f[63:0] = hdr;
     for (int q = 0; q < quarters; q++) f[64*(q+1) +: 64] = payload[64*q +: 64];
+    // A sealed IRTRY with our true RRP inside the payload, which a receiver in
+    // error abort examines as a flit of its own.
+    if (host_spoof_irtry[LINK] && n == 9) begin
+      flits_t image = '0;
+      image[63:0] = make_header(CMD_IRTRY, 4'd1, 9'd0, 34'd0, 8'd0);
+      image[127:64] = make_tail(rx_frp, 8'd0, 3'd0, 5'd0, 4'd0);
+      image = seal(image, 1);
+      f[256 +: 128] = image[127:0];
+      for (int q = 0; q < quarters; q++) payload[64*q +: 64] = f[64*(q+1) +: 64];
+      host_spoof_irtry[LINK] = 0;
+    end
 
     mark = MARK_TAIL;
     if (host_corrupt_tx[LINK] > 0) begin

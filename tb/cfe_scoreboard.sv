@@ -61,6 +61,7 @@ package cfe_scoreboard;
   bit  host_hold_rrp[4];
   bit  host_irtry_rrp[4];        // IRTRY flits carry the true RRP while RRP is held
   bit  host_starve[4];           // return no tokens to the link
+  bit  host_spoof_irtry[4];      // the next 9-flit request carries an IRTRY image in flit 2
   bit  host_withhold[4];         // return tokens to the link in bursts
   int  host_corrupt_tx[4];       // corrupt the tail of the next request
   int  host_corrupt_rx[4];       // corrupt the next sequenced tail from the link
@@ -139,6 +140,7 @@ package cfe_scoreboard;
       host_hold_rrp[l] = 0;
       host_irtry_rrp[l] = 0;
       host_starve[l] = 0;
+      host_spoof_irtry[l] = 0;
       host_withhold[l] = 0;
       host_corrupt_tx[l] = 0;
       host_corrupt_rx[l] = 0;

@@ -737,8 +737,48 @@ module cfe_tb;
     stale_start_retry();
     full_buffer_lng();
     irtry_acknowledges();
+    irtry_in_payload();
     tret_while_starved();
     end_checks();
+  endtask
+
+  // Review case D7: in error abort a payload flit that passes as an IRTRY
+  // carries an RRP that would acknowledge every held row. It stands alone,
+  // so it must not act, and a StartRetry naming the oldest held row must
+  // replay from that row.
+  task automatic irtry_in_payload();
+    int held[4];
+    directed_t d;
+    d.cmd = CMD_WR128;
+    d.lng = 0;
+    d.prf = 0;
+    for (int l = 0; l < 4; l++) begin
+      host_hold_rrp[l] = 1;
+      traffic(l, '{K_WR32, K_RD32});
+    end
+    cycles(150);
+    for (int l = 0; l < 4; l++) host_traffic[l] = 0;
+    cycles(300);
+    for (int l = 0; l < 4; l++) begin
+      held[l] = int'(8'(st_last_frp[l] - st_rows_held[l]));
+      if (st_rows_held[l] < 16)
+        fail($sformatf("link %0d: %0d rows held for the IRTRY payload case", l, st_rows_held[l]));
+      host_corrupt_tx[l] = 1;
+      directed[l].push_back(read32());
+      d.adrs = {$urandom(), 2'b00} & ~34'h7F;
+      directed[l].push_back(d);
+      host_spoof_irtry[l] = 1;
+    end
+    cycles(200);
+    for (int l = 0; l < 4; l++) begin
+      if (host_spoof_irtry[l]) fail($sformatf("link %0d: the IRTRY image was never sent", l));
+      host_force_pointer[l] = held[l];
+      host_force_rewind[l] = 1;
+      host_force_retry[l] = 1;
+    end
+    cycles(300);
+    for (int l = 0; l < 4; l++) host_hold_rrp[l] = 0;
+    drain();
   endtask
 
   // Protocol model decision 4: the RRP of a good IRTRY acknowledges, alone
