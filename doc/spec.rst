@@ -405,10 +405,9 @@ Three beats is the time from a grant to its first beat at the crossbar, so a
 pair that is granted as soon as both counts allow it carries its first beat
 in the cycle after the last beat granted before it at either end. The
 priority diagonal of the matcher turns only in cycles with a grant. Turned
-every cycle, it
-would meet a pair on the same diagonal each time that pair became eligible,
-because read responses are four and eight beats long, and that pair would
-starve.
+every cycle, it would meet a pair on the same diagonal each time that pair
+became eligible, because read responses are four and eight beats long, and
+that pair would starve.
 
 A group sends the first beat of a granted response in the cycle after it sees
 the grant, or right after the last beat of the responses granted to it
@@ -421,19 +420,19 @@ A response of n flits arrives as max(1, n-1) beats of 128 bits on ``rsp_*``;
 the first carries the header (CMD, LNG, TAG; address and PRF fields as the
 engine sets them). Beat b carries payload quarter 2b in bits [63:0] and 2b+1
 in bits [127:64]. The link adds the tail and packs the beats into words as
-they arrive. It starts a packet once all its beats are packed, or once
-ceil(n/2) of them (its row count) are packed. It starts one beat earlier, at
-its row count less one, when that beat count is even, so that the next beat
-packs without space in the store, and the next beat waits in an input
-register with the one after it sure to follow. It reads each word of the
-packet in the cycle after it chooses the word. Because the rest then arrives
-one beat a cycle, each word is in the store before the framer reads it, and
-the packet leaves without gaps,
-one PHY word a cycle, always from flit position 0. An odd-length packet
-leaves NULL in position 1 of its last word. Back-to-back one-flit responses
-leave one a cycle. ``rsp_ready`` falls only when the store is full, which
-happens only while the framer sends other packets (a replay, an IRTRY run, a
-TRET), and the top then holds the beats back.
+they arrive. It starts a packet once all its beats are packed or once
+ceil(n/2) of them (its row count) are packed. It may start one beat earlier,
+when the row count less one is even and the next beat already waits in an
+input register with the one after it on its way, because that even beat
+packs without a free word in the store. The framer reads each word in the
+cycle after it chooses it. Because the rest of the packet then arrives one
+beat a cycle, each word is in the store before the framer reads it, and the
+packet leaves without gaps, one PHY word a cycle, always from flit position
+0. An odd-length packet leaves NULL in position 1 of its last word.
+Back-to-back one-flit responses leave one a cycle. ``rsp_ready`` falls when
+the store and the input registers are full, which happens mainly while the
+framer sends other packets (a replay, an IRTRY run, a TRET), and the top
+then holds the beats back.
 
 At ``RESP_SKID_DEPTH`` 2 the link's store, packing register and two input
 registers hold seven beats, more than the six that a 9-flit response can

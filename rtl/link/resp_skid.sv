@@ -54,6 +54,9 @@ module resp_skid #(
   logic [3:0]    packed_beats;
   logic [3:0]    packed_lng;
   logic          rows_in;
+  logic          rows_met;       // row count packed
+  logic          rows_near;      // row count less one packed
+  logic          flowing;
 
   logic         h_valid;
   logic         h_first;
@@ -212,19 +215,22 @@ module resp_skid #(
   // the stream may be short of that, so the packet then waits for one beat
   // more. done_pkts counts only packets that are complete and not started,
   // so an early start is kept apart.
+  // The count and length are read only while open_q is set, after a first
+  // beat has loaded them, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (take_beat && h_first) begin
+      packed_beats <= 4'd1;
+      packed_lng   <= h_hdr[9:6];
+    end else if (take_beat) begin
+      packed_beats <= packed_beats + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q       <= 1'b0;
       open_started <= 1'b0;
-      packed_beats <= '0;
-      packed_lng   <= '0;
     end else begin
-      if (take_beat && h_first) begin
-        packed_beats <= 4'd1;
-        packed_lng   <= h_hdr[9:6];
-      end else if (take_beat) begin
-        packed_beats <= packed_beats + 4'd1;
-      end
       if (take_beat && h_last) begin
         open_q       <= 1'b0;
         open_started <= 1'b0;
@@ -238,10 +244,6 @@ module resp_skid #(
   end
 
   assign start_open  = start && (done_pkts == 4'd0);
-  logic rows_met;
-  logic rows_near;
-  logic flowing;
-
   assign rows_met   = {packed_beats, 1'b0} > {1'b0, packed_lng};
   assign rows_near  = {packed_beats + 4'd1, 1'b0} > {1'b0, packed_lng};
   assign flowing    = !packed_beats[0] && (in_count == 2'd2 || (in_count == 2'd1 && rsp_ready));
