@@ -123,7 +123,8 @@ module cfe_host_link #(
   function automatic logic [127:0] irtry_flit(logic [3:0] flg, logic [7:0] frp);
     flits_t f = '0;
     f[63:0] = make_header(CMD_IRTRY, 4'd1, 9'd0, 34'd0, 8'd0);
-    f[127:64] = make_tail(flg[FLG_INIT] ? 8'd0 : rrp_now(), frp, 3'd0, 5'd0, flg);
+    f[127:64] = make_tail(flg[FLG_INIT] ? 8'd0 : host_irtry_rrp[LINK] ? rx_frp : rrp_now(), frp, 3'd0,
+                          5'd0, flg);
     f = seal(f, 1);
     return f[127:0];
   endfunction
@@ -679,6 +680,17 @@ module cfe_host_link #(
     hdr = make_header(cmd, 4'(n), tag, adrs, prf);
     f[63:0] = hdr;
     for (int q = 0; q < quarters; q++) f[64*(q+1) +: 64] = payload[64*q +: 64];
+    // A sealed IRTRY with our true RRP inside the payload, which a receiver in
+    // error abort examines as a flit of its own.
+    if (host_spoof_irtry[LINK] && n == 9) begin
+      flits_t image = '0;
+      image[63:0] = make_header(CMD_IRTRY, 4'd1, 9'd0, 34'd0, 8'd0);
+      image[127:64] = make_tail(rx_frp, 8'd0, 3'd0, 5'd0, 4'd0);
+      image = seal(image, 1);
+      f[256 +: 128] = image[127:0];
+      for (int q = 0; q < quarters; q++) payload[64*q +: 64] = f[64*(q+1) +: 64];
+      host_spoof_irtry[LINK] = 0;
+    end
 
     mark = MARK_TAIL;
     if (host_corrupt_tx[LINK] > 0) begin
@@ -938,7 +950,9 @@ module cfe_host_link #(
     end else if (!host_hold_rrp[LINK]) begin
       holding = 0;
     end
-    if (!host_withhold[LINK]) begin
+    if (host_starve[LINK]) begin
+      withholding = 1;
+    end else if (!host_withhold[LINK]) begin
       withholding = 0;
     end else if (cycle >= withhold_until) begin
       withholding = !withholding;
