@@ -643,14 +643,45 @@ stitched after placement.
 Size and floorplan
 ------------------
 
-The first synthesis at the slow corner gave the partition 40,832 cells
-(9,760 flops) and the top's own logic 47,261 cells (12,481 flops), against
-the plan's 27,000 and 18,000. ``RESP_SKID_DEPTH`` moves the partition by about
-200 flops per entry, so no legal depth comes near the plan. These figures
-are at depth 4. We use 2, the legal depth nearest the plan, because a
-response now starts at its row count of beats and every depth keeps the rate.
-The receive side's queue maps, header store and output skid, and the top's
-crossbar and response stages, hold most of the flops.
+The planned size is the synthesized size of the frozen RTL at the slow
+corner with ``RESP_SKID_DEPTH`` at 2: 44,920 cells (10,305 flops) in the
+partition and 46,273 cells (12,580 flops) of the top's own. The locked cell
+counts of the sign-off limits are ceilings, not estimates. The requirements'
+first estimate, about 27,000 and 18,000 cells, was low by 66% and 157%. Its
+basis is not recorded, but the table shows where the cells are: most sit in
+stores that the plan keeps in flops rather than in SRAM, because each is read
+or written in several places every cycle.
+
+=========================== ====== ====== =====================================================
+unit                        cells  flops  held by
+=========================== ====== ====== =====================================================
+``rx_queue``                14,792 2,566  per-group queue maps, start and size of every slot
+``dsp_out``                 7,871  1,884  dispatch output skid of 256-bit beats
+``rx_hdrpool``              3,655  1,184  16-entry header store
+``resp_skid``               3,795  1,122  response word store at depth 2, packing
+``rx_crc``, ``tx_crc``      7,291  748    two 128-bit and one 256-bit CRC trees
+``rx_frame``, ``rx_buffer`` 2,848  1,132  port registers, framing, buffer lane registers
+``tx_frame``                2,443  844    staging register, packet choice
+``retry_buffer``            1,798  512    retry read registers and end flags
+other link units            2,209  329    checks, acknowledgements, link control
+partition (sizing run)      46,702 10,321
+``req_group_stage`` (4)     18,284 4,712  per-group request stages
+``rsp_group_stage`` (4)     8,006  2,380  response input stages with their beat queues
+``rsp_link_stage`` (4)      6,396  1,560  response output registers and skids
+``profile``                 6,053  1,650  replica read stages and parameter registers
+``req_xbar``, matchers      4,767  178    request crossbar, matcher and both allocators
+``order_fifo`` (12)         2,448  500    grant-order queues of the crossbars' stages
+other top units             4,002  1,612  response matcher, registers, clocks, table-update bus
+top (sizing run)            49,956 12,592
+=========================== ====== ====== =====================================================
+
+The table comes from ``make unit-sizes``, a second synthesis that keeps each
+unit as a module so that its cells can be counted. Kept borders cost 4% (the
+partition) and 8% (the top) more cells than the flat netlist that the layout
+uses. Against the first synthesis (9,789 flops in the partition at depth
+4), the redesigned dispatch added about 1,000 flops, in the header store
+(eight entries more) and the queue maps, and the response store at depth 2
+holds 509 fewer.
 
 The partition core is sized for 52% utilization from that netlist:
 

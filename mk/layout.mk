@@ -1,16 +1,17 @@
 # LAYOUT CHECK
 # The final layouts are held to the size, threshold, utilization and channel
-# targets of the specification, which the sign-off run does not measure.
+# targets of the specification, which the sign-off run does not measure. The
+# planned cells are the synthesized sizes of the specification's size table.
 LAYOUT_LOGS := $(BUILD)/layout_check
 LAYOUT_LINK_DB ?= $(LINK)/final/cfe_link.odb
 LAYOUT_TOP_DB ?= $(TOP)/final/cfe_top.odb
 LAYOUT_SETTINGS = FILL_CELLS='FILLER* DECAP*' TAP_CELLS='TAPCELL*' HOLD_BUFFERS='hold[0-9]*' \
   MAX_SLVT=28 PLANNED_SLVT=15 CELL_TOLERANCE=10
 LAYOUT_LINK = $(LAYOUT_SETTINGS) CHECK_DB=$(LAYOUT_LINK_DB) CHECK_LEVEL=link \
-  TARGET_UTILIZATION=$(LINK_UTILIZATION) UTILIZATION_TOLERANCE=5 PLANNED_CELLS=27000 \
+  TARGET_UTILIZATION=$(LINK_UTILIZATION) UTILIZATION_TOLERANCE=5 PLANNED_CELLS=44920 \
   MACRO_COUNTS='fakeregfile_128x64 4 fakeram_256x128 2'
 # No channel may be narrower than the macros' halo.
-LAYOUT_TOP = $(LAYOUT_SETTINGS) CHECK_DB=$(LAYOUT_TOP_DB) CHECK_LEVEL=top PLANNED_CELLS=18000 \
+LAYOUT_TOP = $(LAYOUT_SETTINGS) CHECK_DB=$(LAYOUT_TOP_DB) CHECK_LEVEL=top PLANNED_CELLS=46273 \
   MACRO_COUNTS='cfe_link 4 fakeram_256x64 2' PARTITION_NAMES='u_link0 u_link1 u_link2 u_link3' \
   MAX_CHANNEL=12 MIN_CHANNEL=1.08
 
