@@ -499,11 +499,20 @@ then discards every response in its store and every response that arrives,
 one word a cycle, so ``rsp_ready`` stays up and no group pauses. The link
 keeps its count of outstanding credits across the restart and returns no
 credit until it is up and holds host tokens, so the top's count and the
-link's agree. A response that arrives after the link is up again is sent;
-it can belong to a request dispatched before the restart, which the host no
-longer expects. The engine groups take ``rst_core_n`` with the block and drop
+link's agree. A response that arrives after the link is up again is sent.
+It can belong to a request dispatched before the restart, which the host no
+longer expects and drops by its tag. The engine groups take ``rst_core_n`` with the block and drop
 partial requests and every granted or partial response, because the top's
 grants and credits restart from zero.
+
+The response changes cost little area. At the top the length registers, the
+beat counts and the link-ready pins add 96 flops, and synthesis gives 47,581
+cells and 12,584 flops against 47,063 and 12,488 before. In the partition the
+start rule, the discard path and the IRTRY pairing add about 200 cells and
+21 flops at depth 4, and depth 2 instead of 4 removes about 2,460 cells and
+520 flops, so the partition synthesizes to 39,524 cells and 9,293 flops
+against 41,790 and 9,789 before. Both figures use the same synthesis at the
+slow corner, and the top reads the partition's earlier timing view.
 
 Table-update bus
 ----------------
