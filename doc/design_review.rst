@@ -256,12 +256,17 @@ Findings
        host tokens, so the top's count and the link's agree (specification,
        Responses). A response arriving after the link is up is sent, and
        the host drops it by its tag.
-     - Not yet written or run. Planned: ``+test=resets`` in the read run
-       with an Init restart of one host while beats stream, and
-       ``cfg_enable`` low for 2,000 cycles. The other links must keep 1.0
-       flit a cycle and the credit counts must agree once the link is up.
-       The bench host must first learn to drop responses for requests sent
-       before its restart.
+     - ``+test=read``, after the rate window: the host of link 1 restarts
+       with Init while beats stream to it and holds InitAck back for 1,000
+       cycles. The other links keep 1.158 to 1.169 flits a cycle, no group
+       beat waits 500 cycles, and after link 1 is up its host drops the 485
+       responses to requests from before the restart and the run drains
+       with every token back (passed). With the discard removed from a copy
+       of ``tx_frame`` a group beat waits 500 cycles and the run fails. The
+       ``cfg_enable`` case is not run: a response in progress when
+       ``cfg_enable`` falls finishes with RRP 0, because the receiver clears
+       its last good FRP at once, and the host rejects it. That is older
+       than this change and open.
    * - D6
      - A credited response keeps its tokens and rows until it starts, so
        the TRET rule's "lacks host tokens or free rows" never applies. The

@@ -59,6 +59,7 @@ module cfe_engine_group #(
   bit          offered;        // a beat is on the port and not yet taken
   bit          in_response;    // the next beat is not the first of its response
   bit          ready_was;      // rsp_ready in the previous cycle
+  int          held_for;       // cycles the offered beat has waited
   longint      last_grant[4];
 
   function automatic void clear_state();
@@ -75,6 +76,7 @@ module cfe_engine_group #(
     offered = 0;
     in_response = 0;
     ready_was = 0;
+    held_for = 0;
   endfunction
 
   function automatic void check_packet();
@@ -188,6 +190,10 @@ module cfe_engine_group #(
     rsp_hdr = beat == 0 ? r.hdr : 64'h0;
     rsp_data = r.payload[128*beat +: 128];
     offered = rsp_ready !== 1'b1;
+    // A link that is down discards its responses, so a beat never waits long.
+    held_for = offered ? held_for + 1 : 0;
+    if (held_for == 500)
+      fail($sformatf("group %0d: a beat for link %0d waited 500 cycles", GROUP, r.link));
     if (rsp_ready === 1'b1) begin
       if (beat == last) begin
         void'(granted.pop_front());

@@ -284,6 +284,7 @@ module cfe_host_link #(
     st_retry_runs[LINK] = 0;
     st_retry_pairs[LINK] = 0;
     st_dup_dropped[LINK] = 0;
+    st_stale[LINK] = 0;
     st_replays_seen[LINK] = 0;
     st_last_packet[LINK] = 0;
   endfunction
@@ -387,7 +388,8 @@ module cfe_host_link #(
     st_rsp_flits[LINK] += n;
     st_responses[LINK]++;
     if (!tag_busy[tag]) begin
-      fail($sformatf("link %0d: response %h for no request", LINK, hdr));
+      if (host_stale_ok[LINK]) st_stale[LINK]++;
+      else fail($sformatf("link %0d: response %h for no request", LINK, hdr));
       return;
     end
     if (hdr !== response_header(tag_hdr[tag], tag_err[tag])) begin

@@ -62,6 +62,7 @@ package cfe_scoreboard;
   bit  host_irtry_rrp[4];        // IRTRY flits carry the true RRP while RRP is held
   bit  host_starve[4];           // return no tokens to the link
   bit  host_spoof_irtry[4];      // the next 9-flit request carries an IRTRY image in flit 2
+  bit  host_stale_ok[4];         // drop responses for tags given up in a restart
   bit  host_withhold[4];         // return tokens to the link in bursts
   int  host_corrupt_tx[4];       // corrupt the tail of the next request
   int  host_corrupt_rx[4];       // corrupt the next sequenced tail from the link
@@ -116,6 +117,7 @@ package cfe_scoreboard;
   int     st_retry_gap[4];       // cycles between the last two StartRetry runs of the link
   int     st_retry_pairs[4];     // StartRetry pairs from the link acted on
   int     st_dup_dropped[4];     // replayed packets dropped as duplicates
+  int     st_stale[4];           // responses for tags given up in a restart
   longint st_wait_tokens[4];     // requests held back for tokens
   longint st_wait_tags[4];       // held back for tags, the window or retry slots
 
@@ -141,6 +143,7 @@ package cfe_scoreboard;
       host_irtry_rrp[l] = 0;
       host_starve[l] = 0;
       host_spoof_irtry[l] = 0;
+      host_stale_ok[l] = 0;
       host_withhold[l] = 0;
       host_corrupt_tx[l] = 0;
       host_corrupt_rx[l] = 0;

@@ -604,8 +604,36 @@ module cfe_tb;
     measure("read", '{0, 1, 2, 3}, 600, 3000, rx, tx);
     $display("FIGURE tx_flits_per_cycle %0.3f", tx);
     if (tx < 1.0) fail($sformatf("read: lowest link sends %0.3f flits a cycle, below 1.0", tx));
+    link_down_under_reads();
     drain();
     end_checks();
+  endtask
+
+  // Review case D5: the host of link 1 restarts while responses stream to it,
+  // and holds InitAck back for 1,000 cycles. Its requests have all reached the
+  // groups, so only responses are in flight. The other links must keep their
+  // rate, and after link 1 is up again the responses for requests from before
+  // the restart reach its host, which drops them.
+  task automatic link_down_under_reads();
+    real rx, tx;
+    int restarts[4];
+    host_traffic[1] = 0;
+    cycles(100);
+    for (int l = 0; l < 4; l++) restarts[l] = l == 1 ? st_restarts[l] : st_restarts[l] - 1;
+    host_restart_ok[1] = 1;
+    host_stale_ok[1] = 1;
+    host_ack_delay[1] = 1000;
+    host_restart[1] = 1;
+    measure("read, link 1 down", '{0, 2, 3}, 20, 1000, rx, tx);
+    if (tx < 1.0) fail($sformatf("read: %0.3f flits a cycle on the other links while link 1 is down", tx));
+    wait_restarted(restarts);
+    wait_until_up();
+    host_ack_delay[1] = 0;
+    for (int l = 0; l < 4; l++) host_traffic[l] = 0;
+    drain();
+    $display("link 1: %0d responses from before its restart dropped by the host", st_stale[1]);
+    host_restart_ok[1] = 0;
+    host_stale_ok[1] = 0;
   endtask
 
   task automatic test_retry();

@@ -75,6 +75,8 @@ module tx_frame (
   logic       pret_pending;
   logic [3:0] pret_age;
   logic [2:0] drop_left;       // words of a discarded response still to reserve
+  logic       restart_due;     // a restart waits for the packet in progress
+  logic       restart_now;
 
   // CHOICE
   logic [2:0] head_rows;
@@ -165,7 +167,12 @@ module tx_frame (
 
   // POINTERS AND SEQ
   // Both change in the cycle a packet is chosen and reach its tail in the
-  // staging cycle that follows.
+  // staging cycle that follows. A restart clears them only once no packet
+  // word that still needs them is chosen, so that the packet in progress
+  // finishes with its own SEQ and FRP.
+  assign restart_now = (link_restart || restart_due) && (words_left == 3'd0) &&
+                       (kind != SLOT_RESP) && (kind != SLOT_TRET);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       words_left   <= '0;
@@ -177,7 +184,9 @@ module tx_frame (
       pret_pending <= 1'b0;
       pret_age     <= '0;
       drop_left    <= '0;
+      restart_due  <= 1'b0;
     end else begin
+      restart_due <= (link_restart || restart_due) && !restart_now;
       if (resp_drop) begin
         drop_left <= head_rows - 3'd1;
       end else if (dropping) begin
@@ -193,7 +202,7 @@ module tx_frame (
       end else if (replay_step) begin
         replay_more <= !look_last;
       end
-      if (link_restart) begin
+      if (restart_now) begin
         wr_row <= '0;
         wr_ptr <= '0;
         seq    <= 3'd7;
