@@ -1361,6 +1361,8 @@ module cfe_tb;
     $display("table-update bus checked for %0d cycles", u_tu.checked);
   endtask
 
+  `include "cfe_corner_cases.svh"
+
   // MAIN
   initial begin
     rst_core_n = 0;
@@ -1384,7 +1386,7 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
-      default:    fail($sformatf("unknown test %s", test));
+      default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);
     finish_run();

@@ -1,0 +1,24 @@
+  // HEADER STORE RATES
+  // One link with every group ready reaches 2 flits a cycle on each stream of
+  // multi-flit requests, which it can only do with the header store in use.
+  task automatic store_rates();
+    real rx, tx;
+    int kinds[5] = '{K_WR32, K_SRCH32, K_WR64, K_SRCH64, K_WR128};
+    string names[5] = '{"WR32", "SRCH32", "WR64", "SRCH64", "WR128"};
+    profiles_random(0, 4);
+    own_profiles(0, 0, 4);
+    foreach (kinds[k]) begin
+      traffic_one(0, kinds[k]);
+      measure(names[k], '{0}, 200, 400, rx, tx);
+      if (rx < 1.95) fail($sformatf("link 0: %s stream at %0.3f flits a cycle, 2.0 expected", names[k], rx));
+      drain();
+    end
+    end_checks();
+  endtask
+
+  task automatic corner_case(string name);
+    case (name)
+      "store_rates":  store_rates();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
