@@ -1,3 +1,20 @@
+  // INIT POINTERS
+  // The link sends Init only while it is down, and no packet moves its last
+  // good FRP from the value a reset or restart gave it until it is up again.
+  always @(posedge clk_core) begin
+    #(2 * DRIVE_DELAY);
+    if (judging && core_reset_since < 0) begin
+      for (int l = 0; l < 4; l++) begin
+        logic [127:0] f;
+        f = phy_tx[l][127:0];
+        if (f[5:0] == CMD_IRTRY && f[TAIL_FLG_LSB + FLG_INIT] &&
+            (f[TAIL_FRP_LSB +: 8] != 0 || f[TAIL_RRP_LSB +: 8] != 0))
+          fail($sformatf("link %0d: Init flit with FRP %0d and RRP %0d", l, f[TAIL_FRP_LSB +: 8],
+                         f[TAIL_RRP_LSB +: 8]));
+      end
+    end
+  end
+
   // HEADER STORE RATES
   // One link with every group ready reaches 2 flits a cycle on each stream of
   // multi-flit requests, which it can only do with the header store in use.
