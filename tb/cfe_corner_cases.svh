@@ -33,9 +33,33 @@
     end_checks();
   endtask
 
+  // SHORT CLEARERRORABORT RUNS
+  // The hosts answer each StartRetry with two ClearErrorAbort flits and then
+  // replay at once. In the first round both flits share a word, in the second
+  // they straddle two.
+  task automatic clear_pairs();
+    for (int position = 0; position < 2; position++) begin
+      for (int l = 0; l < 4; l++) begin
+        host_clear_pair[l] = 1;
+        host_clear_position[l] = position;
+        traffic(l, '{K_RD32, K_WR32, K_WR64});
+      end
+      for (int round = 0; round < 3; round++) begin
+        cycles(150);
+        for (int l = 0; l < 4; l++) host_corrupt_tx[l] = 1;
+      end
+      cycles(150);
+      drain();
+    end
+    for (int l = 0; l < 4; l++)
+      if (st_injected_tx[l] != 6) fail($sformatf("link %0d: %0d of 6 requests corrupted", l, st_injected_tx[l]));
+    end_checks();
+  endtask
+
   task automatic corner_case(string name);
     case (name)
       "store_rates":  store_rates();
+      "clear_pairs":  clear_pairs();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

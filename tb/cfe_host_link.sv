@@ -760,7 +760,15 @@ module cfe_host_link #(
       return 1;
     end
     if (clear_run_due) begin
-      for (int i = 0; i < 4; i++) push_packet(irtry_flit(4'b0010, 8'd0), 1, 0, 0);
+      if (host_clear_pair[LINK]) begin
+        if (tx_flit.size() % 2 != host_clear_position[LINK]) begin
+          tx_flit.push_back('0);
+          tx_mark.push_back(0);
+        end
+        for (int i = 0; i < 2; i++) push_packet(irtry_flit(4'b0010, 8'd0), 1, 0, 0);
+      end else begin
+        for (int i = 0; i < 4; i++) push_packet(irtry_flit(4'b0010, 8'd0), 1, 0, 0);
+      end
       clear_run_due = 0;
       replay_slot = clear_pointer;
       if (clear_forced) begin

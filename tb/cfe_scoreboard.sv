@@ -86,6 +86,8 @@ package cfe_scoreboard;
   int  host_corrupt_lng[4];      // LNG sent in the header of the next request (0: its own)
   bit  host_lng_sealed[4];       // and sent as a whole packet of that length with a good CRC
   int  host_expect_pointer[4];   // FRP that the next StartRetry pair must name (-1: any)
+  bit  host_clear_pair[4];       // answer StartRetry with two ClearErrorAbort flits in place of four
+  int  host_clear_position[4];   // flit position of the first of those two
 
   // HOST FIGURES
   bit     st_up[4];
@@ -162,6 +164,8 @@ package cfe_scoreboard;
       host_corrupt_lng[l] = 0;
       host_lng_sealed[l] = 0;
       host_expect_pointer[l] = -1;
+      host_clear_pair[l] = 0;
+      host_clear_position[l] = 0;
       directed[l].delete();
       eg_ready_mode[l] = 0;
       eg_ready_pct[l] = 100;
