@@ -56,10 +56,68 @@
     end_checks();
   endtask
 
+  // PRET WAIT
+  // With every group stalled, one write leaves the link nothing to send but
+  // a PRET, which waits 8 cycles after the write's tail has moved RRP. Its
+  // delay is judged against the link's answer to a bad tail, which takes the
+  // same path without the wait, less one cycle for the difference of the two
+  // paths.
+  task automatic pret_wait();
+    directed_t d;
+    longint tail_cycle[4];
+    longint pret_cycle[4];
+    longint start;
+    bit waiting;
+    d.cmd = CMD_WR32;
+    d.lng = 0;
+    d.adrs = 34'h5000;
+    d.prf = 0;
+    for (int l = 0; l < 4; l++) begin
+      host_corrupt_tx[l] = 1;
+      host_measure[l] = 1;
+      directed[l].push_back(d);
+    end
+    for (int round = 0; round < 3; round++) begin
+      drain();
+      for (int g = 0; g < 4; g++) eg_ready_mode[g] = 3;
+      for (int l = 0; l < 4; l++) begin
+        tail_cycle[l] = -1;
+        pret_cycle[l] = -1;
+        host_quiet[l] = 1;
+        directed[l].push_back(d);
+      end
+      start = cycle;
+      waiting = 1;
+      while (waiting && cycle - start < 200) begin
+        @(posedge clk_core);
+        #(2 * DRIVE_DELAY);
+        waiting = 0;
+        for (int l = 0; l < 4; l++) begin
+          if (pret_cycle[l] < 0 && phy_rx[l] != '0) tail_cycle[l] = cycle;
+          if (pret_cycle[l] < 0 && tail_cycle[l] >= 0 && phy_tx[l][5:0] == CMD_PRET && phy_tx[l][127:0] != '0)
+            pret_cycle[l] = cycle;
+          if (pret_cycle[l] < 0) waiting = 1;
+        end
+      end
+      for (int l = 0; l < 4; l++) begin
+        $display("link %0d: PRET %0d cycles after the tail word", l, pret_cycle[l] - tail_cycle[l]);
+        if (pret_cycle[l] < 0) fail($sformatf("link %0d: no PRET after a write to a stalled group", l));
+        else if (pret_cycle[l] - tail_cycle[l] < st_latency_max[l] + 7)
+          fail($sformatf("link %0d: PRET %0d cycles after the tail word, a bad tail answered after %0d", l,
+                         pret_cycle[l] - tail_cycle[l], st_latency_max[l]));
+        host_quiet[l] = 0;
+      end
+      for (int g = 0; g < 4; g++) eg_ready_mode[g] = 0;
+    end
+    drain();
+    end_checks();
+  endtask
+
   task automatic corner_case(string name);
     case (name)
       "store_rates":  store_rates();
       "clear_pairs":  clear_pairs();
+      "pret_wait":    pret_wait();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
