@@ -113,11 +113,39 @@
     end_checks();
   endtask
 
+  // STARTRETRY UNDER LOAD
+  // Corrupted link packets while 9-flit responses stream put the hosts in
+  // error abort. The hosts wait 0 to 5 cycles before their StartRetry run, so
+  // its pair reaches the link at different points of a response. The link
+  // finishes that response and then sends its ClearErrorAbort run, well
+  // inside the 64 cycles after which a host repeats its StartRetry run.
+  task automatic retry_loaded();
+    for (int l = 0; l < 4; l++) traffic(l, '{K_RD128});
+    for (int round = 0; round < 6; round++) begin
+      cycles(200);
+      for (int l = 0; l < 4; l++) begin
+        host_retry_delay[l] = round;
+        host_corrupt_rx[l] = 1;
+      end
+    end
+    cycles(200);
+    for (int l = 0; l < 4; l++) host_retry_delay[l] = 0;
+    drain();
+    for (int l = 0; l < 4; l++) begin
+      $display("link %0d: %0d StartRetry runs for %0d corrupted packets", l, st_retry_runs[l], st_injected_rx[l]);
+      if (st_retry_runs[l] != st_injected_rx[l])
+        fail($sformatf("link %0d: %0d StartRetry runs for %0d corrupted packets", l, st_retry_runs[l],
+                       st_injected_rx[l]));
+    end
+    end_checks();
+  endtask
+
   task automatic corner_case(string name);
     case (name)
       "store_rates":  store_rates();
       "clear_pairs":  clear_pairs();
       "pret_wait":    pret_wait();
+      "retry_loaded": retry_loaded();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
