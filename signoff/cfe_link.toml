@@ -115,4 +115,4 @@ files = [
   "tb/cfe_tb.sv",
   "tb/cfe_tu_checker.sv",
 ]
-plusargs = ["+test=store_rates", "+test=clear_pairs", "+test=pret_wait", "+test=retry_loaded"]
+plusargs = ["+test=store_rates", "+test=clear_pairs", "+test=pret_wait", "+test=retry_loaded", "+test=held_rows"]

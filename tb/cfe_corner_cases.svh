@@ -140,12 +140,42 @@
     end_checks();
   endtask
 
+  // TOKENS WITH FEW FREE ROWS
+  // The host acknowledges nothing, so the retry buffer fills to a few free
+  // rows. Ten more writes are then taken while the groups hold their
+  // responses back. The tokens they free must come back in a TRET, for which
+  // a row is still free beside the one promised to the response credit.
+  task automatic held_rows();
+    longint start;
+    int free_rows;
+    host_hold_rrp[0] = 1;
+    host_limit[0] = 235;
+    traffic(0, '{K_WR32});
+    start = cycle;
+    while (st_responses[0] < 235 && cycle - start < 4000) cycles(10);
+    cycles(100);
+    free_rows = 255 - st_rows_held[0];
+    if (st_responses[0] < 235) fail($sformatf("link 0: %0d of 235 responses", st_responses[0]));
+    if (free_rows < 6 || free_rows > 20) fail($sformatf("link 0: %0d rows free after the fill, 6 to 20 wanted", free_rows));
+    for (int g = 0; g < 4; g++) eg_stall_pct[g] = 100;
+    host_limit[0] = 245;
+    cycles(200);
+    $display("link 0: %0d rows free before the last writes, host holds %0d tokens", free_rows, st_tokens[0]);
+    if (st_tokens[0] != HOST_GRANT)
+      fail($sformatf("link 0: %0d tokens owed with %0d rows free", HOST_GRANT - st_tokens[0], free_rows));
+    for (int g = 0; g < 4; g++) eg_stall_pct[g] = 0;
+    host_hold_rrp[0] = 0;
+    drain();
+    end_checks();
+  endtask
+
   task automatic corner_case(string name);
     case (name)
       "store_rates":  store_rates();
       "clear_pairs":  clear_pairs();
       "pret_wait":    pret_wait();
       "retry_loaded": retry_loaded();
+      "held_rows":    held_rows();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
