@@ -489,3 +489,92 @@ and keeps hold repair at their inputs small. The partitions' insertion delay
 divider flop is clocked from the root net, with the generated clock defined
 on the test mux's output; the paths between the two clocks are timed as
 synchronous.
+
+Power
+~~~~~
+
+The partition draws 70.6 mW at TT on the bench's workload run (activity of
+``u_link0`` over 6.5 us, mode ``func``, 1.02 GHz), from the sign-off power
+run of the routed layout:
+
+==================================== ======= =======
+part                                 mW      share
+==================================== ======= =======
+macros (four regfiles, two banks)    46.4    65.7%
+flops (9,789)                        13.5    19.1%
+combinational cells                  6.1     8.6%
+clock tree (197 buffers)             4.6     6.6%
+total                                70.6
+==================================== ======= =======
+
+Of the macros' figure, 28.4 mW comes from the fake macros' Liberty and
+18.0 mW is the per-macro figure of the limits (2.5 mW a regfile, 4 mW a retry
+bank). No clock gate reaches it. A flop whose data never changes still draws
+1.13 uW from its clock pin, so most of the flop power is clock power, and the
+wide registers that load only now and then are the ones to gate. The flop
+power by register group:
+
+=============================================== ====== =====
+registers                                       flops  mW
+=============================================== ====== =====
+dispatch output skid (``dsp_out.skid``)         1,332  1.65
+queue start maps (``rx_queue.starts``)          1,024  1.26
+response word store (``resp_skid.word_q``)      1,024  1.25
+transmit staging (``tx_frame``)                 768    1.11
+buffer lane registers (``rx_buffer``)           576    1.05
+receive framing stages (``rx_frame``)           512    1.03
+queue size maps (``rx_queue.size``, ``single``) 768    0.91
+transmit CRC and output (``tx_crc``)            586    0.87
+header store (``rx_hdrpool``)                   584    0.68
+dispatch output register (``dsp_out.out_beat``) 333    0.57
+response input registers (``resp_skid.in_*``)   388    0.49
+retry read registers and end flags              512    0.65
+receive CRC (``rx_crc``)                        162    0.33
+response packing (``resp_skid.acc``)            192    0.27
+control, pointers and counters                  1,028  1.38
+=============================================== ====== =====
+
+We gate six groups, each through ``cfe_clock_gate``, one gate per entry or per
+block of 32 slots. Each enable is high in every cycle in which a register of
+its group loads, and the registers keep their own load conditions, so a gate
+held open changes nothing. The duty is the share of cycles with the enable
+high on the workload run. The saving is (1 - duty) x flops x 1.43 uW less 2 uW
+a gate. The 1.43 uW are 1.13 uW at the flop's clock pin and 0.30 uW for its
+share of the leaf net, and the 2 uW are the gate's own power and the load of
+its clock pin on the tree.
+
+========================= ================================================ ===== ===== ===== ===== =====
+registers                 enable                                           gates flops duty  mW    share
+========================= ================================================ ===== ===== ===== ===== =====
+``dsp_out.skid[i]``       ``beat_valid && skid_wr == i``                   4     1,332 0.12  1.67  2.4%
+``rx_queue.starts[g]``    a commit to group g, or a retire from it         4     1,024 0.12  1.29  1.8%
+``resp_skid.word_q[i]``   ``push && wp == i``                              4     1,024 0.08  1.34  1.9%
+``rx_queue.size, single`` a commit whose start lies in block b of 32 slots 8     768   0.03  1.05  1.5%
+``rx_hdrpool`` entry e    ``write_en && free_idx == e``                    8     584   0.02  0.80  1.1%
+``retry_buffer.row_last`` ``flag_we && flag_row[7:5] == b``                8     256   0.05  0.33  0.5%
+total                                                                      36    4,988       6.47  9.2%
+========================= ================================================ ===== ===== ===== ===== =====
+
+With the links idle every gate is closed and the saving is about 7.1 mW. The
+other groups stay on the free clock:
+
+- The framing, staging, CRC, buffer lane and retry read registers load every
+  cycle.
+- The response input registers (0.46 mW to gain) are the port registers of
+  ``rsp_*``, and their enable comes from ``rsp_valid``. A gate would put the
+  port on its enable path ahead of the tree and move their clock away from
+  the mean arrival that the port budgets count from.
+- The dispatch output register loads in 77% of cycles (0.11 mW) and its
+  enable comes from ``dsp_ready``. The response packing register loads in a
+  third of cycles, with two halves on different enables (0.18 mW).
+
+Each gate drives a subtree of 32 to 333 flops, which the tree builder balances
+only coarsely against the free branches. We expect more skew and more hold
+buffers on paths between gated and free registers, against a present margin of
++41.5 ps for setup at SS and +11.8 ps for hold at FF. A gate's clock arrives
+ahead of its registers by the subtree's delay, so each enable must settle that
+much earlier than a data input. All six enables come from registers, the
+header store's through the most logic (the word decode), and none from a port.
+In ``capture`` and ``shift`` ``test_mode`` opens every gate on its test pin.
+The saving is 26 mW over the four partitions, 9% of their 282 mW, which lowers
+the top's IR drop but does not bring its 6.1% to the 2% limit.
