@@ -286,33 +286,139 @@ Mutants
 ~~~~~~~
 
 The sign-off mutant check draws 30 mutants over all modules (26 must be
-caught) and 20 more in control logic (14 must be caught). The draw follows
-the RTL, so the one after the RTL change differs in a few mutants from the
-one before. It was last run with this bench at both levels, each as its own
-run:
+caught) and 20 more in control logic (14 must be caught). The draw comes from
+each expression's own text, so it moves little when other code changes. The
+bench already has the twelve runs that a design's bench may hold, so the
+cases written for survivors run as an extra bench of both levels
+(``[[extra_bench]]`` in both sign-off configurations). ``cfe_tb.sv`` hands
+every test name that it does not know to ``tb/cfe_corner_cases.svh``. An
+extra bench does not count at a release, and the tables below give the
+design's own bench alone as well. One check in that file, on Init flits,
+judges every run of both benches.
 
-- ``signoff run signoff/cfe_top.toml --only mutants --out build/bench_sig/mut_top -j 4``
-  (21 minutes)
-- ``signoff run signoff/cfe_link.toml --only mutants --out build/bench_sig/mut_link -j 4``
-  (7.5 minutes)
+============== =========================================================
+run            what it drives and checks
+============== =========================================================
+store_rates    one link, each multi-flit request stream, at least 1.95
+               flits a cycle over 400 cycles (2.0 in the specification)
+clear_pairs    hosts answer StartRetry with two ClearErrorAbort flits,
+               first in one word and then across two, and replay at once
+pret_wait      one write to stalled groups, whose PRET must leave at least
+               7 cycles later than the link's answer to a bad tail
+retry_loaded   host StartRetry pairs that arrive inside 9-flit responses,
+               one host StartRetry run for each corrupted link packet
+held_rows      8 retry rows free, ten writes whose responses the groups
+               hold back, their tokens back by TRET within 200 cycles
+(every run)    Init flits carry FRP and RRP 0
+============== =========================================================
 
-============ ======== =============== ============
-level        draw     earlier bench   this bench
-============ ======== =============== ============
-cfe_top      all      28 of 30        28 of 30
-cfe_top      control  18 of 20        18 of 20
-cfe_link     all      27 of 30        27 of 30
-cfe_link     control  14 of 20        14 of 20
-============ ======== =============== ============
+The five runs take under 2 s together in Verilator, against 9 s for the
+twelve runs of the design's bench. Both levels were run with
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
+--out build/signoff-LEVEL -j 2``, before the new cases and after them:
 
-The earlier column for ``cfe_top`` is the run made after the RTL change
-with the bench before this revision, and for ``cfe_link`` the last whole
-run of the partition. Both levels pass. The survivors are the same as
-before, because every one of them that was examined is out of reach of
-any check of the specification's rules (below).
+======== ======== ======== ======== ===================
+level    draw     before   after    own bench alone
+======== ======== ======== ======== ===================
+cfe_link all      27 of 30 30 of 30 28 of 30
+cfe_link control  14 of 20 19 of 20 14 of 20
+cfe_top  all      28 of 30 28 of 30 28 of 30
+cfe_top  control  18 of 20 18 of 20 18 of 20
+======== ======== ======== ======== ===================
 
-The survivors of older runs that the bench before this revision catches, and
-the check that catches each:
+In the top's last run the proof that tries survivors for equivalence was
+killed during constant folding (exit -9), so its four survivors were not
+tried. In the run before they were tried, and none was proved equivalent.
+
+Each survivor of the runs before the new cases and its outcome follow. The
+copies named there are hand-made copies of the RTL with the mutation, built
+outside the repository and run in the simulator. Where a survivor lies in a
+module that the dispatch or response redesign rewrites, the outcome must be
+checked again on the new RTL.
+
+================================================ ================= ==============
+mutant                                           outcome           after the
+                                                                   redesign
+================================================ ================= ==============
+``ack_tracker`` ``tret_rows`` bit 5 inverted     held_rows         check again
+``rx_check`` ``last_frp`` set to 0x40 on a       Init check,       stays
+restart                                          resets run
+``rx_check`` ``link_up`` inverted in ``exit1``   clear_pairs       stays
+``rx_check`` ``bad_any`` inverted in ``run``     clear_pairs       stays
+``rx_check`` ``pool_write`` condition inverted   store_rates       stays
+``rx_hdrpool`` ``free_any`` never set            store_rates       check again
+``tx_frame`` ``pret_age`` starts at 8            pret_wait         check again
+``link_ctrl`` ``run_first`` stuck at 1           retry_loaded      check again
+``rx_queue`` ``starts``, retire in any group     reason (below)    check again
+(partition, and link 1 at the top)
+``tx_frame`` ``st_null`` reset value (links 2    reason (below)    check again
+and 3 at the top)
+``ack_tracker`` ``held != 0`` always true (link  reason (below)    check again
+0 at the top)
+``dsp_match`` ``link_busy`` (not drawn)          reason (below)    check again
+================================================ ================= ==============
+
+What each copy showed:
+
+- ``tret_rows`` bit 5: a TRET needs 32 more free rows, so with 9 rows free
+  30 tokens stay owed ("30 tokens owed with 9 rows free").
+- ``last_frp`` on a restart: the restarted link sends Init flits with FRP and
+  RRP 64, 41 errors in the resets run.
+- ``exit1`` and ``run``: a pair in one word (``exit1``) or across two words
+  (``run``) no longer ends error abort. The replay that follows is dropped,
+  every later StartRetry gets the same answer, and the drain fails with 158
+  and 175 dispatches missing.
+- ``pool_write`` and ``free_any``: no header is stored, every multi-flit
+  packet takes the extra header read and holds tokens back, and the streams
+  fall to 1.36 (WR32) to 1.66 (WR128) flits a cycle. In the sign-off run
+  held_rows failed first on both, because its fill of the retry buffer is
+  slower without the store and misses its 4,000 cycles.
+- ``pret_age``: the PRET leaves 10 cycles after the tail word, as early as the
+  StartRetry answer to a bad tail. The RTL takes 18.
+- ``run_first``: a StartRetry pair that arrives inside a response loses its
+  ClearErrorAbort run, and the host repeats its run after 64 cycles. The
+  hosts sent 10 StartRetry runs for 6 corrupted packets.
+
+The remaining survivors cannot be seen at any port. For each we built a copy
+with the mutation in every link and ran all seventeen runs on it. Every run
+passes, and a hash of every output of the four partitions, taken each cycle,
+equals the RTL's in every run. A probe on the RTL watched the condition that
+the mutant needs.
+
+- ``rx_queue`` ``starts`` (retire in any group). The mutant clears a retired
+  packet's start bit in every group, which differs only when two stored
+  packets start in the same buffer slot. The overflow rule keeps every stored
+  packet in place until it is reclaimed, so that cannot happen. The probe saw
+  no set start bit of another group at any of 56,268 retired slots,
+  the full-buffer case of the errors run among them.
+- ``tx_frame`` ``st_null`` reset value. The framer's NULL flag differs for
+  one cycle after each reset release. In that cycle the staged word is zero
+  and the RRP it would carry is the receiver's last good FRP, which the same
+  reset has cleared, so the PHY word is zero either way. Only a reset shorter
+  than the pipeline to the framer could show it, and the minimum reset length
+  rules that out.
+- ``ack_tracker`` ``held != 0`` always true. The guard acts only when a
+  response starts while no arrival is counted. The skid needs a cycle to pack
+  a first beat, so a response starts at the earliest one cycle after its
+  arrival is counted. The probe saw no response start with ``held`` at 0 in
+  55,776 starts.
+- ``dsp_match`` ``link_busy`` (not drawn in the last four runs, not rebuilt
+  here). It changes only when grants are made. An earlier copy lowered the
+  four-link workload figure from 1.435 to 1.156 flits a cycle and the
+  four-link search rate from about 1.55 to 1.26, while every run passed. The
+  specification gives a rate for one link only, which the copy keeps, and a
+  bench bound on the four-link figure would come from the RTL rather than the
+  specification. The sign-off goal for ``bench_rx_flits_per_cycle`` judges
+  that figure.
+
+Control logic of the partition now stands five above the bar with the extra
+bench and at the bar (14 of 20) with the design's own bench alone, which is
+what binds at a release. Four of the new cases catch survivors in modules
+that the redesigns rewrite, so their timing and thresholds are to be checked
+against the new RTL.
+
+The survivors of older runs that the bench catches, and the check that
+catches each:
 
 - ``link_ctrl`` ``peer_acked`` after a drop: resets run, "link 0 came up
   before it received InitAck", because the host holds InitAck back.
@@ -325,47 +431,6 @@ the check that catches each:
   cleared and its StartRetry names rows outside the host's.
 - ``rx_check`` ``p1_frpok`` (new with the FRP rule): errors run, second round
   of the repeated StartRetry case.
-
-The survivors of the run before this bench revision, and one earlier
-survivor that was not drawn again, are listed below with the reason that no
-check of the specification's rules can catch them. Hand-made copies of each
-were built and run in Verilator, and all twelve runs pass on each of them.
-A probe copy of the RTL (not part of the bench) watched the guarded
-conditions in all twelve runs.
-
-- ``tx_frame`` ``st_null`` reset value (links 2 and 3). The framer's NULL
-  flag differs for one cycle after each reset release. In that cycle the
-  probe saw a zero word marked first and last, and the RRP it would carry is
-  the receiver's last good FRP, which the same reset has cleared. The PHY
-  word is therefore zero either way. Only a reset shorter than the pipeline
-  to the framer could show it, and the minimum reset length rules that out.
-  We take it as equivalent.
-- ``ack_tracker`` ``held != 0``. The guard acts only when a response starts
-  while no arrival is counted. The skid needs a cycle to pack a first beat,
-  so a response starts at the earliest in the cycle in which its arrival is
-  counted, and the condition cannot arise. The probe never saw it.
-- ``rx_queue`` ``starts`` of link 1 (retire in any group). The mutant clears
-  a retired packet's start bit in every group, which differs only when two
-  stored packets start in the same buffer slot. The overflow rule keeps
-  every stored packet in place until it is reclaimed, so that cannot
-  happen. The new full-buffer case drives exactly this situation (a write
-  that would reach the oldest stored flit), and the probe never saw a second
-  start bit at a retired slot.
-- ``dsp_match`` ``link_busy`` (not drawn in the last two runs). It changes
-  only when grants are made. A hand-made copy lowers the four-link workload
-  figure from 1.435 to 1.156 flits a cycle and the four-link search rate
-  from about 1.55 to 1.26, while every run passes. The specification gives a
-  rate for one link only, which the copy keeps, and a bench bound on the
-  four-link figure would come from the RTL rather than the specification.
-  The sign-off goal for ``bench_rx_flits_per_cycle`` judges that figure.
-
-The partition's draw leaves nine survivors, the ``rx_queue`` one above among
-them. The other eight were not examined in this round: ``ack_tracker``
-``tret_rows``, ``rx_check`` ``last_frp`` on a link restart, ``exit1`` with
-``link_up`` inverted and ``run``, ``tx_frame`` ``pret_age``, the header
-store's ``pool_free_any`` and ``pool_write``, and ``link_ctrl``
-``run_first``. Control logic stands at exactly the bar there, so one more
-survivor in a later draw fails the partition.
 
 Faults and open points
 ~~~~~~~~~~~~~~~~~~~~~~
