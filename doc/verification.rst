@@ -413,8 +413,9 @@ the mutant needs.
   specification gives a rate for one link only, which the copy keeps, and a
   bench bound on the four-link figure would come from the RTL rather than the
   specification. The sign-off goal for ``bench_rx_flits_per_cycle`` judges
-  that figure. The redesigned matcher has no ``link_busy``, and the workload
-  run now fails below 1.98 flits a cycle on the lowest link.
+  that figure. The workload run now fails below 1.98 flits a cycle on the
+  lowest link. No copy of the redesigned matcher with this mutant has been
+  run, so whether that bound catches it is open.
 
 After the response redesign, hand-made copies of the ``st_null`` and
 ``held`` mutants were run on the redesigned RTL at skid depth 2. All twelve
