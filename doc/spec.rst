@@ -494,8 +494,9 @@ group, so a link that writes WR32 to one line is held to one write in three
 cycles (1.0 flit a cycle inbound) once the group's response backlog is full.
 
 While a link is down (after a restart or with ``cfg_enable`` low) it keeps
-taking beats at ``rsp_*``. The framer finishes the packet in progress and
-then discards every response in its store and every response that arrives,
+taking beats at ``rsp_*``. The framer finishes the packet in progress, with
+the SEQ and FRP it started with, and only then clears its pointers. It then
+discards every response in its store and every response that arrives,
 one word a cycle, so ``rsp_ready`` stays up and no group pauses. The link
 keeps its count of outstanding credits across the restart and returns no
 credit until it is up and holds host tokens, so the top's count and the
@@ -509,8 +510,8 @@ The response changes cost little area. At the top the length registers, the
 beat counts and the link-ready pins add 96 flops, and synthesis gives 47,581
 cells and 12,584 flops against 47,063 and 12,488 before. In the partition the
 start rule, the discard path and the IRTRY pairing add about 200 cells and
-21 flops at depth 4, and depth 2 instead of 4 removes about 2,460 cells and
-520 flops, so the partition synthesizes to 39,524 cells and 9,293 flops
+20 flops at depth 4, and depth 2 instead of 4 removes about 2,500 cells and
+520 flops, so the partition synthesizes to 39,473 cells and 9,294 flops
 against 41,790 and 9,789 before. Both figures use the same synthesis at the
 slow corner, and the top reads the partition's earlier timing view.
 

@@ -87,7 +87,11 @@ workload     four links at line rate, equal shares of WR32, WR64, WR128,      Re
              groups; 500 cycles of warm-up and a 5,000-cycle window;          Top dispatch
              prints ``rx_flits_per_cycle`` and ``issue_peak``
 read         four links of RD64 and RD128; prints ``tx_flits_per_cycle``      Responses
-             and fails when the lowest link sends less than 1.0 flit a cycle
+             and fails when the lowest link sends less than 1.0 flit a cycle;
+             then restarts the host of link 1 while responses stream to it
+             (the other links must keep 1.0, no group beat may wait 500
+             cycles, and the host drops the responses from before its
+             restart)
 retry        a bad tail on an idle link and a StartRetry run on an idle       Errors and
              link, three times each, timed; a corrupted tail each way in      retry; R1
              one cycle under load; a corrupted StartRetry idle and under
@@ -241,7 +245,8 @@ run          Verilator   four-state  remark
 ============ =========== =========== ============================================
 workload     pass        pass        ``rx_flits_per_cycle`` 1.435 (1.377 in the
                                      four-state simulator), ``issue_peak`` 4
-read         pass        pass        ``tx_flits_per_cycle`` 0.917 (0.883)
+read         pass        pass        ``tx_flits_per_cycle`` 1.165 (1.145) after
+                                     the response redesign, 0.917 (0.883) before
 retry        pass        pass        ``replay_start_cycles`` 10 (all 24 answers);
                                      runs repeat after 65, 33, 101 and 17 cycles
 errors       pass        pass        4 StartRetry pairs per link in each round
@@ -308,6 +313,14 @@ cfe_top      control  18 of 20        18 of 20
 cfe_link     all      27 of 30        27 of 30
 cfe_link     control  14 of 20        14 of 20
 ============ ======== =============== ============
+
+After the response redesign both levels were run again, each with
+``--only lock,design,bench,coverage,mutants -j 3``. The partition catches
+26 of 30 and 14 of 20, the top 28 of 30 and 18 of 20, so both pass, the
+partition again exactly at the bar in both draws. The top's first run after
+the redesign left one new survivor, the reset value of the skid's packed-beat
+count, which is read only after a first beat loads it. That reset was taken
+out, and the second run drew no mutant there.
 
 The earlier column for ``cfe_top`` is the run made after the RTL change
 with the bench before this revision, and for ``cfe_link`` the last whole
@@ -399,7 +412,12 @@ Faults and open points
   high through the joint reset. It passes on the present RTL.
 - The workload inbound rate is 1.435 flits a cycle against the goal of 1.98.
   The read run gave 0.917 outbound flits a cycle against 1.0 before the
-  response redesign, and gives 1.145 after it, at skid depths 2, 4 and 8.
+  response redesign, and gives 1.145 after it in the four-state simulator
+  at skid depths 2, 4 and 8 (1.165 in Verilator at depth 2).
+- A response in progress when ``cfg_enable`` falls finishes with RRP 0,
+  because the receiver clears its last good FRP in the cycle of the restart,
+  and a host that has not yet seen the restart rejects it. The read run
+  therefore restarts link 1 from its host, not through LINK_CTRL.
 
 Not covered
 ~~~~~~~~~~~
