@@ -215,22 +215,19 @@ module resp_skid #(
   // the stream may be short of that, so the packet then waits for one beat
   // more. done_pkts counts only packets that are complete and not started,
   // so an early start is kept apart.
-  // The count and length are read only while open_q is set, after a first
-  // beat has loaded them, so they need no reset.
-  always_ff @(posedge clk) begin
-    if (take_beat && h_first) begin
-      packed_beats <= 4'd1;
-      packed_lng   <= h_hdr[9:6];
-    end else if (take_beat) begin
-      packed_beats <= packed_beats + 4'd1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q       <= 1'b0;
       open_started <= 1'b0;
+      packed_beats <= '0;
+      packed_lng   <= '0;
     end else begin
+      if (take_beat && h_first) begin
+        packed_beats <= 4'd1;
+        packed_lng   <= h_hdr[9:6];
+      end else if (take_beat) begin
+        packed_beats <= packed_beats + 4'd1;
+      end
       if (take_beat && h_last) begin
         open_q       <= 1'b0;
         open_started <= 1'b0;
