@@ -16,6 +16,7 @@ Bench structure
 file                        contents
 =========================== ======================================================
 ``tb/cfe_tb.sv``            clock, resets, monitors, the twelve runs
+``tb/cfe_corner_cases.svh`` five corner cases and the Init flit check (included)
 ``tb/cfe_host_link.sv``     host end of one link (x4)
 ``tb/cfe_engine_group.sv``  engine group (x4)
 ``tb/cfe_axi_master.sv``    register port master on ``cfg_clk``
@@ -94,7 +95,8 @@ retry        a bad tail on an idle link and a StartRetry run on an idle       Er
              load; an unanswered StartRetry run repeated exactly
              RETRY_TIMEOUT plus one cycles later (64 as after reset and
              never written, then 32, 100, and 5 acting as 16); prints
-             ``replay_start_cycles``
+             ``replay_start_cycles``; then the pret_wait and
+             retry_loaded cases (below)
 errors       24 rounds of injected errors per link (inbound, outbound or      Tokens; R2;
              both) under full load, then idle with every token back and       protocol
              LINK_STATUS, RX_ERRORS, REPLAYS and COUNTER_CLEAR checked;       model cases
@@ -105,16 +107,16 @@ errors       24 rounds of injected errors per link (inbound, outbound or      To
              corrupted LNG at a full receive buffer (S2, below); an IRTRY
              acknowledging held rows outside and in error abort, an IRTRY
              image in a dropped payload that must not, and TRET while the
-             host returns no tokens
+             host returns no tokens; then the clear_pairs case (below)
 rrp          RRP held through 300 one-flit responses (never more than 255     Sequence
              rows), a retry request for every held row, a full                numbers and
-             acknowledgement, then retry requests that must replay nothing    retry
-                                                                              pointers; R5
+             acknowledgement, then retry requests that must replay nothing;   retry
+             then the held_rows case (below)                                  pointers; R5
 search       back-to-back 3- and 5-flit searches with one and with random     Profiles; R6
              profiles, on one link and on four; profiles rewritten under
              load; a profile rewritten between two searches naming it
 writes       one link, streams of each request length, sustained inbound      Receive path;
-             rate printed per length                                          R7
+             rate printed per length; then the store_rates case (below)       R7
 reads1       one-flit reads on one link and on four, rates printed            R8
 ready        full load with random and then bursty group ready, then groups   R9
              1 and 3 each stalled for 300 cycles while the others run
@@ -291,33 +293,46 @@ Mutants
 
 The sign-off mutant check draws 30 mutants over all modules (26 must be
 caught) and 20 more in control logic (14 must be caught). The draw comes from
-each expression's own text, so it moves little when other code changes. The
-bench already has the twelve runs that a design's bench may hold, so the
-cases written for survivors run as an extra bench of both levels
-(``[[extra_bench]]`` in both sign-off configurations). ``cfe_tb.sv`` hands
-every test name that it does not know to ``tb/cfe_corner_cases.svh``. An
-extra bench does not count at a release, and the tables below give the
-design's own bench alone as well. One check in that file, on Init flits,
-judges every run of both benches.
+each expression's own text, so it moves little when other code changes.
 
-============== =========================================================
-run            what it drives and checks
-============== =========================================================
-store_rates    one link, each multi-flit request stream, at least 1.95
-               flits a cycle over 400 cycles (2.0 in the specification)
-clear_pairs    hosts answer StartRetry with two ClearErrorAbort flits,
-               first in one word and then across two, and replay at once
-pret_wait      one write to stalled groups, whose PRET must leave at least
-               7 cycles later than the link's answer to a bad tail
-retry_loaded   host StartRetry pairs that arrive inside 9-flit responses,
-               one host StartRetry run for each corrupted link packet
-held_rows      8 retry rows free, ten writes whose responses the groups
-               hold back, their tokens back by TRET within 200 cycles
-(every run)    Init flits carry FRP and RRP 0
-============== =========================================================
+The cases written for survivors are kept in ``tb/cfe_corner_cases.svh``. Each
+one is the last phase of one of the twelve runs, so they count at a release
+as well. A case counts its injections, retry runs and responses from its own
+start, and pret_wait judges the PRET against its own bad tail, so each case
+makes the same checks as on its own. Every case can still be run alone with
+``+test=NAME``, since ``cfe_tb.sv`` hands every test name that it does not
+know to that file. The check on Init flits judges every run.
 
-The five runs take under 2 s together in Verilator, against 9 s for the
-twelve runs of the design's bench. Both levels were run with
+============== ======== ==================================================
+case           run      what it drives and checks
+============== ======== ==================================================
+store_rates    writes   one link, each multi-flit request stream, at least
+                        1.95 flits a cycle over 400 cycles (2.0 in the
+                        specification)
+clear_pairs    errors   hosts answer StartRetry with two ClearErrorAbort
+                        flits, first in one word and then across two, and
+                        replay at once
+pret_wait      retry    one write to stalled groups, whose PRET must leave
+                        at least 7 cycles later than the link's answer to
+                        a bad tail
+retry_loaded   retry    host StartRetry pairs that arrive inside 9-flit
+                        responses, one host StartRetry run for each
+                        corrupted link packet
+held_rows      rrp      a few retry rows free (19 with seed 1), ten writes
+                        whose responses the groups hold back, their tokens
+                        back by TRET within 200 cycles
+Init flits     every    Init flits carry FRP and RRP 0
+============== ======== ==================================================
+
+No case is placed in the workload or read run, so the windows behind
+``rx_flits_per_cycle`` and ``tx_flits_per_cycle`` are unchanged. The
+store_rates case labels its RATE lines ``store WR32`` and so on, to keep them
+apart from the writes run's own.
+
+Before they were folded into the twelve runs, the five cases ran as an extra
+bench of both levels, which the sign-off command ignores at a release. The
+five runs took under 2 s together in Verilator, against 9 s for the twelve
+runs of the design's bench. Both levels were run with
 ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
 --out build/signoff-LEVEL -j 2``, before the new cases and after them:
 
@@ -463,6 +478,10 @@ Faults and open points
   both orders ("register port ready 111 with rst_core_n 1 rst_cfg_n 0" two
   cycles running, and the same with the core held) and shows ``arready``
   high through the joint reset. It passes on the present RTL.
+- The errors run fails in the four-state simulator with seed 1 ("link 3:
+  more than 255 rows outstanding" at cycle 13,927, in the case of an IRTRY
+  acknowledging held rows in error abort). It fails the same way without the
+  folded cases and passes in Verilator. The cause is not known yet.
 - The workload inbound rate is 1.435 flits a cycle against the goal of 1.98.
   The read run gave 0.917 outbound flits a cycle against 1.0 before the
   response redesign, and gives 1.145 after it, at skid depths 2, 4 and 8.

@@ -82,37 +82,3 @@ reason = "plain flops become scan flops after the floorplan and the chains are s
 what = "unread_input"
 names = ["test_mode"]
 reason = "a test port of the partition's pin plan; the partition has no clock gate or test mux yet that reads it"
-
-# CORNER CASES
-# More runs of the same bench, which already has the twelve runs that a
-# design's bench may hold. cfe_tb.sv hands test names it does not know to
-# tb/cfe_corner_cases.svh.
-[[extra_bench]]
-top = "cfe_tb"
-files = [
-  "rtl/top/alloc4.sv",
-  "rtl/top/axi_regs.sv",
-  "rtl/top/beat_fifo.sv",
-  "rtl/top/cfe_ram_256x64.sv",
-  "rtl/top/cfe_top.sv",
-  "rtl/top/cfg_core.sv",
-  "rtl/top/clk_rst.sv",
-  "rtl/top/dsp_match.sv",
-  "rtl/top/order_fifo.sv",
-  "rtl/top/profile.sv",
-  "rtl/top/req_group_stage.sv",
-  "rtl/top/req_xbar.sv",
-  "rtl/top/rsp_group_stage.sv",
-  "rtl/top/rsp_link_stage.sv",
-  "rtl/top/rsp_match.sv",
-  "rtl/top/rsp_xbar.sv",
-  "rtl/top/tu_pipe.sv",
-  "model/cfe_ref_model.sv",
-  "tb/cfe_scoreboard.sv",
-  "tb/cfe_axi_master.sv",
-  "tb/cfe_engine_group.sv",
-  "tb/cfe_host_link.sv",
-  "tb/cfe_tb.sv",
-  "tb/cfe_tu_checker.sv",
-]
-plusargs = ["+test=store_rates", "+test=clear_pairs", "+test=pret_wait", "+test=retry_loaded", "+test=held_rows"]

@@ -65,20 +65,3 @@ reason = "in test the tester holds both resets, and the scan chains shift throug
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan chain segments that are clocked apart (a chain that crosses from clk_core's tree to the divided clock's flops)"
-
-# CORNER CASES
-# More runs of the same bench, which already has the twelve runs that a
-# design's bench may hold. cfe_tb.sv hands test names it does not know to
-# tb/cfe_corner_cases.svh.
-[[extra_bench]]
-top = "cfe_tb"
-files = [
-  "model/cfe_ref_model.sv",
-  "tb/cfe_scoreboard.sv",
-  "tb/cfe_axi_master.sv",
-  "tb/cfe_engine_group.sv",
-  "tb/cfe_host_link.sv",
-  "tb/cfe_tb.sv",
-  "tb/cfe_tu_checker.sv",
-]
-plusargs = ["+test=store_rates", "+test=clear_pairs", "+test=pret_wait", "+test=retry_loaded", "+test=held_rows"]

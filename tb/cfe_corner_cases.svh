@@ -18,10 +18,12 @@
   // HEADER STORE RATES
   // One link with every group ready reaches 2 flits a cycle on each stream of
   // multi-flit requests, which it can only do with the header store in use.
+  // The labels differ from the writes run's own so that its RATE lines stay
+  // apart.
   task automatic store_rates();
     real rx, tx;
     int kinds[5] = '{K_WR32, K_SRCH32, K_WR64, K_SRCH64, K_WR128};
-    string names[5] = '{"WR32", "SRCH32", "WR64", "SRCH64", "WR128"};
+    string names[5] = '{"store WR32", "store SRCH32", "store WR64", "store SRCH64", "store WR128"};
     profiles_random(0, 4);
     own_profiles(0, 0, 4);
     foreach (kinds[k]) begin
@@ -38,6 +40,8 @@
   // replay at once. In the first round both flits share a word, in the second
   // they straddle two.
   task automatic clear_pairs();
+    int injected[4];
+    for (int l = 0; l < 4; l++) injected[l] = st_injected_tx[l];
     for (int position = 0; position < 2; position++) begin
       for (int l = 0; l < 4; l++) begin
         host_clear_pair[l] = 1;
@@ -51,8 +55,12 @@
       cycles(150);
       drain();
     end
-    for (int l = 0; l < 4; l++)
-      if (st_injected_tx[l] != 6) fail($sformatf("link %0d: %0d of 6 requests corrupted", l, st_injected_tx[l]));
+    for (int l = 0; l < 4; l++) begin
+      injected[l] = st_injected_tx[l] - injected[l];
+      if (injected[l] != 6) fail($sformatf("link %0d: %0d of 6 requests corrupted", l, injected[l]));
+      host_clear_pair[l] = 0;
+      host_clear_position[l] = 0;
+    end
     end_checks();
   endtask
 
@@ -72,6 +80,9 @@
     d.lng = 0;
     d.adrs = 34'h5000;
     d.prf = 0;
+    // Cleared so that the bound comes from this phase's own bad tail and not
+    // from answers timed earlier in the run.
+    for (int l = 0; l < 4; l++) st_latency_max[l] = 0;
     for (int l = 0; l < 4; l++) begin
       host_corrupt_tx[l] = 1;
       host_measure[l] = 1;
@@ -120,7 +131,13 @@
   // finishes that response and then sends its ClearErrorAbort run, well
   // inside the 64 cycles after which a host repeats its StartRetry run.
   task automatic retry_loaded();
-    for (int l = 0; l < 4; l++) traffic(l, '{K_RD128});
+    int runs[4];
+    int injected[4];
+    for (int l = 0; l < 4; l++) begin
+      runs[l] = st_retry_runs[l];
+      injected[l] = st_injected_rx[l];
+      traffic(l, '{K_RD128});
+    end
     for (int round = 0; round < 6; round++) begin
       cycles(200);
       for (int l = 0; l < 4; l++) begin
@@ -132,10 +149,11 @@
     for (int l = 0; l < 4; l++) host_retry_delay[l] = 0;
     drain();
     for (int l = 0; l < 4; l++) begin
-      $display("link %0d: %0d StartRetry runs for %0d corrupted packets", l, st_retry_runs[l], st_injected_rx[l]);
-      if (st_retry_runs[l] != st_injected_rx[l])
-        fail($sformatf("link %0d: %0d StartRetry runs for %0d corrupted packets", l, st_retry_runs[l],
-                       st_injected_rx[l]));
+      runs[l] = st_retry_runs[l] - runs[l];
+      injected[l] = st_injected_rx[l] - injected[l];
+      $display("link %0d: %0d StartRetry runs for %0d corrupted packets", l, runs[l], injected[l]);
+      if (runs[l] != injected[l])
+        fail($sformatf("link %0d: %0d StartRetry runs for %0d corrupted packets", l, runs[l], injected[l]));
     end
     end_checks();
   endtask
@@ -147,18 +165,23 @@
   // a row is still free beside the one promised to the response credit.
   task automatic held_rows();
     longint start;
+    longint requests;
+    longint responses;
     int free_rows;
+    requests = st_requests[0];
+    responses = st_responses[0];
     host_hold_rrp[0] = 1;
-    host_limit[0] = 235;
+    host_limit[0] = int'(requests) + 235;
     traffic(0, '{K_WR32});
     start = cycle;
-    while (st_responses[0] < 235 && cycle - start < 4000) cycles(10);
+    while (st_responses[0] - responses < 235 && cycle - start < 4000) cycles(10);
     cycles(100);
     free_rows = 255 - st_rows_held[0];
-    if (st_responses[0] < 235) fail($sformatf("link 0: %0d of 235 responses", st_responses[0]));
+    if (st_responses[0] - responses < 235)
+      fail($sformatf("link 0: %0d of 235 responses", st_responses[0] - responses));
     if (free_rows < 6 || free_rows > 20) fail($sformatf("link 0: %0d rows free after the fill, 6 to 20 wanted", free_rows));
     for (int g = 0; g < 4; g++) eg_stall_pct[g] = 100;
-    host_limit[0] = 245;
+    host_limit[0] = int'(requests) + 245;
     cycles(200);
     $display("link 0: %0d rows free before the last writes, host holds %0d tokens", free_rows, st_tokens[0]);
     if (st_tokens[0] != HOST_GRANT)
@@ -166,6 +189,7 @@
     for (int g = 0; g < 4; g++) eg_stall_pct[g] = 0;
     host_hold_rrp[0] = 0;
     drain();
+    host_limit[0] = 0;
     end_checks();
   endtask
 

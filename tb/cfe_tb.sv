@@ -724,6 +724,9 @@ module cfe_tb;
       if (st_injected_tx[l] < 10 || st_injected_rx[l] < 4)
         fail($sformatf("link %0d: only %0d/%0d errors injected", l, st_injected_tx[l], st_injected_rx[l]));
     end_checks();
+
+    pret_wait();
+    retry_loaded();
   endtask
 
   task automatic test_errors();
@@ -769,6 +772,8 @@ module cfe_tb;
     irtry_in_payload();
     tret_while_starved();
     end_checks();
+
+    clear_pairs();
   endtask
 
   // Review case D7: in error abort a payload flit that passes as an IRTRY
@@ -1095,6 +1100,8 @@ module cfe_tb;
     cycles(100);
     drain();
     end_checks();
+
+    held_rows();
   endtask
 
   task automatic test_search();
@@ -1158,6 +1165,8 @@ module cfe_tb;
     drain();
     host_lines[0] = 0;
     end_checks();
+
+    store_rates();
   endtask
 
   task automatic test_reads1();
