@@ -349,6 +349,62 @@ In the top's last run the proof that tries survivors for equivalence was
 killed during constant folding (exit -9), so its four survivors were not
 tried. In the run before they were tried, and none was proved equivalent.
 
+With the cases folded into the twelve runs, both levels were run again with
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
+--out build/signoff-LEVEL -j 3``. No extra bench is left, so these scores are
+the ones that bind at a release.
+
+======== ======== ======== ==================================================
+level    draw     caught   survivors
+======== ======== ======== ==================================================
+cfe_link all      29 of 30 ``rx_queue`` ``found_size`` bit 2 stuck at 0 in
+                           the walk of group 2 (into ``size_take``)
+cfe_link control  19 of 20 ``rx_queue`` ``starts``, retire in any group
+cfe_top  all      28 of 30 ``tx_frame`` ``st_null`` reset value (link 3),
+                           ``ack_tracker`` ``held != 0`` (link 0)
+cfe_top  control  19 of 20 ``tx_frame`` ``st_null`` reset value (link 2)
+======== ======== ======== ==================================================
+
+The proofs tried every survivor at both levels and proved none equivalent.
+Every survivor that a case was written for is now caught by a main run. The
+rrp run catches ``tret_rows`` bit 5, ``pool_write`` and ``free_any``, the
+retry run catches ``pret_age`` and ``run_first``, and the errors run catches
+``exit1`` and ``run``, each in the phase of its case (for example "30 tokens
+owed with 19 rows free" for ``tret_rows``). The ``last_frp`` mutant is caught
+by the Init check in the read run, whose link restart comes first. The last
+run of the response redesign, whose RTL is close to this one but not the
+same, had 26 of 30 and 14 of 20 at the partition with the design's own bench.
+
+The ``found_size`` survivor is new to this table and lies in the queue walk of
+the dispatch redesign. Bit 2 of a stored size marks a packet whose header
+must be read again, and the mutant loses it only when group 2 finds a packet
+in the cycle in which a grant takes its only head. Either no run reaches that
+case with a header-store miss or no check sees its effect. A test for it is
+still to be written. The other survivors are the ones explained below.
+
+Coverage is 100% of lines and 99.4% of branches in the partition, and
+99.7% and 99.3% at the top. The workload and read figures are unchanged
+(``rx_flits_per_cycle`` 2.0, ``tx_flits_per_cycle`` 1.165 on the present RTL).
+The runs that hold a case grow as follows (cycles, seed 1, Verilator):
+
+=============== ======== ========
+run             before   after
+=============== ======== ========
+retry           5,146    11,426
+errors          19,270   21,058
+rrp             1,550    2,394
+writes          9,458    13,482
+twelve runs     89,337   102,273
+five cases      14,022   none
+=============== ======== ========
+
+The twelve runs now take 1,086 cycles fewer than the seventeen runs before,
+because five start-ups are saved. One at a time in
+Verilator they took 5.3 to 6.0 s before, with 0.7 to 1.0 s more for the five
+cases, and take 6.1 to 7.9 s now, on a machine that was busy with other jobs.
+The sign-off bench check gave 13.6 s of simulation for the partition and
+12.4 s for the top.
+
 Each survivor of the runs before the new cases and its outcome follow. The
 copies named there are hand-made copies of the RTL with the mutation, built
 outside the repository and run in the simulator. Where a survivor lies in a
@@ -437,11 +493,11 @@ After the response redesign, hand-made copies of the ``st_null`` and
 runs of the design's own bench pass on each, and a probe on every link saw no
 response start with ``held`` at 0.
 
-Control logic of the partition now stands five above the bar with the extra
-bench and at the bar (14 of 20) with the design's own bench alone, which is
-what binds at a release. Four of the new cases catch survivors in modules
-that the redesigns rewrite, so their timing and thresholds are to be checked
-against the new RTL.
+Before the fold, control logic of the partition stood five above the bar with
+the extra bench and at the bar (14 of 20) with the design's own bench alone.
+With the cases in the main runs it stands at 19 of 20 at a release. Four of
+the cases catch survivors in modules that the redesigns rewrote, and on the
+present RTL each still catches its survivor.
 
 The survivors of older runs that the bench catches, and the check that
 catches each:
