@@ -229,7 +229,12 @@ Findings
        non-empty flag, only selects. The grant-queue write and the buffer
        read start a cycle later from a registered copy.
      - Synthesis of ``cfe_link`` with the paths from ``dsp_grant`` to their
-       first flops.
+       first flops. Not met: synthesis folds the select into the walkers'
+       logic, and ``dsp_grant`` reaches the walk pointers through up to
+       seven gates (249 ps at SS from an ideal input), the shown counts
+       through up to five and the other queue flops through four or fewer.
+       ``dsp_ready`` in the unchanged stream reaches its flops through up
+       to five.
    * - D3
      - Link 0 has work queued only for group 2, and link 1's WR128s have
        booked group 2 for four cycles. Link 0 then idles with work queued,
@@ -241,7 +246,8 @@ Findings
        cycle, caught up, within the packet limit): when both of a pair with
        a queued packet are eligible, at least one of them is granted.
      - An assertion in ``dsp_match`` checks the rule in every run (passed
-       in every bench run).
+       in all twelve bench runs of both levels' sign-off on the
+       simulator).
    * - D4
      - With the five-packet limit removed, only the per-link count of fewer
        than 14 beats bounds the granted packets that have not started. A
