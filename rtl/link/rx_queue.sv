@@ -110,10 +110,11 @@ module rx_queue (
   assign active = starts[0] | starts[1] | starts[2] | starts[3];
 
   // WALKERS
-  // Each walker keeps the two oldest ungranted packets of its group with
-  // their sizes, and a grant takes the first. The grant acts at the edge
-  // that samples it, so every next state is computed for both values of the
-  // grant bit and dsp_grant only selects.
+  // Each walker keeps the three oldest ungranted packets of its group with
+  // their sizes, shows the first two, and a grant takes the first. The grant
+  // acts at the edge that samples it, so the walk pointer never depends on
+  // it and every other next state is computed for both values of the grant
+  // bit, which only selects.
   for (genvar g = 0; g < 4; g++) begin : g_walk
     logic [8:0]  walk;
     logic [15:0] block;
@@ -122,19 +123,18 @@ module rx_queue (
     logic [3:0]  first;
     logic [8:0]  behind;
     logic [8:0]  left;
-    logic [8:0]  slot [2];
-    logic [2:0]  head_size [2];
+    logic [8:0]  slot [3];
+    logic [2:0]  head_size [3];
     logic [8:0]  found_slot;
     logic [2:0]  found_size;
     logic        nonempty;
     logic [1:0]  arrivals;
-    logic        push_hold;
-    logic [8:0]  walk_hold;
-    logic [8:0]  walk_take;
-    logic [8:0]  slot_hold [2];
-    logic [8:0]  slot_take [2];
-    logic [2:0]  size_hold [2];
-    logic [2:0]  size_take [2];
+    logic        push;
+    logic [1:0]  lower;
+    logic [8:0]  slot_hold [3];
+    logic [8:0]  slot_take [3];
+    logic [2:0]  size_hold [3];
+    logic [2:0]  size_take [3];
     logic [1:0]  fill_hold;
     logic [1:0]  fill_take;
     logic [8:0]  count_hold;
@@ -167,75 +167,66 @@ module rx_queue (
     assign nonempty = fill[g] != 2'd0;
     assign pop[g] = dsp_grant[g] && nonempty;
     assign arrivals = 2'(commit_valid[0] && commit_group[0] == g[1:0]) + 2'(commit_valid[1] && commit_group[1] == g[1:0]);
+    assign push = found && fill[g] != 2'd3;
+    assign lower = fill[g] - 2'd1;
 
-    // without a grant a packet is found only while a head is free
-    assign push_hold = found && fill[g] != 2'd2;
-    assign fill_hold = fill[g] + {1'b0, push_hold};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walk <= 9'd0;
+      end else if (push) begin
+        walk <= found_slot + 9'd1;
+      end else if (!found && behind >= left) begin
+        walk <= {walk[8:4] + 5'd1, 4'd0};
+      end
+    end
+
+    // without a grant
+    assign fill_hold = fill[g] + {1'b0, push};
     assign count_hold = count[g] + {7'd0, arrivals};
 
     always_comb begin
       slot_hold = slot;
       size_hold = head_size;
-      if (push_hold) begin
-        slot_hold[fill[g][0]] = found_slot;
-        size_hold[fill[g][0]] = found_size;
+      if (push) begin
+        slot_hold[fill[g]] = found_slot;
+        size_hold[fill[g]] = found_size;
       end
     end
 
-    // with a grant the second head moves up and a free head always remains
-    assign fill_take = fill[g] + {1'b0, found} - 2'd1;
+    // with a grant the heads move up
+    assign fill_take = fill[g] + {1'b0, push} - 2'd1;
     assign count_take = count_hold - 9'd1;
 
     always_comb begin
       slot_take[0] = slot[1];
-      slot_take[1] = slot[1];
+      slot_take[1] = slot[2];
+      slot_take[2] = slot[2];
       size_take[0] = head_size[1];
-      size_take[1] = head_size[1];
-      if (found) begin
-        if (fill[g] == 2'd1) begin
-          slot_take[0] = found_slot;
-          size_take[0] = found_size;
-        end else begin
-          slot_take[1] = found_slot;
-          size_take[1] = found_size;
-        end
-      end
-    end
-
-    always_comb begin
-      walk_hold = walk;
-      walk_take = walk;
-      if (!found && behind >= left) begin
-        walk_hold = {walk[8:4] + 5'd1, 4'd0};
-        walk_take = {walk[8:4] + 5'd1, 4'd0};
-      end
-      if (push_hold) begin
-        walk_hold = found_slot + 9'd1;
-      end
-      if (found) begin
-        walk_take = found_slot + 9'd1;
+      size_take[1] = head_size[2];
+      size_take[2] = head_size[2];
+      if (push) begin
+        slot_take[lower] = found_slot;
+        size_take[lower] = found_size;
       end
     end
 
     // shown counts and sizes
     always_comb begin
-      pending_hold = (fill_hold == 2'd2 && count_hold >= 9'd3) ? 2'd3 : fill_hold;
-      pending_take = (fill_take == 2'd2 && count_take >= 9'd3) ? 2'd3 : fill_take;
+      pending_hold = (fill_hold >= 2'd2 && count_hold >= 9'd3) ? 2'd3 : fill_hold;
+      pending_take = (fill_take >= 2'd2 && count_take >= 9'd3) ? 2'd3 : fill_take;
       beats_hold[2:0] = (fill_hold != 2'd0) ? size_hold[0] : 3'd0;
-      beats_hold[5:3] = (fill_hold == 2'd2) ? size_hold[1] : 3'd0;
+      beats_hold[5:3] = (fill_hold >= 2'd2) ? size_hold[1] : 3'd0;
       beats_take[2:0] = (fill_take != 2'd0) ? size_take[0] : 3'd0;
-      beats_take[5:3] = (fill_take == 2'd2) ? size_take[1] : 3'd0;
+      beats_take[5:3] = (fill_take >= 2'd2) ? size_take[1] : 3'd0;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        walk <= 9'd0;
         fill[g] <= 2'd0;
         count[g] <= 9'd0;
         pending_q <= 2'd0;
         beats_q <= 6'd0;
       end else begin
-        walk <= pop[g] ? walk_take : walk_hold;
         fill[g] <= pop[g] ? fill_take : fill_hold;
         count[g] <= pop[g] ? count_take : count_hold;
         pending_q <= pop[g] ? pending_take : pending_hold;
