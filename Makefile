@@ -284,13 +284,21 @@ $(TOP)/pdn/cfe_top.odb: $(TOP)/pdn/inputs.sha
 	$(call run_stage,flow/top/pdn.tcl,$(TOP_PDN) STAGE_DIR=$(dir $@))
 
 # PLACEMENT (cfe_top)
+# At 24 loads a scan-enable leaf reached 370 ps of slew on the top's routed
+# wires, over the 320 ps limit, and a leaf of 16 that spanned a channel and
+# the partition's edge 354 ps; groups of loads are therefore also held to a
+# span (width plus height) of 60 um. A branch of BUFx4 across a channel's
+# length reached 272 ps on global routes, so the branches and joins take
+# BUFx12f. The test trees are held to Liberty's slew limit at SS in the
+# shift mode at the end of every stage.
+TEST_SLEW_LIMIT := 320
 TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 PLACE_SEED=$(TOP_PLACE_SEED) \
-  DONT_USE='$(DONT_USE_CELLS)' \
+  DONT_USE='$(DONT_USE_CELLS)' PARTITION_NAMES='u_link0 u_link1 u_link2 u_link3' \
   SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
-  SCAN_ENABLE_FANOUT=16 TEST_MODE_FANOUT=4 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R
-# At 24 loads a scan-enable leaf reached 370 ps of slew on the top's routed
-# wires, over the 320 ps limit.
+  SCAN_ENABLE_FANOUT=16 TEST_MODE_FANOUT=4 TEST_TREE_BRANCHES=8 TEST_TREE_SPAN=60 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R \
+  TEST_TREE_BRANCH_BUFFER=BUFx12f_ASAP7_75t_R \
+  TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 place-top: $(TOP)/place/cfe_top.odb
 
 $(TOP)/place/inputs.sha: $(TOP)/pdn/cfe_top.odb FORCE
@@ -307,7 +315,7 @@ $(TOP)/place/cfe_top.odb: $(TOP)/place/inputs.sha
 TOP_CTS = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/place SDC=$(TOP_SDC) $(CTS_SETTINGS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MEMORY_MASTERS='fakeram_*' \
   CLOCK_DIVIDERS='u_clk_rst.u_cfg_div.div_q*' DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_INVERTER=INVx8_ASAP7_75t_SL \
-  HOLD_MARGIN=$(TOP_HOLD_MARGIN) SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 # Hold buffers at the top crowd the strip's centre, so hold is repaired to
 # zero slack there and the margin for flat timing is left to the partition.
 TOP_HOLD_MARGIN ?= 0
@@ -328,7 +336,8 @@ $(TOP)/cts/cfe_top.odb: $(TOP)/cts/inputs.sha
 # the router's capacity, so global routing takes a smaller reserve there.
 TOP_ROUTE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/cts SDC=$(TOP_SDC) $(ROUTE_SETTINGS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTING_ADJUSTMENT=0.1 \
-  ROUTE_REPAIR_DESIGN=0 ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_MIN_SLACK=$(TOP_ROUTE_MIN_SLACK) ROUTE_ROUNDS=2 ROUTE_TIME_LIMIT=900
+  ROUTE_REPAIR_DESIGN=0 ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_MIN_SLACK=$(TOP_ROUTE_MIN_SLACK) ROUTE_ROUNDS=2 ROUTE_TIME_LIMIT=900 \
+  TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 # The first pass routes the top as the tree's stage left it, without the
 # repair on global routes, and with the setup miss that the detours bring.
 # Detailed routing gets two calls of 15 minutes at most.
@@ -349,7 +358,7 @@ $(TOP)/route/cfe_top.odb: $(TOP)/route/inputs.sha
 # only the nets over a slew limit get a buffer here.
 TOP_ECO = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) $(ECO_SETTINGS) DESIGN=cfe_top \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_REPORT=$(TOP)/route/reports/drc_final.rpt HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  ECO_REPAIR_DESIGN=0
+  ECO_REPAIR_DESIGN=0 TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 TOP_ECO_HOLD_MARGIN ?= 2
 eco-top: $(TOP)/eco2/cfe_top.odb
 
@@ -371,7 +380,7 @@ $(TOP)/eco2/cfe_top.odb: $(TOP)/eco2/inputs.sha
 # FINISH (cfe_top)
 # The top's GDS takes the partition's own GDS for each of its four instances.
 TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco2 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
-  PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
+  PHYSICAL_CELLS='$(PHYSICAL_CELLS)' TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 finish-top: $(TOP)/final/final.gds abstract-top
 
 $(TOP)/final/inputs.sha: $(TOP)/eco2/cfe_top.odb $(LINK_VIEWS) FORCE

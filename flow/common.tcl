@@ -542,6 +542,188 @@ proc build_fanout_tree {net_name group_size buffer_cell} {
   }
 }
 
+# TEST TREES
+# Items are {x y payload}. A set larger than size, or wider and taller
+# together than span (0 for no bound), is halved along its longer side, at
+# the place that leaves each half a whole number of groups.
+proc split_by_place {items size {span 0}} {
+  if {[llength $items] < 2} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ($span == 0 || $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {max(2, ([llength $items] + $size - 1) / $size)}]
+  set cut [expr {([llength $items] * ($groups / 2) + $groups / 2) / $groups}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                 [split_by_place [lrange $sorted $cut end] $size $span]]
+}
+
+proc region_of {regions x y} {
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  return rest
+}
+
+# One buffer drives a group of loads from the group's centre. The buffer's
+# input stays on the net, so the next level groups these inputs in turn.
+proc insert_tree_buffer {name group buffer_cell} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set inst [insert_buffer -buffer_cell $buffer_cell -load_pins [lmap item $group {lindex $item 2}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set input ""
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [sta::db_to_sta_pin $iterm]
+    } elseif {[$iterm isOutputSignal]} {
+      lappend ::test_tree_nets [[$iterm getNet] getName]
+    }
+  }
+  lappend ::test_tree_cells [$db_inst getName]
+  return [list $x $y $input]
+}
+
+# A test net gets a tree in each region: leaf buffers at the centres of groups
+# of nearby loads, no leaf group wider and taller together than span um,
+# stronger branches over them, within twice the span where the leaves allow,
+# until one buffer serves the region, and
+# then pairs of region buffers joined up to the port. Its cells and nets are
+# dont_touch, because the net is constant in func and functional repair
+# would take its buffers out and join their loads across the die.
+proc build_test_tree {net_name regions leaf_size branch_size span leaf_cell branch_cell} {
+  set ::test_tree_cells {}
+  set ::test_tree_nets {}
+  set net [[ord::get_db_block] findNet $net_name]
+  set by_region [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [instance_centre [$iterm getInst]] x y
+      dict lappend by_region [region_of $regions $x $y] [list $x $y [sta::db_to_sta_pin $iterm]]
+    }
+  }
+
+  set tops {}
+  dict for {region loads} $by_region {
+    set items $loads
+    set size $leaf_size
+    set bound [microns $span]
+    set cell $leaf_cell
+    set level 0
+    while {$level == 0 || [llength $items] > 1} {
+      set groups [split_by_place $items $size $bound]
+      # Branches far apart are joined regardless of the span.
+      if {$level > 0 && [llength $groups] == [llength $items]} {
+        set groups [split_by_place $items $size]
+      }
+      set index 0
+      set items [lmap group $groups {
+        insert_tree_buffer ${net_name}_${region}_${level}_[incr index] $group $cell
+      }]
+      set size $branch_size
+      set bound [microns [expr {2 * $span}]]
+      set cell $branch_cell
+      incr level
+    }
+    lappend tops {*}$items
+    puts [format "%s tree, region %s: %d loads, %d levels" $net_name $region [llength $loads] $level]
+  }
+
+  set level 0
+  while {[llength $tops] > 1} {
+    set index 0
+    set tops [lmap group [split_by_place $tops 2] {
+      if {[llength $group] == 1} {
+        lindex $group 0
+      } else {
+        insert_tree_buffer ${net_name}_join_${level}_[incr index] $group $branch_cell
+      }
+    }]
+    incr level
+  }
+  set_dont_touch [get_cells $::test_tree_cells]
+  set_dont_touch [get_nets $::test_tree_nets]
+  puts "$net_name tree: [llength $::test_tree_cells] buffers, dont_touch"
+}
+
+# The test nets are constant in func, so no repair sees their slews. They are
+# timed in shift, with test_mode's case lifted too, through every buffer that
+# follows the port. The count of pins over the limit is returned.
+proc test_tree_loads {port} {
+  set loads {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads [sta::db_to_sta_pin $iterm]
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc check_test_slews {sdc limit} {
+  read_mode_constraints $sdc shift
+  unset_case_analysis [get_ports test_mode]
+  set over 0
+  foreach port {scan_en test_mode} {
+    set worst 0
+    set worst_pin ""
+    set port_over 0
+    set loads [test_tree_loads $port]
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $limit} {
+        incr port_over
+      }
+    }
+    puts [format "test-tree slew, %s in shift: %d pins, %d over %.0f ps, worst %.1f ps at %s" \
+      $port [llength $loads] $port_over $limit $worst $worst_pin]
+    incr over $port_over
+  }
+  read_mode_constraints $sdc func
+  return $over
+}
+
+proc require_test_slews {sdc limit} {
+  set over [check_test_slews $sdc $limit]
+  if {$over > 0} {
+    puts "ERROR: $over test-tree pins over the slew limit in shift"
+    exit 1
+  }
+}
+
 # PINS
 proc bus_in_order {name} {
   set ports [get_ports $name\[*\]]

@@ -12,8 +12,8 @@ report_corner_slack $corners
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, which sign-off asks for.
+# The scan_en port already drives the first buffer of its tree alone.
 buffer_ports
-buffer_port scan_en $::env(PORT_BUFFER)
 
 # CLOCK TREE
 set memory_clocks [detach_macro_clocks $::env(MEMORY_MASTERS)]
@@ -51,3 +51,4 @@ save_stage $::env(STAGE_DIR) cfe_top
 # REPORTS
 estimate_parasitics -placement
 write_timing_reports $::env(STAGE_DIR)/reports $corners
+require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)

@@ -25,3 +25,4 @@ foreach corner $corners {
 
 # REPORTS
 write_timing_reports $stage/reports $corners
+require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)

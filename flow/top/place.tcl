@@ -54,11 +54,11 @@ proc remove_dead_drivers {} {
   puts "dead drivers removed: $removed"
 }
 remove_dead_drivers
-build_fanout_tree scan_en $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
-# test_mode is held by case analysis in every mode, so no repair buffers it,
-# and its dozen loads lie across the whole die.
-build_fanout_tree test_mode $::env(TEST_MODE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
 connect_supplies
+
+# The test nets are constant in func, and the timed placement's buffering
+# would otherwise take their loads before the trees are built.
+set_dont_touch [get_nets {scan_en test_mode}]
 
 # TIMING-DRIVEN PLACEMENT
 # The port flops are left to this placement, which holds them to their port
@@ -67,6 +67,31 @@ connect_supplies
 # middle of the strip, with worse timing.
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
+connect_supplies
+
+# TEST TREES
+# The die is cut into a column for each partition, split at the partitions'
+# top into the strip and the part below, and each region gets its own branch
+# of the scan_en and test_mode trees. The trees are built on the final
+# placement, so their nets keep to their regions.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set partitions [lmap name $::env(PARTITION_NAMES) {[$block findInst $name] getBBox}]
+unset_dont_touch [get_nets {scan_en test_mode}]
+set regions {}
+for {set i 0} {$i < [llength $partitions]} {incr i} {
+  set box [lindex $partitions $i]
+  set left [expr {$i == 0 ? [$die xMin] : ([[lindex $partitions [expr {$i - 1}]] xMax] + [$box xMin]) / 2}]
+  set right [expr {$i == [llength $partitions] - 1 ? [$die xMax] : ([$box xMax] + [[lindex $partitions [expr {$i + 1}]] xMin]) / 2}]
+  lappend regions [list strip$i $left [$box yMax] $right [$die yMax]]
+  lappend regions [list link$i $left [$die yMin] $right [$box yMax]]
+}
+build_test_tree scan_en $regions $::env(SCAN_ENABLE_FANOUT) $::env(TEST_TREE_BRANCHES) $::env(TEST_TREE_SPAN) \
+  $::env(SCAN_ENABLE_BUFFER) $::env(TEST_TREE_BRANCH_BUFFER)
+# The clock mux, a load of test_mode, moved 95 um in the clock tree's repair
+# and took its leaf to 317 ps, so test_mode's few leaves are strong ones too.
+build_test_tree test_mode $regions $::env(TEST_MODE_FANOUT) $::env(TEST_TREE_BRANCHES) $::env(TEST_TREE_SPAN) \
+  $::env(TEST_TREE_BRANCH_BUFFER) $::env(TEST_TREE_BRANCH_BUFFER)
 connect_supplies
 
 require_legal_macros
@@ -100,6 +125,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/limits.rpt
 report_design_area > $reports/area.rpt
 report_worst_slack -max > $reports/slack.rpt
 report_tns >> $reports/slack.rpt
+require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)
 
 # Congestion is judged from a global route of the placed cells, which is not kept.
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose

@@ -101,3 +101,4 @@ puts "wiring faults: [count_wiring_faults]"
 detailed_route -check_only -output_drc $reports/drc_final.rpt
 estimate_parasitics -global_routing
 write_timing_reports $reports $corners
+require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)
