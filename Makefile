@@ -310,12 +310,14 @@ $(TOP)/place/cfe_top.odb: $(TOP)/place/inputs.sha
 # CLOCK TREE (cfe_top)
 # The partitions stay on the tree, which reads their insertion delay from
 # their timing views; the profile memories are hung on the register tree.
-# The configuration clock's divider is clocked from the root, so that the
-# divided clock reaches its registers about when clk_core reaches its own.
+# The configuration clock's divider is clocked beside the root buffer, from
+# the clock port through a buffer of its own, so that the divided clock
+# reaches its registers about when clk_core reaches its own.
 TOP_CTS = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/place SDC=$(TOP_SDC) $(CTS_SETTINGS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MEMORY_MASTERS='fakeram_*' \
   CLOCK_DIVIDERS='u_clk_rst.u_cfg_div.div_q*' DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_INVERTER=INVx8_ASAP7_75t_SL \
-  HOLD_MARGIN=$(TOP_HOLD_MARGIN) SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
+  DIVIDER_BUFFER=BUFx4f_ASAP7_75t_SL HOLD_MARGIN=$(TOP_HOLD_MARGIN) SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R \
+  TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 # Hold buffers at the top crowd the strip's centre, so hold is repaired to
 # zero slack there and the margin for flat timing is left to the partition.
 TOP_HOLD_MARGIN ?= 0

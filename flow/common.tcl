@@ -842,31 +842,27 @@ proc attach_macro_clocks {detached buffer_cell levels} {
 }
 
 # A register that divides the clock is a sink of the tree like any other, so
-# its divided clock comes a whole tree late. It is moved to the net that the
-# root buffer drives.
-proc attach_to_root {clock_port patterns} {
+# its divided clock would come a whole tree late. It is fed from the clock
+# port's net beside the root buffer, through a buffer of its own placed next
+# to it. Hung on the root buffer's long net, its clock pin had 103 ps of slew
+# at TT, against the limit of 60.
+proc drive_from_source {clock_port patterns buffer_cell} {
   set block [ord::get_db_block]
-  set root ""
-  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          set root [$output getNet]
-        }
-      }
-    }
-  }
-  if {$root eq ""} {
-    puts "ERROR: no root buffer on $clock_port"
-    exit 1
-  }
+  set source [[$block findBTerm $clock_port] getNet]
   foreach inst [$block getInsts] {
-    if {[matches_any [$inst getName] $patterns]} {
-      set clock_pin [$inst findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $root
-      puts "[$inst getName] clocked from the root net [$root getName]"
+    if {![matches_any [$inst getName] $patterns]} {
+      continue
     }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $source
+    lassign [instance_centre $inst] x y
+    set name "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock"
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list [sta::db_to_sta_pin $clock_pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets [[$clock_pin getNet] getName]]
+    puts "[$inst getName] clocked from [$source getName] through [get_full_name $buffer]"
   }
 }
 

@@ -20,7 +20,7 @@ set memory_clocks [detach_macro_clocks $::env(MEMORY_MASTERS)]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 attach_macro_clocks $memory_clocks $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_LEVELS)
-attach_to_root clk_core $::env(CLOCK_DIVIDERS)
+drive_from_source clk_core $::env(CLOCK_DIVIDERS) $::env(DIVIDER_BUFFER)
 strengthen_divider $::env(CLOCK_DIVIDERS) $::env(DIVIDER_FLOP) $::env(DIVIDER_INVERTER)
 isolate_scan_hops $::env(CLOCK_DIVIDERS) $::env(SCAN_HOP_BUFFER)
 connect_supplies
