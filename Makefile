@@ -237,10 +237,13 @@ $(LINK)/abstract/cfe_link.lef: $(LINK)/abstract/cfe_link_SS.lib
 # 866 rows and 10998 sites give a core of 593.9 x 233.8 um (2.54:1). The four
 # partitions 11.8 um apart and a side margin of 22 um for each profile replica
 # take the width. The strip above the partitions is 64.3 um, because at 2.7:1
-# (50.5 um) 16% of the die lay above the router's capacity. The core stands
-# 2.16 um inside the die, a whole number of rows, sites and M4/M5 tracks, so
-# that the rails and their vias stay in the die. The partitions stand eight
-# rows above the core's south edge, where their PHY pins meet the top's.
+# (50.5 um) 16% of the die lay above the router's capacity. At 806 rows (a
+# die of 598.2 x 221.9 um, 2.70:1, under the die area goal) global routing
+# still overflowed at the strip's centre once the clock tree's stage had
+# added its port and hold buffers. The core stands 2.16 um inside the die, a
+# whole number of rows, sites and M4/M5 tracks, so that the rails and their
+# vias stay in the die. The partitions stand eight rows above the core's
+# south edge, where their PHY pins meet the top's.
 TOP_NETLIST ?= $(TOP)/synth/netlist.v
 TOP_SDC ?= constraints/cfe_top.sdc
 TOP_BLOCK_LEFS = $(LINK)/abstract/cfe_link.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -292,7 +295,7 @@ $(TOP)/pdn/cfe_top.odb: $(TOP)/pdn/inputs.sha
 # BUFx12f. The test trees are held to Liberty's slew limit at SS in the
 # shift mode at the end of every stage.
 TEST_SLEW_LIMIT := 320
-TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) \
+TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) PNR_HOOKS=$(PNR_HOOKS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 PLACE_SEED=$(TOP_PLACE_SEED) \
   DONT_USE='$(DONT_USE_CELLS)' PARTITION_NAMES='u_link0 u_link1 u_link2 u_link3' \
   SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
@@ -302,7 +305,7 @@ TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) \
 place-top: $(TOP)/place/cfe_top.odb
 
 $(TOP)/place/inputs.sha: $(TOP)/pdn/cfe_top.odb FORCE
-	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/place.tcl $< $(TOP_SDC) \
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/top/place.tcl $< $(TOP_SDC) \
 	  -- $(COMMON_SETTINGS) $(TOP_PLACE) '$(PNR)'
 $(TOP)/place/cfe_top.odb: $(TOP)/place/inputs.sha
 	$(call run_stage,flow/top/place.tcl,$(TOP_PLACE) STAGE_DIR=$(dir $@))
@@ -313,13 +316,15 @@ $(TOP)/place/cfe_top.odb: $(TOP)/place/inputs.sha
 # The configuration clock's divider is clocked beside the root buffer, from
 # the clock port through a buffer of its own, so that the divided clock
 # reaches its registers about when clk_core reaches its own.
-TOP_CTS = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/place SDC=$(TOP_SDC) $(CTS_SETTINGS) \
+TOP_CTS = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/place SDC=$(TOP_SDC) $(CTS_SETTINGS) PNR_HOOKS=$(PNR_HOOKS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MEMORY_MASTERS='fakeram_*' \
   CLOCK_DIVIDERS='u_clk_rst.u_cfg_div.div_q*' DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_INVERTER=INVx8_ASAP7_75t_SL \
-  DIVIDER_BUFFER=BUFx4f_ASAP7_75t_SL HOLD_MARGIN=$(TOP_HOLD_MARGIN) SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R \
+  DIVIDER_BUFFER=BUFx4f_ASAP7_75t_SL HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_MISSED_ONLY=1 SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R \
   TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 # Hold buffers at the top crowd the strip's centre, so hold is repaired to
 # zero slack there and the margin for flat timing is left to the partition.
+# Only the ends that miss are padded: padding the ends that met narrowly put
+# 1,751 buffers on 18 failing endpoints in the ECO of run 010.
 TOP_HOLD_MARGIN ?= 0
 
 .PHONY: cts-top route-top finish-top
@@ -327,7 +332,7 @@ cts-top: $(TOP)/cts/cfe_top.odb
 
 LINK_VIEWS := $(foreach corner,$(LINK_CORNERS),$(LINK)/abstract/cfe_link_$(corner).lib)
 $(TOP)/cts/inputs.sha: $(TOP)/place/cfe_top.odb $(LINK_VIEWS) FORCE
-	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/cts.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/top/cts.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_CTS) '$(PNR)'
 $(TOP)/cts/cfe_top.odb: $(TOP)/cts/inputs.sha
 	$(call run_stage,flow/top/cts.tcl,$(TOP_CTS) STAGE_DIR=$(dir $@))
@@ -339,10 +344,11 @@ $(TOP)/cts/cfe_top.odb: $(TOP)/cts/inputs.sha
 TOP_ROUTE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/cts SDC=$(TOP_SDC) $(ROUTE_SETTINGS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTING_ADJUSTMENT=0.1 \
   ROUTE_REPAIR_DESIGN=0 ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) ROUTE_MIN_SLACK=$(TOP_ROUTE_MIN_SLACK) ROUTE_ROUNDS=2 ROUTE_TIME_LIMIT=900 \
-  TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
+  ROUTE_THREADS=$(THREADS) HOLD_MISSED_ONLY=1 TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 # The first pass routes the top as the tree's stage left it, without the
 # repair on global routes, and with the setup miss that the detours bring.
-# Detailed routing gets two calls of 15 minutes at most.
+# Detailed routing gets two calls of 15 minutes at most, on the stage's own
+# thread count.
 TOP_ROUTE_REPAIR ?= 0
 TOP_ROUTE_MIN_SLACK ?= -250
 route-top: $(TOP)/route/cfe_top.odb
@@ -360,7 +366,7 @@ $(TOP)/route/cfe_top.odb: $(TOP)/route/inputs.sha
 # only the nets over a slew limit get a buffer here.
 TOP_ECO = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) $(ECO_SETTINGS) DESIGN=cfe_top \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_REPORT=$(TOP)/route/reports/drc_final.rpt HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  ECO_REPAIR_DESIGN=0 TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
+  ECO_REPAIR_DESIGN=0 HOLD_MISSED_ONLY=1 SETUP_SIZING_ONLY=1 ROUTE_THREADS=$(THREADS) TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 TOP_ECO_HOLD_MARGIN ?= 2
 eco-top: $(TOP)/eco2/cfe_top.odb
 
@@ -381,8 +387,10 @@ $(TOP)/eco2/cfe_top.odb: $(TOP)/eco2/inputs.sha
 
 # FINISH (cfe_top)
 # The top's GDS takes the partition's own GDS for each of its four instances.
+# The final reports count the setup endpoints within 40 ps of the clock,
+# which the 1.06 GHz clock (943 ps) would take.
 TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco2 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
-  PHYSICAL_CELLS='$(PHYSICAL_CELLS)' TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
+  PHYSICAL_CELLS='$(PHYSICAL_CELLS)' TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT) NEAR_SLACK=40
 finish-top: $(TOP)/final/final.gds abstract-top
 
 $(TOP)/final/inputs.sha: $(TOP)/eco2/cfe_top.odb $(LINK_VIEWS) FORCE

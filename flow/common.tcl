@@ -112,6 +112,41 @@ proc connect_supplies {} {
   global_connect
 }
 
+# REGIONS
+# The legalizer keeps cells of no group out of the groups' regions, so a
+# repair buffer that stood inside a region was moved up to 280 um away, and
+# its path missed setup by 900 ps. Cells that stand inside a region and
+# belong to no group join the region's group before legalization.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [instance_centre $inst] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "cells joined to their regions' groups: $joined"
+}
+
 # Before legalization the cells stand off the rails, so only the grid itself
 # and the pins' nets are checked.
 proc require_connected_supplies {{legal 1}} {
@@ -724,6 +759,159 @@ proc require_test_slews {sdc limit} {
   }
 }
 
+# ADDED CELLS
+# Cells are counted by the names that the steps give them. A name with a dot,
+# a dollar or a leading underscore comes from synthesis.
+set ::cell_kinds {
+  {clock tree}       {clkbuf* clkload* clkinv* *_clock*}
+  {port buffers}     {input* output* *_port*}
+  {test trees}       {scan_en_* test_mode_* scan_lockup_* *__scan*}
+  {design repair}    {load_slew* max_length* max_cap* fanout* slew_*}
+  {timing repair}    {rebuffer* remap* split* clone* gate_clone*}
+  {hold}             {hold*}
+}
+
+proc cell_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return macros
+  }
+  if {[$master getType] ne "CORE"} {
+    return physical
+  }
+  set name [$inst getName]
+  if {[string match _* $name] || [string first . $name] >= 0 || [string first \$ $name] >= 0} {
+    return synthesis
+  }
+  foreach {kind patterns} $::cell_kinds {
+    if {[matches_any $name $patterns]} {
+      return $kind
+    }
+  }
+  regexp {^[A-Za-z]+} $name prefix
+  return "other $prefix"
+}
+
+proc count_cell_kinds {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set kind [cell_kind $inst]
+    dict incr counts $kind
+    if {$kind ni {macros physical} && [string match *_SL [[$inst getMaster] getName]]} {
+      dict incr counts slvt
+    }
+  }
+  return $counts
+}
+
+# The table compares the cells at the end of a stage with those at its start.
+proc report_cell_kinds {stage before} {
+  set after [count_cell_kinds]
+  set kinds [list synthesis {*}[dict keys $::cell_kinds]]
+  foreach kind [lsort [dict keys [dict merge $before $after]]] {
+    if {$kind ni $kinds && $kind ni {macros physical slvt}} {
+      lappend kinds $kind
+    }
+  }
+  puts "cells by kind, $stage:"
+  puts [format "  %-16s %8s %8s %8s" kind start end added]
+  set totals {0 0}
+  foreach kind $kinds {
+    set start [expr {[dict exists $before $kind] ? [dict get $before $kind] : 0}]
+    set end [expr {[dict exists $after $kind] ? [dict get $after $kind] : 0}]
+    puts [format "  %-16s %8d %8d %+8d" $kind $start $end [expr {$end - $start}]]
+    set totals [list [expr {[lindex $totals 0] + $start}] [expr {[lindex $totals 1] + $end}]]
+  }
+  lassign $totals start end
+  puts [format "  %-16s %8d %8d %+8d" total $start $end [expr {$end - $start}]]
+  set slvt [expr {[dict exists $after slvt] ? [dict get $after slvt] : 0}]
+  puts [format "  SLVT %d of %d cells (%.1f%%)" $slvt $end [expr {100.0 * $slvt / max($end, 1)}]]
+}
+
+# PORT FLOPS
+# A port flop takes a port's data, or gives it, through buffers and inverters
+# alone. Clocks, resets, the test ports and the PHY ports, which meet a
+# partition, are left out.
+proc port_flop_distances {} {
+  set distances {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [matches_any [$bterm getName] {clk_core cfg_clk rst_* scan_* test_mode phy*}]} {
+      continue
+    }
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    set flops {}
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+          lappend flops $inst
+        } elseif {[matches_any [$master getName] {BUF* INV*}]} {
+          foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL"
+                && ($inward ? [$other isOutputSignal] : [$other isInputSignal])} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach flop $flops {
+      lassign [instance_centre $flop] x y
+      lappend distances [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+  }
+  return [lsort -real $distances]
+}
+
+proc report_port_flops {} {
+  set distances [port_flop_distances]
+  set count [llength $distances]
+  if {$count == 0} {
+    puts "ERROR: no port flops found"
+    exit 1
+  }
+  puts [format "port flops: %d, distance to their pins median %.1f um, 90th percentile %.1f um, largest %.1f um" \
+    $count [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {$count * 9 / 10}]] \
+    [lindex $distances end]]
+}
+
+# REPAIR
+# Hold is mended where it misses the margin, with nothing more for the ends
+# that meet it, where HOLD_MISSED_ONLY is set. The count of new cells is
+# returned.
+proc repair_hold {margin} {
+  set before [count_instances]
+  if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
+    repair_missed_hold $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+  return [expr {[count_instances] - $before}]
+}
+
+# Setup endpoints within the margin of the clock, which a faster clock would
+# turn into misses.
+proc report_near_endpoints {corner margin} {
+  sta::with_output_to_variable text {
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin
+  }
+  set count [regexp -all -line {\s-?[0-9.]+\s+\((MET|VIOLATED)\)\s*$} $text]
+  puts [format "setup endpoints within %.0f ps of the clock at %s: %d" $margin $corner $count]
+}
+
 # PINS
 proc bus_in_order {name} {
   set ports [get_ports $name\[*\]]
@@ -953,9 +1141,7 @@ proc repair_shift_hold {sdc margin {estimate placement}} {
   estimate_parasitics -$estimate
   report_corner_slack $::env(CORNERS)
   repair_design
-  set before [count_instances]
-  repair_timing -hold -hold_margin $margin
-  puts "shift hold buffers: [expr {[count_instances] - $before}]"
+  puts "shift hold buffers: [repair_hold $margin]"
   read_mode_constraints $sdc func
 }
 

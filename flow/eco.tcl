@@ -11,7 +11,9 @@ set ::clock_tree_built 1
 set_wire_estimates
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
+source $::env(PNR_HOOKS)
 set block [ord::get_db_block]
+set cells_before [count_cell_kinds]
 
 # EXTRACTED WIRES
 # Repair works on the routed wires' parasitics; the nets that it changes fall
@@ -111,11 +113,21 @@ remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# SETUP BY SIZING
+# On the top, setup repair here buffered 1,499 cells for 14 endpoints, so
+# there it only sizes and swaps cells. It runs before the routed cells are
+# locked, because the repair resized no locked cell.
+if {[info exists ::env(SETUP_SIZING_ONLY)] && $::env(SETUP_SIZING_ONLY)} {
+  repair_setup_by_sizing $::env(SETUP_MARGIN)
+}
+foreach inst [$block getInsts] {
   if {![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
 
 # SHIFT MODE
 # The functional constraints hold scan_en at 0, so the hold paths of the
@@ -126,9 +138,7 @@ report_corner_slack $corners
 if {!$::env(ECO_REPAIR_DESIGN)} {
   repair_slew $::env(SLEW_BUFFER)
 }
-set before [count_instances]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-puts "shift hold buffers: [expr {[count_instances] - $before}]"
+puts "shift hold buffers: [repair_hold $::env(HOLD_MARGIN)]"
 
 # CAPTURE MODE
 # test_mode moves the configuration domain onto clk_core, so its paths to and
@@ -136,17 +146,15 @@ puts "shift hold buffers: [expr {[count_instances] - $before}]"
 read_mode_constraints $::env(SDC) capture
 puts "routed, capture:"
 report_corner_slack $corners
-set before [count_instances]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-puts "capture hold buffers: [expr {[count_instances] - $before}]"
+puts "capture hold buffers: [repair_hold $::env(HOLD_MARGIN)]"
 
 # FUNCTIONAL MODE
 read_mode_constraints $::env(SDC) func
 repair_slew $::env(SLEW_BUFFER)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
-set before [count_instances]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-puts "func hold buffers: [expr {[count_instances] - $before}]"
+if {!([info exists ::env(SETUP_SIZING_ONLY)] && $::env(SETUP_SIZING_ONLY))} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+}
+puts "func hold buffers: [repair_hold $::env(HOLD_MARGIN)]"
 
 # LEGALIZE NEW AND RESIZED CELLS
 set touched {}
@@ -161,6 +169,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "new or resized cells: [llength $touched]"
+join_regions
 detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {
@@ -216,7 +225,6 @@ save_stage $stage $design
 # REPORTS
 # The wiring check by metal alone uses the tool's own command, kept in the
 # tool's hook file.
-source $::env(PNR_HOOKS)
 puts "wiring faults: [count_wiring_faults]"
 detailed_route -check_only -output_drc $reports/drc_final.rpt
 read_extracted $stage eco $corners
@@ -227,6 +235,7 @@ foreach mode {shift capture} {
   puts "after the change, $mode:"
   report_corner_slack $corners
 }
+report_cell_kinds "ECO ($design)" $cells_before
 # The partition's ECO sets no TEST_SLEW_LIMIT and is not held to it here.
 if {[info exists ::env(TEST_SLEW_LIMIT)]} {
   require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)

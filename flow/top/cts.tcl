@@ -7,6 +7,8 @@ read_constraints $::env(SDC)
 set_wire_estimates
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
+source $::env(PNR_HOOKS)
+set cells_before [count_cell_kinds]
 estimate_parasitics -placement
 report_corner_slack $corners
 
@@ -37,12 +39,22 @@ report_corner_slack $corners
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-set before_hold [count_instances]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-puts "hold buffers: [expr {[count_instances] - $before_hold}]"
+puts "hold buffers: [repair_hold $::env(HOLD_MARGIN)]"
 repair_shift_hold $::env(SDC) $::env(HOLD_MARGIN)
 estimate_parasitics -placement
 connect_supplies
+join_regions
+detailed_placement
+
+# Legalizing the repairs' cells in the crowded strip moved a few of them far
+# from their paths, so setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+report_corner_slack $corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+puts "hold buffers: [repair_hold $::env(HOLD_MARGIN)]"
+connect_supplies
+join_regions
 detailed_placement
 check_placement -verbose
 require_connected_supplies
@@ -52,3 +64,5 @@ save_stage $::env(STAGE_DIR) cfe_top
 estimate_parasitics -placement
 write_timing_reports $::env(STAGE_DIR)/reports $corners
 require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)
+report_port_flops
+report_cell_kinds "clock tree" $cells_before

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set stage $::env(STAGE_DIR)
+set cells_before [count_cell_kinds]
 
 # DATABASE AND NETLIST
 # Extraction drops the router's patches, so the layout is written first.
@@ -25,4 +26,7 @@ foreach corner $corners {
 
 # REPORTS
 write_timing_reports $stage/reports $corners
+report_near_endpoints [lindex $corners 0] $::env(NEAR_SLACK)
 require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)
+report_port_flops
+report_cell_kinds final $cells_before

@@ -6,6 +6,8 @@ read_constraints $::env(SDC)
 set_wire_estimates
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
+source $::env(PNR_HOOKS)
+set cells_before [count_cell_kinds]
 
 # FIRST PLACEMENT
 # Wire length alone, to give the scan chains their order.
@@ -107,6 +109,7 @@ report_worst_slack -max
 # small for the ECO limits.
 repair_timing -setup -repair_tns 0
 connect_supplies
+join_regions
 detailed_placement
 check_placement -verbose
 require_connected_supplies
@@ -126,6 +129,8 @@ report_design_area > $reports/area.rpt
 report_worst_slack -max > $reports/slack.rpt
 report_tns >> $reports/slack.rpt
 require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)
+report_port_flops
+report_cell_kinds placement $cells_before
 
 # Congestion is judged from a global route of the placed cells, which is not kept.
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose

@@ -10,6 +10,8 @@ set_wire_estimates
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 set_dont_use $::env(DONT_USE)
+source $::env(PNR_HOOKS)
+set cells_before [count_cell_kinds]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
@@ -43,9 +45,7 @@ if {$::env(ROUTE_REPAIR)} {
   # Setup repair keeps the hold buffers of the tree's stage and their sizes:
   # taken out or made smaller, they came back twice over.
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_size_down
-  set before_hold [count_instances]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  puts "hold buffers: [expr {[count_instances] - $before_hold}]"
+  puts "hold buffers: [repair_hold $::env(HOLD_MARGIN)]"
   # Timing repair leaves a few slews over the limit on its own buffers.
   repair_design
   connect_supplies
@@ -96,9 +96,9 @@ save_stage $::env(STAGE_DIR) cfe_top
 # REPORTS
 # The wiring check by metal alone uses the tool's own command, kept in the
 # tool's hook file.
-source $::env(PNR_HOOKS)
 puts "wiring faults: [count_wiring_faults]"
 detailed_route -check_only -output_drc $reports/drc_final.rpt
 estimate_parasitics -global_routing
 write_timing_reports $reports $corners
 require_test_slews $::env(SDC) $::env(TEST_SLEW_LIMIT)
+report_cell_kinds routing $cells_before
