@@ -114,8 +114,8 @@ proc connect_supplies {} {
 
 # REGIONS
 # The legalizer keeps cells of no group out of the groups' regions, so a
-# repair buffer that stood inside a region was moved up to 280 um away, and
-# its path missed setup by 900 ps. Cells that stand inside a region and
+# repair buffer placed beside the table-update flops would be pushed out of
+# their region, away from its path. Cells that stand inside a region and
 # belong to no group join the region's group before legalization.
 proc join_regions {} {
   set block [ord::get_db_block]
@@ -609,17 +609,24 @@ proc region_of {regions x y} {
   return rest
 }
 
-# One buffer drives a group of loads from the group's centre. The buffer's
-# input stays on the net, so the next level groups these inputs in turn.
-proc insert_tree_buffer {name group buffer_cell} {
+# One buffer drives a group of loads from the group's centre, or from the
+# place given. The buffer's input stays on the net, so the next level groups
+# these inputs in turn.
+proc group_centre {group} {
   set sum_x 0
   set sum_y 0
   foreach item $group {
     incr sum_x [lindex $item 0]
     incr sum_y [lindex $item 1]
   }
-  set x [expr {$sum_x / [llength $group]}]
-  set y [expr {$sum_y / [llength $group]}]
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc insert_tree_buffer {name group buffer_cell {location {}}} {
+  if {$location eq ""} {
+    set location [group_centre $group]
+  }
+  lassign $location x y
   set inst [insert_buffer -buffer_cell $buffer_cell -load_pins [lmap item $group {lindex $item 2}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
   set db_inst [sta::sta_to_db_inst $inst]
@@ -636,13 +643,13 @@ proc insert_tree_buffer {name group buffer_cell} {
 }
 
 # A test net gets a tree in each region: leaf buffers at the centres of groups
-# of nearby loads, no leaf group wider and taller together than span um,
+# of nearby loads, no leaf group wider and taller together than span um, and
 # stronger branches over them, within twice the span where the leaves allow,
-# until one buffer serves the region, and
-# then pairs of region buffers joined up to the port. Its cells and nets are
-# dont_touch, because the net is constant in func and functional repair
-# would take its buffers out and join their loads across the die.
-proc build_test_tree {net_name regions leaf_size branch_size span leaf_cell branch_cell} {
+# until one buffer serves the region. Pairs of region buffers are then joined
+# up to the port. The tree's cells and nets are dont_touch, because the net
+# is constant in func and functional repair would take its buffers out and
+# join their loads across the die.
+proc build_test_tree {net_name regions leaf_size branch_size span hop leaf_cell branch_cell} {
   set ::test_tree_cells {}
   set ::test_tree_nets {}
   set net [[ord::get_db_block] findNet $net_name]
@@ -680,6 +687,7 @@ proc build_test_tree {net_name regions leaf_size branch_size span leaf_cell bran
     puts [format "%s tree, region %s: %d loads, %d levels" $net_name $region [llength $loads] $level]
   }
 
+  # A join's arm longer than hop gets a repeater halfway.
   set level 0
   while {[llength $tops] > 1} {
     set index 0
@@ -687,7 +695,17 @@ proc build_test_tree {net_name regions leaf_size branch_size span leaf_cell bran
       if {[llength $group] == 1} {
         lindex $group 0
       } else {
-        insert_tree_buffer ${net_name}_join_${level}_[incr index] $group $branch_cell
+        lassign [group_centre $group] centre_x centre_y
+        set arms {}
+        foreach item $group {
+          lassign $item x y
+          if {abs($x - $centre_x) + abs($y - $centre_y) > [microns $hop]} {
+            set item [insert_tree_buffer ${net_name}_hop_${level}_[incr index] [list $item] $branch_cell \
+              [list [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]]]
+          }
+          lappend arms $item
+        }
+        insert_tree_buffer ${net_name}_join_${level}_[incr index] $arms $branch_cell
       }
     }]
     incr level
@@ -698,8 +716,9 @@ proc build_test_tree {net_name regions leaf_size branch_size span leaf_cell bran
 }
 
 # The test nets are constant in func, so no repair sees their slews. They are
-# timed in shift, with test_mode's case lifted too, through every buffer that
-# follows the port. The count of pins over the limit is returned.
+# timed in shift, with test_mode's case lifted too, through every buffer and
+# inverter that follows the port. The count of pins over the limit is
+# returned.
 proc test_tree_loads {port} {
   set loads {}
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -712,7 +731,7 @@ proc test_tree_loads {port} {
       }
       lappend loads [sta::db_to_sta_pin $iterm]
       set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
+      if {[matches_any [$master getName] {BUF* INV*}]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

@@ -89,11 +89,11 @@ for {set i 0} {$i < [llength $partitions]} {incr i} {
   lappend regions [list link$i $left [$die yMin] $right [$box yMax]]
 }
 build_test_tree scan_en $regions $::env(SCAN_ENABLE_FANOUT) $::env(TEST_TREE_BRANCHES) $::env(TEST_TREE_SPAN) \
-  $::env(SCAN_ENABLE_BUFFER) $::env(TEST_TREE_BRANCH_BUFFER)
+  $::env(TEST_TREE_HOP) $::env(SCAN_ENABLE_BUFFER) $::env(TEST_TREE_BRANCH_BUFFER)
 # The clock mux, a load of test_mode, moved 95 um in the clock tree's repair
 # and took its leaf to 317 ps, so test_mode's few leaves are strong ones too.
 build_test_tree test_mode $regions $::env(TEST_MODE_FANOUT) $::env(TEST_TREE_BRANCHES) $::env(TEST_TREE_SPAN) \
-  $::env(TEST_TREE_BRANCH_BUFFER) $::env(TEST_TREE_BRANCH_BUFFER)
+  $::env(TEST_TREE_HOP) $::env(TEST_TREE_BRANCH_BUFFER) $::env(TEST_TREE_BRANCH_BUFFER)
 connect_supplies
 
 require_legal_macros
