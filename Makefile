@@ -320,7 +320,7 @@ $(TOP)/place/cfe_top.odb: $(TOP)/place/inputs.sha
 TOP_CTS = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/place SDC=$(TOP_SDC) $(CTS_SETTINGS) PNR_HOOKS=$(PNR_HOOKS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MEMORY_MASTERS='fakeram_*' \
   CLOCK_DIVIDERS='u_clk_rst.u_cfg_div.div_q*' DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_INVERTER=INVx8_ASAP7_75t_SL \
-  DIVIDER_BUFFER=BUFx4f_ASAP7_75t_SL HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_MISSED_ONLY=1 SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R \
+  CLOCK_MUX=u_clk_rst.u_cfg_clk_mux.u_cell DIVIDER_BUFFER=BUFx4f_ASAP7_75t_SL HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_MISSED_ONLY=1 SCAN_HOP_BUFFER=BUFx2_ASAP7_75t_R \
   TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 # Hold buffers at the top crowd the strip's centre, so hold is repaired to
 # zero slack there and the margin for flat timing is left to the partition.

@@ -1096,6 +1096,31 @@ proc strengthen_divider {patterns flop_cell inverter_cell} {
   }
 }
 
+# The clock mux's inputs from the divider and from test_mode come through
+# inverters of the netlist's own. The select is constant in every mode, so no
+# repair sizes its inverter, and when the clock tree's repair moved the mux
+# 77 um away that inverter reached 360 ps of slew. The mux's inverting
+# drivers take the divider's inverter cell and are dont_touch.
+proc strengthen_mux_drivers {pattern inverter_cell} {
+  set db [ord::get_db]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        $driver swapMaster [$db findMaster $inverter_cell]
+        $driver setDoNotTouch 1
+        puts "[$inst getName]/[[$iterm getMTerm] getName] driven by [$driver getName] ($inverter_cell)"
+      }
+    }
+  }
+}
+
 # The divider's output also starts the next hop of its scan chain. Hold repair
 # leaves clock nets alone, so the shift input gets a buffer of its own, which
 # puts that hop on a data net that the repair can pad.

@@ -18,12 +18,17 @@ report_corner_slack $corners
 buffer_ports
 
 # CLOCK TREE
+# The tree's stage moved the clock mux about 100 um from the divider and from
+# its test_mode leaf, which then reached 455 ps on routed wires, so the mux
+# stays where placement put it.
+[[ord::get_db_block] findInst $::env(CLOCK_MUX)] setPlacementStatus FIRM
 set memory_clocks [detach_macro_clocks $::env(MEMORY_MASTERS)]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 attach_macro_clocks $memory_clocks $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_LEVELS)
 drive_from_source clk_core $::env(CLOCK_DIVIDERS) $::env(DIVIDER_BUFFER)
 strengthen_divider $::env(CLOCK_DIVIDERS) $::env(DIVIDER_FLOP) $::env(DIVIDER_INVERTER)
+strengthen_mux_drivers $::env(CLOCK_MUX) $::env(DIVIDER_INVERTER)
 isolate_scan_hops $::env(CLOCK_DIVIDERS) $::env(SCAN_HOP_BUFFER)
 connect_supplies
 
