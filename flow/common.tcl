@@ -112,6 +112,41 @@ proc connect_supplies {} {
   global_connect
 }
 
+# REGIONS
+# The legalizer keeps cells of no group out of the groups' regions, so a
+# repair buffer placed beside the table-update flops would be pushed out of
+# their region, away from its path. Cells that stand inside a region and
+# belong to no group join the region's group before legalization.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [instance_centre $inst] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "cells joined to their regions' groups: $joined"
+}
+
 # Before legalization the cells stand off the rails, so only the grid itself
 # and the pins' nets are checked.
 proc require_connected_supplies {{legal 1}} {
@@ -542,6 +577,360 @@ proc build_fanout_tree {net_name group_size buffer_cell} {
   }
 }
 
+# TEST TREES
+# Items are {x y payload}. A set larger than size, or wider and taller
+# together than span (0 for no bound), is halved along its longer side, at
+# the place that leaves each half a whole number of groups.
+proc split_by_place {items size {span 0}} {
+  if {[llength $items] < 2} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ($span == 0 || $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {max(2, ([llength $items] + $size - 1) / $size)}]
+  set cut [expr {([llength $items] * ($groups / 2) + $groups / 2) / $groups}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                 [split_by_place [lrange $sorted $cut end] $size $span]]
+}
+
+proc region_of {regions x y} {
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  return rest
+}
+
+# One buffer drives a group of loads from the group's centre, or from the
+# place given. The buffer's input stays on the net, so the next level groups
+# these inputs in turn.
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc insert_tree_buffer {name group buffer_cell {location {}}} {
+  if {$location eq ""} {
+    set location [group_centre $group]
+  }
+  lassign $location x y
+  set inst [insert_buffer -buffer_cell $buffer_cell -load_pins [lmap item $group {lindex $item 2}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set input ""
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [sta::db_to_sta_pin $iterm]
+    } elseif {[$iterm isOutputSignal]} {
+      lappend ::test_tree_nets [[$iterm getNet] getName]
+    }
+  }
+  lappend ::test_tree_cells [$db_inst getName]
+  return [list $x $y $input]
+}
+
+# A test net gets a tree in each region: leaf buffers at the centres of groups
+# of nearby loads, no leaf group wider and taller together than span um, and
+# stronger branches over them, within twice the span where the leaves allow,
+# until one buffer serves the region. Pairs of region buffers are then joined
+# up to the port. The tree's cells and nets are dont_touch, because the net
+# is constant in func and functional repair would take its buffers out and
+# join their loads across the die.
+proc build_test_tree {net_name regions leaf_size branch_size span hop leaf_cell branch_cell} {
+  set ::test_tree_cells {}
+  set ::test_tree_nets {}
+  set net [[ord::get_db_block] findNet $net_name]
+  set by_region [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [instance_centre [$iterm getInst]] x y
+      dict lappend by_region [region_of $regions $x $y] [list $x $y [sta::db_to_sta_pin $iterm]]
+    }
+  }
+
+  set tops {}
+  dict for {region loads} $by_region {
+    set items $loads
+    set size $leaf_size
+    set bound [microns $span]
+    set cell $leaf_cell
+    set level 0
+    while {$level == 0 || [llength $items] > 1} {
+      set groups [split_by_place $items $size $bound]
+      # Branches far apart are joined regardless of the span.
+      if {$level > 0 && [llength $groups] == [llength $items]} {
+        set groups [split_by_place $items $size]
+      }
+      set index 0
+      set items [lmap group $groups {
+        insert_tree_buffer ${net_name}_${region}_${level}_[incr index] $group $cell
+      }]
+      set size $branch_size
+      set bound [microns [expr {2 * $span}]]
+      set cell $branch_cell
+      incr level
+    }
+    lappend tops {*}$items
+    puts [format "%s tree, region %s: %d loads, %d levels" $net_name $region [llength $loads] $level]
+  }
+
+  # A join's arm longer than hop gets a repeater halfway.
+  set level 0
+  while {[llength $tops] > 1} {
+    set index 0
+    set tops [lmap group [split_by_place $tops 2] {
+      if {[llength $group] == 1} {
+        lindex $group 0
+      } else {
+        lassign [group_centre $group] centre_x centre_y
+        set arms {}
+        foreach item $group {
+          lassign $item x y
+          if {abs($x - $centre_x) + abs($y - $centre_y) > [microns $hop]} {
+            set item [insert_tree_buffer ${net_name}_hop_${level}_[incr index] [list $item] $branch_cell \
+              [list [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]]]
+          }
+          lappend arms $item
+        }
+        insert_tree_buffer ${net_name}_join_${level}_[incr index] $arms $branch_cell
+      }
+    }]
+    incr level
+  }
+  set_dont_touch [get_cells $::test_tree_cells]
+  set_dont_touch [get_nets $::test_tree_nets]
+  puts "$net_name tree: [llength $::test_tree_cells] buffers, dont_touch"
+}
+
+# The test nets are constant in func, so no repair sees their slews. They are
+# timed in shift, with test_mode's case lifted too, through every buffer and
+# inverter that follows the port. The count of pins over the limit is
+# returned.
+proc test_tree_loads {port} {
+  set loads {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads [sta::db_to_sta_pin $iterm]
+      set master [[$iterm getInst] getMaster]
+      if {[matches_any [$master getName] {BUF* INV*}]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc check_test_slews {sdc limit} {
+  read_mode_constraints $sdc shift
+  unset_case_analysis [get_ports test_mode]
+  set over 0
+  foreach port {scan_en test_mode} {
+    set worst 0
+    set worst_pin ""
+    set port_over 0
+    set loads [test_tree_loads $port]
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $limit} {
+        incr port_over
+      }
+    }
+    puts [format "test-tree slew, %s in shift: %d pins, %d over %.0f ps, worst %.1f ps at %s" \
+      $port [llength $loads] $port_over $limit $worst $worst_pin]
+    incr over $port_over
+  }
+  read_mode_constraints $sdc func
+  return $over
+}
+
+proc require_test_slews {sdc limit} {
+  set over [check_test_slews $sdc $limit]
+  if {$over > 0} {
+    puts "ERROR: $over test-tree pins over the slew limit in shift"
+    exit 1
+  }
+}
+
+# ADDED CELLS
+# Cells are counted by the names that the steps give them. A name with a dot,
+# a dollar or a leading underscore comes from synthesis.
+set ::cell_kinds {
+  {clock tree}       {clkbuf* clkload* clkinv* *_clock*}
+  {port buffers}     {input* output* *_port*}
+  {test trees}       {scan_en_* test_mode_* scan_lockup_* *__scan*}
+  {design repair}    {load_slew* max_length* max_cap* fanout* slew_*}
+  {timing repair}    {rebuffer* remap* split* clone* gate_clone*}
+  {hold}             {hold*}
+}
+
+proc cell_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return macros
+  }
+  if {[$master getType] ne "CORE"} {
+    return physical
+  }
+  set name [$inst getName]
+  if {[string match _* $name] || [string first . $name] >= 0 || [string first \$ $name] >= 0} {
+    return synthesis
+  }
+  foreach {kind patterns} $::cell_kinds {
+    if {[matches_any $name $patterns]} {
+      return $kind
+    }
+  }
+  regexp {^[A-Za-z]+} $name prefix
+  return "other $prefix"
+}
+
+proc count_cell_kinds {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set kind [cell_kind $inst]
+    dict incr counts $kind
+    if {$kind ni {macros physical} && [string match *_SL [[$inst getMaster] getName]]} {
+      dict incr counts slvt
+    }
+  }
+  return $counts
+}
+
+# The table compares the cells at the end of a stage with those at its start.
+proc report_cell_kinds {stage before} {
+  set after [count_cell_kinds]
+  set kinds [list synthesis {*}[dict keys $::cell_kinds]]
+  foreach kind [lsort [dict keys [dict merge $before $after]]] {
+    if {$kind ni $kinds && $kind ni {macros physical slvt}} {
+      lappend kinds $kind
+    }
+  }
+  puts "cells by kind, $stage:"
+  puts [format "  %-16s %8s %8s %8s" kind start end added]
+  set totals {0 0}
+  foreach kind $kinds {
+    set start [expr {[dict exists $before $kind] ? [dict get $before $kind] : 0}]
+    set end [expr {[dict exists $after $kind] ? [dict get $after $kind] : 0}]
+    puts [format "  %-16s %8d %8d %+8d" $kind $start $end [expr {$end - $start}]]
+    set totals [list [expr {[lindex $totals 0] + $start}] [expr {[lindex $totals 1] + $end}]]
+  }
+  lassign $totals start end
+  puts [format "  %-16s %8d %8d %+8d" total $start $end [expr {$end - $start}]]
+  set slvt [expr {[dict exists $after slvt] ? [dict get $after slvt] : 0}]
+  puts [format "  SLVT %d of %d cells (%.1f%%)" $slvt $end [expr {100.0 * $slvt / max($end, 1)}]]
+}
+
+# PORT FLOPS
+# A port flop takes a port's data, or gives it, through buffers and inverters
+# alone. Clocks, resets, the test ports and the PHY ports, which meet a
+# partition, are left out.
+proc port_flop_distances {} {
+  set distances {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [matches_any [$bterm getName] {clk_core cfg_clk rst_* scan_* test_mode phy*}]} {
+      continue
+    }
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    set flops {}
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+          lappend flops $inst
+        } elseif {[matches_any [$master getName] {BUF* INV*}]} {
+          foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL"
+                && ($inward ? [$other isOutputSignal] : [$other isInputSignal])} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach flop $flops {
+      lassign [instance_centre $flop] x y
+      lappend distances [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+  }
+  return [lsort -real $distances]
+}
+
+proc report_port_flops {} {
+  set distances [port_flop_distances]
+  set count [llength $distances]
+  if {$count == 0} {
+    puts "ERROR: no port flops found"
+    exit 1
+  }
+  puts [format "port flops: %d, distance to their pins median %.1f um, 90th percentile %.1f um, largest %.1f um" \
+    $count [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {$count * 9 / 10}]] \
+    [lindex $distances end]]
+}
+
+# REPAIR
+# Hold is mended where it misses the margin, with nothing more for the ends
+# that meet it, where HOLD_MISSED_ONLY is set. The count of new cells is
+# returned.
+proc repair_hold {margin} {
+  set before [count_instances]
+  if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
+    repair_missed_hold $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+  return [expr {[count_instances] - $before}]
+}
+
+# Setup endpoints within the margin of the clock, which a faster clock would
+# turn into misses.
+proc report_near_endpoints {corner margin} {
+  sta::with_output_to_variable text {
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin
+  }
+  set count [regexp -all -line {\s-?[0-9.]+\s+\((MET|VIOLATED)\)\s*$} $text]
+  puts [format "setup endpoints within %.0f ps of the clock at %s: %d" $margin $corner $count]
+}
+
 # PINS
 proc bus_in_order {name} {
   set ports [get_ports $name\[*\]]
@@ -660,31 +1049,27 @@ proc attach_macro_clocks {detached buffer_cell levels} {
 }
 
 # A register that divides the clock is a sink of the tree like any other, so
-# its divided clock comes a whole tree late. It is moved to the net that the
-# root buffer drives.
-proc attach_to_root {clock_port patterns} {
+# its divided clock would come a whole tree late. It is fed from the clock
+# port's net beside the root buffer, through a buffer of its own placed next
+# to it. Hung on the root buffer's long net, its clock pin had 103 ps of slew
+# at TT, against the limit of 60.
+proc drive_from_source {clock_port patterns buffer_cell} {
   set block [ord::get_db_block]
-  set root ""
-  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          set root [$output getNet]
-        }
-      }
-    }
-  }
-  if {$root eq ""} {
-    puts "ERROR: no root buffer on $clock_port"
-    exit 1
-  }
+  set source [[$block findBTerm $clock_port] getNet]
   foreach inst [$block getInsts] {
-    if {[matches_any [$inst getName] $patterns]} {
-      set clock_pin [$inst findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $root
-      puts "[$inst getName] clocked from the root net [$root getName]"
+    if {![matches_any [$inst getName] $patterns]} {
+      continue
     }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $source
+    lassign [instance_centre $inst] x y
+    set name "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock"
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list [sta::db_to_sta_pin $clock_pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets [[$clock_pin getNet] getName]]
+    puts "[$inst getName] clocked from [$source getName] through [get_full_name $buffer]"
   }
 }
 
@@ -706,6 +1091,31 @@ proc strengthen_divider {patterns flop_cell inverter_cell} {
         if {[$load isInputSignal] && [string match INV* [[$load_inst getMaster] getName]]} {
           $load_inst swapMaster [$db findMaster $inverter_cell]
         }
+      }
+    }
+  }
+}
+
+# The clock mux's inputs from the divider and from test_mode come through
+# inverters of the netlist's own. The select is constant in every mode, so no
+# repair sizes its inverter, and when the clock tree's repair moved the mux
+# 77 um away that inverter reached 360 ps of slew. The mux's inverting
+# drivers take the divider's inverter cell and are dont_touch.
+proc strengthen_mux_drivers {pattern inverter_cell} {
+  set db [ord::get_db]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        $driver swapMaster [$db findMaster $inverter_cell]
+        $driver setDoNotTouch 1
+        puts "[$inst getName]/[[$iterm getMTerm] getName] driven by [$driver getName] ($inverter_cell)"
       }
     }
   }
@@ -775,9 +1185,7 @@ proc repair_shift_hold {sdc margin {estimate placement}} {
   estimate_parasitics -$estimate
   report_corner_slack $::env(CORNERS)
   repair_design
-  set before [count_instances]
-  repair_timing -hold -hold_margin $margin
-  puts "shift hold buffers: [expr {[count_instances] - $before}]"
+  puts "shift hold buffers: [repair_hold $margin]"
   read_mode_constraints $sdc func
 }
 
