@@ -13,9 +13,12 @@ if {[info exists ::env(CFE_PORT_DRIVERS)]} { set port_drivers $::env(CFE_PORT_DR
 if {[info exists ::CFE_PORT_DRIVERS]} { set port_drivers $::CFE_PORT_DRIVERS }
 
 # CLOCKS
-# Capture and shift run clk_core as the 100 MHz scan clock.
+# CFE_PERIOD_PS (Tcl or environment) sets the functional period of a faster
+# grade. Capture and shift run clk_core as the 100 MHz scan clock.
 if {$mode eq "func"} {
   set period 980
+  if {[info exists ::env(CFE_PERIOD_PS)]} { set period $::env(CFE_PERIOD_PS) }
+  if {[info exists ::CFE_PERIOD_PS]} { set period $::CFE_PERIOD_PS }
 } else {
   set period 10000
 }
