@@ -524,3 +524,6 @@ ci:
 include mk/gatesim.mk mk/layout.mk mk/flat.mk
 
 .DEFAULT_GOAL := all
+
+# 1.06 GHZ GRADE
+include mk/eco.mk
