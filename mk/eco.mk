@@ -2,13 +2,137 @@
 # A timing ECO on the frozen netlist: each round opens the final database of
 # its level and writes its own database, netlist, SPEF and GDS under
 # build/LEVEL/eco1g06, beside the base, which stays as it is.
+GRADE := 1g06
+GRADE_PERIOD_PS := 943
+GRADE_THREADS := 3
+LINK_GRADE := $(LINK)/eco$(GRADE)
+TOP_GRADE := $(TOP)/eco$(GRADE)
+GRADE_SETTINGS = $(subst THREADS=$(THREADS),THREADS=$(GRADE_THREADS),$(COMMON_SETTINGS)) \
+  ECO_DIR=eco CFE_PERIOD_PS=$(GRADE_PERIOD_PS)
+
+define grade_stage
+	$(call require_tool,PNR)
+	@mkdir -p $(dir $@)
+	env $(GRADE_SETTINGS) $(2) $(PNR) -no_init -threads $(GRADE_THREADS) -log $(dir $@)$(or $(3),run).log -exit $(1)
+endef
+
+# WORST PATHS AT 943 PS
+# Read off the base before the first round. The top's report lists the
+# partition outputs that start its paths under 40 ps, which the partition's
+# round makes faster.
+GRADE_PATHS = CORNERS='SS FF' NEAR_PS=40
+LINK_PATHS = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/final SDC=$(LINK_SDC) DESIGN=cfe_link $(GRADE_PATHS)
+TOP_PATHS = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_PATHS)
+ECO_SCRIPTS := $(COMMON_SCRIPTS) eco/common.tcl
+
+.PHONY: eco-paths-link eco-paths-top
+eco-paths-link: $(LINK_GRADE)/paths/setup_paths.rpt
+eco-paths-top: $(TOP_GRADE)/paths/setup_paths.rpt
+
+$(LINK_GRADE)/paths/setup_paths.rpt: $(LINK)/final/cfe_link.odb $(ECO_SCRIPTS) eco/worst_paths.tcl $(LINK_SDC)
+	$(call grade_stage,eco/worst_paths.tcl,$(LINK_PATHS) STAGE_DIR=$(dir $@))
+
+$(TOP_GRADE)/paths/setup_paths.rpt: $(TOP)/final/cfe_top.odb $(LINK_VIEWS) $(ECO_SCRIPTS) eco/worst_paths.tcl $(TOP_SDC)
+	$(call grade_stage,eco/worst_paths.tcl,$(TOP_PATHS) STAGE_DIR=$(dir $@))
+$(TOP_GRADE)/paths/block_starts.txt: $(TOP_GRADE)/paths/setup_paths.rpt
+
+# ROUND SETTINGS
+# Ends are aimed at SETUP_TARGET ps at SS. Threshold swaps come first, then
+# sizes and buffers. The SLVT share stays under 25%, 3 points inside the
+# limit. Detailed routing runs on three threads.
+GRADE_ROUND = CORNERS='SS FF' SPEF_CORNERS='$(FINISH_CORNERS)' MAX_SLVT_PCT=25 SWAP_PASSES=2 \
+  REPAIR_SEQUENCES='size buffer' REPAIR_PASSES=4 DONT_USE='$(DONT_USE_CELLS)' PNR_HOOKS=$(PNR_HOOKS) \
+  FILL_CELLS='FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*' PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
+  ROUTE_THREADS=$(GRADE_THREADS) ROUTE_ITERATIONS=64 ROUTE_TIME_LIMIT=1800
+
+# ROUND 1 (cfe_link)
+# The partition keeps 8 ps of hold, as its base ECO stage does. Its outputs
+# that start the top's worst paths get the fastest cells that the SLVT share
+# allows.
+LINK_ROUND1 = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/final SDC=$(LINK_SDC) DESIGN=cfe_link $(GRADE_ROUND) \
+  SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 SETUP_TARGET=15 HOLD_MARGIN=8 \
+  PORT_FILE=$(TOP_GRADE)/paths/block_starts.txt PORT_SLACK=1000
+LINK_ECO_DIR := $(LINK_GRADE)/round1
+
+.PHONY: eco-link eco-top eco-views-link eco-views-top eco
+eco-link: $(LINK_ECO_DIR)/final.gds eco-views-link
+
+$(LINK_GRADE)/round1/inputs.sha: $(LINK)/final/cfe_link.odb $(TOP_GRADE)/paths/block_starts.txt FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(ECO_SCRIPTS) $(PNR_HOOKS) eco/round.tcl $< $(LINK_SDC) $(TOP_GRADE)/paths/block_starts.txt \
+	  -- $(GRADE_SETTINGS) $(LINK_ROUND1) '$(PNR)'
+$(LINK_GRADE)/round1/cfe_link.odb: $(LINK_GRADE)/round1/inputs.sha
+	$(call grade_stage,eco/round.tcl,$(LINK_ROUND1) STAGE_DIR=$(dir $@))
+
+$(LINK_ECO_DIR)/final.gds: $(LINK_ECO_DIR)/cfe_link.odb scripts/stream_gds.py
+	$(STREAM) -rd lefs='$(CELL_LEFS) $(LINK_MACRO_LEFS)' -rd def=$(LINK_ECO_DIR)/cfe_link.def \
+	  -rd design=cfe_link -rd gds='$(CELL_GDS)' \
+	  -rd out=$@ > $(LINK_ECO_DIR)/stream.log 2>&1 || { tail $(LINK_ECO_DIR)/stream.log; exit 1; }
+
+# VIEWS (cfe_link grade)
+# One session a corner, from the constraints without input drivers, at the
+# grade's period.
+LINK_GRADE_VIEWS := $(foreach corner,$(LINK_CORNERS),$(LINK_GRADE)/abstract/cfe_link_$(corner).lib)
+LINK_GRADE_ABSTRACT = $(LINK_LIBRARIES) INPUT_DIR=$(LINK_ECO_DIR) SDC=$(LINK_SDC) CFE_PORT_DRIVERS=0 DESIGN=cfe_link
+eco-views-link: $(LINK_GRADE_VIEWS)
+
+$(LINK_GRADE)/abstract/inputs.sha: $(LINK_ECO_DIR)/cfe_link.odb FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/abstract.tcl $< $(LINK_SDC) \
+	  -- $(GRADE_SETTINGS) $(LINK_GRADE_ABSTRACT) '$(PNR)'
+$(LINK_GRADE)/abstract/cfe_link_%.lib: $(LINK_GRADE)/abstract/inputs.sha
+	$(call grade_stage,flow/abstract.tcl,$(LINK_GRADE_ABSTRACT) CORNER=$* STAGE_DIR=$(dir $@),run_$*)
+$(LINK_GRADE)/abstract/cfe_link.lef: $(LINK_GRADE)/abstract/cfe_link_SS.lib
+
+# ROUND 1 (cfe_top)
+# The top reads the partition's grade views, and keeps 2 ps of hold, as its
+# base ECO stage does.
+TOP_GRADE_LEFS = $(LINK_GRADE)/abstract/cfe_link.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+TOP_GRADE_LIBRARIES = EXTRA_LEFS='$(TOP_GRADE_LEFS)' \
+  EXTRA_LIBS_SS='$(LINK_GRADE)/abstract/cfe_link_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
+  EXTRA_LIBS_FF='$(LINK_GRADE)/abstract/cfe_link_FF.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
+  EXTRA_LIBS_TT='$(LINK_GRADE)/abstract/cfe_link_TT.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
+TOP_ROUND1 = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_ROUND) \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=2 PORT_FILE= PORT_SLACK=0
+TOP_ECO_DIR := $(TOP_GRADE)/round1
+eco-top: $(TOP_ECO_DIR)/final.gds eco-views-top
+
+$(TOP_GRADE)/round1/inputs.sha: $(TOP)/final/cfe_top.odb $(LINK_GRADE_VIEWS) FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(ECO_SCRIPTS) $(PNR_HOOKS) eco/round.tcl $< $(TOP_SDC) $(LINK_GRADE_VIEWS) \
+	  -- $(GRADE_SETTINGS) $(TOP_ROUND1) '$(PNR)'
+$(TOP_GRADE)/round1/cfe_top.odb: $(TOP_GRADE)/round1/inputs.sha
+	$(call grade_stage,eco/round.tcl,$(TOP_ROUND1) STAGE_DIR=$(dir $@))
+
+$(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/cfe_top.odb $(LINK_ECO_DIR)/final.gds scripts/stream_gds.py
+	$(STREAM) -rd lefs='$(CELL_LEFS) $(TOP_GRADE_LEFS)' -rd def=$(TOP_ECO_DIR)/cfe_top.def -rd design=cfe_top \
+	  -rd gds='$(CELL_GDS) $(LINK_ECO_DIR)/final.gds' -rd out=$@ > $(TOP_ECO_DIR)/stream.log 2>&1 \
+	  || { tail $(TOP_ECO_DIR)/stream.log; exit 1; }
+
+# VIEWS (cfe_top grade)
+TOP_GRADE_VIEWS := $(foreach corner,$(LINK_CORNERS),$(TOP_GRADE)/abstract/cfe_top_$(corner).lib)
+TOP_GRADE_ABSTRACT = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP_ECO_DIR) SDC=$(TOP_SDC) CFE_PORT_DRIVERS=0 DESIGN=cfe_top
+eco-views-top: $(TOP_GRADE_VIEWS)
+
+$(TOP_GRADE)/abstract/inputs.sha: $(TOP_ECO_DIR)/cfe_top.odb $(LINK_GRADE_VIEWS) FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/abstract.tcl $< $(TOP_SDC) $(LINK_GRADE_VIEWS) \
+	  -- $(GRADE_SETTINGS) $(TOP_GRADE_ABSTRACT) '$(PNR)'
+$(TOP_GRADE)/abstract/cfe_top_%.lib: $(TOP_GRADE)/abstract/inputs.sha
+	$(call grade_stage,flow/abstract.tcl,$(TOP_GRADE_ABSTRACT) CORNER=$* STAGE_DIR=$(dir $@),run_$*)
+$(TOP_GRADE)/abstract/cfe_top.lef: $(TOP_GRADE)/abstract/cfe_top_SS.lib
 
 # CHANGE LIMITS
 # Each round's final DEF against the base's: at most 5% of the standard cells
 # resized, swapped, moved or removed, and at most 2% added.
 ECO_CHANGES = $(PYTHON) scripts/eco_changes.py --cells '*_ASAP7_75t_*' --physical 'FILLER*' 'TAPCELL*' 'DECAP*' \
   --max-changed-pct 5 --max-added-pct 2
-.PHONY: test-eco-changes
+.PHONY: eco-changes test-eco-changes
+eco-changes: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
+	@status=0; \
+	$(ECO_CHANGES) $(LINK)/final/cfe_link.def $(LINK_ECO_DIR)/cfe_link.def | tee $(LINK_ECO_DIR)/changes.txt || status=1; \
+	$(ECO_CHANGES) $(TOP)/final/cfe_top.def $(TOP_ECO_DIR)/cfe_top.def | tee $(TOP_ECO_DIR)/changes.txt || status=1; \
+	exit $$status
 
 # The check must fail on a copy of the partition's base DEF that an awk
 # script breaks, with the failure named on the script's first line, and pass
@@ -32,3 +156,14 @@ test-eco-changes: $(LINK)/final/cfe_link.odb
 	    echo "PASS $$case: $$(grep -m1 "^$$expected:" $$out.log)"; \
 	  fi; \
 	done
+
+# EQUIVALENCE
+# Each round's netlist is proved equal to the RTL, as the base's are.
+.PHONY: eco-equiv
+eco-equiv: TOOL_THREADS := $(GRADE_THREADS)
+eco-equiv: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
+	$(call require_tool,EQUIV)
+	$(EQUIV) cfe_link $(LINK_ECO_DIR)/cfe_link.v $(LINK_ECO_DIR)/equiv
+	$(EQUIV) cfe_top $(TOP_ECO_DIR)/cfe_top.v $(TOP_ECO_DIR)/equiv
+
+eco: eco-link eco-top eco-changes eco-equiv
