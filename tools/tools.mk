@@ -16,6 +16,9 @@ SIM_GATE_OPTIONS = -nospecify --threads $(TOOL_THREADS)
 # $(EQUIV) LEVEL NETLIST_OR_DEF [OUT]
 EQUIV = EQUIV_THREADS=$(TOOL_THREADS) tools/equiv.sh
 
+# $(EQUIV_NETLISTS) LEVEL GOLDEN CANDIDATE OUT, with EQUIV_BOXES for blocks
+EQUIV_NETLISTS = EQUIV_THREADS=$(TOOL_THREADS) tools/equiv_netlists.sh
+
 # RECIPES
 # $(call synth,LEVEL) writes build/LEVEL/synth with netlist.v and synth.log.
 synth = tools/synth.sh $(1)
