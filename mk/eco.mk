@@ -158,12 +158,39 @@ test-eco-changes: $(LINK)/final/cfe_link.odb
 	done
 
 # EQUIVALENCE
-# Each round's netlist is proved equal to the RTL, as the base's are.
-.PHONY: eco-equiv
-eco-equiv: TOOL_THREADS := $(GRADE_THREADS)
-eco-equiv: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
+# Each round's netlist is proved equal to the base's final netlist, register
+# by register, with the partition compared at its pins at the top. The
+# partition's is also proved equal to the RTL, as its placed netlist is in CI.
+.PHONY: eco-equiv test-eco-equiv
+eco-equiv test-eco-equiv: TOOL_THREADS := $(GRADE_THREADS)
+eco-equiv: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb $(LINK)/abstract/cfe_link_SS.lib
 	$(call require_tool,EQUIV)
+	$(EQUIV_NETLISTS) cfe_link $(LINK)/final/cfe_link.v $(LINK_ECO_DIR)/cfe_link.v $(LINK_ECO_DIR)/equiv_base
+	EQUIV_BOXES=$(LINK)/abstract/cfe_link_SS.lib \
+	  $(EQUIV_NETLISTS) cfe_top $(TOP)/final/cfe_top.v $(TOP_ECO_DIR)/cfe_top.v $(TOP_ECO_DIR)/equiv_base
 	$(EQUIV) cfe_link $(LINK_ECO_DIR)/cfe_link.v $(LINK_ECO_DIR)/equiv
-	$(EQUIV) cfe_top $(TOP_ECO_DIR)/cfe_top.v $(TOP_ECO_DIR)/equiv
+
+# The proof must fail on a copy of the partition's round netlist that a sed
+# script breaks, with the exit code named on the script's first line.
+ECO_EQUIV_CASES := $(wildcard tests/cases/eco_equiv/*.sed)
+test-eco-equiv: $(LINK_ECO_DIR)/cfe_link.odb
+	$(call require_tool,EQUIV)
+	@test -n "$(ECO_EQUIV_CASES)" || { echo "FAIL: no cases in tests/cases/eco_equiv"; exit 1; }
+	@for case in $(ECO_EQUIV_CASES); do \
+	  out=$(BUILD)/eco_equiv/$$(basename $$case .sed); \
+	  mkdir -p $$out; \
+	  sed -f $$case $(LINK_ECO_DIR)/cfe_link.v > $$out/cfe_link.v; \
+	  expected=$$(sed -n '1s/^# expect: exit //p' $$case); \
+	  if cmp -s $$out/cfe_link.v $(LINK_ECO_DIR)/cfe_link.v; then \
+	    echo "FAIL $$case: the netlist is unchanged"; exit 1; \
+	  fi; \
+	  status=0; \
+	  $(EQUIV_NETLISTS) cfe_link $(LINK)/final/cfe_link.v $$out/cfe_link.v $$out/proof > $$out/report.txt 2>&1 || status=$$?; \
+	  if [ $$status != $$expected ]; then \
+	    echo "FAIL $$case: exit $$status, not $$expected ($$out/report.txt)"; exit 1; \
+	  else \
+	    echo "PASS $$case: exit $$status"; \
+	  fi; \
+	done
 
 eco: eco-link eco-top eco-changes eco-equiv
