@@ -527,3 +527,4 @@ include mk/gatesim.mk mk/layout.mk mk/flat.mk
 
 # 1.06 GHZ GRADE
 include mk/eco.mk
+include mk/handoff.mk
