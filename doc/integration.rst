@@ -1,80 +1,190 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``cfe_top``. Ports and
-registers are in the interface document, and the protocol in the
-specification.
+``cfe_top`` is a hard block of 598.2 x 238.1 um that holds four instances of
+the link partition ``cfe_link`` on its south edge, with the dispatcher, the
+profile table, the register port and the table-update stages above them.
+These notes are for the chip team that places it. Ports and registers are in
+the Interface document, and the protocol in the Specification.
 
-Views and state of the hand-off
--------------------------------
+The block comes in two revisions with the same netlist function and the same
+outline, pins and clock tree:
 
-Both levels are routed to GDS (run 010). ``make final`` builds them from the
-committed files into ``build/``:
+========== ========== =================================================
+revision   clk_core   layout
+========== ========== =================================================
+base       980 ps     the layout that ``make final`` builds (run 011)
+1g06       943 ps     the base with threshold swaps and a few hold
+                      buffers at each level (run 014)
+========== ========== =================================================
 
-============================== ==============================================
-view                           file under ``build/``
-============================== ==============================================
-routed database and DEF        ``cfe_link/final/cfe_link.odb``, ``.def``;
-                               ``cfe_top/final/cfe_top.odb``, ``.def``
-netlist                        ``cfe_link/final/cfe_link.v``,
-                               ``cfe_top/final/cfe_top.v``
-SPEF, SS, TT and FF            ``cfe_link/final/cfe_link_CORNER.spef``,
-                               ``cfe_top/final/cfe_top_CORNER.spef``
-GDS                            ``cfe_link/final/final.gds``;
-                               ``cfe_top/final/final.gds``, which holds the
-                               partition's GDS under each of its four
-                               instances
-LEF and Liberty, SS, TT and FF ``cfe_link/abstract/``, ``cfe_top/abstract/``
-SDC                            ``constraints/cfe_link.sdc``,
-                               ``constraints/cfe_top.sdc`` with ``CFE_MODE``
-                               set to ``func``, ``capture`` or ``shift``
-============================== ==============================================
+Instantiating and supplying the block
+-------------------------------------
 
-Each Liberty view is written in a session of its own from the extracted
-layout, with the constraints read without input drivers, so that no view
-takes another corner's delays and no arc counts a driver twice. The SRAM
-views are typical-only (the constraints derate them by 10%), so every figure
-on a path through a memory is an estimate.
+The block is placed as a macro from its LEF abstract (class BLOCK) and its
+GDS, which holds the partition's GDS under each of the four instances. Each
+signal pin, with its edge, order along the edge, layer and centre, is listed
+in the pin file of the hand-off (``cfe_top.pins``). The PHY pins are on the
+south edge under their partitions, the engine group ports on the north edge
+above their quarter, the register port and the test pins at the centre of the
+north edge, ``tu_in_data`` on the west edge and ``tu_out_data`` on the east.
+
+Layers M1 to M8 are blocked over the whole block. The supply pins ``VDD`` and
+``VSS`` are M9 straps, 1.6 um wide, running the height of the block, one
+pair every 25 um. The chip's grid must join them from above, at the pitch of
+its bumps. Inside, the top's M6 and M7 straps reach the partitions' own M5
+straps.
+
+Each level has its own share of the static drop at the workload's power:
+
+========== =========== ===============================================
+level      IR share    measured
+========== =========== ===============================================
+cfe_link   1.0%        0.54% on VSS, 0.49% on VDD (run 011)
+cfe_top    2.0%        6.14% on VSS, 6.03% on VDD at the partitions'
+                       nodes (run 011, missed)
+========== =========== ===============================================
+
+The top's share is not met yet, so the chip's grid cannot count on the top's
+2% until its M7 to M9 straps are strengthened. The grade's drop has not been
+measured.
 
 Clocks
 ------
 
 - ``clk_core`` enters on the north edge and feeds the top and all four
-  partitions. Period 980 ps, uncertainty 30 ps setup and 8 ps hold.
-- ``clk_cfg`` is ``clk_core`` divided by two inside the top and is forwarded
-  on ``cfg_clk``. The AXI4-Lite master must be clocked by ``cfg_clk``; its
-  port budget (45% of 1,960 ps) counts from that pin.
-- In ``capture`` and ``shift`` (``test_mode`` high) ``clk_cfg`` is replaced by
-  ``clk_core`` and every clock gate is open; scan shift runs at 100 MHz with
-  ``scan_en`` high.
+  partitions. Its period is 980 ps for the base and 943 ps for the grade, with
+  30 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and wires.
+- ``clk_cfg`` is ``clk_core`` divided by two inside the top (1,960 ps, or
+  1,886 ps in the grade). It leaves the block on ``cfg_clk``, and the
+  AXI4-Lite master must be clocked by ``cfg_clk``. The register port's budget
+  counts from that pin, not from ``clk_core``.
+- In ``capture`` and ``shift`` (``test_mode`` high) ``clk_core`` takes the
+  place of ``clk_cfg`` and every clock gate is open. Scan shift runs at
+  100 MHz with ``scan_en`` high.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active low, each at least
-16 ``clk_core`` cycles long. They are synchronized inside and may be released
-in any order. While the core domain is in reset the links send NULL flits and
-the register port holds its ready signals low. The resets are timed with a
-maximum delay of one period of the mode's clock and no hold check.
+Both resets are asynchronous and active low, and are synchronized inside.
+They may be asserted and released in any order.
 
-Port timing
------------
+============ =================== ==========================================
+reset        minimum length      effect
+============ =================== ==========================================
+rst_core_n   16 clk_core cycles  clears the partitions and the top's
+                                 dispatch and response logic
+rst_cfg_n    16 clk_core cycles  clears the register block
+both         16 clk_core cycles  the ``clk_cfg`` domain is reset, then
+                                 ``clk_cfg`` stops until 8 ``clk_cfg``
+                                 cycles after release
+============ =================== ==========================================
 
-Every top-level input goes into a flop and every output comes from a flop,
-except the PHY ports, which connect straight to the partitions' port flops.
-The budgets taken outside the top are the specification's: PHY 40%, engine
-groups 50%, table-update bus 55%, register port 45% of ``clk_cfg``, test
-pins 30%. Loads are modelled as 10 fF driven by a BUFx4.
+The core reset reaches the partitions 4 ``clk_core`` cycles after it leaves
+its synchronizer. While a domain is in reset its ports accept nothing: the
+links send NULL flits, ``egG_*_ready`` and ``egG_req_valid`` are low, and the
+register port holds ``awready``, ``wready`` and ``arready`` low. The resets
+are timed with a maximum delay of one ``clk_core`` period and no hold check.
 
-Floorplan
----------
+Port budgets and port flops
+---------------------------
 
-The top is 598.2 x 238.1 um (2.51:1). The four partitions, 128.6 x 167.4 um
-each, sit in a row on the south edge, 11.77 um apart, each above its PHY pins.
-Engine group ports leave the north edge above their quarter, the register port
-and the test pins the centre of the north edge, ``tu_in_data`` the west edge
-and ``tu_out_data`` the east. The top routes M1 to M7; M8 and M9 carry power,
-with the supply pins on M9. Partitions route M1 to M5.
+The budgets below are the shares of the period that the chip may take
+outside the block, counted from the mean clock arrival at the block's
+registers. Loads are modelled as 10 fF driven by a BUFx4.
+
+================= ======== ========== ========== ==========================
+ports             share    base       1g06       flop inside the block
+================= ======== ========== ========== ==========================
+phyL_*            40%      392 ps     377 ps     the partition's port flop,
+                                                 no flop at the top
+egG_*             50%      490 ps     472 ps     top flop
+tu_in_data,       55%      539 ps     519 ps     first and last of the two
+tu_out_data                                      table-update stages
+s_axi_*           45% of   882 ps     849 ps     top flop, ``clk_cfg``
+                  clk_cfg
+scan and test     30%      294 ps     283 ps     first and last flop of
+                                                 each chain, and the
+                                                 buffer trees of
+                                                 ``scan_en`` and
+                                                 ``test_mode``
+================= ======== ========== ========== ==========================
+
+Every input of the top goes into a flop and every output comes from one,
+except the PHY ports, which run straight to the partitions' port flops. The
+top's port flops are placed by timing, not beside their pins: a median of 60
+to 95 um away in run 004, so the budgets above already include that wire.
+
+Engine groups
+-------------
+
+Requests leave on ``egG_req_*`` with a valid and ready handshake. A packet is
+one or more beats from ``first`` to ``last``, the header on the first beat,
+and for a search the profile's parameter word on ``egG_req_param`` of the
+first beat (0 for other commands). A beat with ``egG_req_err`` set must not
+be performed and is answered with ERR_RS. Requests from one link to one
+128-byte line reach one group in arrival order.
+
+Responses use a request and grant exchange. Group G raises
+``egG_rsp_req[L]`` while it holds an ungranted response for link L. The top
+pulses ``egG_rsp_gnt[L]`` for one cycle to let it send exactly one whole
+response to link L, and grants the same pair at most once in any four
+consecutive cycles. The group lowers ``egG_rsp_req[L]`` the cycle after the
+grant unless it holds another response for L. Once granted, the response's
+beats must follow back to back, pausing only while ``egG_rsp_ready`` is low.
+This rule replaces the earlier one, under which a group could pause between
+beats. The exact rule is in the Interface document (section cfe_top).
+
+Table-update bus
+----------------
+
+``tu_out_data`` is ``tu_in_data`` delayed by exactly two ``clk_core`` cycles,
+through two flop stages without reset. Its value is undefined until two cycles
+after the first valid input. The stages stand in the channels between links
+0 and 1 and between links 2 and 3, level with the bus pins.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both revisions of both levels from the committed
+files into ``build/handoff/REVISION/LEVEL`` (REVISION is ``base`` or
+``1g06``):
+
+==================================== ======================================
+file                                 contents
+==================================== ======================================
+``LEVEL.gds``                        layout, the top with the partition's
+                                     GDS of the same revision
+``LEVEL.lef``                        abstract, pins and obstructions
+``LEVEL_SS.lib``, ``_TT``, ``_FF``   timing model of each corner
+``LEVEL.v``                          final netlist, without fill and taps
+``LEVEL_SS.spef``, ``_TT``, ``_FF``  parasitics of the final layout
+``LEVEL_func.sdc``, ``_capture``,    constraints of each mode, written out
+``_shift``                           against the layout's clock arrival
+``LEVEL.pins``                       edge, order, layer and centre of every
+                                     signal pin, and the supply layers
+``SHA256SUMS``                       sums of the files above
+==================================== ======================================
+
+The 1g06 views of the top read the partition's 1g06 views. In the pin file,
+pins on the north and south edges are counted from the west, and those on
+the east and west edges from the south.
+
+What the views rest on
+----------------------
+
+- Each Liberty view is written in a session of its own from the extracted
+  layout, so that no view takes another corner's delays. The constraints are
+  read without the input drivers, which would otherwise be counted into every
+  arc.
+- ASAP7 has one set of extraction rules, so the SPEF files of the three
+  corners are alike. Only the cell libraries differ between corners.
+- The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
+  ``fakeregfile_128x64``) are typical only. The constraints derate them by
+  10%, and every figure on a path through a memory is an estimate.
+- The grade was timed by the sign-off command's slack, electrical and frozen
+  checks only (run 014). Its whole sign-off run, with DRC, LVS and IR drop,
+  is still to come.
 
 Known limits
 ------------
@@ -82,11 +192,8 @@ Known limits
 - The scan chains are longer than the specification allows (2,448 flops in
   the partition, 3,122 at the top, against 2,000), because both levels have
   more flops than planned.
-- The top is not signed off (run 011). Its static drop reaches 6% at the
-  partitions against 2%, so its M7 to M9 straps must be strengthened before
-  the top's grid is joined to the chip's, and 201 pins of its scan-enable
-  tree are over the slew limit at SS, which matters in shift only.
+- The top is not signed off (run 011). Besides the drop above, 201 pins of
+  its scan-enable tree are over the slew limit at SS, which matters in shift
+  only.
 - The inbound and outbound rates of the workload and read runs are below
   their goals (1.44 against 1.98 and 0.92 against 1.0 flits a cycle).
-- The top's port flops are placed by timing, a median 66 um from their pins,
-  not beside them.
