@@ -193,4 +193,26 @@ test-eco-equiv: $(LINK_ECO_DIR)/cfe_link.odb
 	  fi; \
 	done
 
+# FLAT TIMING (grade)
+# The team's flat check across the hierarchy, on both levels' round netlists
+# and SPEF at 943 ps, one run after another on three threads.
+GRADE_FLAT := $(BUILD)/flat$(GRADE)
+.PHONY: eco-flat-timing
+eco-flat-timing: FLAT_THREADS := $(GRADE_THREADS)
+eco-flat-timing: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
+	$(call require_tool,PNR)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  corner=$${run%%_*}; folder=$(GRADE_FLAT)/$$run/; \
+	  extra=(TOP_NETLIST=$(TOP_ECO_DIR)/cfe_top.v LINK_NETLIST=$(LINK_ECO_DIR)/cfe_link.v \
+	    TOP_SPEF=$(TOP_ECO_DIR)/cfe_top_$$corner.spef LINK_SPEF=$(LINK_ECO_DIR)/cfe_link_$$corner.spef \
+	    CFE_PERIOD_PS=$(GRADE_PERIOD_PS)); \
+	  $(FLAT_RUN); \
+	  if [ "$$(cat $$folder/status)" = 0 ] && tail -n 1 $$folder/summary.txt | grep -q '^PASS'; then \
+	    echo "PASS $$run: $$(grep -h -m1 'register paths' $$folder/summary.txt)"; \
+	  else \
+	    echo "FAIL $$run (exit $$(cat $$folder/status)): $$(grep -h -m1 '^FAIL' $$folder/stdout.log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 eco: eco-link eco-top eco-changes eco-equiv

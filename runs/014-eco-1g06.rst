@@ -129,6 +129,26 @@ the pins, their order, the outline and the clock tree. It counted 177 and
 149 resized cells, 16 and 7 added, none moved or removed, and 153 and 1,602
 nets whose wires differ from the base's.
 
+Flat timing
+-----------
+
+``make eco-flat-timing`` runs the team's flat check across the hierarchy on
+both rounds' netlists and SPEF, at 943 ps in func. It passes in all three
+modes at SS and FF (2 min 38 s)::
+
+    check    worst ps     total ps  violating   registers only
+    setup       -19.7       -491.7         55             12.1     (SS, func)
+    hold         11.6          0.0          0             11.6     (FF, func)
+
+Register paths across the hierarchy keep +12.1 ps of setup and +11.6 ps of
+hold, and no partition's hold changes between flat and alone. The 20 worst
+of the 55 ends under zero, all that the report lists, are the top's
+``eg3_req_data`` and ``eg3_req_hdr`` outputs. The flat run counts their
+budget from one register inside ``u_link3`` (its clock at 312.8 ps), not
+from the top's own mean arrival, and the check does not judge them. The
+base's flat run at 980 ps, made in the same way, reads -1.1 ps there on one
+end, with +12.4 ps on register paths.
+
 Equivalence
 -----------
 
@@ -162,7 +182,7 @@ What failed, and what was not checked
 - The top's electrical check fails on the scan-enable slews that it
   inherits from the base.
 - The whole sign-off of either level at the grade was not run: DRC, LVS, IR
-  drop, clock slew and port skew, power and the project's own checks (flat
-  timing, scan shift and reset simulation). Fill cells were placed again
-  around the new buffers, so DRC and LVS are needed.
+  drop, clock slew and port skew, power, and the project's scan shift and
+  reset simulations. Fill cells were placed again around the new buffers,
+  so DRC and LVS are needed.
 - The SRAM paths rest on typical-only views, as in the base.
