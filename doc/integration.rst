@@ -29,11 +29,10 @@ south edge under their partitions, the engine group ports on the north edge
 above their quarter, the register port and the test pins at the centre of the
 north edge, ``tu_in_data`` on the west edge and ``tu_out_data`` on the east.
 
-Layers M1 to M8 are blocked over the whole block. The supply pins ``VDD`` and
-``VSS`` are M9 straps, 1.6 um wide, running the height of the block, one
-pair every 25 um. The chip's grid must join them from above, at the pitch of
-its bumps. Inside, the top's M6 and M7 straps reach the partitions' own M5
-straps.
+The supply pins ``VDD`` and ``VSS`` are M9 straps, 1.6 um wide, running the
+height of the block, one pair every 25 um. The chip's grid must join them
+from above, at the pitch of its bumps. Inside, the top's M6 and M7 straps
+reach the partitions' own M5 straps.
 
 Each level has its own share of the static drop at the workload's power:
 
@@ -48,6 +47,15 @@ cfe_top    2.0%        6.14% on VSS, 6.03% on VDD at the partitions'
 The top's share is not met yet, so the chip's grid cannot count on the top's
 2% until its M7 to M9 straps are strengthened. The grade's drop has not been
 measured.
+
+Keep-outs
+---------
+
+The LEF blocks M1 to M9 over the whole outline, apart from the pins, so the
+chip routes nothing across the block and joins its supply only from the pad
+layer. Signal pins sit on the outline: the north and south pins on M5, the
+east and west pins (the table-update bus) on M4. Wires must reach them on
+those layers from outside the outline.
 
 Clocks
 ------

@@ -127,7 +127,10 @@ rebuilt base.
 The frozen check compared each level with its base DEF and kept the logic,
 the pins, their order, the outline and the clock tree. It counted 177 and
 149 resized cells, 16 and 7 added, none moved or removed, and 153 and 1,602
-nets whose wires differ from the base's.
+nets whose wires differ from the base's. A run of the partition's placement,
+frozen and goals checks gave the goals ``eco_changed_pct`` 0.37 and
+``eco_added_pct`` 0.033 against 5 and 2. Its goal ``period_ns`` needs the
+timing checks, so it errs in such a run, and is met (0.943) in the run above.
 
 Flat timing
 -----------
