@@ -215,4 +215,23 @@ eco-flat-timing: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
 	done; \
 	exit $$failed
 
+# SIGN-OFF (grade)
+# The checks that judge a round, each level into a folder of its own, and the
+# whole run of both levels, the partition first, as for the base.
+GRADE_CHECKS ?= slack,electrical,frozen
+.PHONY: check-grade signoff-grade
+check-grade: eco-link eco-top
+	@status=0; \
+	$(SIGNOFF) run signoff/cfe_link_$(GRADE).toml --only $(GRADE_CHECKS) --out $(BUILD)/signoff-link$(GRADE) \
+	  -j $(GRADE_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/cfe_top_$(GRADE).toml --only $(GRADE_CHECKS) --out $(BUILD)/signoff-top$(GRADE) \
+	  -j $(GRADE_THREADS) || status=1; \
+	exit $$status
+
+signoff-grade: eco-link eco-top
+	@status=0; \
+	$(SIGNOFF) run signoff/cfe_link_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/cfe_top_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
 eco: eco-link eco-top eco-changes eco-equiv
