@@ -121,7 +121,8 @@ scan and test     30%      294 ps     283 ps     first and last flop of
 Every input of the top goes into a flop and every output comes from one,
 except the PHY ports, which run straight to the partitions' port flops. The
 top's port flops are placed by timing, not beside their pins: a median of 60
-to 95 um away in run 004, so the budgets above already include that wire.
+to 95 um away in run 004. That wire lies in the block's own share of the
+period.
 
 Engine groups
 -------------
@@ -201,7 +202,8 @@ Known limits
   the partition, 3,122 at the top, against 2,000), because both levels have
   more flops than planned.
 - The top is not signed off (run 011). Besides the drop above, 201 pins of
-  its scan-enable tree are over the slew limit at SS, which matters in shift
-  only.
+  its scan-enable tree are over the slew limit at SS. The sign-off command
+  counts them in every mode, though they matter in shift only, and the
+  grade's top has the same misses (run 014).
 - The inbound and outbound rates of the workload and read runs are below
   their goals (1.44 against 1.98 and 0.92 against 1.0 flits a cycle).
