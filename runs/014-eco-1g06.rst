@@ -129,8 +129,9 @@ the pins, their order, the outline and the clock tree. It counted 177 and
 149 resized cells, 16 and 7 added, none moved or removed, and 153 and 1,602
 nets whose wires differ from the base's. A run of the partition's placement,
 frozen and goals checks gave the goals ``eco_changed_pct`` 0.37 and
-``eco_added_pct`` 0.033 against 5 and 2. Its goal ``period_ns`` needs the
-timing checks, so it errs in such a run, and is met (0.943) in the run above.
+``eco_added_pct`` 0.033 against 5 and 2. The goal ``period_ns`` takes its
+figure from the timing checks, which that run left out, and the run above
+gave 0.943.
 
 Flat timing
 -----------
@@ -177,6 +178,16 @@ The rounds were run again from the committed scripts (``make eco``, 5 min
 netlists, bit for bit, as the runs that sign-off judged. ``make handoff``
 then gathered the views of both revisions and both levels in 2 min 56 s.
 
+Layout checks
+-------------
+
+``signoff run signoff/cfe_link_1g06.toml --only routing,drc,lvs`` passed
+(15 min 17 s): routing 6 of 6 items, DRC 3 of 3 on 45 of the die's 221
+windows, LVS 7 of 7 with the memories taken as their LEF pins. The top's
+routing and LVS (``--only routing,lvs``, 19 min 7 s) passed 6 of 6 and 7 of
+7, with the partitions traced to their pins. The new buffers and the fill
+placed again around them left no fault in these checks.
+
 What failed, and what was not checked
 -------------------------------------
 
@@ -184,8 +195,7 @@ What failed, and what was not checked
   gain, and the top's RTL proof ended undecided, as above.
 - The top's electrical check fails on the scan-enable slews that it
   inherits from the base.
-- The whole sign-off of either level at the grade was not run: DRC, LVS, IR
-  drop, clock slew and port skew, power, and the project's scan shift and
-  reset simulations. Fill cells were placed again around the new buffers,
-  so DRC and LVS are needed.
+- The whole sign-off of either level at the grade was not run: IR drop,
+  clock slew and port skew, power, the top's DRC, and the project's scan
+  shift and reset simulations.
 - The SRAM paths rest on typical-only views, as in the base.
