@@ -563,3 +563,7 @@ ci:
 include mk/gatesim.mk mk/layout.mk mk/flat.mk
 
 .DEFAULT_GOAL := all
+
+# 1.06 GHZ GRADE
+include mk/eco.mk
+include mk/handoff.mk
