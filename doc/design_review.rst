@@ -226,15 +226,16 @@ Findings
      - medium
      - Dispatch: every queue's next state is computed for both values of its
        grant bit, and ``dsp_grant[g]``, after one AND with the queue's
-       non-empty flag, only selects. The grant-queue write and the buffer
-       read start a cycle later from a registered copy.
+       non-empty flag, only selects. A queue keeps a third found packet,
+       so its walk through the buffer never waits on a grant. The
+       grant-queue write and the buffer read start a cycle later from a
+       registered copy.
      - Synthesis of ``cfe_link`` with the paths from ``dsp_grant`` to their
-       first flops. Not met: synthesis folds the select into the walkers'
-       logic, and ``dsp_grant`` reaches the walk pointers through up to
-       seven gates (249 ps at SS from an ideal input), the shown counts
-       through up to five and the other queue flops through four or fewer.
-       ``dsp_ready`` in the unchanged stream reaches its flops through up
-       to five.
+       first flops. Not met in full: the walk pointers no longer depend on
+       the grant, but synthesis folds the select into the rest, and
+       ``dsp_grant`` reaches the queue heads, fill and shown counts through
+       up to four gates (215 ps at SS from an ideal input). ``dsp_ready``
+       in the unchanged stream reaches its flops through up to five.
    * - D3
      - Link 0 has work queued only for group 2, and link 1's WR128s have
        booked group 2 for four cycles. Link 0 then idles with work queued,

@@ -310,8 +310,10 @@ same edge, so a grant driven in cycle t shows in ``dsp_pending`` and
 grant for an empty queue is a fault of the top and is ignored. To keep the
 input within two gates of a flop, the link computes the next state of every
 queue for both values of its grant bit, and ``dsp_grant`` only selects
-between them. The link's copy of the grant is registered, and the granted
-packet enters the link's 16-entry grant queue one cycle later. The link's
+between them. Each queue holds a third packet that it has found in the
+buffer, so its search of the buffer never waits on a grant. The link's copy
+of the grant is registered, and the granted packet enters the link's
+16-entry grant queue one cycle later. The link's
 first beat of a packet granted in cycle t is on ``dsp_valid`` in cycle t+8
 when the link is idle and ``dsp_ready`` has been high. A packet granted while
 the link streams starts in the cycle after the earlier packet's last beat,
@@ -355,9 +357,9 @@ budget alone for one link with ample tokens, and from the cycle model of
 four links with uniformly random groups, always-ready groups and host
 tokens back 13 cycles after the last beat (lowest link over 5,000
 cycles, searches modelled as writes of their length). One-flit reads are
-held to one request per beat slot. A link of
-WR128 alone fills 0.89 of its slots, so collisions between the four links
-at a group cost it some slots that the mixed workload does not lose.
+held to one request per beat slot. A link of WR128 alone fills 0.89 of its
+slots, so collisions between the four links at a group cost it some slots
+that the mixed workload does not lose.
 
 ========= ====== ===== ============ ============
 command   flits  beats one link     four links
