@@ -59,6 +59,7 @@ module cfe_host_link #(
   logic [7:0]   last_rrp_sent;
   bit           holding;
   logic [7:0]   held_rrp;
+  logic [7:0]   ack_base;          // held RRP, or a later one that our IRTRY flits carry
   bit           clear_run_due;
   logic [7:0]   clear_pointer;
   logic [7:0]   clear_end;
@@ -122,8 +123,12 @@ module cfe_host_link #(
 
   function automatic logic [127:0] irtry_flit(logic [3:0] flg, logic [7:0] frp);
     flits_t f = '0;
+    // While the RRP is held, an IRTRY never carries one older than an earlier
+    // IRTRY did. The link reuses the rows that it frees, and the older RRP
+    // would soon name one of its new rows.
+    if (holding && host_irtry_rrp[LINK] && !flg[FLG_INIT]) ack_base = rx_frp;
     f[63:0] = make_header(CMD_IRTRY, 4'd1, 9'd0, 34'd0, 8'd0);
-    f[127:64] = make_tail(flg[FLG_INIT] ? 8'd0 : host_irtry_rrp[LINK] ? rx_frp : rrp_now(), frp, 3'd0,
+    f[127:64] = make_tail(flg[FLG_INIT] ? 8'd0 : holding ? ack_base : rx_frp, frp, 3'd0,
                           5'd0, flg);
     f = seal(f, 1);
     return f[127:0];
@@ -471,6 +476,9 @@ module cfe_host_link #(
     end
     // A replay after a stale StartRetry may repeat packets already taken.
     if (host_dup_ok[LINK] && (8'(tail[15:8] - rx_frp) == 0 || 8'(tail[15:8] - rx_frp) > 127)) begin
+      if (ack_base != held_rrp && 8'(rx_frp - tail[15:8]) >= 8'(rx_frp - ack_base))
+        fail($sformatf("link %0d: replayed packet with FRP %0d, which our IRTRY acknowledged at %0d",
+                       LINK, tail[15:8], ack_base));
       st_dup_dropped[LINK]++;
       enter_abort();
       return;
@@ -482,9 +490,11 @@ module cfe_host_link #(
     end
     if (tail[15:8] != 8'(rx_frp + (n + 1) / 2))
       fail($sformatf("link %0d: FRP %0d after %0d for %0d flits", LINK, tail[15:8], rx_frp, n));
+    // Rows count from our furthest acknowledgement, which an IRTRY can carry
+    // past the held RRP.
     if (holding) begin
-      rows = int'(8'(tail[15:8] - held_rrp));
-      if (rows == 0 || rows < int'(8'(rx_frp - held_rrp)))
+      rows = int'(8'(tail[15:8] - ack_base));
+      if (rows == 0 || rows < int'(8'(rx_frp - ack_base)))
         fail($sformatf("link %0d: more than 255 rows outstanding", LINK));
     end
     log_sig[rx_frp] = signature;
@@ -957,6 +967,7 @@ module cfe_host_link #(
     if (host_hold_rrp[LINK] && !holding) begin
       holding = 1;
       held_rrp = rx_frp;
+      ack_base = rx_frp;
     end else if (!host_hold_rrp[LINK]) begin
       holding = 0;
     end

@@ -818,10 +818,14 @@ module cfe_tb;
   // Protocol model decision 4: the RRP of a good IRTRY acknowledges, alone
   // outside error abort and as a pair in error abort. The host holds the RRP
   // of its sequenced packets, so only its IRTRY flits can free our rows, and
-  // a StartRetry naming the oldest held row must then replay only the few
-  // packets sent after the acknowledgement, never the held rows.
+  // a StartRetry naming a held row must then replay only the few packets sent
+  // after the acknowledgement, never the held rows. Up to 251 rows are held,
+  // so a few rows after the acknowledgement the link reuses the number of the
+  // oldest held row, which is also the held RRP. The StartRetry therefore
+  // names the row 16 behind the newest held one, and the host sends no TRET
+  // until the round ends, because a TRET carries the held RRP.
   task automatic irtry_acknowledges();
-    int held[4];
+    int stale[4];
     int seen[4];
     for (int in_abort = 0; in_abort < 2; in_abort++) begin
       for (int l = 0; l < 4; l++) begin
@@ -832,10 +836,11 @@ module cfe_tb;
       for (int l = 0; l < 4; l++) host_traffic[l] = 0;
       cycles(300);
       for (int l = 0; l < 4; l++) begin
-        held[l] = int'(8'(st_last_frp[l] - st_rows_held[l]));
+        stale[l] = int'(8'(st_last_frp[l] - 16));
         if (st_rows_held[l] < 16)
           fail($sformatf("link %0d: %0d rows held for the IRTRY case", l, st_rows_held[l]));
         host_irtry_rrp[l] = 1;
+        host_quiet[l] = 1;
         host_dup_ok[l] = 1;
       end
       if (in_abort) begin
@@ -849,7 +854,7 @@ module cfe_tb;
       end
       for (int l = 0; l < 4; l++) begin
         seen[l] = st_replays_seen[l] + st_dup_dropped[l];
-        host_force_pointer[l] = held[l];
+        host_force_pointer[l] = stale[l];
         host_force_retry[l] = 1;
       end
       cycles(200);
@@ -861,6 +866,7 @@ module cfe_tb;
           fail($sformatf("link %0d: %0d packets replayed after an IRTRY acknowledged them (%s error abort)",
                          l, seen[l], in_abort ? "in" : "outside"));
         host_irtry_rrp[l] = 0;
+        host_quiet[l] = 0;
         host_hold_rrp[l] = 0;
         host_dup_ok[l] = 0;
       end
