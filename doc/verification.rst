@@ -541,10 +541,27 @@ Faults and open points
   both orders ("register port ready 111 with rst_core_n 1 rst_cfg_n 0" two
   cycles running, and the same with the core held) and shows ``arready``
   high through the joint reset. It passes on the present RTL.
-- The errors run fails in the four-state simulator with seed 1 ("link 3:
+- The errors run failed in the four-state simulator with seed 1 ("link 3:
   more than 255 rows outstanding" at cycle 13,927, in the case of an IRTRY
-  acknowledging held rows in error abort). It fails the same way without the
-  folded cases and passes in Verilator. The cause is not known yet.
+  acknowledging held rows in error abort) and in Verilator with seeds 2 and
+  3. The fault was in the bench. With up to 251 rows held, the IRTRY
+  acknowledgement let the link send new rows, and after a few of them the
+  link reused the number of the oldest held row, which was also the held
+  RRP. The host still counted its rows from that RRP and still sent it in
+  TRETs and later IRTRY flits, where it acknowledged new rows (with seed 2
+  half of a response, whose second flit the StartRetry then replayed alone).
+  No unknown value took part, and the simulators differ only in their random
+  streams. Fixed in commit "Bench: the IRTRY acknowledgement case keeps its
+  held pointers within range". The host now counts from the furthest RRP of
+  its IRTRY flits, the StartRetry names the row 16 behind the newest held
+  one, and a replayed packet that the IRTRY acknowledged fails the run. The
+  errors run passes with seeds 1 to 6 in the four-state simulator and 1 to 3
+  in Verilator.
+- The case cannot tell an acknowledgement made in error abort from one made
+  a word later. The host's ClearErrorAbort run takes two words, and its
+  second word arrives after the link has left error abort, so a copy of the
+  receive check in which an IRTRY pair never acknowledges in error abort
+  passes the errors run.
 - The workload inbound rate is 1.435 flits a cycle against the goal of 1.98.
   The read run gave 0.917 outbound flits a cycle against 1.0 before the
   response redesign, and gives 1.145 after it in the four-state simulator
