@@ -385,9 +385,43 @@ same, had 26 of 30 and 14 of 20 at the partition with the design's own bench.
 The ``found_size`` survivor is new to this table and lies in the queue walk of
 the dispatch redesign. Bit 2 of a stored size marks a packet whose header
 must be read again, and the mutant loses it only when group 2 finds a packet
-in the cycle in which a grant takes its only head. Either no run reaches that
-case with a header-store miss or no check sees its effect. A test for it is
-still to be written. The other survivors are the ones explained below.
+in the cycle in which a grant takes one of its heads. Either no run reaches that
+case with a header-store miss or no check sees its effect. The copy below
+shows that it is the second. The other survivors are the ones explained below.
+
+We built hand-made copies of the RTL for the ``found_size`` and
+``packed_beats`` survivors, with the mutation in every link, and ran the
+twelve runs on each with seed 1 in the simulator. A probe beside the bench
+wrote every output of the four partitions in every cycle after reset, so each
+copy could be compared with the RTL cycle by cycle. On the RTL the probe also
+counted the cycles in which group 2 finds a packet whose header must be read
+while a grant takes one of its heads.
+
+================================================== =========== ============ =======
+copy                                               twelve runs outputs      outcome
+================================================== =========== ============ =======
+``found_size`` bit 2 stuck at 0, group 2 walk      all pass    differ in 6  open
+``packed_beats`` and ``packed_lng`` reset to 0xF   all pass    equal in 12  reason
+``packed_beats`` and ``packed_lng`` not reset      all pass    equal in 12  reason
+================================================== =========== ============ =======
+
+- ``found_size``. The case occurs 191 times on the RTL, in the resets (124),
+  ready (30), search (13), lines (9), errors (8) and workload (7) runs. Each
+  time the copy clears the header-read bit of group 2 on ``dsp_beats``, for
+  example on link 1 from cycle 1,044 of the workload run (0xa00041 against
+  0xa20041). A port of the partition shows the mutant, so no reason can be
+  written. The matcher then books one slot too few for that packet and later
+  beats wait at the crossbar. The run lengths move (workload 6,630 to 6,634
+  cycles, search 7,730 to 7,626, lines 4,390 to 4,574), but every check
+  passes, because the bench sees only the top's ports and judges dispatch by
+  content and order rather than by the cycle of each beat. A rate bound
+  would come from the RTL and not from the specification, as for
+  ``link_busy``. A check of beat timing at the groups that follows from the
+  booking rule (specification, section "Top dispatch") is not written yet,
+  so this survivor stays open.
+- ``packed_beats`` reset value. Both copies pass every run, and the outputs
+  of the four partitions equal the RTL's in every cycle of all twelve runs.
+  This agrees with the reason given above.
 
 Coverage is 100% of lines and 99.4% of branches in the partition, and
 99.7% and 99.3% at the top. The workload and read figures are unchanged
