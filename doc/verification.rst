@@ -342,6 +342,14 @@ runs of the design's bench. Both levels were run with
 --out build/signoff-LEVEL -j 2``, before the new cases and after them:
 
 ======== ======== ======== ======== ============
+level    draw     before   after    own bench
+======== ======== ======== ======== ============
+cfe_link all      27 of 30 30 of 30 28 of 30
+cfe_link control  14 of 20 19 of 20 14 of 20
+cfe_top  all      28 of 30 28 of 30 28 of 30
+cfe_top  control  18 of 20 18 of 20 18 of 20
+======== ======== ======== ======== ============
+
 The response redesign was run on its own branch with
 ``--only lock,design,bench,coverage,mutants -j 3`` at both levels, before
 the corner cases joined it. The partition caught 26 of 30 and 14 of 20, the
