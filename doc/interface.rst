@@ -131,23 +131,23 @@ address every two ``clk_cfg`` cycles on each channel, because its ready is
 raised for one cycle at a time. While the core domain is in
 reset the port holds ``awready``, ``wready`` and ``arready`` low.
 
-========= =============== ===== ========= ==========================================
-offset    name            type  reset     meaning
-========= =============== ===== ========= ==========================================
+========= =============== ===== ========== ==========================================
+offset    name            type  reset      meaning
+========= =============== ===== ========== ==========================================
 0x000     ID              RO    0x43464531 identification
 0x004     LINK_CTRL       RW    0x0000000F [3:0] ``cfg_enable`` of links 0 to 3
 0x008     RETRY_TIMEOUT   RW    0x00000040 [7:0] ``cfg_retry_timeout`` of every link
-0x00C     COUNTER_CLEAR   WO    --        write 1 in bit L: ``cfg_clear`` pulse to link L
-0x010     PROF_ADDR       RW    0         [7:0] profile number
-0x014     PROF_DATA_LO    RW    0         parameter word [31:0]
-0x018     PROF_DATA_HI    RW    0         parameter word [63:32]
-0x01C     PROF_CMD        RW    0         write 1: write PROF_DATA to profile PROF_ADDR;
-                                          write 2: read profile PROF_ADDR into PROF_DATA;
-                                          read: bit 31 busy, [1:0] last command
-0x100+32L LINK_STATUS     RO    0         [0] link up, [1] error abort, [25:16] host tokens
-0x104+32L RX_ERRORS       RO    0         [15:0] bad packets received
-0x108+32L REPLAYS         RO    0         [15:0] replays started
-========= =============== ===== ========= ==========================================
+0x00C     COUNTER_CLEAR   WO    --         write 1 in bit L: ``cfg_clear`` pulse to link L
+0x010     PROF_ADDR       RW    0          [7:0] profile number
+0x014     PROF_DATA_LO    RW    0          parameter word [31:0]
+0x018     PROF_DATA_HI    RW    0          parameter word [63:32]
+0x01C     PROF_CMD        RW    0          write 1: write PROF_DATA to profile PROF_ADDR;
+                                           write 2: read profile PROF_ADDR into PROF_DATA;
+                                           read: bit 31 busy, [1:0] last command
+0x100+32L LINK_STATUS     RO    0          [0] link up, [1] error abort, [25:16] host tokens
+0x104+32L RX_ERRORS       RO    0          [15:0] bad packets received
+0x108+32L REPLAYS         RO    0          [15:0] replays started
+========= =============== ===== ========== ==========================================
 
 A profile command is performed on the core side. The write response of a
 PROF_CMD write is given only after the command has finished (both replicas
