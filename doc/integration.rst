@@ -191,10 +191,9 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- The grade has passed the sign-off command's slack, frozen, routing and LVS
-  checks at both levels, and electrical and DRC at the partition (run 014).
-  Its whole sign-off run, with the top's DRC and the IR drop, is still to
-  come.
+- The grade has passed the sign-off command's slack, frozen, routing, DRC
+  and LVS checks at both levels, and electrical at the partition (run 014).
+  Its whole sign-off run, with the IR drop, is still to come.
 
 Known limits
 ------------

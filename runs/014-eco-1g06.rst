@@ -185,8 +185,9 @@ Layout checks
 (15 min 17 s): routing 6 of 6 items, DRC 3 of 3 on 45 of the die's 221
 windows, LVS 7 of 7 with the memories taken as their LEF pins. The top's
 routing and LVS (``--only routing,lvs``, 19 min 7 s) passed 6 of 6 and 7 of
-7, with the partitions traced to their pins. The new buffers and the fill
-placed again around them left no fault in these checks.
+7, with the partitions traced to their pins, and its DRC (``--only drc``,
+67 min) passed 3 of 3 on 288 of the die's 1,440 windows. The new buffers and
+the fill placed again around them left no fault in these checks.
 
 What failed, and what was not checked
 -------------------------------------
@@ -196,6 +197,6 @@ What failed, and what was not checked
 - The top's electrical check fails on the scan-enable slews that it
   inherits from the base.
 - The whole sign-off of either level at the grade was not run: IR drop,
-  clock slew and port skew, power, the top's DRC, and the project's scan
-  shift and reset simulations.
+  clock slew and port skew, power, the project's scan shift and reset
+  simulations, and DRC outside the sampled windows.
 - The SRAM paths rest on typical-only views, as in the base.
