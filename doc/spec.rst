@@ -478,6 +478,134 @@ the router can fill. The table-update stages stand in the channels between
 links 0 and 1 and between links 2 and 3, held to the top 30 um, level with the
 bus pins.
 
+Top power grid
+--------------
+
+The top's grid brings the supply from flip-chip bumps to its own rails and to
+the partitions' M5 pins. M8 and M9 carry power only. The static drop at the
+top may be 2.0% of 0.7 V at TT (14 mV), and the partition's own 1.0% comes
+on top of that. The grid is frozen for the 1.06 GHz ECO, so we size it for the
+current at that rate, scaling the workload's power by frequency with leakage
+included:
+
+============================ ========= ========= ==============
+load                         0.98 ns   1.06 GHz  current a rail
+============================ ========= ========= ==============
+one partition                70.6 mW   73.4 mW   104.8 mA
+four partitions              282.4 mW  293.5 mW  419 mA
+top's own cells and memories 51.5 mW   53.5 mW   76 mA
+total                        333.9 mW  347.0 mW  496 mA
+============================ ========= ========= ==============
+
+The partition's figure is its sign-off power on the workload (run 011), and
+the top's that of the first layout in run 012. Over the die that is 2.6 W/mm2.
+
+Where the current enters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's solver puts a partition's current into the middle of each of its
+24 M5 pins a rail, one node for each pin shape. All of it, 4.37 mA a pin at
+1.06 GHz, therefore enters on one line (y = 88.02 um) that crosses all four
+partitions, and the grid must lift it from there. On the first grid the M7
+straps stood beside every second pin pair, so half of the pins sent their
+current 5.4 um along a 0.288 um M6 strap (7 ohm) to reach M7, and M8 straps
+25 um apart took it off M7. The partitions' nodes read 42 mV (run 011).
+
+Grid
+~~~~
+
+========= ========== ============= ==============================================
+layer     width (um) pitch a rail  placement
+========= ========== ============= ==============================================
+M1, M2    0.018      row           rails
+M5        0.12       5.4           top's cells only, cut at the partitions
+M6        0.288      5.4           a pair around y = 88.02 with VDD below, and
+                                   one more pair in the rows under the
+                                   partitions
+M7        0.544      5.4           beside every pin pair, over the partitions
+M7        0.544      10.8          beside every second pin pair, elsewhere
+M8        2.0        6.0           a pair around y = 88.02 with VDD below
+M9        4.0        10.0          VDD at x = 11.6 + 10k, VSS at x = 6.6 + 10k
+========= ========== ============= ==============================================
+
+The partitions' pin pairs stand at x = 25.128 + 5.4k um, VSS 0.096 um to the
+left of that and VDD to the right. The M7 straps over a partition belong to
+a grid of the partition instance, which replaces the core's M7 there. Each
+pin thus has a V5, a V6 and a V7 within 0.3 um of its middle, and the current
+climbs to M8 without running along any strap. Over the partitions M7 straps
+take 1.31 um of every 5.4 (24% of the tracks). The strip and the channels
+keep the first grid's 12%.
+
+Each bump is a 16 um pad. VDD and VSS alternate 25 um apart along rows 50 um
+apart, so that each rail stands on a 50 um grid: VDD at x = 11.6 + 50i and
+VSS at x = 36.6 + 50i, in rows at y = 38.02, 88.02, 138.02 and 188.02 um, 48
+bumps a rail. One row runs along the partitions' line, so their current rises
+into the pads above it and spreads sideways only between pads, at most 17 um
+from a pad's edge. In sign-off a pad feeds the M9 strap under it at three
+points 5 um apart.
+
+Drop
+~~~~
+
+Sign-off's sheet and cut resistances, and the straps' sheet resistance as a
+mesh of one rail:
+
+====== ============= ======================== ===========
+layer  ohm a square  mesh a rail (ohm/sq)     cut below
+====== ============= ======================== ===========
+M5     0.463         20.8                     11.8 (V4)
+M6     0.380         7.1                      11.8 (V5)
+M7     0.401         4.0 (8.0 off partitions) 8.2 (V6)
+M8     0.401         1.2                      8.2 (V7)
+M9     0.401         1.0                      6.3 (V8)
+====== ============= ======================== ===========
+
+A pin's own stack at 4.37 mA:
+
+- V5, two cuts of 0.024 x 0.288 um, which the kit counts as eight each:
+  0.74 ohm, 3.2 mV.
+- V6, 28 cuts: 0.29 ohm, 1.3 mV.
+- M7 from the V6 to the V7 array under the M8 strap (0.3 um) and V7 with 182
+  cuts: about 0.25 ohm, 1.1 mV.
+
+Note that the M5 run from the pin's middle to its V5 (0.19 um) and the M6
+run from there to the M7 strap (0.29 um) are shorter than the solver's node
+pitch (ten track pitches, 0.48 and 0.64 um), so sign-off counts them as
+nothing. In metal they would add 1.1 ohm a pin.
+
+The stack takes about 5.6 mV, which leaves 8 mV of the 14 for the M8 and M9
+mesh. That mesh carries each partition's 104.8 mA (0.815 mA for every micron
+of the line) to the pads on its row, 40.8 mA a pad.
+
+Check against the IR map
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 012 replayed sign-off's solver on this grid at 1.06 GHz, with only the
+partitions and memories drawing current, and read 9.45 mV on VDD at the
+partitions' nodes (1.35%). Raising one layer's resistance by 10% at a time
+shares that drop out as follows:
+
+============ ========== ==========
+part         estimate   solver
+============ ========== ==========
+M5 pin       0          0.8 mV
+V5           3.2 mV     2.6 mV
+M6           0          0.1 mV
+V6           1.3 mV     1.0 mV
+M7 and V7    1.1 mV     2.0 mV
+M8 and V8               1.8 mV
+M9                      1.0 mV
+total                   9.45 mV
+============ ========== ==========
+
+The stack costs 6.5 mV against the 5.6 estimated, because the M5 pins and
+the M7 straps also carry part of the current away from the line, which the
+estimate leaves out. The M8 and M9 mesh takes 2.8 mV, well inside the 8 mV
+left for it. On the routed top, with the top's own cells at the workload's
+power, sign-off read 1.34% on VDD and 1.54% on VSS at 0.98 ns (run 012). The
+worst nodes are now top cells in the channels and at the partitions' upper
+corners (10.8 mV), and the partitions' nodes read 9.1 mV.
+
 Clocking
 --------
 
