@@ -119,9 +119,11 @@ router markers after the ECO    0              88,498
 setup at SS, final              +12.0 ps       -116.7 ps
 =============================== ============== ==============
 
-Routing itself ended clean on both. On the new grid the ECO rounds then
-repaired far more and rerouted a quarter of the nets, and the router's
-markers gathered around (300, 172) to (306, 175), just above ``u_link2``'s
+Routing itself ended clean on both. On extracted wires the ECO read -62.2 ps
+of setup at SS (TNS -590 ps) on the new grid against -41.9 ps (TNS -147 ps)
+on the first, and its setup repair, which could not close, added 8,232
+buffers against 1,499. The ECO then rerouted a quarter of the nets, and the
+router's markers gathered around (300, 172) to (306, 175), just above ``u_link2``'s
 north-west corner, where global routing was tightest on the first grid. Why
 the new grid's layout needs the larger ECO is not found yet. The drop figures
 do not depend on the signal wires, but this layout can't be signed off as it
