@@ -38,6 +38,10 @@ if {$mode ne "shift"} {
 
 # LOADS AND DRIVERS
 set_load 10 [all_outputs]
+# Dispatch and response outputs cross the top's strip to the matcher and the
+# crossbar, whose wires load them with about 25 fF, so their port buffers are
+# sized for that.
+set_load 25 [get_ports -filter {direction == output} {dsp_* rsp_*}]
 if {$port_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
