@@ -439,6 +439,25 @@ and ``shift`` ``test_mode`` selects ``clk_core`` for the ``clk_cfg`` domain and
 opens every clock gate. The RTL declares the scan ports; the chains are
 stitched after placement.
 
+At the top, ``scan_en`` and ``test_mode`` each drive a buffer tree of their
+own, built on the timed placement. The die is cut into eight regions, a
+column for each partition split at the partitions' top into the strip and
+the part below, and each region gets one branch:
+
+- leaf buffers drive at most 16 loads (4 for ``test_mode``) whose span,
+  width plus height, is at most 60 um
+- branch buffers (BUFx12f) drive at most 8 leaves, within 120 um where the
+  leaves allow, until one buffer serves the region
+- the region buffers are joined in pairs up to the port, with a repeater
+  halfway along any arm over 80 um
+
+Both nets are constant in ``func``, so the trees' cells and nets are
+``dont_touch`` and functional repair leaves them alone. Their slews are
+checked in the shift mode, with ``test_mode``'s case lifted, at the end of
+every layout stage against the 320 ps limit at SS, and a stage with a tree
+pin over it fails. The check follows inverters as well as buffers, since
+the clock mux's select comes from ``test_mode`` through one.
+
 Size and floorplan
 ------------------
 
@@ -478,6 +497,23 @@ the router can fill. The table-update stages stand in the channels between
 links 0 and 1 and between links 2 and 3, held to the top 30 um, level with the
 bus pins.
 
+The die area goal of 135,000 um2 asks for 806 rows (598.2 x 221.9 um,
+2.70:1, a 48.1 um strip). In run 013 that outline did not close. The
+crossbar's traffic between the west and east halves crosses the strip's
+centre, and after the clock tree's stage had added its 4,615 port buffers
+and 5,125 hold buffers, global routing overflowed there by 3,715 tracks. With
+no reserve on the routing layers it routed, but setup on global routes was
+-372 ps at SS, against -117 to -216 ps at 866 rows. The top therefore keeps
+866 rows, and the goal stays open.
+
+Port flops are left to the timing-driven placement. Fixed beside their pins,
+about 2,470 flops stacked on the north edge and global routing overflowed
+(run 004), and a band along the edges gave worse timing. Left free, the 3,011
+flops that take or give a port's data through buffers and inverters alone lie
+a median of 50.5 um from their pins (90th percentile 244 um, run 013). Their
+setup budgets are met there, and one input (``tu_in_data[207]``) misses hold
+by 1.7 ps at FF. The skew at the port registers of that layout was not read.
+
 Clocking
 --------
 
@@ -486,6 +522,31 @@ tree before it is built and each SRAM gets a buffer three levels above the
 nearest leaf, which clocks the SRAMs about 80 ps before the registers at SS
 and keeps hold repair at their inputs small. The partitions' insertion delay
 (150 to 270 ps) is read from their views by the top's tree. The ``clk_cfg``
-divider flop is clocked from the root net, with the generated clock defined
-on the test mux's output; the paths between the two clocks are timed as
-synchronous.
+divider flop is clocked through a buffer of its own, placed beside it and fed
+from the ``clk_core`` port next to the root buffer, so that the divided clock
+starts early and the flop's clock pin sees a short net (8.8 ps of slew at TT
+in run 013, against 103 ps on the root net in run 011). The mux's inverting
+drivers, from the divider and from ``test_mode``, are INVx8 and
+``dont_touch``, because the select is constant in every mode and no repair
+would size its inverter. The generated clock is defined on the test mux's
+output, and the paths between the two clocks are timed as synchronous.
+
+Cells added to the top's own logic after synthesis (47,062 cells), by the
+names that the layout steps give them:
+
+============================= ============= =============
+kind                          run 011       run 013
+============================= ============= =============
+clock tree                    378           370
+port buffers                  4,609         4,613
+test trees                    568           1,008
+design repair                 2,959         3,011
+timing repair                 11,308        9,659
+hold                          5,620         2,823
+final cells of the top's own  71,589        66,244
+============================= ============= =============
+
+Hold is padded only at endpoints that miss their margin (0 ps after the
+clock tree, 2 ps on routed wires), and routed setup is mended by sizing
+alone. Most of the timing repair's cells are the timed placement's own
+buffers.
