@@ -205,8 +205,17 @@ Sign-off
 
 ``signoff run signoff/cfe_top.toml --only electrical,clocks,slack,routing
 --out build/signoff-closure -j 5`` ran on the final layout of this run.
-The run had not printed its verdict when this record was written; the
-figures below are read from its reports.
+Electrical and slack ended as follows::
+
+    FAIL  electrical   19 of 20 items passed, 2664 s
+        fail pending/*: nothing fails under the pending row cfe_top:electrical: remove the row
+    FAIL  slack        51 of 54 items passed, 2665 s
+        fail hold/func/FF: -0.003265 ns (at least 0), u_axi_regs.prof_data[1]$_DFFE_PP_/QN to u_cfg_core.cmd_wdata[1]$_DFF_P_/D; 6 of 27018 endpoints miss, by 0.008898 ns in all
+        fail hold/capture/FF: -0.001538 ns (at least 0), tu_in_data[207] to u_tu_pipe.west_q[207]$_DFF_P_/D; 1 of 27012 endpoints miss, by 0.001538 ns in all
+        fail hold/shift/FF: -0.001538 ns (at least 0), tu_in_data[207] to u_tu_pipe.west_q[207]$_DFF_P_/D; 1 of 39500 endpoints miss, by 0.001538 ns in all
+
+Every electrical limit is met, the scan-enable slews among them; the only
+failure is the pending row of run 011's slew miss, which must go.
 
 Its timing sessions, one mode and corner each, read (worst over the
 reports; slew limit 320 ps)::
