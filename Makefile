@@ -385,7 +385,10 @@ $(TOP)/route/cfe_top.odb: $(TOP)/route/inputs.sha
 TOP_ECO = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) $(ECO_SETTINGS) DESIGN=cfe_top \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_REPORT=$(TOP)/route/reports/drc_final.rpt HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_REPAIR_DESIGN=0 HOLD_MISSED_ONLY=1 SETUP_SIZING_ONLY=1 ROUTE_THREADS=$(THREADS) TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
-TOP_ECO_HOLD_MARGIN ?= 2
+# At 2 ps, sign-off read hold misses of 1.5 to 3.3 ps at FF on a few port and
+# register-block paths, which the flow's corners together had passed. The
+# partition's 8 ps covers that difference.
+TOP_ECO_HOLD_MARGIN ?= 8
 eco-top: $(TOP)/eco2/cfe_top.odb
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/cfe_top.odb $(LINK_VIEWS) FORCE
