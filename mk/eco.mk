@@ -54,8 +54,8 @@ LINK_ROUND1 = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/final SDC=$(LINK_SDC) DESIGN=c
   PORT_FILE=$(TOP_GRADE)/paths/block_starts.txt PORT_SLACK=1000
 LINK_ECO_DIR := $(LINK_GRADE)/round1
 
-.PHONY: eco-link eco-top eco-views-link eco-views-top eco
-eco-link: $(LINK_ECO_DIR)/final.gds eco-views-link
+.PHONY: grade-link grade-top grade-views-link grade-views-top eco
+grade-link: $(LINK_ECO_DIR)/final.gds grade-views-link
 
 $(LINK_GRADE)/round1/inputs.sha: $(LINK)/final/cfe_link.odb $(TOP_GRADE)/paths/block_starts.txt FORCE
 	@mkdir -p $(dir $@)
@@ -74,7 +74,7 @@ $(LINK_ECO_DIR)/final.gds: $(LINK_ECO_DIR)/cfe_link.odb scripts/stream_gds.py
 # grade's period.
 LINK_GRADE_VIEWS := $(foreach corner,$(LINK_CORNERS),$(LINK_GRADE)/abstract/cfe_link_$(corner).lib)
 LINK_GRADE_ABSTRACT = $(LINK_LIBRARIES) INPUT_DIR=$(LINK_ECO_DIR) SDC=$(LINK_SDC) CFE_PORT_DRIVERS=0 DESIGN=cfe_link
-eco-views-link: $(LINK_GRADE_VIEWS)
+grade-views-link: $(LINK_GRADE_VIEWS)
 
 $(LINK_GRADE)/abstract/inputs.sha: $(LINK_ECO_DIR)/cfe_link.odb FORCE
 	@mkdir -p $(dir $@)
@@ -95,7 +95,7 @@ TOP_GRADE_LIBRARIES = EXTRA_LEFS='$(TOP_GRADE_LEFS)' \
 TOP_ROUND1 = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_ROUND) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=2 PORT_FILE= PORT_SLACK=0
 TOP_ECO_DIR := $(TOP_GRADE)/round1
-eco-top: $(TOP_ECO_DIR)/final.gds eco-views-top
+grade-top: $(TOP_ECO_DIR)/final.gds grade-views-top
 
 $(TOP_GRADE)/round1/inputs.sha: $(TOP)/final/cfe_top.odb $(LINK_GRADE_VIEWS) FORCE
 	@mkdir -p $(dir $@)
@@ -112,7 +112,7 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/cfe_top.odb $(LINK_ECO_DIR)/final.gds s
 # VIEWS (cfe_top grade)
 TOP_GRADE_VIEWS := $(foreach corner,$(LINK_CORNERS),$(TOP_GRADE)/abstract/cfe_top_$(corner).lib)
 TOP_GRADE_ABSTRACT = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP_ECO_DIR) SDC=$(TOP_SDC) CFE_PORT_DRIVERS=0 DESIGN=cfe_top
-eco-views-top: $(TOP_GRADE_VIEWS)
+grade-views-top: $(TOP_GRADE_VIEWS)
 
 $(TOP_GRADE)/abstract/inputs.sha: $(TOP_ECO_DIR)/cfe_top.odb $(LINK_GRADE_VIEWS) FORCE
 	@mkdir -p $(dir $@)
@@ -220,7 +220,7 @@ eco-flat-timing: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
 # whole run of both levels, the partition first, as for the base.
 GRADE_CHECKS ?= slack,electrical,frozen
 .PHONY: check-grade signoff-grade
-check-grade: eco-link eco-top
+check-grade: grade-link grade-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cfe_link_$(GRADE).toml --only $(GRADE_CHECKS) --out $(BUILD)/signoff-link$(GRADE) \
 	  -j $(GRADE_THREADS) || status=1; \
@@ -228,10 +228,10 @@ check-grade: eco-link eco-top
 	  -j $(GRADE_THREADS) || status=1; \
 	exit $$status
 
-signoff-grade: eco-link eco-top
+signoff-grade: grade-link grade-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cfe_link_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/cfe_top_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-eco: eco-link eco-top eco-changes eco-equiv
+eco: grade-link grade-top eco-changes eco-equiv
