@@ -675,10 +675,10 @@ Size and floorplan
 ------------------
 
 The planned size is the synthesized size of the frozen RTL at the slow
-corner with ``RESP_SKID_DEPTH`` at 2: 44,920 cells (10,305 flops) in the
-partition and 46,273 cells (12,580 flops) of the top's own. The locked cell
+corner with ``RESP_SKID_DEPTH`` at 2: 44,143 cells (10,354 flops) in the
+partition and 46,251 cells (12,580 flops) of the top's own. The locked cell
 counts of the sign-off limits are ceilings, not estimates. The requirements'
-first estimate, about 27,000 and 18,000 cells, was low by 66% and 157%. Its
+first estimate, about 27,000 and 18,000 cells, was low by 63% and 157%. Its
 basis is not recorded, but the table shows where the cells are: most sit in
 stores that the plan keeps in flops rather than in SRAM, because each is read
 or written in several places every cycle.
@@ -686,16 +686,16 @@ or written in several places every cycle.
 =========================== ====== ====== =====================================================
 unit                        cells  flops  held by
 =========================== ====== ====== =====================================================
-``rx_queue``                14,792 2,566  per-group queue maps, start and size of every slot
-``dsp_out``                 7,871  1,884  dispatch output skid of 256-bit beats
-``rx_hdrpool``              3,655  1,184  16-entry header store
-``resp_skid``               3,795  1,122  response word store at depth 2, packing
-``rx_crc``, ``tx_crc``      7,291  748    two 128-bit and one 256-bit CRC trees
-``rx_frame``, ``rx_buffer`` 2,848  1,132  port registers, framing, buffer lane registers
-``tx_frame``                2,443  844    staging register, packet choice
-``retry_buffer``            1,798  512    retry read registers and end flags
-other link units            2,209  329    checks, acknowledgements, link control
-partition (sizing run)      46,702 10,321
+``rx_queue``                14,943 2,614  per-group queue maps, start and size of every slot
+``dsp_out``                 8,051  1,884  dispatch output skid of 256-bit beats
+``rx_hdrpool``              3,652  1,184  16-entry header store
+``resp_skid``               3,797  1,122  response word store at depth 2, packing
+``rx_crc``, ``tx_crc``      7,358  748    two 128-bit and one 256-bit CRC trees
+``rx_frame``, ``rx_buffer`` 2,851  1,132  port registers, framing, buffer lane registers
+``tx_frame``                2,425  845    staging register, packet choice
+``retry_buffer``            1,809  512    retry read registers and end flags
+other link units            2,185  329    checks, acknowledgements, link control
+partition (sizing run)      47,071 10,370
 ``req_group_stage`` (4)     18,284 4,712  per-group request stages
 ``rsp_group_stage`` (4)     8,006  2,380  response input stages with their beat queues
 ``rsp_link_stage`` (4)      6,396  1,560  response output registers and skids
@@ -707,26 +707,28 @@ top (sizing run)            49,956 12,592
 =========================== ====== ====== =====================================================
 
 The table comes from ``make unit-sizes``, a second synthesis that keeps each
-unit as a module so that its cells can be counted. Kept borders cost 4% (the
+unit as a module so that its cells can be counted. Kept borders cost 7% (the
 partition) and 8% (the top) more cells than the flat netlist that the layout
 uses. Against the first synthesis (9,789 flops in the partition at depth
-4), the redesigned dispatch added about 1,000 flops, in the header store
+4), the redesigned dispatch added about 1,070 flops, in the header store
 (eight entries more) and the queue maps, and the response store at depth 2
 holds 509 fewer.
 
-The partition core is sized for 52% utilization from that netlist:
+The partition core was sized for 52% utilization from the first netlist.
+The frozen RTL's netlist fills it as follows (run 015):
 
 =============================================== ==========
 part                                            area (um2)
 =============================================== ==========
-cells after the scan swap                       7,022
+cells after the scan swap                       7,530
 taps and end caps                               83
 four regfiles and two retry banks               3,933
-sum                                             11,037
+sum                                             11,546
 core 127.548 x 166.32 um (2362 sites, 616 rows) 21,214
 =============================================== ==========
 
-That is 52.0% at the floorplan; the die adds 0.54 um all round (128.6 x
+That is 54.4% at the floorplan, within the floorplan check's five points
+of the 52% target, and we keep the core; the die adds 0.54 um all round (128.6 x
 167.4 um, 1.30:1). The regfiles are stacked on the west edge, mirrored so
 their pins face east; retry bank 1 stands mirrored at the centre and bank 0
 on the east edge, both from the south edge up. PHY pins are on the south
@@ -967,8 +969,8 @@ response packing (``resp_skid.acc``)            192    0.27
 control, pointers and counters                  1,028  1.38
 =============================================== ====== =====
 
-We gate six groups, each through ``cfe_clock_gate``, one gate per entry or per
-block of 32 slots. Each enable is high in every cycle in which a register of
+Six groups could be gated, each through ``cfe_clock_gate``, one gate per
+entry or per block of 32 slots, as the table below estimates. Each enable is high in every cycle in which a register of
 its group loads, and the registers keep their own load conditions, so a gate
 held open changes nothing. The duty is the share of cycles with the enable
 high on the workload run. The saving is (1 - duty) x flops x 1.43 uW less 2 uW
@@ -1009,5 +1011,13 @@ ahead of its registers by the subtree's delay, so each enable must settle that
 much earlier than a data input. All six enables come from registers, the
 header store's through the most logic (the word decode), and none from a port.
 In ``capture`` and ``shift`` ``test_mode`` opens every gate on its test pin.
-The saving is 26 mW over the four partitions, 9% of their 282 mW, which lowers
-the top's IR drop but does not bring its 6.1% to the 2% limit.
+The saving is 26 mW over the four partitions, 9% of their 282 mW.
+
+The RTL of this freeze has no such gates. The macros draw two thirds of the
+partition's power and no gate reaches them, the clock network and the
+gateable registers together are under a quarter, and the top's grid is
+sized for the ungated power with margin (Top power grid). The gates would
+also bring the coarse balancing of gated branches into a partition that
+has 3.5 ps of setup margin in the flow's final view. They stay a candidate
+for a later RTL revision, to be weighed against the skew and hold cost in a
+gated layout.
