@@ -378,8 +378,9 @@ Findings
        flops in four chains come to about 2,440 each.
      - low
      - Response half: the size section now says depth 2 is used and that
-       its figures are at depth 4. The figures themselves and the scan
-       bound belong to the size and scan sections.
+       its figures are at depth 4. The size section now gives the
+       synthesized size at depth 2, unit by unit, and the scan section no
+       longer has the 2,000-flop bound.
      - ``+test=skid`` at depth 2, the default (passed), and at 4 and 8.
 
 Model results
