@@ -29,7 +29,9 @@ define run_stage
 endef
 
 # COMMON SETTINGS
-THREADS := 4
+# The placer's and router's results depend on the thread count, which is part
+# of every stage's stamp. The signed-off layouts are built with 8.
+THREADS := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAGS := R L SL
 COMMON_SETTINGS = FLOW_DIR=flow THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
