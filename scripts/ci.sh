@@ -37,8 +37,8 @@ lane_layout() {
   step synth-top tools/synth.sh cfe_top build/ci/synth_top
   step early-top signoff run signoff/cfe_top.toml --early build/ci/synth_top/netlist.v \
     --out build/signoff-ci/top_early -j 4
-  step floorplan make check-floorplan CHECK_LINK_DB=build/cfe_link/ci_place/cfe_link.odb
-  step floorplan-cases make test-check-floorplan CHECK_LINK_DB=build/cfe_link/ci_place/cfe_link.odb
+  step floorplan make check-floorplan THREADS=4 CHECK_LINK_DB=build/cfe_link/ci_place/cfe_link.odb
+  step floorplan-cases make test-check-floorplan THREADS=4 CHECK_LINK_DB=build/cfe_link/ci_place/cfe_link.odb
 }
 
 lane_link &
