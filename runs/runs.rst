@@ -228,3 +228,48 @@ the previous round.
      - 0
      - 0 (DRC pass)
      - 598.2 x 238.1 um
+   * - 012, new grid, ECO on the previous flow
+     - cfe_top
+     - GDS
+     - -116.7
+     - not read
+     - not read
+     - 939 congested edges
+     - 88,498 markers
+     - 598.2 x 238.1 um
+   * - 013, test trees, divider buffer, repairs
+     - cfe_top
+     - GDS
+     - +7.5 (sign-off)
+     - 0
+     - -3.3 (FF, sign-off)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
+   * - 014, 1.06 GHz rounds
+     - both
+     - GDS
+     - +23.6 and +13.3 at 943 ps (sign-off)
+     - 0
+     - +11.8 and +10.3 (FF)
+     - 0
+     - 0
+     - unchanged
+   * - 015, redesigned RTL
+     - cfe_link
+     - GDS
+     - +3.6
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 128.6 x 167.4 um, 56.8%
+   * - 015, redesigned RTL
+     - cfe_top
+     - GDS
+     - -19.9
+     - not read
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
