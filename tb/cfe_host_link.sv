@@ -234,6 +234,8 @@ module cfe_host_link #(
     spent_by_link = 0;
     last_rrp_sent = 0;
     holding = 0;
+    held_rrp = 0;
+    ack_base = 0;
     clear_run_due = 0;
     clear_forced = 0;
     answer_due.delete();
@@ -476,7 +478,8 @@ module cfe_host_link #(
     end
     // A replay after a stale StartRetry may repeat packets already taken.
     if (host_dup_ok[LINK] && (8'(tail[15:8] - rx_frp) == 0 || 8'(tail[15:8] - rx_frp) > 127)) begin
-      if (ack_base != held_rrp && 8'(rx_frp - tail[15:8]) >= 8'(rx_frp - ack_base))
+      // Only while the RRP is held can an IRTRY have acknowledged past it.
+      if (holding && ack_base != held_rrp && 8'(rx_frp - tail[15:8]) >= 8'(rx_frp - ack_base))
         fail($sformatf("link %0d: replayed packet with FRP %0d, which our IRTRY acknowledged at %0d",
                        LINK, tail[15:8], ack_base));
       st_dup_dropped[LINK]++;
