@@ -13,6 +13,29 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
+# MEMORY PIN EDGES
+# The memories' M4 signal pins end 24 nm from their M4 supply bars, and a via
+# to M5 dropped on such a pin leaves its landing pad too close to the bar (the
+# router left four spacing markers at one receive regfile pin this way, run
+# 015). A thin M5 obstruction along each memory's pin edge, inside the macro,
+# makes the router leave these pins on M4, away from the bars.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set width [microns $::env(PIN_EDGE_KEEPOUT)]
+  if {[$inst getOrient] eq "MY" || [$inst getOrient] eq "R180"} {
+    set x0 [expr {[$box xMax] - $width}]
+    set x1 [$box xMax]
+  } else {
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMin] + $width}]
+  }
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] \
+    $x0 [$box yMin] $x1 [$box yMax]
+  puts [format "M5 keep-out on the pin edge of %s: %.3f to %.3f um" [$inst getName] \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion an overflow stops the stage.
 global_route -congestion_report_file $reports/congestion.rpt -verbose
