@@ -62,9 +62,11 @@ set_timing_derate -late -cell_delay 1.10 $memories
 if {$mode eq "func"} {
   set phy_share 0.45
   set top_share 0.60
+  set pending_share 0.78
 } else {
   set phy_share 0.50
   set top_share 0.50
+  set pending_share 0.50
 }
 set rest_share 0.50
 
@@ -86,6 +88,10 @@ set_input_delay {*}$outside -max [expr {$top_share * $period}] $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 set_output_delay {*}$outside -max [expr {$top_share * $period}] $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
+# The queue counts feed the top's matcher through about 500 ps of logic, so
+# they leave the partition within a smaller share (see the sign-off
+# configuration's port budgets).
+set_output_delay {*}$outside -max [expr {$pending_share * $period}] [get_ports dsp_pending*]
 
 # RESET AND TEST
 set rest_inputs [get_ports {rst_core_n scan_en test_mode scan_in*}]

@@ -35,6 +35,12 @@ vars = { CFE_MODE = "shift" }
 #   ports stand in the strip above the partitions, up to 260 um away (half the
 #   top's width, from an end partition to the centre). That wire, a clock to
 #   output or setup and two gates take about 55%, so 60%.
+# - Queue counts (dsp_pending): these feed the top's matcher, which books
+#   links and groups from them in one cycle. On the top's layout of run 015
+#   they took 210 ps of buffered wire from the end partition and 510 ps of
+#   matching logic, with setup and uncertainty about 78% of the period, and
+#   missed setup by 7 ps at sign-off. So they get 78%, and the partition
+#   drives them from the flop through a strong buffer.
 # - Reset and test: the reset comes from the top's reset pipeline and the scan
 #   ports from the top's north pins, across the strip: 30% + 20% = 50%.
 [[timing.port]]
@@ -42,6 +48,11 @@ name = ["phy_*"]
 modes = ["func"]
 input_pct = [0, 45]
 output_pct = [0, 45]
+
+[[timing.port]]
+name = ["dsp_pending*"]
+modes = ["func"]
+output_pct = [0, 78]
 
 [[timing.port]]
 name = ["dsp_*", "rsp_*", "cfg_*", "sts_*"]
