@@ -16,3 +16,9 @@ proc repair_missed_hold {margin} {
 proc repair_setup_by_sizing {margin} {
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -sequence "size,vt_swap,swap"
 }
+
+# Setup repair on a routed layout that may also buffer, a few cells at a
+# time, each change timed, for the last few ends.
+proc repair_setup_few_cells {margin} {
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -sequence "size,vt_swap,swap,buffer" -few_cells
+}
