@@ -400,8 +400,13 @@ $(TOP)/eco/cfe_top.odb: $(TOP)/eco/inputs.sha
 	$(call run_stage,flow/eco.tcl,$(TOP_ECO) STAGE_DIR=$(dir $@))
 
 # A second round mends the few setup misses that the first round's hold cells
-# and new wires leave; it changes few cells, so its routing is short.
-TOP_ECO2 = $(subst INPUT_DIR=$(TOP)/route,INPUT_DIR=$(TOP)/eco,$(subst $(TOP)/route/reports,$(TOP)/eco/reports,$(TOP_ECO)))
+# and new wires leave; it changes few cells, so its routing is short. It may
+# buffer too, a few cells at a time, and aims 30 ps past the clock, because
+# the rerouted wires came out about 30 ps slower than its estimates: at 5 ps
+# it left -23.7 ps in the flow and at 30 ps -17.8 ps; 45 ps gave -45.6 ps.
+TOP_ECO2 = $(subst INPUT_DIR=$(TOP)/route,INPUT_DIR=$(TOP)/eco,$(subst $(TOP)/route/reports,$(TOP)/eco/reports,$(TOP_ECO))) \
+  SETUP_FEW_CELLS=1 SETUP_MARGIN=$(TOP_ECO2_SETUP_MARGIN)
+TOP_ECO2_SETUP_MARGIN ?= 30
 $(TOP)/eco2/inputs.sha: $(TOP)/eco/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/eco/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_ECO2) '$(PNR)'

@@ -120,7 +120,10 @@ global_route -start_incremental
 # On the top, setup repair here buffered 1,499 cells for 14 endpoints, so
 # there it only sizes and swaps cells. It runs before the routed cells are
 # locked, because the repair resized no locked cell.
-if {[info exists ::env(SETUP_SIZING_ONLY)] && $::env(SETUP_SIZING_ONLY)} {
+# A later round may buffer the last few ends too, a few cells at a time.
+if {[info exists ::env(SETUP_FEW_CELLS)] && $::env(SETUP_FEW_CELLS)} {
+  repair_setup_few_cells $::env(SETUP_MARGIN)
+} elseif {[info exists ::env(SETUP_SIZING_ONLY)] && $::env(SETUP_SIZING_ONLY)} {
   repair_setup_by_sizing $::env(SETUP_MARGIN)
 }
 foreach inst [$block getInsts] {
