@@ -1157,6 +1157,30 @@ proc driver_input_net {driver} {
   return NULL
 }
 
+# The nets between the ports and their buffers are kept as they are, so that
+# timing repair neither takes a port buffer out nor hangs logic on a port
+# beside it: setup repair at the partition's tree stage once left rsp_first
+# driving a gate and a new buffer, which sign-off's port-buffer check failed.
+# The port buffers may still be sized. Clock ports are left to the tree.
+proc keep_port_nets {} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clocks} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+  }
+  puts "port nets kept: $kept"
+}
+
 # buffer_ports leaves out inputs under case analysis, such as scan_en in the
 # functional mode, so those get their buffer here.
 proc buffer_port {name buffer_cell} {

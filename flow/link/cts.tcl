@@ -14,6 +14,7 @@ report_corner_slack $corners
 # Every port that switches gets a buffer of its own, which sign-off asks for.
 buffer_ports
 buffer_port scan_en $::env(PORT_BUFFER)
+keep_port_nets
 
 # CLOCK TREE
 set memory_clocks [detach_macro_clocks $::env(MEMORY_MASTERS)]
