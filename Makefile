@@ -391,7 +391,7 @@ TOP_ECO = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) $(ECO_SETTINGS)
 # register-block paths, which the flow's corners together had passed. The
 # partition's 8 ps covers that difference.
 TOP_ECO_HOLD_MARGIN ?= 8
-eco-top: $(TOP)/eco2/cfe_top.odb
+eco-top: $(TOP)/eco3/cfe_top.odb
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/route/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
@@ -413,15 +413,30 @@ $(TOP)/eco2/inputs.sha: $(TOP)/eco/cfe_top.odb $(LINK_VIEWS) FORCE
 $(TOP)/eco2/cfe_top.odb: $(TOP)/eco2/inputs.sha
 	$(call run_stage,flow/eco.tcl,$(TOP_ECO2) STAGE_DIR=$(dir $@))
 
+# A third round, alike, starts from the second's extracted wires, and took the
+# flow's worst setup from -11.9 to +20.1 ps. It keeps 12 ps of hold: the
+# finish's session, with the typical corner loaded too, put the mean clock
+# arrival that the input budgets count from 8.5 ps earlier at FF than the ECO
+# did, and read -0.2 ps on PHY inputs that the ECO had left at +8.3 ps. At
+# 12 ps the finish reads +3.7 ps of hold and +1.4 ps of setup.
+TOP_ECO3 = $(subst INPUT_DIR=$(TOP)/eco,INPUT_DIR=$(TOP)/eco2,$(subst $(TOP)/eco/reports,$(TOP)/eco2/reports,$(TOP_ECO2))) \
+  HOLD_MARGIN=$(TOP_ECO3_HOLD_MARGIN)
+TOP_ECO3_HOLD_MARGIN ?= 12
+$(TOP)/eco3/inputs.sha: $(TOP)/eco2/cfe_top.odb $(LINK_VIEWS) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/eco2/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_ECO3) '$(PNR)'
+$(TOP)/eco3/cfe_top.odb: $(TOP)/eco3/inputs.sha
+	$(call run_stage,flow/eco.tcl,$(TOP_ECO3) STAGE_DIR=$(dir $@))
+
 # FINISH (cfe_top)
 # The top's GDS takes the partition's own GDS for each of its four instances.
 # The final reports count the setup endpoints within 40 ps of the clock,
 # which the 1.06 GHz clock (943 ps) would take.
-TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco2 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
+TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco3 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)' TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT) NEAR_SLACK=40
 finish-top: $(TOP)/final/final.gds abstract-top
 
-$(TOP)/final/inputs.sha: $(TOP)/eco2/cfe_top.odb $(LINK_VIEWS) FORCE
+$(TOP)/final/inputs.sha: $(TOP)/eco3/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_FINISH) '$(PNR)'
 $(TOP)/final/cfe_top.odb: $(TOP)/final/inputs.sha
