@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(ECO_DIR)/common.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $::env(THREADS)
 
 set design $::env(DESIGN)
@@ -147,12 +148,13 @@ foreach moves $::env(REPAIR_SEQUENCES) {
 
 # HOLD IN EVERY MODE
 # Faster cells shorten hold paths too. Shift and capture are repaired first,
-# as in the base's ECO stage, and func last.
+# as in the base's ECO stage, and func last. With HOLD_MISSED_ONLY only the
+# ends under the margin are padded: on the top, padding every narrow end put
+# 2,332 hold cells on the scan paths, 4.2% of the cells against the 2% that
+# the grade may add, and their wires cost 85 ps of setup.
 foreach mode {shift capture func} {
   read_mode_constraints $::env(SDC) $mode
-  set before [count_instances]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  puts "$mode hold buffers: [expr {[count_instances] - $before}]"
+  puts "$mode hold buffers: [repair_hold $::env(HOLD_MARGIN)]"
 }
 report_corner_slack $corners
 
@@ -255,7 +257,6 @@ save_stage $stage $design
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $stage/$design.v
 
 # CHECKS
-source $::env(PNR_HOOKS)
 puts "wiring faults: [count_wiring_faults]"
 detailed_route -check_only -output_drc $reports/drc_final.rpt
 puts "router markers after the round: [count_markers $reports/drc_final.rpt]"

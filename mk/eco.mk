@@ -85,15 +85,15 @@ $(LINK_GRADE)/abstract/cfe_link_%.lib: $(LINK_GRADE)/abstract/inputs.sha
 $(LINK_GRADE)/abstract/cfe_link.lef: $(LINK_GRADE)/abstract/cfe_link_SS.lib
 
 # ROUND 1 (cfe_top)
-# The top reads the partition's grade views, and keeps 2 ps of hold, as its
-# base ECO stage does.
+# The top reads the partition's grade views, and keeps 12 ps of hold at the
+# ends that miss it, as its base ECO stage's last round does.
 TOP_GRADE_LEFS = $(LINK_GRADE)/abstract/cfe_link.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 TOP_GRADE_LIBRARIES = EXTRA_LEFS='$(TOP_GRADE_LEFS)' \
   EXTRA_LIBS_SS='$(LINK_GRADE)/abstract/cfe_link_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
   EXTRA_LIBS_FF='$(LINK_GRADE)/abstract/cfe_link_FF.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
   EXTRA_LIBS_TT='$(LINK_GRADE)/abstract/cfe_link_TT.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
 TOP_ROUND1 = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_ROUND) \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=2 PORT_FILE= PORT_SLACK=0
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=12 HOLD_MISSED_ONLY=1 PORT_FILE= PORT_SLACK=0
 TOP_ECO_DIR := $(TOP_GRADE)/round1
 grade-top: $(TOP_ECO_DIR)/final.gds grade-views-top
 
