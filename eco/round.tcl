@@ -152,9 +152,26 @@ foreach moves $::env(REPAIR_SEQUENCES) {
 # ends under the margin are padded: on the top, padding every narrow end put
 # 2,332 hold cells on the scan paths, 4.2% of the cells against the 2% that
 # the grade may add, and their wires cost 85 ps of setup.
-foreach mode {shift capture func} {
+# The shift mode times the functional D pins too, though scan_en holds the
+# scan input selected there; on the top its repair put hold cells on the D
+# paths of setup-critical ends (28 ps on the worst). HOLD_MODES can leave
+# shift out; its hold is then reported below, and sign-off checks it.
+# The test modes may keep a smaller margin (TEST_HOLD_MARGIN): on the top the
+# capture mode's 12 ps put 189 hold cells on functional D paths, 28 ps of
+# setup on the worst, while the 12 ps serve the PHY inputs in func.
+foreach mode $::env(HOLD_MODES) {
   read_mode_constraints $::env(SDC) $mode
-  puts "$mode hold buffers: [repair_hold $::env(HOLD_MARGIN)]"
+  set margin $::env(HOLD_MARGIN)
+  if {$mode ne "func" && [info exists ::env(TEST_HOLD_MARGIN)]} {
+    set margin $::env(TEST_HOLD_MARGIN)
+  }
+  puts "$mode hold buffers: [repair_hold $margin]"
+}
+if {"shift" ni $::env(HOLD_MODES)} {
+  read_mode_constraints $::env(SDC) shift
+  puts "shift, not repaired:"
+  report_corner_slack $corners
+  read_mode_constraints $::env(SDC) func
 }
 report_corner_slack $corners
 

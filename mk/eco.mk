@@ -18,9 +18,10 @@ endef
 
 # WORST PATHS AT 943 PS
 # Read off the base before the first round. The top's report lists the
-# partition outputs that start its paths under 40 ps, which the partition's
-# round makes faster.
-GRADE_PATHS = CORNERS='SS FF' NEAR_PS=40
+# partition outputs that start its paths under 80 ps, which the partition's
+# round makes faster. At 40 ps the list left out dsp_hdr[56], which then
+# started the top's worst paths after its round (-29.7 ps).
+GRADE_PATHS = CORNERS='SS FF' NEAR_PS=80
 LINK_PATHS = $(LINK_LIBRARIES) INPUT_DIR=$(LINK)/final SDC=$(LINK_SDC) DESIGN=cfe_link $(GRADE_PATHS)
 TOP_PATHS = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_PATHS)
 ECO_SCRIPTS := $(COMMON_SCRIPTS) eco/common.tcl
@@ -29,10 +30,16 @@ ECO_SCRIPTS := $(COMMON_SCRIPTS) eco/common.tcl
 eco-paths-link: $(LINK_GRADE)/paths/setup_paths.rpt
 eco-paths-top: $(TOP_GRADE)/paths/setup_paths.rpt
 
-$(LINK_GRADE)/paths/setup_paths.rpt: $(LINK)/final/cfe_link.odb $(ECO_SCRIPTS) eco/worst_paths.tcl $(LINK_SDC)
+$(LINK_GRADE)/paths/inputs.sha: $(LINK)/final/cfe_link.odb FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(ECO_SCRIPTS) eco/worst_paths.tcl $< $(LINK_SDC) -- $(GRADE_SETTINGS) $(LINK_PATHS) '$(PNR)'
+$(LINK_GRADE)/paths/setup_paths.rpt: $(LINK_GRADE)/paths/inputs.sha
 	$(call grade_stage,eco/worst_paths.tcl,$(LINK_PATHS) STAGE_DIR=$(dir $@))
 
-$(TOP_GRADE)/paths/setup_paths.rpt: $(TOP)/final/cfe_top.odb $(LINK_VIEWS) $(ECO_SCRIPTS) eco/worst_paths.tcl $(TOP_SDC)
+$(TOP_GRADE)/paths/inputs.sha: $(TOP)/final/cfe_top.odb $(LINK_VIEWS) FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(ECO_SCRIPTS) eco/worst_paths.tcl $< $(LINK_VIEWS) $(TOP_SDC) -- $(GRADE_SETTINGS) $(TOP_PATHS) '$(PNR)'
+$(TOP_GRADE)/paths/setup_paths.rpt: $(TOP_GRADE)/paths/inputs.sha
 	$(call grade_stage,eco/worst_paths.tcl,$(TOP_PATHS) STAGE_DIR=$(dir $@))
 $(TOP_GRADE)/paths/block_starts.txt: $(TOP_GRADE)/paths/setup_paths.rpt
 
@@ -41,7 +48,7 @@ $(TOP_GRADE)/paths/block_starts.txt: $(TOP_GRADE)/paths/setup_paths.rpt
 # sizes and buffers. The SLVT share stays under 25%, 3 points inside the
 # limit. Detailed routing runs on three threads.
 GRADE_ROUND = CORNERS='SS FF' SPEF_CORNERS='$(FINISH_CORNERS)' MAX_SLVT_PCT=25 SWAP_PASSES=2 \
-  REPAIR_SEQUENCES='size buffer' REPAIR_PASSES=4 DONT_USE='$(DONT_USE_CELLS)' PNR_HOOKS=$(PNR_HOOKS) \
+  REPAIR_SEQUENCES='size buffer' REPAIR_PASSES=4 HOLD_MODES='shift capture func' DONT_USE='$(DONT_USE_CELLS)' PNR_HOOKS=$(PNR_HOOKS) \
   FILL_CELLS='FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*' PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
   ROUTE_THREADS=$(GRADE_THREADS) ROUTE_ITERATIONS=64 ROUTE_TIME_LIMIT=1800
 
@@ -93,7 +100,7 @@ TOP_GRADE_LIBRARIES = EXTRA_LEFS='$(TOP_GRADE_LEFS)' \
   EXTRA_LIBS_FF='$(LINK_GRADE)/abstract/cfe_link_FF.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
   EXTRA_LIBS_TT='$(LINK_GRADE)/abstract/cfe_link_TT.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
 TOP_ROUND1 = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_ROUND) \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=12 HOLD_MISSED_ONLY=1 PORT_FILE= PORT_SLACK=0
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=12 HOLD_MISSED_ONLY=1 HOLD_MODES='capture func' TEST_HOLD_MARGIN=4 PORT_FILE= PORT_SLACK=0
 TOP_ECO_DIR := $(TOP_GRADE)/round1
 grade-top: $(TOP_ECO_DIR)/final.gds grade-views-top
 
