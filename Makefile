@@ -391,7 +391,7 @@ TOP_ECO = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/route SDC=$(TOP_SDC) $(ECO_SETTINGS)
 # register-block paths, which the flow's corners together had passed. The
 # partition's 8 ps covers that difference.
 TOP_ECO_HOLD_MARGIN ?= 8
-eco-top: $(TOP)/eco3/cfe_top.odb
+eco-top: $(TOP)/eco4/cfe_top.odb
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/route/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
@@ -428,15 +428,30 @@ $(TOP)/eco3/inputs.sha: $(TOP)/eco2/cfe_top.odb $(LINK_VIEWS) FORCE
 $(TOP)/eco3/cfe_top.odb: $(TOP)/eco3/inputs.sha
 	$(call run_stage,flow/eco.tcl,$(TOP_ECO3) STAGE_DIR=$(dir $@))
 
+# A last round mends only the slews that the third round's rerouted nets
+# left (six pins at 487 ps at SS behind u_link2's dsp_data outputs, which
+# sign-off failed): its setup margin lies far below the clock, so setup
+# repair changes nothing, and hold is padded only where it misses. Buffering
+# every net over 250 ps instead of 320 (ECO_SLEW_LIMIT_PS) was tried: it
+# added 573 slew buffers in shift and 887 hold cells, and the rerouting left
+# slews up to 1,172 ps and hold at -6.2 ps, so the round keeps 320 ps.
+TOP_ECO4 = $(subst INPUT_DIR=$(TOP)/eco2,INPUT_DIR=$(TOP)/eco3,$(subst $(TOP)/eco2/reports,$(TOP)/eco3/reports,$(TOP_ECO3))) \
+  SETUP_MARGIN=-1000
+$(TOP)/eco4/inputs.sha: $(TOP)/eco3/cfe_top.odb $(LINK_VIEWS) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/eco3/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_ECO4) '$(PNR)'
+$(TOP)/eco4/cfe_top.odb: $(TOP)/eco4/inputs.sha
+	$(call run_stage,flow/eco.tcl,$(TOP_ECO4) STAGE_DIR=$(dir $@))
+
 # FINISH (cfe_top)
 # The top's GDS takes the partition's own GDS for each of its four instances.
 # The final reports count the setup endpoints within 40 ps of the clock,
 # which the 1.06 GHz clock (943 ps) would take.
-TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco3 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
+TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco4 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)' TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT) NEAR_SLACK=40
 finish-top: $(TOP)/final/final.gds abstract-top
 
-$(TOP)/final/inputs.sha: $(TOP)/eco3/cfe_top.odb $(LINK_VIEWS) FORCE
+$(TOP)/final/inputs.sha: $(TOP)/eco4/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_FINISH) '$(PNR)'
 $(TOP)/final/cfe_top.odb: $(TOP)/final/inputs.sha
