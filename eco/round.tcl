@@ -66,7 +66,11 @@ proc swap_pass {corner target_ps max_slvt_pct to} {
         continue
       }
       set name [$inst getName]
-      if {[dict exists $seen $name] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      # Clock gates belong to the frozen clock tree, though paths to their
+      # enables pass through them (the first top round swapped one, which
+      # sign-off's frozen check failed).
+      if {[dict exists $seen $name] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]
+          || [string match ICG* [[$inst getMaster] getName]]} {
         continue
       }
       dict set seen $name 1
