@@ -96,13 +96,22 @@ proc buffer_slew_violators {buffer_cell round} {
   puts "slew buffers, round $round: $count"
 }
 
+# ECO_SLEW_LIMIT_PS buffers the nets over a tighter limit than the
+# libraries' 320 ps, for a round whose rerouted wires would otherwise bring
+# new misses that no later round mends.
 proc repair_slew {buffer_cell} {
+  if {[info exists ::env(ECO_SLEW_LIMIT_PS)]} {
+    set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+  }
   if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design
   } else {
     foreach round {1 2} {
       buffer_slew_violators $buffer_cell $round
     }
+  }
+  if {[info exists ::env(ECO_SLEW_LIMIT_PS)]} {
+    set_max_transition 320 [current_design]
   }
 }
 
