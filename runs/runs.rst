@@ -273,3 +273,30 @@ the previous round.
      - 0
      - 0
      - 598.2 x 238.1 um
+   * - 016, closure at 980 ps
+     - cfe_link
+     - GDS
+     - +4.4
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 128.6 x 167.4 um
+   * - 016, closure at 980 ps
+     - cfe_top
+     - GDS
+     - +1.4
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
+   * - 016, 1.06 GHz rounds
+     - both
+     - GDS
+     - +11.0 and -5.7 at 943 ps
+     - 0 and -11.5
+     - +10.3 and +11.9 (FF)
+     - 0
+     - 0
+     - unchanged
