@@ -3,18 +3,18 @@ cfe_link,bench_issue_peak,4
 cfe_link,bench_replay_start_cycles,10
 cfe_link,bench_rx_flits_per_cycle,2
 cfe_link,bench_tx_flits_per_cycle,1.165
-cfe_link,cell_area_um2,8041.21
+cfe_link,cell_area_um2,8050.78
 cfe_link,core_area_um2,21213.8
 cfe_link,die_area_um2,21532.3
 cfe_link,excepted_endpoints,0
 cfe_link,exceptions,2
-cfe_link,hold_slack_ns,0.013991
+cfe_link,hold_slack_ns,0.014332
 cfe_link,period_ns,0.98
-cfe_link,power_mw,73.9795
-cfe_link,setup_slack_ns,0.008197
-cfe_link,synth_cells,44404
+cfe_link,power_mw,73.6657
+cfe_link,setup_slack_ns,0.013404
+cfe_link,synth_cells,44337
 cfe_link,timed_endpoints,76249
-cfe_link,wire_length_um,356093
+cfe_link,wire_length_um,362437
 cfe_top,bench_issue_peak,4
 cfe_top,bench_replay_start_cycles,10
 cfe_top,bench_rx_flits_per_cycle,1.435
