@@ -435,8 +435,14 @@ $(TOP)/eco3/cfe_top.odb: $(TOP)/eco3/inputs.sha
 # every net over 250 ps instead of 320 (ECO_SLEW_LIMIT_PS) was tried: it
 # added 573 slew buffers in shift and 887 hold cells, and the rerouting left
 # slews up to 1,172 ps and hold at -6.2 ps, so the round keeps 320 ps.
+# Each violating load gets a buffer of its own (SLEW_PER_LOAD): buffered at
+# the loads' centroid, a net whose loads lay on both sides of its driver got
+# a buffer beside the driver in each round and kept one pin at 385 ps at
+# sign-off (run 016). Where the routed wire went round a congested box, the
+# buffer stands amid the detour: halfway between the pins, in the band above
+# link 1, the rerouted wire went round again (482 ps, run 017).
 TOP_ECO4 = $(subst INPUT_DIR=$(TOP)/eco2,INPUT_DIR=$(TOP)/eco3,$(subst $(TOP)/eco2/reports,$(TOP)/eco3/reports,$(TOP_ECO3))) \
-  SETUP_MARGIN=-1000
+  SETUP_MARGIN=-1000 SLEW_PER_LOAD=1
 $(TOP)/eco4/inputs.sha: $(TOP)/eco3/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP)/eco3/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_ECO4) '$(PNR)'

@@ -58,7 +58,78 @@ proc slew_violator_nets {} {
   return [dict values $nets]
 }
 
+# With SLEW_PER_LOAD, each violating load pin gets a buffer of its own,
+# halfway between the driver and that pin, or amid a detour's wire. Halfway to the loads' centroid
+# fails where the loads lie on both sides of the driver: on the top, four
+# rounds each put a buffer beside the last one, and the rerouted net, 177 um
+# round a congested box, still left one pin at 419 ps.
+proc slew_violator_loads {} {
+  set block [ord::get_db_block]
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set loads {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set split [string last / $name]
+    if {$split < 0} {
+      puts "slew miss on port $name: not buffered by load"
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ![$net isDoNotTouch]} {
+      lappend loads $iterm
+    }
+  }
+  return [lsort -unique $loads]
+}
+
+proc buffer_slew_loads {buffer_cell round} {
+  set count 0
+  foreach iterm [slew_violator_loads] {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [instance_centre [$other getInst]]
+      }
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [instance_centre [$iterm getInst]] x y
+    set span [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
+    set x [expr {([lindex $driver 0] + $x) / 2}]
+    set y [expr {([lindex $driver 1] + $y) / 2}]
+    # A routed wire over twice the pins' distance went round a congested box:
+    # the buffer then stands at the middle of the wire's box, so that it
+    # halves the detour rather than sitting in the box's congestion.
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL" && [$wire getLength] > 2 * $span + [microns 10]} {
+      set box [$wire getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      puts "slew buffer for [[$iterm getInst] getName] at the middle of its routed wire's box\
+        ([format %.1f [ord::dbu_to_microns [$wire getLength]]] um of wire for\
+        [format %.1f [ord::dbu_to_microns $span]] um)"
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list [sta::db_to_sta_pin $iterm]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name slew_load_${round}_$count -net_name slew_load_${round}_$count
+    incr count
+  }
+  puts "slew buffers by load, round $round: $count"
+}
+
 proc buffer_slew_violators {buffer_cell round} {
+  if {[info exists ::env(SLEW_PER_LOAD)] && $::env(SLEW_PER_LOAD)} {
+    buffer_slew_loads $buffer_cell $round
+    return
+  }
   set count 0
   foreach net [slew_violator_nets] {
     set driver ""
