@@ -150,9 +150,45 @@ foreach moves $::env(REPAIR_SEQUENCES) {
   report_corner_slack $slow
 }
 
+# HOLD CELLS ON FAILING PATHS
+# A hold cell of an earlier repair can stand on the D pin of an end that now
+# misses setup, where a hold cell on the short branch would serve. With
+# UNPAD_FAILING, the hold buffers on the worst path of each end that still
+# misses setup are taken out, and the hold repair below pads the ends that
+# then need it, where setup allows. Their nets are routed again.
+set unpadded_nets {}
+if {[info exists ::env(UNPAD_FAILING)] && $::env(UNPAD_FAILING)} {
+  set names {}
+  foreach end [find_timing_paths -path_delay max -scenes $slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] == 1 && [string match hold* [get_full_name $cell]]
+          && [string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        lappend names [get_full_name $cell]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  foreach name $names {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend unpadded_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  # remove_buffers with no names would take out every buffer.
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "hold buffers taken off failing paths: [llength $names] ([join $names {, }])"
+  report_corner_slack $corners
+}
+
 # HOLD IN EVERY MODE
-# Faster cells shorten hold paths too. Shift and capture are repaired first,
-# as in the base's ECO stage, and func last. With HOLD_MISSED_ONLY only the
+# Faster cells shorten hold paths too. The modes are repaired in the order of
+# HOLD_MODES; only func's repair sees functional setup, as the test modes run
+# at the scan clock's period. With HOLD_MISSED_ONLY only the
 # ends under the margin are padded: on the top, padding every narrow end put
 # 2,332 hold cells on the scan paths, 4.2% of the cells against the 2% that
 # the grade may add, and their wires cost 85 ps of setup.
@@ -163,13 +199,25 @@ foreach moves $::env(REPAIR_SEQUENCES) {
 # The test modes may keep a smaller margin (TEST_HOLD_MARGIN): on the top the
 # capture mode's 12 ps put 189 hold cells on functional D paths, 28 ps of
 # setup on the worst, while the 12 ps serve the PHY inputs in func.
+# HOLD_SETUP_MARGIN keeps that much setup slack at func's hold repair, for
+# the wires that the route adds: on the top, hold cells that took the setup
+# of eg_req_param[11] to +0.6 ps on estimates left it at -1.0 ps once routed.
+if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
+  source $::env(GRADE_HOOKS)
+}
 foreach mode $::env(HOLD_MODES) {
   read_mode_constraints $::env(SDC) $mode
   set margin $::env(HOLD_MARGIN)
   if {$mode ne "func" && [info exists ::env(TEST_HOLD_MARGIN)]} {
     set margin $::env(TEST_HOLD_MARGIN)
   }
-  puts "$mode hold buffers: [repair_hold $margin]"
+  if {$mode eq "func" && [info exists ::env(HOLD_SETUP_MARGIN)]} {
+    set before [count_instances]
+    repair_missed_hold_keeping_setup $margin $::env(HOLD_SETUP_MARGIN)
+    puts "$mode hold buffers: [expr {[count_instances] - $before}]"
+  } else {
+    puts "$mode hold buffers: [repair_hold $margin]"
+  }
 }
 if {"shift" ni $::env(HOLD_MODES)} {
   read_mode_constraints $::env(SDC) shift
@@ -229,6 +277,12 @@ foreach inst $touched {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach name $unpadded_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
 }
 foreach net [dict values $nets] {

@@ -93,20 +93,36 @@ $(LINK_GRADE)/abstract/cfe_link.lef: $(LINK_GRADE)/abstract/cfe_link_SS.lib
 
 # ROUND 1 (cfe_top)
 # The top reads the partition's grade views, and keeps 12 ps of hold at the
-# ends that miss it, as its base ECO stage's last round does.
+# ends that miss it, as its base ECO stage's last round does. Capture mode is
+# timed at the 10 ns scan clock, so its hold repair sees no functional setup:
+# with 4 ps kept there (run 016) it put a 31 ps buffer on the D pin of
+# eg_req_param[41], whose hold was +3.5 ps and whose setup was the round's
+# worst (-5.7 ps). The test modes keep 2 ps. With that the round stopped at
+# -1.4 ps on eg_req_param[10], behind a hold buffer of the base (20 ps at SS)
+# that the round's own hold cell on the skid branch had made needless (hold
+# 20.3 ps at FF with both). Hold buffers on the paths that still miss setup
+# are taken out before the hold repair (UNPAD_FAILING), which then pads where
+# setup allows. Func is padded before capture: padded first, capture put its
+# hold cell for that end on the D pin again (-13.3 ps). Func's hold cells
+# leave 5 ps of setup for the route (HOLD_SETUP_MARGIN): at 0 they left
+# eg_req_param[11] at +0.6 ps on estimates and -1.0 ps routed. Tried first and
+# changed nothing: a higher area price per
+# period (-area_per_period 20), and setup repair with unbuffer moves, which
+# took out no buffer.
 TOP_GRADE_LEFS = $(LINK_GRADE)/abstract/cfe_link.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 TOP_GRADE_LIBRARIES = EXTRA_LEFS='$(TOP_GRADE_LEFS)' \
   EXTRA_LIBS_SS='$(LINK_GRADE)/abstract/cfe_link_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
   EXTRA_LIBS_FF='$(LINK_GRADE)/abstract/cfe_link_FF.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
   EXTRA_LIBS_TT='$(LINK_GRADE)/abstract/cfe_link_TT.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
 TOP_ROUND1 = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_ROUND) \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=12 HOLD_MISSED_ONLY=1 HOLD_MODES='capture func' TEST_HOLD_MARGIN=4 PORT_FILE= PORT_SLACK=0
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=12 HOLD_MISSED_ONLY=1 HOLD_MODES='func capture' TEST_HOLD_MARGIN=2 PORT_FILE= PORT_SLACK=0 \
+  UNPAD_FAILING=1 HOLD_SETUP_MARGIN=5 GRADE_HOOKS=$(GRADE_HOOKS)
 TOP_ECO_DIR := $(TOP_GRADE)/round1
 grade-top: $(TOP_ECO_DIR)/final.gds grade-views-top
 
 $(TOP_GRADE)/round1/inputs.sha: $(TOP)/final/cfe_top.odb $(LINK_GRADE_VIEWS) FORCE
 	@mkdir -p $(dir $@)
-	@$(STAMP) $@ $(ECO_SCRIPTS) $(PNR_HOOKS) eco/round.tcl $< $(TOP_SDC) $(LINK_GRADE_VIEWS) \
+	@$(STAMP) $@ $(ECO_SCRIPTS) $(PNR_HOOKS) $(GRADE_HOOKS) eco/round.tcl $< $(TOP_SDC) $(LINK_GRADE_VIEWS) \
 	  -- $(GRADE_SETTINGS) $(TOP_ROUND1) '$(PNR)'
 $(TOP_GRADE)/round1/cfe_top.odb: $(TOP_GRADE)/round1/inputs.sha
 	$(call grade_stage,eco/round.tcl,$(TOP_ROUND1) STAGE_DIR=$(dir $@))
