@@ -579,13 +579,22 @@ signoff-early: $(LINK)/ci_place/cfe_link.odb
 # cfe_top), where the top's check of its levels finds the partition's report.
 # Every check runs before the target fails. With eight jobs a whole run of the
 # partition ran out of memory beside other work on the machine.
+# make signoff builds both revisions (the base and the 1.06 GHz rounds), runs
+# the base's pair of whole runs beside the grade's pair (each pair about
+# 15 GB at its peak), and then the own checks.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: final
+.PHONY: signoff signoff-base
+signoff: final eco
+	@status=0; \
+	$(MAKE) -k -j2 signoff-base signoff-grade || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-base: final
 	@status=0; \
 	$(SIGNOFF) run signoff/cfe_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/cfe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # The project's own checks of what the command does not measure.
