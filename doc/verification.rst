@@ -637,6 +637,8 @@ four instances.
   scan flop), and a pattern is shifted through all chains at once at 100 MHz
   with ``scan_en`` and ``test_mode`` high. Each chain must give the pattern
   back after exactly its traced length. Every flop must lie on a chain.
+  Each level must have four own chains (those that run through no
+  partition), and the shortest of them must be within 10% of the longest.
 - Reset: every flop, latch and memory row starts at X, both resets are held
   for the specification's 16 ``clk_core`` cycles, and the valid, ready,
   credit, grant, count, status and error outputs and the PHY words are
@@ -644,8 +646,9 @@ four instances.
   response fields that only count with their valid, ``tu_out_data`` and
   ``scan_out`` are left out.
 
-Run 011 gives PASS for both at both levels (4 and 20 chains). Each check
+Run 017 gives PASS for both at both levels (4 and 20 chains). Each check
 fails on broken copies of the partition's netlist (``make test-scan-shift
-test-reset-sim``): an open SI pin, a chain flop with a stuck clock, a
-control flop whose D is X, and a cut core reset. Neither simulation has
-delays, so hold is left to static timing, and capture cycles are not run.
+test-reset-sim``): an open SI pin, a chain flop with a stuck clock, 300
+flops moved from one chain to another, a control flop whose D is X, and a
+cut core reset. Neither simulation has delays, so hold is left to static
+timing, and capture cycles are not run.

@@ -5,7 +5,7 @@ import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{},.;=:#]")
-MAX_FLOPS = 2000
+CHAINS = 4
 BALANCE = 0.10
 
 
@@ -311,19 +311,26 @@ def compare(arguments):
         shown = "-" if measured is None else str(measured)
         print(f"{number:>5} {expected:>6} {chain['lockups']:>7} {chain['parity']:>6} {shown:>8}  {result}")
 
-    # LIMITS
-    # Length and balance are judged on the level's own chains, those that
-    # run through no partition; they are reported but do not fail the shift.
+    # COUNT AND BALANCE
+    # Both are judged on the level's own chains, those that run through no
+    # partition. A chain that did not trace may or may not be one of them,
+    # so the count is not judged then.
     own = [chain["flops"] for chain in level["chains"] if not chain["blocks"] and not chain["error"]]
+    broken = sum(bool(chain["error"]) for chain in level["chains"])
     if own:
         longest, shortest = max(own), min(own)
-        spread = (longest - shortest) / longest
+        spread = (longest - shortest) / longest if longest else 0.0
         print(f"own chains of {level['top']}: {shortest} to {longest} flops, spread {100 * spread:.1f}% "
-              f"(limits {MAX_FLOPS} flops, {100 * BALANCE:.0f}%)")
-        if longest > MAX_FLOPS:
-            print(f"chain length over {MAX_FLOPS}: known miss ({longest} flops)")
+              f"(limit {100 * BALANCE:.0f}%)")
         if spread > BALANCE:
-            print(f"chain balance over {100 * BALANCE:.0f}%: not met")
+            print(f"FAIL: own chains of {level['top']} spread {100 * spread:.1f}%, over {100 * BALANCE:.0f}%")
+            status = 1
+    if broken:
+        print(f"own chains of {level['top']} not counted, because {broken} of {len(level['chains'])} "
+              f"chains did not trace")
+    elif len(own) != CHAINS:
+        print(f"FAIL: {level['top']} has {len(own)} own chains, not {CHAINS}")
+        status = 1
     print("SCAN SHIFT " + ("PASS" if status == 0 else "FAIL"))
     return status
 

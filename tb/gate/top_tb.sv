@@ -43,7 +43,9 @@ module top_tb;
   wire  [63:0]  eg``g``_req_hdr, eg``g``_req_param; \
   wire  [255:0] eg``g``_req_data; \
   logic [3:0]   eg``g``_rsp_req = '0; \
+  logic [11:0]  eg``g``_rsp_beats = '0; \
   wire  [3:0]   eg``g``_rsp_gnt; \
+  wire  [3:0]   eg``g``_rsp_link_ready; \
   logic         eg``g``_rsp_valid = 1'b0; \
   wire          eg``g``_rsp_ready; \
   logic [1:0]   eg``g``_rsp_link = '0; \
@@ -77,12 +79,12 @@ module top_tb;
 
   // CHECKED OUTPUTS
   // Every output that the engine groups, the host links or the register
-  // master samples without a qualifier: handshakes, the response grants, the
-  // PHY words, which carry no valid and must hold NULL or IRTRY flits, and
-  // the forwarded register clock. The beat fields (egG_req_first, _last,
-  // _err, _link, _hdr, _param, _data) and the AXI response fields (bresp,
-  // rresp, rdata) count only with their valid. tu_out_data is undefined
-  // until two cycles after the first valid input.
+  // master samples without a qualifier: handshakes, the response grants and
+  // link-ready flags, the PHY words, which carry no valid and must hold NULL
+  // or IRTRY flits, and the forwarded register clock. The beat fields
+  // (egG_req_first, _last, _err, _link, _hdr, _param, _data) and the AXI
+  // response fields (bresp, rresp, rdata) count only with their valid.
+  // tu_out_data is undefined until two cycles after the first valid input.
   function automatic int check_outputs(input verbosity_e verbosity);
     int unknown = 0;
     unknown += report("cfg_clk", cfg_clk, 1, verbosity);
@@ -98,6 +100,10 @@ module top_tb;
     unknown += report("eg1_rsp_gnt", eg1_rsp_gnt, 4, verbosity);
     unknown += report("eg2_rsp_gnt", eg2_rsp_gnt, 4, verbosity);
     unknown += report("eg3_rsp_gnt", eg3_rsp_gnt, 4, verbosity);
+    unknown += report("eg0_rsp_link_ready", eg0_rsp_link_ready, 4, verbosity);
+    unknown += report("eg1_rsp_link_ready", eg1_rsp_link_ready, 4, verbosity);
+    unknown += report("eg2_rsp_link_ready", eg2_rsp_link_ready, 4, verbosity);
+    unknown += report("eg3_rsp_link_ready", eg3_rsp_link_ready, 4, verbosity);
     unknown += report("s_axi_awready", s_axi_awready, 1, verbosity);
     unknown += report("s_axi_wready", s_axi_wready, 1, verbosity);
     unknown += report("s_axi_bvalid", s_axi_bvalid, 1, verbosity);
