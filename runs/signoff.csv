@@ -17,18 +17,18 @@ cfe_link,timed_endpoints,76249
 cfe_link,wire_length_um,362437
 cfe_top,bench_issue_peak,4
 cfe_top,bench_replay_start_cycles,10
-cfe_top,bench_rx_flits_per_cycle,1.435
-cfe_top,bench_tx_flits_per_cycle,0.917
-cfe_top,cell_area_um2,10212.3
+cfe_top,bench_rx_flits_per_cycle,2
+cfe_top,bench_tx_flits_per_cycle,1.165
+cfe_top,cell_area_um2,10121.7
 cfe_top,core_area_um2,138864
 cfe_top,die_area_um2,142458
 cfe_top,excepted_endpoints,18
 cfe_top,exceptions,4
-cfe_top,hold_slack_ns,0.010368
+cfe_top,hold_slack_ns,0.007932
 cfe_top,max_delays_ns,10.98
 cfe_top,period_ns,0.98
-cfe_top,power_mw,339.929
-cfe_top,setup_slack_ns,0.013697
-cfe_top,synth_cells,47063
-cfe_top,timed_endpoints,102350
-cfe_top,wire_length_um,1.52878e+06
+cfe_top,power_mw,356.554
+cfe_top,setup_slack_ns,0.008078
+cfe_top,synth_cells,46504
+cfe_top,timed_endpoints,103042
+cfe_top,wire_length_um,1.54042e+06
