@@ -13,9 +13,9 @@ outline, pins and clock tree:
 ========== ========== =================================================
 revision   clk_core   layout
 ========== ========== =================================================
-base       980 ps     the layout that ``make final`` builds (run 011)
+base       980 ps     the layout that ``make final`` builds (run 017)
 1g06       943 ps     the base with threshold swaps and a few hold
-                      buffers at each level (run 014)
+                      buffers at each level (run 017)
 ========== ========== =================================================
 
 Instantiating and supplying the block
@@ -39,14 +39,13 @@ Each level has its own share of the static drop at the workload's power:
 ========== =========== ===============================================
 level      IR share    measured
 ========== =========== ===============================================
-cfe_link   1.0%        0.54% on VSS, 0.49% on VDD (run 011)
-cfe_top    2.0%        6.14% on VSS, 6.03% on VDD at the partitions'
-                       nodes (run 011, missed)
+cfe_link   1.0%        0.52% (3.6 mV, run 016)
+cfe_top    2.0%        2.11% on VSS, 1.36% on VDD (run 017, missed)
 ========== =========== ===============================================
 
-The top's share is not met yet, so the chip's grid cannot count on the top's
-2% until its M7 to M9 straps are strengthened. The grade's drop has not been
-measured.
+The top's share is missed on VSS in one row below link 0, where the PHY
+inputs' hold buffers stand, so the chip's grid should not count on the top's
+2% there until that row is fixed. The grade's drop has not been measured.
 
 Keep-outs
 ---------
@@ -191,19 +190,16 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- The grade has passed the sign-off command's slack, frozen, routing, DRC
-  and LVS checks at both levels, and electrical at the partition (run 014).
-  Its whole sign-off run, with the IR drop, is still to come.
+- The grade's partition has passed the sign-off command's slack,
+  electrical and frozen checks at 943 ps (run 017). The grade's whole
+  sign-off runs are listed in the README with their state.
 
 Known limits
 ------------
 
-- The scan chains are longer than the specification allows (2,448 flops in
-  the partition, 3,122 at the top, against 2,000), because both levels have
-  more flops than planned.
-- The top is not signed off (run 011). Besides the drop above, 201 pins of
-  its scan-enable tree are over the slew limit at SS. The sign-off command
-  counts them in every mode, though they matter in shift only, and the
-  grade's top has the same misses (run 014).
-- The inbound and outbound rates of the workload and read runs are below
-  their goals (1.44 against 1.98 and 0.92 against 1.0 flits a cycle).
+- The top's cells outnumber its synthesized netlist by 51% (69,869 against
+  46,251), mostly timing repair, hold padding and port buffers, and its
+  outline is 142,431 um2 against at most 135,000. Both stand open in
+  ``signoff/pending`` with their causes.
+- The top's port flops are placed by timing, not beside their pins (see
+  Port budgets and port flops above).

@@ -300,3 +300,21 @@ the previous round.
      - 0
      - 0
      - unchanged
+   * - 017, last slew pin
+     - cfe_top
+     - GDS
+     - +1.5
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
+   * - 017, 1.06 GHz rounds
+     - both
+     - GDS
+     - +11.0 and +0.8 at 943 ps
+     - 0 and 0
+     - +10.4 and +12.0 (FF)
+     - 0
+     - 0
+     - unchanged
