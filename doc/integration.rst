@@ -190,7 +190,7 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- The grade's partition has passed the sign-off command's slack,
+- Both levels of the grade have passed the sign-off command's slack,
   electrical and frozen checks at 943 ps (run 017). The grade's whole
   sign-off runs are listed in the README with their state.
 
