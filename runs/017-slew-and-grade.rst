@@ -139,8 +139,18 @@ cfe_top          +6.7 ps        +7.8 ps      pass, pass
 Three whole grade runs were lost to the machine's memory: the top's grade
 run was stopped by the out-of-memory killer during its mutant proofs, which
 ran beside the base top's run, and two of the partition's grade runs were
-stopped by a watchdog of ours at 2 GB free. Neither level's grade has a
-whole sign-off run, and ``make signoff`` from a clean clone was not run.
+stopped by a watchdog of ours at 2 GB free. A third partition run
+(``signoff run signoff/cfe_link_1g06.toml -j 3 --record``, 38 minutes)
+ended with **SIGNOFF FAIL cfe_link_1g06: 27 passed; failed: power, ir**::
+
+    FAIL  power        2 of 3 items passed, 818 s
+            fail period/clk_core: the workload test=workload runs clk_core at 0.98 ns, and the mode func signs it off at 0.943 ns; pass the bench that period in power.workload
+    ERROR ir           0 of 1 items passed, 818 s
+
+Both come from the grade's configuration, which has no ``[power]`` workload
+at 0.943 ns. They stand open as ``cfe_link_1g06:power`` and
+``cfe_link_1g06:ir``. The top's grade has no whole run, and ``make
+signoff`` from a clean clone was not run.
 
 Own checks
 ----------

@@ -15,6 +15,23 @@ cfe_link,setup_slack_ns,0.013404
 cfe_link,synth_cells,44337
 cfe_link,timed_endpoints,76249
 cfe_link,wire_length_um,362437
+cfe_link_1g06,bench_issue_peak,4
+cfe_link_1g06,bench_replay_start_cycles,10
+cfe_link_1g06,bench_rx_flits_per_cycle,2
+cfe_link_1g06,bench_tx_flits_per_cycle,1.165
+cfe_link_1g06,cell_area_um2,8056.43
+cfe_link_1g06,core_area_um2,21213.8
+cfe_link_1g06,die_area_um2,21532.3
+cfe_link_1g06,eco_added_pct,0.152267
+cfe_link_1g06,eco_changed_pct,1.99925
+cfe_link_1g06,excepted_endpoints,0
+cfe_link_1g06,exceptions,2
+cfe_link_1g06,hold_slack_ns,0.010064
+cfe_link_1g06,period_ns,0.943
+cfe_link_1g06,setup_slack_ns,0.018679
+cfe_link_1g06,synth_cells,44337
+cfe_link_1g06,timed_endpoints,76249
+cfe_link_1g06,wire_length_um,362485
 cfe_top,bench_issue_peak,4
 cfe_top,bench_replay_start_cycles,10
 cfe_top,bench_rx_flits_per_cycle,2
