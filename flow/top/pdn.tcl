@@ -27,7 +27,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # the channels.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -starts_with GROUND -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 0.984 -starts_with GROUND
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.36 -starts_with POWER
+# The eight rows under the partitions also get an M8 pair of their own, 0.8 um
+# wide and 0.5 um apart (the spacing that the kit asks of that width), so that
+# the M7 straps of both nets reach M8 there. With the core's first 2 um pair
+# in its place, only VDD's M8 lay in those rows: pdngen reported an M7 channel
+# without VSS under all four partitions, and VSS current ran along the M6
+# strap to the channels between them (run 017: 2.11% at the bottom row under
+# link 0). The core's pairs start one pitch higher, so that the pair on the
+# partitions' pin line stays where it was.
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 6.0 -offset 0.44 -starts_with GROUND -number_of_straps 1
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 6.36 -starts_with POWER
 
 # VDD straps on M9 at x = 11.6 + 10k lie under the VDD bumps, and the VSS
 # straps between them under the VSS bumps, which stand 25 um to the side.
