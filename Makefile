@@ -579,23 +579,34 @@ signoff-early: $(LINK)/ci_place/cfe_link.odb
 # cfe_top), where the top's check of its levels finds the partition's report.
 # Every check runs before the target fails. With eight jobs a whole run of the
 # partition ran out of memory beside other work on the machine.
-# make signoff builds both revisions (the base and the 1.06 GHz rounds), runs
-# the base's pair of whole runs beside the grade's pair (each pair about
-# 15 GB at its peak), and then the own checks.
+# make signoff builds both revisions (the base and the 1.06 GHz rounds) and
+# runs the two partitions' whole runs side by side (about 15 GB each at their
+# peak), then the two tops' one after the other, and then the own checks. A
+# top's whole run reached about 30 GB and three hours (run 017), and two of
+# them side by side ran out of memory on this machine's 47 GB.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-base
+SIGNOFF_LINK = $(SIGNOFF) run signoff/cfe_link$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+SIGNOFF_TOP = $(SIGNOFF) run signoff/cfe_top$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+.PHONY: signoff signoff-base signoff-link-base signoff-top-base
 signoff: final eco
 	@status=0; \
-	$(MAKE) -k -j2 signoff-base signoff-grade || status=1; \
+	$(MAKE) -k -j2 signoff-link-base signoff-link-grade || status=1; \
+	$(MAKE) signoff-top-base || status=1; \
+	$(MAKE) signoff-top-grade || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 signoff-base: final
 	@status=0; \
-	$(SIGNOFF) run signoff/cfe_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/cfe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-link-base || status=1; \
+	$(MAKE) signoff-top-base || status=1; \
 	exit $$status
+
+signoff-link-base: final
+	$(call SIGNOFF_LINK,)
+signoff-top-base: final
+	$(call SIGNOFF_TOP,)
 
 # The project's own checks of what the command does not measure.
 .PHONY: own-checks

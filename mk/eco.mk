@@ -251,10 +251,16 @@ check-grade: grade-link grade-top
 	  -j $(GRADE_THREADS) || status=1; \
 	exit $$status
 
+.PHONY: signoff-link-grade signoff-top-grade
 signoff-grade: grade-link grade-top
 	@status=0; \
-	$(SIGNOFF) run signoff/cfe_link_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/cfe_top_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-link-grade || status=1; \
+	$(MAKE) signoff-top-grade || status=1; \
 	exit $$status
+
+signoff-link-grade: grade-link
+	$(call SIGNOFF_LINK,_$(GRADE))
+signoff-top-grade: grade-top
+	$(call SIGNOFF_TOP,_$(GRADE))
 
 eco: grade-link grade-top eco-changes eco-equiv

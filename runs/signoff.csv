@@ -28,6 +28,7 @@ cfe_link_1g06,excepted_endpoints,0
 cfe_link_1g06,exceptions,2
 cfe_link_1g06,hold_slack_ns,0.010064
 cfe_link_1g06,period_ns,0.943
+cfe_link_1g06,power_mw,75.9088
 cfe_link_1g06,setup_slack_ns,0.018679
 cfe_link_1g06,synth_cells,44337
 cfe_link_1g06,timed_endpoints,76249

@@ -7,6 +7,12 @@ synth = "build/cfe_link/synth/netlist.v"
 def = "build/cfe_link/eco1g06/round1/cfe_link.def"
 gds = "build/cfe_link/eco1g06/round1/final.gds"
 
+# POWER
+# The workload runs at the grade's period: the bench takes the first
+# +period_ns it is given, ahead of the 0.98 ns that the sign-off command adds.
+[power]
+workload = "test=workload +period_ns=0.943"
+
 # MODES
 [[mode]]
 name = "func"

@@ -7,6 +7,122 @@ synth = "build/cfe_top/synth/netlist.v"
 def = "build/cfe_top/eco1g06/round1/cfe_top.def"
 gds = "build/cfe_top/eco1g06/round1/final.gds"
 
+# POWER
+# The workload runs at the grade's period: the bench takes the first
+# +period_ns it is given, ahead of the 0.98 ns that the sign-off command adds.
+# The partition counts with the power of its own grade run (run 018,
+# 75.9 mW at 0.943 ns), so that the drop includes it also where that run is
+# not in the build folder.
+[power]
+workload = "test=workload +period_ns=0.943"
+macro_mw = { cfe_link = 75.9 }
+
+# Flip-chip bumps, 16 um pads. VDD and VSS alternate 25 um apart along rows
+# 50 um apart, so that each rail stands on a 50 um grid. One row runs along
+# the middle of the partitions' M5 pins (y = 88.02 um), where their current
+# enters the top's grid. Each pad feeds the M9 strap under it at three points
+# 5 um apart.
+sources.VDD = [
+  ["M9", 11.6, 33.02], ["M9", 11.6, 38.02], ["M9", 11.6, 43.02],
+  ["M9", 11.6, 83.02], ["M9", 11.6, 88.02], ["M9", 11.6, 93.02],
+  ["M9", 11.6, 133.02], ["M9", 11.6, 138.02], ["M9", 11.6, 143.02],
+  ["M9", 11.6, 183.02], ["M9", 11.6, 188.02], ["M9", 11.6, 193.02],
+  ["M9", 61.6, 33.02], ["M9", 61.6, 38.02], ["M9", 61.6, 43.02],
+  ["M9", 61.6, 83.02], ["M9", 61.6, 88.02], ["M9", 61.6, 93.02],
+  ["M9", 61.6, 133.02], ["M9", 61.6, 138.02], ["M9", 61.6, 143.02],
+  ["M9", 61.6, 183.02], ["M9", 61.6, 188.02], ["M9", 61.6, 193.02],
+  ["M9", 111.6, 33.02], ["M9", 111.6, 38.02], ["M9", 111.6, 43.02],
+  ["M9", 111.6, 83.02], ["M9", 111.6, 88.02], ["M9", 111.6, 93.02],
+  ["M9", 111.6, 133.02], ["M9", 111.6, 138.02], ["M9", 111.6, 143.02],
+  ["M9", 111.6, 183.02], ["M9", 111.6, 188.02], ["M9", 111.6, 193.02],
+  ["M9", 161.6, 33.02], ["M9", 161.6, 38.02], ["M9", 161.6, 43.02],
+  ["M9", 161.6, 83.02], ["M9", 161.6, 88.02], ["M9", 161.6, 93.02],
+  ["M9", 161.6, 133.02], ["M9", 161.6, 138.02], ["M9", 161.6, 143.02],
+  ["M9", 161.6, 183.02], ["M9", 161.6, 188.02], ["M9", 161.6, 193.02],
+  ["M9", 211.6, 33.02], ["M9", 211.6, 38.02], ["M9", 211.6, 43.02],
+  ["M9", 211.6, 83.02], ["M9", 211.6, 88.02], ["M9", 211.6, 93.02],
+  ["M9", 211.6, 133.02], ["M9", 211.6, 138.02], ["M9", 211.6, 143.02],
+  ["M9", 211.6, 183.02], ["M9", 211.6, 188.02], ["M9", 211.6, 193.02],
+  ["M9", 261.6, 33.02], ["M9", 261.6, 38.02], ["M9", 261.6, 43.02],
+  ["M9", 261.6, 83.02], ["M9", 261.6, 88.02], ["M9", 261.6, 93.02],
+  ["M9", 261.6, 133.02], ["M9", 261.6, 138.02], ["M9", 261.6, 143.02],
+  ["M9", 261.6, 183.02], ["M9", 261.6, 188.02], ["M9", 261.6, 193.02],
+  ["M9", 311.6, 33.02], ["M9", 311.6, 38.02], ["M9", 311.6, 43.02],
+  ["M9", 311.6, 83.02], ["M9", 311.6, 88.02], ["M9", 311.6, 93.02],
+  ["M9", 311.6, 133.02], ["M9", 311.6, 138.02], ["M9", 311.6, 143.02],
+  ["M9", 311.6, 183.02], ["M9", 311.6, 188.02], ["M9", 311.6, 193.02],
+  ["M9", 361.6, 33.02], ["M9", 361.6, 38.02], ["M9", 361.6, 43.02],
+  ["M9", 361.6, 83.02], ["M9", 361.6, 88.02], ["M9", 361.6, 93.02],
+  ["M9", 361.6, 133.02], ["M9", 361.6, 138.02], ["M9", 361.6, 143.02],
+  ["M9", 361.6, 183.02], ["M9", 361.6, 188.02], ["M9", 361.6, 193.02],
+  ["M9", 411.6, 33.02], ["M9", 411.6, 38.02], ["M9", 411.6, 43.02],
+  ["M9", 411.6, 83.02], ["M9", 411.6, 88.02], ["M9", 411.6, 93.02],
+  ["M9", 411.6, 133.02], ["M9", 411.6, 138.02], ["M9", 411.6, 143.02],
+  ["M9", 411.6, 183.02], ["M9", 411.6, 188.02], ["M9", 411.6, 193.02],
+  ["M9", 461.6, 33.02], ["M9", 461.6, 38.02], ["M9", 461.6, 43.02],
+  ["M9", 461.6, 83.02], ["M9", 461.6, 88.02], ["M9", 461.6, 93.02],
+  ["M9", 461.6, 133.02], ["M9", 461.6, 138.02], ["M9", 461.6, 143.02],
+  ["M9", 461.6, 183.02], ["M9", 461.6, 188.02], ["M9", 461.6, 193.02],
+  ["M9", 511.6, 33.02], ["M9", 511.6, 38.02], ["M9", 511.6, 43.02],
+  ["M9", 511.6, 83.02], ["M9", 511.6, 88.02], ["M9", 511.6, 93.02],
+  ["M9", 511.6, 133.02], ["M9", 511.6, 138.02], ["M9", 511.6, 143.02],
+  ["M9", 511.6, 183.02], ["M9", 511.6, 188.02], ["M9", 511.6, 193.02],
+  ["M9", 561.6, 33.02], ["M9", 561.6, 38.02], ["M9", 561.6, 43.02],
+  ["M9", 561.6, 83.02], ["M9", 561.6, 88.02], ["M9", 561.6, 93.02],
+  ["M9", 561.6, 133.02], ["M9", 561.6, 138.02], ["M9", 561.6, 143.02],
+  ["M9", 561.6, 183.02], ["M9", 561.6, 188.02], ["M9", 561.6, 193.02],
+]
+sources.VSS = [
+  ["M9", 36.6, 33.02], ["M9", 36.6, 38.02], ["M9", 36.6, 43.02],
+  ["M9", 36.6, 83.02], ["M9", 36.6, 88.02], ["M9", 36.6, 93.02],
+  ["M9", 36.6, 133.02], ["M9", 36.6, 138.02], ["M9", 36.6, 143.02],
+  ["M9", 36.6, 183.02], ["M9", 36.6, 188.02], ["M9", 36.6, 193.02],
+  ["M9", 86.6, 33.02], ["M9", 86.6, 38.02], ["M9", 86.6, 43.02],
+  ["M9", 86.6, 83.02], ["M9", 86.6, 88.02], ["M9", 86.6, 93.02],
+  ["M9", 86.6, 133.02], ["M9", 86.6, 138.02], ["M9", 86.6, 143.02],
+  ["M9", 86.6, 183.02], ["M9", 86.6, 188.02], ["M9", 86.6, 193.02],
+  ["M9", 136.6, 33.02], ["M9", 136.6, 38.02], ["M9", 136.6, 43.02],
+  ["M9", 136.6, 83.02], ["M9", 136.6, 88.02], ["M9", 136.6, 93.02],
+  ["M9", 136.6, 133.02], ["M9", 136.6, 138.02], ["M9", 136.6, 143.02],
+  ["M9", 136.6, 183.02], ["M9", 136.6, 188.02], ["M9", 136.6, 193.02],
+  ["M9", 186.6, 33.02], ["M9", 186.6, 38.02], ["M9", 186.6, 43.02],
+  ["M9", 186.6, 83.02], ["M9", 186.6, 88.02], ["M9", 186.6, 93.02],
+  ["M9", 186.6, 133.02], ["M9", 186.6, 138.02], ["M9", 186.6, 143.02],
+  ["M9", 186.6, 183.02], ["M9", 186.6, 188.02], ["M9", 186.6, 193.02],
+  ["M9", 236.6, 33.02], ["M9", 236.6, 38.02], ["M9", 236.6, 43.02],
+  ["M9", 236.6, 83.02], ["M9", 236.6, 88.02], ["M9", 236.6, 93.02],
+  ["M9", 236.6, 133.02], ["M9", 236.6, 138.02], ["M9", 236.6, 143.02],
+  ["M9", 236.6, 183.02], ["M9", 236.6, 188.02], ["M9", 236.6, 193.02],
+  ["M9", 286.6, 33.02], ["M9", 286.6, 38.02], ["M9", 286.6, 43.02],
+  ["M9", 286.6, 83.02], ["M9", 286.6, 88.02], ["M9", 286.6, 93.02],
+  ["M9", 286.6, 133.02], ["M9", 286.6, 138.02], ["M9", 286.6, 143.02],
+  ["M9", 286.6, 183.02], ["M9", 286.6, 188.02], ["M9", 286.6, 193.02],
+  ["M9", 336.6, 33.02], ["M9", 336.6, 38.02], ["M9", 336.6, 43.02],
+  ["M9", 336.6, 83.02], ["M9", 336.6, 88.02], ["M9", 336.6, 93.02],
+  ["M9", 336.6, 133.02], ["M9", 336.6, 138.02], ["M9", 336.6, 143.02],
+  ["M9", 336.6, 183.02], ["M9", 336.6, 188.02], ["M9", 336.6, 193.02],
+  ["M9", 386.6, 33.02], ["M9", 386.6, 38.02], ["M9", 386.6, 43.02],
+  ["M9", 386.6, 83.02], ["M9", 386.6, 88.02], ["M9", 386.6, 93.02],
+  ["M9", 386.6, 133.02], ["M9", 386.6, 138.02], ["M9", 386.6, 143.02],
+  ["M9", 386.6, 183.02], ["M9", 386.6, 188.02], ["M9", 386.6, 193.02],
+  ["M9", 436.6, 33.02], ["M9", 436.6, 38.02], ["M9", 436.6, 43.02],
+  ["M9", 436.6, 83.02], ["M9", 436.6, 88.02], ["M9", 436.6, 93.02],
+  ["M9", 436.6, 133.02], ["M9", 436.6, 138.02], ["M9", 436.6, 143.02],
+  ["M9", 436.6, 183.02], ["M9", 436.6, 188.02], ["M9", 436.6, 193.02],
+  ["M9", 486.6, 33.02], ["M9", 486.6, 38.02], ["M9", 486.6, 43.02],
+  ["M9", 486.6, 83.02], ["M9", 486.6, 88.02], ["M9", 486.6, 93.02],
+  ["M9", 486.6, 133.02], ["M9", 486.6, 138.02], ["M9", 486.6, 143.02],
+  ["M9", 486.6, 183.02], ["M9", 486.6, 188.02], ["M9", 486.6, 193.02],
+  ["M9", 536.6, 33.02], ["M9", 536.6, 38.02], ["M9", 536.6, 43.02],
+  ["M9", 536.6, 83.02], ["M9", 536.6, 88.02], ["M9", 536.6, 93.02],
+  ["M9", 536.6, 133.02], ["M9", 536.6, 138.02], ["M9", 536.6, 143.02],
+  ["M9", 536.6, 183.02], ["M9", 536.6, 188.02], ["M9", 536.6, 193.02],
+  ["M9", 586.6, 33.02], ["M9", 586.6, 38.02], ["M9", 586.6, 43.02],
+  ["M9", 586.6, 83.02], ["M9", 586.6, 88.02], ["M9", 586.6, 93.02],
+  ["M9", 586.6, 133.02], ["M9", 586.6, 138.02], ["M9", 586.6, 143.02],
+  ["M9", 586.6, 183.02], ["M9", 586.6, 188.02], ["M9", 586.6, 193.02],
+]
+
 # MODES
 [[mode]]
 name = "func"
