@@ -301,7 +301,7 @@ TOP_PDN = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/floorplan MACRO_HALO_X=1.08 MACRO_HA
 pdn-top: $(TOP)/pdn/cfe_top.odb
 
 $(TOP)/pdn/inputs.sha: $(TOP)/floorplan/cfe_top.odb FORCE
-	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/pdn.tcl $< -- $(COMMON_SETTINGS) $(TOP_PDN) '$(PNR)'
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/pdn.tcl flow/top/grid.tcl $< -- $(COMMON_SETTINGS) $(TOP_PDN) '$(PNR)'
 $(TOP)/pdn/cfe_top.odb: $(TOP)/pdn/inputs.sha
 	$(call run_stage,flow/top/pdn.tcl,$(TOP_PDN) STAGE_DIR=$(dir $@))
 
@@ -449,15 +449,28 @@ $(TOP)/eco4/inputs.sha: $(TOP)/eco3/cfe_top.odb $(LINK_VIEWS) FORCE
 $(TOP)/eco4/cfe_top.odb: $(TOP)/eco4/inputs.sha
 	$(call run_stage,flow/eco.tcl,$(TOP_ECO4) STAGE_DIR=$(dir $@))
 
+# GRID AFTER ROUTING (cfe_top)
+# The grid is drawn again on the fourth round's routed top, with the M8 pair
+# under the partitions (flow/top/grid.tcl), and the nets that the new shapes
+# cut are routed again.
+TOP_REGRID = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco4 SDC=$(TOP_SDC) CORNERS='$(REPAIR_CORNERS)' DESIGN=cfe_top \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MACRO_HALO_X=1.08 MACRO_HALO_Y=0.54 STRIP_M8_PAIR=1 \
+  ROUTE_THREADS=$(THREADS) ROUTE_ITERATIONS=64 ROUTE_TIME_LIMIT=1800
+$(TOP)/regrid/inputs.sha: $(TOP)/eco4/cfe_top.odb $(LINK_VIEWS) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/regrid.tcl flow/top/grid.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_REGRID) '$(PNR)'
+$(TOP)/regrid/cfe_top.odb: $(TOP)/regrid/inputs.sha
+	$(call run_stage,flow/top/regrid.tcl,$(TOP_REGRID) STAGE_DIR=$(dir $@))
+
 # FINISH (cfe_top)
 # The top's GDS takes the partition's own GDS for each of its four instances.
 # The final reports count the setup endpoints within 40 ps of the clock,
 # which the 1.06 GHz clock (943 ps) would take.
-TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco4 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
+TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/regrid SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)' TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT) NEAR_SLACK=40
 finish-top: $(TOP)/final/final.gds abstract-top
 
-$(TOP)/final/inputs.sha: $(TOP)/eco4/cfe_top.odb $(LINK_VIEWS) FORCE
+$(TOP)/final/inputs.sha: $(TOP)/regrid/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_FINISH) '$(PNR)'
 $(TOP)/final/cfe_top.odb: $(TOP)/final/inputs.sha
