@@ -771,16 +771,21 @@ current at that rate, scaling the workload's power by frequency with leakage
 included:
 
 ============================ ========= ========= ==============
-load                         0.98 ns   1.06 GHz  current a rail
+load                         0.98 ns   0.943 ns  current a rail
 ============================ ========= ========= ==============
-one partition                70.6 mW   73.4 mW   104.8 mA
-four partitions              282.4 mW  293.5 mW  419 mA
-top's own cells and memories 51.5 mW   53.5 mW   76 mA
-total                        333.9 mW  347.0 mW  496 mA
+one partition                73.7 mW   75.9 mW   108 mA
+four partitions              294.8 mW  303.6 mW  434 mA
+top's own cells and memories 61.8 mW   64.2 mW   92 mA
+total                        356.6 mW  367.8 mW  525 mA
 ============================ ========= ========= ==============
 
-The partition's figure is its sign-off power on the workload (run 011), and
-the top's that of the first layout in run 012. Over the die that is 2.6 W/mm2.
+The partition's figures are its sign-off power on the workload (run 016 at
+0.98 ns, run 018 at 0.943 ns). The top's own figure at 0.98 ns is its
+sign-off total (run 017) less the four partitions; at 0.943 ns it is scaled
+by frequency, since the top's grade run had not read it. Over the die that
+is 2.6 W/mm2. The grid was first sized for 70.6 mW a partition (run 011) and
+51.5 mW of the top's own (run 012); the check against the IR map below is
+from that sizing.
 
 Where the current enters
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -807,6 +812,8 @@ M6        0.288      5.4           a pair around y = 88.02 with VDD below, and
 M7        0.544      5.4           beside every pin pair, over the partitions
 M7        0.544      10.8          beside every second pin pair, elsewhere
 M8        2.0        6.0           a pair around y = 88.02 with VDD below
+M8        0.8        --            one pair in the rows under the partitions,
+                                   VSS below (drawn after routing)
 M9        4.0        10.0          VDD at x = 11.6 + 10k, VSS at x = 6.6 + 10k
 ========= ========== ============= ==============================================
 
@@ -817,6 +824,30 @@ pin thus has a V5, a V6 and a V7 within 0.3 um of its middle, and the current
 climbs to M8 without running along any strap. Over the partitions M7 straps
 take 1.31 um of every 5.4 (24% of the tracks). The strip and the channels
 keep the first grid's 12%.
+
+The rows under the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight rows (2.16 um) lie under each partition, and they hold the PHY
+inputs' port and hold buffers. Their M7 straps stand every 10.8 um, as in
+the channels, but with the core's first M8 pair in place only VDD's 2 um M8
+strap lay over those rows; VSS's lay over the partitions, beyond the M7
+straps' reach, and pdngen reported an M7 channel without VSS there
+(PDN-0178). VSS current then ran along the rows' 0.288 um M6 strap to the
+channels between the partitions, up to 64 um, and sign-off read 2.11% on
+VSS at the bottom row under link 0, against 1.36% on VDD (run 017). These
+rows now get an M8 pair of their own, 0.8 um wide and 0.5 um apart (the
+kit's spacing for that width next to a long run), VSS at y = 2.2 to 3.0 um
+and VDD at 3.5 to 4.3 um, and the core's pairs start one pitch higher, so
+that the pair on the partitions' line stays. Replayed with sign-off's
+solver on run 017's placement and power, the rows read 2.0 mV on VSS (was
+14.8 mV) and the worst node on each rail 9.3 and 9.5 mV (1.32% and 1.36%),
+at the partitions' line (run 018).
+
+The pair is drawn after routing. Drawn at the grid stage, it changed the
+routing of the whole top and the rebuilt ECO rounds ended 27.6 ps short of
+setup (run 018), so a stage after the last ECO round draws the grid again
+and routes again only the nets that its shapes cut.
 
 Each bump is a 16 um pad. VDD and VSS alternate 25 um apart along rows 50 um
 apart, so that each rail stands on a 50 um grid: VDD at x = 11.6 + 50i and
