@@ -13,9 +13,9 @@ outline, pins and clock tree:
 ========== ========== =================================================
 revision   clk_core   layout
 ========== ========== =================================================
-base       980 ps     the layout that ``make final`` builds (run 017)
+base       980 ps     the layout that ``make final`` builds (run 018)
 1g06       943 ps     the base with threshold swaps and a few hold
-                      buffers at each level (run 017)
+                      buffers at each level (run 018)
 ========== ========== =================================================
 
 Instantiating and supplying the block
@@ -29,9 +29,11 @@ south edge under their partitions, the engine group ports on the north edge
 above their quarter, the register port and the test pins at the centre of the
 north edge, ``tu_in_data`` on the west edge and ``tu_out_data`` on the east.
 
-The supply pins ``VDD`` and ``VSS`` are M9 straps, 1.6 um wide, running the
-height of the block, one pair every 25 um. The chip's grid must join them
-from above, at the pitch of its bumps. Inside, the top's M6 and M7 straps
+The supply pins ``VDD`` and ``VSS`` are M9 straps, 4 um wide, running the
+height of the block: VDD at x = 11.6 + 10k um and VSS at x = 6.6 + 10k um
+(centres), 5 um apart. The chip's grid must join them from above, at the
+pitch of its bumps; the sign-off runs fed them from bumps 25 um apart along
+rows 50 um apart (Specification, Top power grid). Inside, the top's M6 and M7 straps
 reach the partitions' own M5 straps.
 
 Each level has its own share of the static drop at the workload's power:
@@ -39,13 +41,17 @@ Each level has its own share of the static drop at the workload's power:
 ========== =========== ===============================================
 level      IR share    measured
 ========== =========== ===============================================
-cfe_link   1.0%        0.52% (3.6 mV, run 016)
-cfe_top    2.0%        2.11% on VSS, 1.36% on VDD (run 017, missed)
+cfe_link   1.0%        0.52% (3.6 mV, run 016); grade 0.55% (3.8 mV,
+                       run 018)
+cfe_top    2.0%        1.36% on VDD, 1.32% on VSS (run 018); grade
+                       1.40% and 1.36% (run 018)
 ========== =========== ===============================================
 
-The top's share is missed on VSS in one row below link 0, where the PHY
-inputs' hold buffers stand, so the chip's grid should not count on the top's
-2% there until that row is fixed. The grade's drop has not been measured.
+The top's figures count each partition at its own sign-off power (73.7 mW,
+and 75.9 mW in the grade). The worst nodes lie on the partitions' M5 pin
+line (y = 88.02 um), where sign-off puts their current. Run 017 missed the
+top's share on VSS (2.11%) in the rows under the partitions, which had no
+VSS M8 strap; they now have an M8 pair of their own.
 
 Keep-outs
 ---------
@@ -119,9 +125,10 @@ scan and test     30%      294 ps     283 ps     first and last flop of
 
 Every input of the top goes into a flop and every output comes from one,
 except the PHY ports, which run straight to the partitions' port flops. The
-top's port flops are placed by timing, not beside their pins: a median of 60
-to 95 um away in run 004. That wire lies in the block's own share of the
-period.
+top's port flops are placed by timing, not beside their pins: the final
+layout's report (run 018) reads 3,075 port flops at a median of 63.6 um from
+their pins, 239.2 um at the 90th percentile and 348.1 um at the most. That
+wire lies in the block's own share of the period.
 
 Engine groups
 -------------
@@ -190,9 +197,10 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- Both levels of the grade have passed the sign-off command's slack,
-  electrical and frozen checks at 943 ps (run 017). The grade's whole
-  sign-off runs are listed in the README with their state.
+- The partition's grade has passed a whole sign-off run at 943 ps (run
+  018). The top's grade has passed the sign-off command's slack,
+  electrical, frozen, power and IR checks (run 018), but no whole run; the
+  README lists the state.
 
 Known limits
 ------------
