@@ -75,7 +75,8 @@ First try, at the grid stage (commit fe34041): ``make final`` rebuilt the
 top from the grid stage on. The new shapes changed global routing
 throughout, and the rebuilt rounds ended at -27.6 ps of setup at SS in the
 flow (one register end behind ``u_link3/dsp_data[171]``) and -19.8 ps at
-``eg3_req_data`` outputs, where run 017's had ended at +1.5 ps. Not taken.
+``eg3_req_data`` outputs, and hold at -0.9 ps at FF, where run 017's had
+ended at +1.5 ps and +3.7 ps. Not taken.
 
 Second try (commit 6413cbc): the grid stage draws the grid as before, and
 a new stage after the fourth ECO round (``flow/top/regrid.tcl``) takes the

@@ -318,3 +318,30 @@ the previous round.
      - 0
      - 0
      - unchanged
+   * - 018, grid pair under the partitions at the grid stage (not taken)
+     - cfe_top
+     - GDS
+     - -27.6
+     - -27.6
+     - -0.9 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
+   * - 018, grid pair drawn after routing
+     - cfe_top
+     - GDS
+     - +1.5
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
+   * - 018, 1.06 GHz rounds
+     - both
+     - GDS
+     - +11.0 and +0.5 at 943 ps
+     - 0 and 0
+     - +10.4 and +12.0 (FF)
+     - 0
+     - 0
+     - unchanged
