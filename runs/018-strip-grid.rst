@@ -64,10 +64,13 @@ grid                                    VSS worst    VSS rows    VDD worst
 ======================================= ============ =========== ==========
 run 017's, drawn again (check)          14.77 mV     14.77 mV    9.52 mV
 M8 pair under the partitions            9.27 mV      2.03 mV     9.53 mV
-a 0.4 um VSS strap below the core       not judged: pdngen still reported the channel
+a 0.4 um VSS strap below the core       not judged   not judged  not judged
 ======================================= ============ =========== ==========
 
-The first row reproduces the sign-off figure of run 017 (2.110%), so the
+The 0.4 um strap below the core was only drawn with the open OpenROAD
+build, whose pdngen still reported the channel (as an error there), so that
+variant was not replayed; the other two were drawn by the flow's router. The first row reproduces the sign-off
+figure of run 017 (2.110%), so the
 replay stands for the solver. The new worst nodes (1.32% on VSS, 1.36% on
 VDD) lie on the partitions' pin line, as in run 012.
 
@@ -126,3 +129,43 @@ The own checks
 at the top, spread 0.0%), the reset simulation of both levels, flat timing
 (+2.1 ps of setup at SS and +8.4 ps of hold at FF in func) and the layout
 targets, but for the two cell counts that stand in ``signoff/pending``.
+
+The top's whole sign-off run
+----------------------------
+
+``signoff run signoff/cfe_top.toml -j 4 --record`` on the new layout
+(commit ba364c8, 3 h 23 min, the grade's checks, ``make eco``, the own
+checks and CI beside it at times) gave **SIGNOFF FAIL cfe_top (not signed
+off): 27 passed; failed: ir; open: goals**::
+
+    PASS  power        3 of 3 items passed, 2107 s
+    FAIL  ir           2 of 3 items passed, 3057 s
+            fail pending/*: nothing fails under the pending row cfe_top:ir: remove the row
+    PASS  electrical   19 of 19 items passed, 4458 s
+    PASS  slack        54 of 54 items passed, 4461 s
+    PASS  drc          3 of 3 items passed, 5780 s
+    PASS  clocks       18 of 18 items passed, 11662 s
+    PASS  routing      6 of 6 items passed, 12189 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 1.4246e+05 (at most 1.35e+05) [open: ...]
+
+Both drop items passed: 1.36% on VDD (9.53 mV) and 1.32% on VSS
+(9.26 mV), as the replay had read. The one failed item is the rule that a
+pending row under which nothing fails must go: the row ``cfe_top:ir`` had
+been left in for this run, and was removed after it. Setup is +8.1 ps and
+hold +7.9 ps, as in run 017, and the top draws 356.6 mW. With the row gone,
+the top's only open item at sign-off is its outline goal; no whole run has
+been made since the row was removed.
+
+Most of the run's time went to three single-threaded clock audits at SS
+(about 40 minutes each, one after the other) and to the router's check,
+whose tiles took about a minute each once they ran alone (20 to 38 minutes
+each in run 017, beside other checks).
+
+CI
+--
+
+``env HOME= bash .ci/run`` on a clean clone of commit 3f37205, beside the
+top's run: 10 passed, 0 failed, 18 min 53 s. A first try beside the top's
+run was stopped by our memory watchdog at 2 GB free; the second peaked at
+44 GB used.

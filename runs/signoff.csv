@@ -45,7 +45,7 @@ cfe_top,exceptions,4
 cfe_top,hold_slack_ns,0.007932
 cfe_top,max_delays_ns,10.98
 cfe_top,period_ns,0.98
-cfe_top,power_mw,356.554
+cfe_top,power_mw,356.555
 cfe_top,setup_slack_ns,0.008078
 cfe_top,synth_cells,46504
 cfe_top,timed_endpoints,103042
