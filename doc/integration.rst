@@ -207,7 +207,7 @@ Known limits
 
 - The top's cells outnumber its synthesized netlist by 51% (69,869 against
   46,251), mostly timing repair, hold padding and port buffers, and its
-  outline is 142,431 um2 against at most 135,000. Both stand open in
+  outline is 142,458 um2 against at most 135,000. Both stand open in
   ``signoff/pending`` with their causes.
 - The top's port flops are placed by timing, not beside their pins (see
   Port budgets and port flops above).
