@@ -64,6 +64,18 @@ package cfe_ref_model;
     return cmd == CMD_SRCH32 || cmd == CMD_SRCH64;
   endfunction
 
+  // Taken from the command table rather than from the package's decode, so
+  // that a fault there does not reach the expected values too.
+  function automatic int request_length(logic [5:0] cmd);
+    case (cmd)
+      CMD_RD32, CMD_RD64, CMD_RD128: return 1;
+      CMD_WR32, CMD_SRCH32:          return 3;
+      CMD_WR64, CMD_SRCH64:          return 5;
+      CMD_WR128:                     return 9;
+      default:                       return 0;
+    endcase
+  endfunction
+
   function automatic int access_bytes(logic [5:0] cmd);
     case (cmd)
       CMD_RD32, CMD_WR32:   return 32;
@@ -91,8 +103,9 @@ package cfe_ref_model;
   function automatic bit request_error(logic [63:0] h);
     logic [5:0] cmd = hdr_cmd(h);
     int bytes = access_bytes(cmd);
-    if (!is_request(cmd)) return 1;
-    if (hdr_lng(h) != cmd_length(cmd)) return 1;
+    int length = request_length(cmd);
+    if (length == 0) return 1;
+    if (int'(hdr_lng(h)) != length) return 1;
     if (bytes != 0 && int'(hdr_adrs(h) % 128) + bytes > 128) return 1;
     return 0;
   endfunction

@@ -654,7 +654,7 @@ module cfe_host_link #(
     if (from_list) begin
       d = directed[LINK][0];
       cmd = d.cmd;
-      n = d.lng != 0 ? int'(d.lng) : int'(cmd_length(cmd));
+      n = d.lng != 0 ? int'(d.lng) : request_length(cmd);
       adrs = d.adrs;
       prf = d.prf;
     end else begin
@@ -669,7 +669,7 @@ module cfe_host_link #(
         end
         pick -= host_mix[LINK][k];
       end
-      n = cmd_length(cmd);
+      n = request_length(cmd);
       bytes = access_bytes(cmd);
       if (host_lines[LINK] > 0)
         adrs = {27'(27'h20 + $urandom_range(host_lines[LINK] - 1)), 7'h0};

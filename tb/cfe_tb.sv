@@ -1502,6 +1502,31 @@ module cfe_tb;
     check_reset_values(0);
   endtask
 
+  // UNKNOWN COMMAND CODES
+  // Response codes are sent with their own LNG as well as with wrong ones,
+  // because with their own LNG only the command decode tells them from
+  // requests. Each packet goes twice in a row, so that the pair starts in
+  // both flit positions.
+  task automatic unknown_commands();
+    directed_t d;
+    logic [5:0] cmds [13] = '{CMD_WR_RS, CMD_ERR_RS, CMD_SRCH_RS, CMD_RD_RS, CMD_RD_RS, CMD_WR_RS,
+                              CMD_SRCH_RS, 6'h04, 6'h0B, 6'h13, 6'h1A, 6'h20, 6'h3F};
+    logic [3:0] lengths [13] = '{1, 1, 3, 3, 9, 5, 1, 1, 1, 3, 5, 9, 1};
+    int sent = 0;
+    for (int l = 0; l < 4; l++)
+      for (int i = 0; i < 13; i++)
+        repeat (2) begin
+          d.cmd = cmds[i];
+          d.lng = lengths[i];
+          d.adrs = {$urandom(), 2'b00};
+          d.prf = 0;
+          directed[l].push_back(d);
+          sent++;
+        end
+    drain();
+    $display("unknown commands: %0d packets sent on four links", sent);
+  endtask
+
   task automatic test_lines();
     directed_t d;
     logic [31:0] data;
@@ -1524,6 +1549,7 @@ module cfe_tb;
     d.cmd = CMD_WR32;   d.lng = 9; directed[0].push_back(d);
     d.cmd = CMD_SRCH32; d.lng = 5; d.prf = 1; directed[0].push_back(d);
     drain();
+    unknown_commands();
     // many requests to two lines stay in order
     for (int l = 0; l < 4; l++) begin
       own_profiles(l, 0, 4);
