@@ -133,6 +133,41 @@ package cfe_scoreboard;
   longint eg_grants[4];          // response grants, per link
   int     eg_pending[4];
 
+  // DISPATCH BOOKING
+  longint link_free_from[4];     // first cycle in which the link may be granted
+  longint link_booked_at[4];
+  int     link_booked_slots[4];
+  longint group_free_from[4];
+  longint group_booked_at[4];
+  int     group_booked_slots[4];
+  int     group_booked_by[4];
+  longint booking_grants[4];     // grants judged, per link
+  bit     booking_seen[4];       // a probe watches the link's ports
+
+  function automatic void booking_clear();
+    for (int i = 0; i < 4; i++) begin
+      link_free_from[i] = 0;
+      group_free_from[i] = 0;
+    end
+  endfunction
+
+  function automatic void booking_grant(int link, int group, int slots);
+    if (cycle < link_free_from[link])
+      fail($sformatf("link %0d granted group %0d at cycle %0d, inside the %0d slots that its grant of cycle %0d booked",
+                     link, group, cycle, link_booked_slots[link], link_booked_at[link]));
+    if (cycle < group_free_from[group])
+      fail($sformatf("group %0d granted to link %0d at cycle %0d, inside the %0d slots that link %0d's grant of cycle %0d booked",
+                     group, link, cycle, group_booked_slots[group], group_booked_by[group], group_booked_at[group]));
+    link_free_from[link] = cycle + slots;
+    link_booked_at[link] = cycle;
+    link_booked_slots[link] = slots;
+    group_free_from[group] = cycle + slots;
+    group_booked_at[group] = cycle;
+    group_booked_slots[group] = slots;
+    group_booked_by[group] = link;
+    booking_grants[link]++;
+  endfunction
+
   function automatic void host_defaults();
     for (int l = 0; l < 4; l++) begin
       host_traffic[l] = 0;
