@@ -70,7 +70,6 @@
       "model/cfe_ref_model.sv",
       "tb/cfe_scoreboard.sv",
       "tb/cfe_axi_master.sv",
-      "tb/cfe_booking_probe.sv",
       "tb/cfe_engine_group.sv",
       "tb/cfe_host_link.sv",
       "tb/cfe_tb.sv",

@@ -1,0 +1,46 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+sim=${SIM:-$(sed -n 's/^SIM *= *//p' tools/tools.mk)}
+if [ -z "$sim" ]; then
+  echo "SIM is not set and tools/tools.mk does not define it" >&2
+  exit 2
+fi
+seed=${SEED:-1}
+rtl=${RTL:-$root}
+out="${BUILD:-$root/build}/tb/booking"
+mkdir -p "$out"
+
+stdcells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+{
+  echo "$rtl/rtl/common/cfe_pkg.sv"
+  ls "$rtl"/rtl/common/*.sv | grep -v cfe_pkg.sv
+  ls "$rtl"/rtl/link/*.sv "$rtl"/rtl/top/*.sv "$rtl"/rtl/models/*.v
+  echo "$stdcells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "$stdcells/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "$stdcells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  echo model/cfe_ref_model.sv
+  echo tb/cfe_scoreboard.sv
+  ls tb/*.sv | grep -v -e cfe_scoreboard.sv -e cfe_tb.sv
+  echo tb/probe/cfe_booking_probe.sv
+  echo tb/cfe_tb.sv
+  echo tb/probe/cfe_booking_bind.sv
+} > "$out/files.f"
+
+# The sign-off command's design check refuses a bench that reaches inside
+# the design, so the probe is bound by this second top and not by cfe_tb.
+status=0
+for test in ${TESTS:-workload read retry errors rrp search writes reads1 ready skid resets lines}; do
+  log="$out/$test.log"
+  code=0
+  $sim -f "$out/files.f" --top cfe_tb --top cfe_booking_bind \
+    +test="$test" +seed="$seed" +period_ns=0.98 > "$log" 2>&1 || code=$?
+  result=$(tail -n 1 "$log")
+  judged=$(grep -m 1 "^dispatch booking" "$log" || echo "dispatch booking not judged")
+  echo "$test: $result, exit $code; $judged"
+  grep "^ERROR" "$log" | head -n 3 | sed 's/^/  /'
+  if [ "$code" != 0 ] || [ "$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log" ||
+     ! echo "$judged" | grep -q "links 1111"; then status=1; fi
+done
+exit $status
