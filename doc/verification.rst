@@ -21,6 +21,8 @@ file                        contents
 ``tb/cfe_engine_group.sv``  engine group (x4)
 ``tb/cfe_axi_master.sv``    register port master on ``cfg_clk``
 ``tb/cfe_tu_checker.sv``    table-update bus driver and checker
+``tb/probe/``               dispatch booking probe and the unit that binds it
+``tb/run_booking.sh``       the twelve runs with the booking probe
 ``tb/cfe_scoreboard.sv``    expected dispatches, knobs and figures shared by the models
 ``model/cfe_ref_model.sv``  reference model
 ``tb/run_depths.sh``        the skid run at three values of ``RESP_SKID_DEPTH``
@@ -69,6 +71,22 @@ stopped, and ``bvalid`` and ``rvalid`` must be low during a register-block
 reset.
 The table-update checker compares ``tu_out_data`` in every cycle of every
 run with the word driven two cycles earlier.
+
+A probe bound into each ``cfe_link`` instance judges the matcher's booking
+(specification, section "Top dispatch") from the partition's ``dsp_grant``
+and ``dsp_beats``. A grant driven in cycle t takes the packet that the
+matcher saw in t-1. That is the second packet shown when the same queue was
+granted in t-1, and the first otherwise. Its slots (its beats, plus one when
+the header is read from the buffer) book its link and its group from t on,
+and a grant of either inside them fails the run with the cycle, link and
+group. Each run prints how many grants were judged on each link.
+
+The sign-off command's design check refuses a bench that reaches inside the
+design, so the probe is not part of the bench that the command runs.
+``tb/run_booking.sh`` runs the twelve runs in the simulator with the bind
+unit as a second top, as ``tb/run_depths.sh`` does with its defparam unit,
+and fails where a run fails or a link was not judged. ``RTL=DIR`` takes the
+RTL from another tree, which is how the hand-made copies below were run.
 
 A run passes when it prints ``BENCH PASS`` as its last line. Every run has a
 watchdog of 60,000 cycles. Figures are printed, not judged by the bench: the
@@ -136,9 +154,10 @@ resets       each reset alone in mid-traffic at 16 cycles, then both, in      Re
              65 cycles; both resets falling together with one released
              40 cycles before the other, in each order, and an ID read
              raised while only the core is held
-lines        line-crossing accesses (a 128-byte write at 0x1040 among them)   Receive path
-             and wrong lengths get ``dsp_err`` and ERR_RS; requests to two    and dispatch
-             lines keep their order; unmapped registers answer SLVERR
+lines        line-crossing accesses (a 128-byte write at 0x1040 among them),  Receive path
+             wrong lengths and unknown command codes (below) on every link    and dispatch
+             get ``dsp_err`` and ERR_RS; requests to two lines keep their
+             order; unmapped registers answer SLVERR
 ============ ================================================================ ===============
 
 Protocol model cases
@@ -195,6 +214,21 @@ The two seeded faults of the models are covered as well. The corrupted read
 of the bad-word case carries an RRP beyond every row, which must not act,
 and the error rounds corrupt responses while tokens are owed, so a replay
 with fresh RTC ends with the host holding more than 256 tokens.
+
+Unknown command codes
+~~~~~~~~~~~~~~~~~~~~~
+
+This case follows the wrong lengths in the lines run. Each host sends 26
+packets whose command is neither a request nor a control packet. They are
+WR_RS and ERR_RS with LNG 1, SRCH_RS with 3 and RD_RS with 3 and 9 (their
+own lengths), WR_RS with 5 and SRCH_RS with 1, and the unused codes 0x04,
+0x0B, 0x13, 0x1A, 0x20 and 0x3F. Each goes twice in a row to a random
+address. A probe on the RTL saw 13 of them start in each flit position on
+every link. Each must reach the group of its address with ``dsp_err`` set,
+and the host must receive ERR_RS for it. The reference model takes the
+request lengths from the command table and not from the package that the
+link decodes with, so a fault in that package does not also change what is
+expected. The case adds 384 cycles to the lines run (4,350 to 4,734).
 
 ``tb/run_depths.sh`` runs the skid test with ``RESP_SKID_DEPTH`` at 2, 4 and
 8 on all four links. Neither simulator takes a parameter below the top from
@@ -479,7 +513,8 @@ restart                                          resets run
 and 3 at the top)
 ``ack_tracker`` ``held != 0`` always true (link  reason (below)    check again
 0 at the top)
-``dsp_match`` ``link_busy`` (not drawn)          reason (below)    check again
+``dsp_match`` ``link_busy`` (not drawn)          booking probe     caught (own
+                                                                   runner)
 ================================================ ================= ==============
 
 What each copy showed:
@@ -534,8 +569,8 @@ the mutant needs.
   bench bound on the four-link figure would come from the RTL rather than the
   specification. The sign-off goal for ``bench_rx_flits_per_cycle`` judges
   that figure. The workload run now fails below 1.98 flits a cycle on the
-  lowest link. No copy of the redesigned matcher with this mutant has been
-  run, so whether that bound catches it is open.
+  lowest link. On the redesigned matcher both that bound and the booking
+  probe catch it (below).
 
 After the response redesign, hand-made copies of the ``st_null`` and
 ``held`` mutants were run on the redesigned RTL at skid depth 2. All twelve
@@ -562,6 +597,84 @@ catches each:
   cleared and its StartRetry names rows outside the host's.
 - ``rx_check`` ``p1_frpok`` (new with the FRP rule): errors run, second round
   of the repeated StartRetry case.
+
+Survivors 19 and 107 of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's last mutant check of the top, with its own draw, left two
+survivors that no check of the bench could see:
+
+- 19 (all): in ``is_request`` of ``cfe_pkg``, the term of the three read
+  codes stuck at 1, in the request check of link 2's decode of flit position
+  0 (``u_link2.u_rx.u_frame.g_decode[0].u_req_check``).
+- 107 (control): ``dsp_match`` ``group_busy[index] <= group_book[index]``
+  stuck at 0, so that a group's booking is forgotten after its first cycle.
+
+We built hand-made copies of the RTL with each mutation (``sed`` on a copy
+in ``build/``) and ran the twelve runs on each with seed 1, with
+``tb/run_booking.sh`` in the four-state simulator and in a Verilator build
+(``--binary --timing``) of the same files. Because a drawn mutant is one bit
+in one place, the booking registers were also run with one bit of one link
+or group held at 0, in one copy whose faulty bit a plusarg chooses (24
+variants). The older ``link_busy`` survivor was run in the same way. Where
+both simulators ran a copy, they gave the same verdicts.
+
+=========================================== ========================= ==============================
+survivor and copy                           runs                      outcome
+=========================================== ========================= ==============================
+19, in the package (both request checks of  twelve runs, both         lines fails, 24 packets without
+every link)                                 simulators                ``dsp_err``
+19 as drawn (link 2, position 0 only)       twelve runs, both         all pass, with the RTL's cycle
+                                            simulators                counts (below)
+107, every bit of every ``group_busy``      twelve runs, both         7 fail
+                                            simulators
+107, one bit of one group (12 variants)     twelve runs each,         each fails 4 to 7
+                                            Verilator
+``link_busy``, every bit of every link      twelve runs, both         7 fail
+                                            simulators
+``link_busy``, one bit of one link (12      twelve runs each,         each fails 4 to 7
+variants)                                   Verilator
+=========================================== ========================= ==============================
+
+The first failure of each copy, in Verilator:
+
+- Package copy, lines run: "group 3 link 0: dsp_err 0 for
+  001f545d2ea02c79, expected 1". The 24 packets are the response codes with
+  their own LNG that the link takes for requests (WR_RS and ERR_RS with 1,
+  SRCH_RS with 3), each twice on every link.
+- ``group_busy`` at 0, workload run: "group 1 granted to link 1 at cycle
+  971, inside the 4 slots that link 3's grant of cycle 969 booked".
+- ``link_busy`` at 0, workload run: "link 0 granted group 1 at cycle 977,
+  inside the 4 slots that its grant of cycle 975 booked".
+
+The seven failing runs are workload, retry, errors, search, ready, resets
+and lines. Read, reads1 and skid grant only one-beat packets, whose booking
+the mutants do not shorten, and rrp and writes, which use link 0 alone, pass
+as well. Every single-bit variant fails in workload, errors and ready. In
+every failing run of the booking copies the first failure is the probe's. The workload run's bound of 1.98 flits a
+cycle fails as well on both whole-register copies (1.860 and 1.809) and on
+four of the 24 single-bit variants (1.932 to 1.979). On the other 20 it stays
+between 1.982 and 2.000, so the probe alone sees them.
+
+Survivor 19 as drawn changes nothing that the bench can see, and we believe
+it is equivalent. The error flag of the decode is used only to choose a
+packet's group. A search without the flag goes to the group of its key, and
+every other packet goes to the group of its address. Every search code is a
+request, so the mutant changes the flag only for packets whose group comes
+from the address either way. ``dsp_err`` comes from the request check in
+``dsp_out``, which this mutant leaves alone. No proof has been run. In the
+copy, link 2 has modules of its own, so the probe did not watch it and
+``tb/run_booking.sh`` reported link 2 as not judged.
+
+On the unmodified RTL every run passes in both simulators, and every link
+is judged in every run that uses it (up to 5,099 grants a link in a run;
+rrp and writes use link 0 alone). In Verilator the twelve runs took 2.5 s,
+two at a time, after a build of 75 s. ``tb/run_booking.sh`` took 11 s in the
+four-state simulator. The sign-off command's bench check (``signoff run
+signoff/NAME.toml --only lock,design,bench -j 2``), whose bench holds the
+unknown-command case but not the probe, passes at both levels with 54 s
+(top) and 52 s (partition) of simulation, and ``tb/run_depths.sh`` passes at
+depths 2, 4 and 8.
 
 Faults and open points
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -619,8 +732,9 @@ Not covered
 - A link restart under traffic. Both restarts are made with the link idle,
   because the specification does not say which responses to requests taken
   before a restart still reach the host.
-- Requests with unknown command codes are not sent (the specification now
-  stores and dispatches them with ``dsp_err``).
+- The booking probe is not in the bench that the sign-off command runs, so
+  a survivor in the matcher's booking stays a survivor of the command's own
+  mutant check even where the probe catches it.
 - The figures are printed, not judged by the bench.
 
 Gate-level checks of the final netlists
