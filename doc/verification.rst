@@ -87,6 +87,7 @@ design, so the probe is not part of the bench that the command runs.
 unit as a second top, as ``tb/run_depths.sh`` does with its defparam unit,
 and fails where a run fails or a link was not judged. ``RTL=DIR`` takes the
 RTL from another tree, which is how the hand-made copies below were run.
+CI runs it, and ``tb/run_depths.sh``, on every landing.
 
 A run passes when it prints ``BENCH PASS`` as its last line. Every run has a
 watchdog of 60,000 cycles. Figures are printed, not judged by the bench: the

@@ -11,19 +11,7 @@ seed=${SEED:-1}
 out="${BUILD:-$root/build}/tb/depths"
 mkdir -p "$out"
 
-stdcells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
-{
-  echo rtl/common/cfe_pkg.sv
-  ls rtl/common/*.sv | grep -v cfe_pkg.sv
-  ls rtl/link/*.sv rtl/top/*.sv rtl/models/*.v
-  echo "$stdcells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  echo "$stdcells/asap7sc7p5t_AO_RVT_TT_201020.v"
-  echo "$stdcells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
-  echo model/cfe_ref_model.sv
-  echo tb/cfe_scoreboard.sv
-  ls tb/*.sv | grep -v -e cfe_scoreboard.sv -e cfe_tb.sv
-  echo tb/cfe_tb.sv
-} > "$out/files.f"
+sh tb/files.sh "$root" > "$out/files.f"
 
 # Neither simulator takes a parameter below the top from -G, so each depth is
 # set by a defparam unit handed to the simulator as a second top.
