@@ -602,8 +602,11 @@ catches each:
 Survivors 19 and 107 of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's last mutant check of the top, with its own draw, left two
-survivors that no check of the bench could see:
+The sign-off command's mutant check of the top, with its own draw, left six
+survivors in the whole runs of runs 018 and 019 (27 of 30 and 17 of 20,
+90% and 85%). Four are the ``st_null``, ``held`` and ``packed_beats``
+mutants explained above. Two were new, and no check of the bench could see
+them:
 
 - 19 (all): in ``is_request`` of ``cfe_pkg``, the term of the three read
   codes stuck at 1, in the request check of link 2's decode of flit position
