@@ -345,3 +345,21 @@ the previous round.
      - 0
      - 0
      - unchanged
+   * - 019, top's whole sign-off run on run 018's layout
+     - cfe_top
+     - sign-off
+     - +8.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
+   * - 019, clean clone, ``make final eco``
+     - both
+     - GDS
+     - same databases as run 018
+     - --
+     - --
+     - 0
+     - 0
+     - unchanged
