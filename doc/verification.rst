@@ -433,12 +433,13 @@ case with a header-store miss or no check sees its effect. The copy below
 shows that it is the second. The other survivors are the ones explained below.
 
 We built hand-made copies of the RTL for the ``found_size`` and
-``packed_beats`` survivors, with the mutation in every link, and ran the
-twelve runs on each with seed 1 in the simulator. A probe beside the bench
-wrote every output of the four partitions in every cycle after reset, so each
-copy could be compared with the RTL cycle by cycle. On the RTL the probe also
-counted the cycles in which group 2 finds a packet whose header must be read
-while a grant takes one of its heads.
+``packed_beats`` survivors, and later for survivor 98 of the partition, with
+the mutation in every link, and ran the twelve runs on each with seed 1 in
+the simulator. A probe beside the bench wrote every output of the four
+partitions in every cycle after reset, so each copy could be compared with
+the RTL cycle by cycle. On the RTL the probe also counted the cycles in
+which group 2 finds a packet whose header must be read while a grant takes
+one of its heads.
 
 ================================================== =========== ============ =======
 copy                                               twelve runs outputs      outcome
@@ -446,6 +447,7 @@ copy                                               twelve runs outputs      outc
 ``found_size`` bit 2 stuck at 0, group 2 walk      all pass    differ in 6  open
 ``packed_beats`` and ``packed_lng`` reset to 0xF   all pass    equal in 12  reason
 ``packed_beats`` and ``packed_lng`` not reset      all pass    equal in 12  reason
+``size_hold`` written without a push, group 0 walk all pass    equal in 12  reason
 ================================================== =========== ============ =======
 
 - ``found_size``. The case occurs 191 times on the RTL, in the resets (124),
@@ -465,6 +467,10 @@ copy                                               twelve runs outputs      outc
 - ``packed_beats`` reset value. Both copies pass every run, and the outputs
   of the four partitions equal the RTL's in every cycle of all twelve runs.
   This agrees with the reason given above.
+- ``size_hold`` (survivor 98). The copy passes every run, and the outputs of
+  the four partitions equal the RTL's in every cycle of all twelve runs, in
+  the four-state simulator and in Verilator. The reason and the runs are
+  given in section "Survivor 98 of the partition" below.
 
 Coverage is 100% of lines and 99.4% of branches in the partition, and
 99.7% and 99.3% at the top. The workload and read figures are unchanged
@@ -489,7 +495,8 @@ cases, and take 6.1 to 7.9 s now, on a machine that was busy with other jobs.
 The sign-off bench check gave 13.6 s of simulation for the partition and
 12.4 s for the top.
 
-Each survivor of the runs before the new cases and its outcome follow. The
+Each survivor of the runs before the new cases and its outcome follow,
+with survivor 98 of a later control draw of the partition. The
 copies named there are hand-made copies of the RTL with the mutation, built
 outside the repository and run in the simulator. Where a survivor lies in a
 module that the dispatch or response redesign rewrites, the outcome must be
@@ -516,6 +523,9 @@ and 3 at the top)
 0 at the top)
 ``dsp_match`` ``link_busy`` (not drawn)          booking probe     caught (own
                                                                    runner)
+``rx_queue`` ``push`` stuck at 1 in the          reason (below)    drawn on the
+``size_hold`` write of the group 0 walk                            present RTL
+(survivor 98, partition)
 ================================================ ================= ==============
 
 What each copy showed:
@@ -679,6 +689,64 @@ signoff/NAME.toml --only lock,design,bench -j 2``), whose bench holds the
 unknown-command case but not the probe, passes at both levels with 54 s
 (top) and 52 s (partition) of simulation, and ``tb/run_depths.sh`` passes at
 depths 2, 4 and 8.
+
+Survivor 98 of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check of the partition, with its own control
+draw, left survivor 98 in the queue walk of group 0
+(``u_rx.u_queue.g_walk[0]``). It holds ``push`` at 1 as the condition of the
+write ``size_hold[fill[g]] = found_size`` in ``rx_queue``, and only there.
+The walk pointer, ``fill``, ``slot_hold`` and ``size_take`` keep the real
+``push``.
+
+The mutant acts only in a cycle in which the walk pushes nothing and no
+grant takes a head, and it then writes the size at the walk pointer into
+``head_size[fill]``. Only the entries below ``fill`` hold queued packets.
+``dsp_beats`` is registered from the next heads and shows entry 0 when the
+next fill count is 1 or more and entry 1 when it is 2 or more. Without a push
+the next fill count is ``fill``, so the written entry is not shown.
+``taken_size`` is copied from entry 0 by a grant, which needs ``fill`` of 1
+or more. An entry at or above ``fill`` joins the queued ones only when a real
+push writes it with ``found_size``. Without a grant that is
+``size_hold[fill]``. With a grant the heads move down by one through
+``size_take``, which the mutant leaves alone, and the entry that lands at
+``fill - 1`` is either written by the push or left at the new fill count.
+When ``fill`` is 3 the write falls outside the three-entry array and is
+dropped. The mutant therefore changes only entries that no port reads, and
+the survivor stands with this reason.
+
+We checked the reading on a hand-made copy (``sed`` on a copy of the RTL in
+``build/``), in which the ``size_hold`` write has a condition of its own,
+``push || g == 0``, so that only the walk of group 0 changes, in every link.
+The twelve runs with seed 1 ran on the RTL and on the copy in the four-state
+simulator and in a Verilator build (``--binary --timing``) of the same
+files. A probe bound into each partition wrote all its outputs in every
+cycle from the start of the run (``dsp_pending``, ``dsp_beats``, the
+dispatch beat, ``phy_tx_data``, ``rsp_credit``, ``rsp_ready``, status and
+``scan_out``). A second probe in each queue wrote the fill count and the
+three heads of group 0, and counted on the RTL the cycles in which the
+mutant would write a new value. Cycles in the table are summed over the four
+links.
+
+===================================================== ========== ==========
+result                                                four-state Verilator
+===================================================== ========== ==========
+runs that pass, RTL and copy                          12 and 12  12 and 12
+runs with equal cycle counts and outputs              12         12
+cycles in which a queued head differs from the RTL    0          0
+cycles in which another head differs from the RTL     72,530     62,097
+RTL cycles with a new value for the mutant to write   46,090     53,250
+RTL cycles with ``fill`` at 3, no push and no grant   54,465     56,355
+===================================================== ========== ==========
+
+The mutant is active in eight of the twelve runs in Verilator and seven in
+the four-state simulator. The read, reads1, skid and rrp runs give it no new
+value to write, and in the four-state simulator neither does the lines run.
+The simulators differ in their random streams, as noted for the errors run
+below. The four-state simulator took 0.7 to 1.6 s a run and Verilator 0.1 to
+1.3 s, after a build of 140 s for each tree (``-j 2``, 1.3 GB). No proof of
+equivalence has been run for this survivor.
 
 Faults and open points
 ~~~~~~~~~~~~~~~~~~~~~~
