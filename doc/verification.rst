@@ -81,6 +81,47 @@ the header is read from the buffer) book its link and its group from t on,
 and a grant of either inside them fails the run with the cycle, link and
 group. Each run prints how many grants were judged on each link.
 
+The same probe follows every granted packet to the partition's dispatch
+port (specification, sections "Receive path and dispatch" and "Top
+dispatch"). The link streams granted packets in grant order, so the probe
+keeps its own queue of grants, each with the group, beat count and
+header-read bit that ``dsp_beats`` announced. Every beat taken on the port
+(``dsp_valid`` and ``dsp_ready`` high) must belong to the oldest open grant
+and carry its group on ``dsp_group``, ``dsp_first`` must mark its first beat
+only, and ``dsp_last`` must come on the announced beat. A grant of a queue
+that ``dsp_pending`` showed empty fails as well.
+
+The cycle of each beat is judged only in a steady stream, in which no beat
+has been held (``dsp_valid`` high with ``dsp_ready`` low) since the link
+last had no open packet. A stall delays later beats by an amount that the
+documents do not give, and a low ``dsp_ready`` without a beat moves nothing.
+In a steady stream a packet granted in cycle t starts its slots in cycle
+t+8, or in the cycle after the earlier packet's last beat when that is
+later. A header read takes the first slot, and the beats follow back to
+back. The first beat of a header-read packet that starts on an idle link is
+not judged, because the specification gives only t+8 for a first beat there
+and does not say whether the header read lies inside those eight cycles.
+Each run also prints, per link, how many packets were counted and how many
+of them were timed.
+
+Each of these checks was seen to fail in the workload run on a copy of the
+bind unit that fed the probe one wrong signal: a flipped bit of
+``dsp_group``, ``dsp_first`` or ``dsp_last`` held low, ``dsp_pending`` held
+at 0, and ``dsp_ready`` held high with ``dsp_valid`` gated by the real
+ready, which hides every stall from the probe. The last fails with "link 1:
+packet of group 1 granted in cycle 967 takes 3 cycles for its 2 beats in a
+steady stream". The slot start is seen to fail on the ``found_size`` copy
+below.
+
+On the unmodified RTL the twelve runs pass with the port check, with seeds
+1 and 3 in the four-state simulator and with seed 1 in Verilator. In the
+workload run of seed 1, 34 to 85% of each link's packets are timed in the
+four-state simulator (13 to 68% in Verilator, whose run differs), and in
+the read, reads1, rrp and skid runs every packet is. The search and ready
+runs stall their groups, so they time almost none. With seed 2 the workload
+run fails its rate bound ("lowest inbound rate 1.975 flits a cycle, below
+1.98") with or without the port check, and the other eleven runs pass.
+
 The sign-off command's design check refuses a bench that reaches inside the
 design, so the probe is not part of the bench that the command runs.
 ``tb/run_booking.sh`` runs the twelve runs in the simulator with the bind
@@ -430,7 +471,9 @@ the dispatch redesign. Bit 2 of a stored size marks a packet whose header
 must be read again, and the mutant loses it only when group 2 finds a packet
 in the cycle in which a grant takes one of its heads. Either no run reaches that
 case with a header-store miss or no check sees its effect. The copy below
-shows that it is the second. The other survivors are the ones explained below.
+shows that it is the second. The booking probe now sees it (below), but
+the probe stays outside the sign-off command's bench, so the command still
+counts it as a survivor. The other survivors are the ones explained below.
 
 We built hand-made copies of the RTL for the ``found_size`` and
 ``packed_beats`` survivors, and later for survivor 98 of the partition, with
@@ -444,7 +487,7 @@ one of its heads.
 ================================================== =========== ============ =======
 copy                                               twelve runs outputs      outcome
 ================================================== =========== ============ =======
-``found_size`` bit 2 stuck at 0, group 2 walk      all pass    differ in 6  open
+``found_size`` bit 2 stuck at 0, group 2 walk      2 fail      differ in 6  caught
 ``packed_beats`` and ``packed_lng`` reset to 0xF   all pass    equal in 12  reason
 ``packed_beats`` and ``packed_lng`` not reset      all pass    equal in 12  reason
 ``size_hold`` written without a push, group 0 walk all pass    equal in 12  reason
@@ -458,12 +501,19 @@ copy                                               twelve runs outputs      outc
   written. The matcher then books one slot too few for that packet and later
   beats wait at the crossbar. The run lengths move (workload 6,630 to 6,634
   cycles, search 7,730 to 7,626, lines 4,390 to 4,574), but every check
-  passes, because the bench sees only the top's ports and judges dispatch by
-  content and order rather than by the cycle of each beat. A rate bound
-  would come from the RTL and not from the specification, as for
-  ``link_busy``. A check of beat timing at the groups that follows from the
-  booking rule (specification, section "Top dispatch") is not written yet,
-  so this survivor stays open.
+  passes in the bench, because it sees only the top's ports and judges
+  dispatch by content and order rather than by the cycle of each beat. The
+  booking probe's port check sees it. The packet's first beat comes one
+  cycle after its slots start, as after a header read, while ``dsp_beats``
+  announced none. With seed 1 the errors and lines runs fail, the first
+  failure of the lines run being "link 2: first beat of the packet of group
+  2 granted in cycle 971 came in cycle 980, expected 979 with no header read
+  on dsp_beats". The errors run fails once, at cycle 13,568. The other ten
+  runs pass. The probe times only the packets of a steady stream, and we did
+  not trace which of the cases it timed. The probe is run by
+  ``tb/run_booking.sh``, which CI runs on every landing, and not by the
+  sign-off command, whose design check refuses a bench that reaches inside
+  the design.
 - ``packed_beats`` reset value. Both copies pass every run, and the outputs
   of the four partitions equal the RTL's in every cycle of all twelve runs.
   This agrees with the reason given above.

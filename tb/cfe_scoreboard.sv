@@ -143,6 +143,8 @@ package cfe_scoreboard;
   int     group_booked_by[4];
   longint booking_grants[4];     // grants judged, per link
   bit     booking_seen[4];       // a probe watches the link's ports
+  longint slots_packets[4];      // packets whose beats were counted, per link
+  longint slots_timed[4];        // packets whose slots were timed, per link
 
   function automatic void booking_clear();
     for (int i = 0; i < 4; i++) begin

@@ -367,6 +367,11 @@ module cfe_tb;
       $display("dispatch booking judged on links %b: %0d, %0d, %0d and %0d grants",
                {booking_seen[3], booking_seen[2], booking_seen[1], booking_seen[0]},
                booking_grants[0], booking_grants[1], booking_grants[2], booking_grants[3]);
+    if (booking_seen[0] || booking_seen[1] || booking_seen[2] || booking_seen[3])
+      $display("dispatch slots judged on links %b: %0d/%0d, %0d/%0d, %0d/%0d and %0d/%0d packets timed/counted",
+               {booking_seen[3], booking_seen[2], booking_seen[1], booking_seen[0]},
+               slots_timed[0], slots_packets[0], slots_timed[1], slots_packets[1],
+               slots_timed[2], slots_packets[2], slots_timed[3], slots_packets[3]);
     $display("errors %0d", errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
