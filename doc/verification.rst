@@ -509,7 +509,8 @@ copy                                               twelve runs outputs      outc
   failure of the lines run being "link 2: first beat of the packet of group
   2 granted in cycle 971 came in cycle 980, expected 979 with no header read
   on dsp_beats". The errors run fails once, at cycle 13,568. The other ten
-  runs pass. The probe times only the packets of a steady stream, and we did
+  runs pass. In Verilator, whose runs differ, the workload, errors and lines
+  runs fail with the same message, and the other nine pass. The probe times only the packets of a steady stream, and we did
   not trace which of the cases it timed. The probe is run by
   ``tb/run_booking.sh``, which CI runs on every landing, and not by the
   sign-off command, whose design check refuses a bench that reaches inside
