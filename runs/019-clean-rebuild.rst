@@ -93,12 +93,45 @@ before. The other two are answered in the verification notes (section
   Both survivors stay in the sign-off command's own score, since its bench
   holds the new case but not the probe.
 
+The probe now also follows each grant to the partition's dispatch port. The
+beats, ``dsp_first``, ``dsp_last`` and ``dsp_group`` of each packet must
+match what ``dsp_beats`` announced, and in a stream with no held beat each
+packet must start in its booked slot. That sees the open ``found_size``
+survivor of our own draw (bit 2 of a stored size lost in the walk of group
+2). A copy with it fails the errors and lines runs::
+
+    ERROR @980: link 2: first beat of the packet of group 2 granted in cycle 971 came in cycle 980, expected 979 with no header read on dsp_beats
+
+The partition's control survivor 98 of the sign-off command's draw
+(``size_hold`` written without a push in the walk of group 0) stands with a
+written reason. A copy gave outputs equal to the RTL's in every cycle of
+all twelve runs, in both simulators.
+
+The rate at other seeds
+-----------------------
+
+With the probe's runner, the workload run was also made with seeds 1 to 10
+in the four-state simulator. Nine seeds read 1.983 to 2.000 flits a cycle
+on the lowest link. Seed 2 reads 1.975 and fails the bench's bound::
+
+    ERROR @6457: lowest inbound rate 1.975 flits a cycle, below 1.98
+
+Verilator's seeds 1 to 10 read 1.983 to 2.000 (run 015), and the sign-off
+bench 2.000. The two simulators draw different traffic from one seed. The
+cause of the low seed has not been analysed, and the miss stands in
+``signoff/pending`` as ``bench.top.rx_rate``.
+
 What was not run
 ----------------
 
-- The top's grade has still had no whole run. One was started after CI at
-  the end of this run, at the commit that adds the bench checks, and its
-  outcome is not part of this record.
+- The top's grade has still had no whole run. One was started alone after
+  CI, at commit d97d9e7 (``signoff run signoff/cfe_top_1g06.toml -j 4
+  --record``), and stopped after 61 minutes. It could not end before this
+  record had to land, and CI could not run beside it. By then 18 checks
+  had passed, among them slack (54 of 54 items), electrical, frozen,
+  corners, parasitics, mutants, gate-level simulation, equivalence, LVS,
+  the grid and crossings. Macros, power, IR, DRC, routing, the clocks and
+  the SDC checks had not reported.
 - ``make signoff`` was not run whole, for the reasons under Memory.
 - Survivor 19 as drawn has no equivalence proof.
 - With the new case in the bench, CI (``env HOME= bash .ci/run`` on a clean
@@ -108,4 +141,10 @@ What was not run
   six survivors, 100% and 90% in the partition, and coverage of 99.7% and
   99.3% at the top, 100% and 99.4% in the partition. The gate-level runs
   have not been made with the new case.
-- The booking probe and the unknown-command case ran with seed 1 only.
+- The booking probe ran with seeds 1 and 3 on the RTL (all pass) and seed 2
+  (only the workload run's rate bound fails, as without the probe), and the
+  copies with seed 1 only. Slot timing after a held beat, and the first
+  beat of a header-read packet on an idle link, are not judged, because the
+  documents give no exact cycle for them.
+- The booking probe's runner is in CI, but the probe is outside the sign-off
+  command's bench.
