@@ -233,7 +233,9 @@ $(LINK)/final/inputs.sha: $(LINK)/eco/cfe_link.odb FORCE
 $(LINK)/final/cfe_link.odb: $(LINK)/final/inputs.sha
 	$(call run_stage,flow/link/finish.tcl,$(LINK_FINISH) STAGE_DIR=$(dir $@))
 
-$(LINK)/final/final.gds: $(LINK)/final/cfe_link.odb scripts/stream_gds.py
+$(LINK)/final/stream.sha: $(LINK)/final/cfe_link.odb FORCE
+	@$(STAMP) $@ scripts/stream_gds.py $(LINK)/final/cfe_link.def -- '$(STREAM)' '$(CELL_GDS)' '$(CELL_LEFS) $(LINK_MACRO_LEFS)'
+$(LINK)/final/final.gds: $(LINK)/final/stream.sha
 	$(STREAM) -rd lefs='$(CELL_LEFS) $(LINK_MACRO_LEFS)' -rd def=$(LINK)/final/cfe_link.def \
 	  -rd design=cfe_link -rd gds='$(CELL_GDS)' \
 	  -rd out=$@ > $(LINK)/final/stream.log 2>&1 || { tail $(LINK)/final/stream.log; exit 1; }
@@ -476,7 +478,10 @@ $(TOP)/final/inputs.sha: $(TOP)/regrid/cfe_top.odb $(LINK_VIEWS) FORCE
 $(TOP)/final/cfe_top.odb: $(TOP)/final/inputs.sha
 	$(call run_stage,flow/top/finish.tcl,$(TOP_FINISH) STAGE_DIR=$(dir $@))
 
-$(TOP)/final/final.gds: $(TOP)/final/cfe_top.odb $(LINK)/final/final.gds scripts/stream_gds.py
+$(TOP)/final/stream.sha: $(TOP)/final/cfe_top.odb $(LINK)/final/final.gds FORCE
+	@$(STAMP) $@ scripts/stream_gds.py $(TOP)/final/cfe_top.def $(LINK)/final/final.gds \
+	  -- '$(STREAM)' '$(CELL_GDS)' '$(CELL_LEFS) $(TOP_BLOCK_LEFS)'
+$(TOP)/final/final.gds: $(TOP)/final/stream.sha
 	$(STREAM) -rd lefs='$(CELL_LEFS) $(TOP_BLOCK_LEFS)' -rd def=$(TOP)/final/cfe_top.def -rd design=cfe_top \
 	  -rd gds='$(CELL_GDS) $(LINK)/final/final.gds' -rd out=$@ > $(TOP)/final/stream.log 2>&1 \
 	  || { tail $(TOP)/final/stream.log; exit 1; }

@@ -71,7 +71,9 @@ $(LINK_GRADE)/round1/inputs.sha: $(LINK)/final/cfe_link.odb $(TOP_GRADE)/paths/b
 $(LINK_GRADE)/round1/cfe_link.odb: $(LINK_GRADE)/round1/inputs.sha
 	$(call grade_stage,eco/round.tcl,$(LINK_ROUND1) STAGE_DIR=$(dir $@))
 
-$(LINK_ECO_DIR)/final.gds: $(LINK_ECO_DIR)/cfe_link.odb scripts/stream_gds.py
+$(LINK_ECO_DIR)/stream.sha: $(LINK_ECO_DIR)/cfe_link.odb FORCE
+	@$(STAMP) $@ scripts/stream_gds.py $(LINK_ECO_DIR)/cfe_link.def -- '$(STREAM)' '$(CELL_GDS)' '$(CELL_LEFS) $(LINK_MACRO_LEFS)'
+$(LINK_ECO_DIR)/final.gds: $(LINK_ECO_DIR)/stream.sha
 	$(STREAM) -rd lefs='$(CELL_LEFS) $(LINK_MACRO_LEFS)' -rd def=$(LINK_ECO_DIR)/cfe_link.def \
 	  -rd design=cfe_link -rd gds='$(CELL_GDS)' \
 	  -rd out=$@ > $(LINK_ECO_DIR)/stream.log 2>&1 || { tail $(LINK_ECO_DIR)/stream.log; exit 1; }
@@ -127,7 +129,10 @@ $(TOP_GRADE)/round1/inputs.sha: $(TOP)/final/cfe_top.odb $(LINK_GRADE_VIEWS) FOR
 $(TOP_GRADE)/round1/cfe_top.odb: $(TOP_GRADE)/round1/inputs.sha
 	$(call grade_stage,eco/round.tcl,$(TOP_ROUND1) STAGE_DIR=$(dir $@))
 
-$(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/cfe_top.odb $(LINK_ECO_DIR)/final.gds scripts/stream_gds.py
+$(TOP_ECO_DIR)/stream.sha: $(TOP_ECO_DIR)/cfe_top.odb $(LINK_ECO_DIR)/final.gds FORCE
+	@$(STAMP) $@ scripts/stream_gds.py $(TOP_ECO_DIR)/cfe_top.def $(LINK_ECO_DIR)/final.gds \
+	  -- '$(STREAM)' '$(CELL_GDS)' '$(CELL_LEFS) $(TOP_GRADE_LEFS)'
+$(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/stream.sha
 	$(STREAM) -rd lefs='$(CELL_LEFS) $(TOP_GRADE_LEFS)' -rd def=$(TOP_ECO_DIR)/cfe_top.def -rd design=cfe_top \
 	  -rd gds='$(CELL_GDS) $(LINK_ECO_DIR)/final.gds' -rd out=$@ > $(TOP_ECO_DIR)/stream.log 2>&1 \
 	  || { tail $(TOP_ECO_DIR)/stream.log; exit 1; }

@@ -59,7 +59,11 @@ def main():
             errors += 1
     if errors:
         sys.exit(1)
-    streamed.write(setting("out"))
+    # Without the header dates, a stream of the same layout gives the same
+    # bytes, which the sign-off runs compare between the levels.
+    written = db.SaveLayoutOptions()
+    written.gds2_write_timestamps = False
+    streamed.write(setting("out"), written)
     print(f"wrote {setting('out')}")
 
 
