@@ -21,8 +21,9 @@ file                        contents
 ``tb/cfe_engine_group.sv``  engine group (x4)
 ``tb/cfe_axi_master.sv``    register port master on ``cfg_clk``
 ``tb/cfe_tu_checker.sv``    table-update bus driver and checker
-``tb/probe/``               dispatch booking probe and the unit that binds it
+``tb/probe/``               dispatch booking probe, inbound rate probe and the units that bind them
 ``tb/run_booking.sh``       the twelve runs with the booking probe
+``tb/run_rate.sh``          the workload run with the rate probe, at ten seeds and three depths
 ``tb/cfe_scoreboard.sv``    expected dispatches, knobs and figures shared by the models
 ``model/cfe_ref_model.sv``  reference model
 ``tb/run_depths.sh``        the skid run at three values of ``RESP_SKID_DEPTH``
@@ -129,6 +130,56 @@ unit as a second top, as ``tb/run_depths.sh`` does with its defparam unit,
 and fails where a run fails or a link was not judged. ``RTL=DIR`` takes the
 RTL from another tree, which is how the hand-made copies below were run.
 CI runs it, and ``tb/run_depths.sh``, on every landing.
+
+Rate probe
+~~~~~~~~~~
+
+A second probe, also bound into every ``cfe_link``, accounts for the
+inbound rate of the workload run. Its window opens where the run marks its
+rate window and lasts 5,000 cycles (``+rate_window``). In each cycle it
+counts the request flits that the host model sent and the flits that it
+offered, two a cycle while the host's traffic is on without gaps. A cycle
+with fewer than two request flits is an idle cycle, and for each one the
+probe records what held the host and what the link's dispatch port was
+doing.
+
+======== =====================================================================
+hold     the host in that cycle
+======== =====================================================================
+tokens   held fewer tokens than the request it drew
+tags     had no free tag or retry row
+retry    was in error abort or in a retry, or the link was
+pacing   had its traffic off or drew a gap
+other    none of these
+======== =====================================================================
+
+The port is streaming (booked or granted), waiting on busy groups (every
+group with a queued packet of the link is booked or granted to another
+link), not shown (no queued packet on ``dsp_pending`` yet), without a grant
+(a shown packet for an idle group) or empty.
+
+The probe follows every packet from its commit to its retirement. It
+therefore places the link's 256 tokens in each cycle: with the host, on
+their way in, in flits not yet committed, in queued and in granted packets,
+in retired packets behind an older live one, in retired flits that the
+reclaim pointer has not yet passed, in freed and in owed tokens, and on
+their way back. The last is what remains. Retired packets behind an older
+one hold their tokens because the buffer is reclaimed in arrival order.
+Further lines give the distribution of queued packets and of the header
+store, the wait from commit to grant and the profile misses before and in
+the window. ``+rate_trace`` prints one line for each idle cycle.
+
+The probe checks its own account against the link in every cycle: each
+group's queued count, the slot that each grant takes from the walker's head,
+each retirement, and that the tokens it places never exceed the host's 256.
+A copy of the bind unit with bit 0 of ``commit_group`` flipped fails at
+once ("link 3: the rate probe counts 1 queued packets of group 0, the link
+0" at cycle 964), and one with 40 tokens added to the owed count fails as
+the window opens ("the rate probe counts 24 tokens more than the host was
+granted"). ``tb/run_rate.sh`` runs the workload with seeds 1 to 10
+(``SEEDS``) at depths 2, 4 and 8 (``DEPTHS``), prints each run's figure and
+each link's offered and carried flits, and fails where a run fails or a link
+has no window.
 
 A run passes when it prints ``BENCH PASS`` as its last line. Every run has a
 watchdog of 60,000 cycles. Figures are printed, not judged by the bench: the
