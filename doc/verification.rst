@@ -115,13 +115,13 @@ steady stream". The slot start is seen to fail on the ``found_size`` copy
 below.
 
 On the unmodified RTL the twelve runs pass with the port check, with seeds
-1 and 3 in the four-state simulator and with seed 1 in Verilator. In the
-workload run of seed 1, 34 to 85% of each link's packets are timed in the
-four-state simulator (13 to 68% in Verilator, whose run differs), and in
-the read, reads1, rrp and skid runs every packet is. The search and ready
-runs stall their groups, so they time almost none. With seed 2 the workload
-run fails its rate bound ("lowest inbound rate 1.975 flits a cycle, below
-1.98") with or without the port check, and the other eleven runs pass.
+1 and 2 in the four-state simulator. In the workload run of seed 1, 99.8 to
+99.9% of each link's packets are timed there, and in the read, reads1, rrp
+and skid runs every packet is. The search and ready runs stall their groups,
+so they time almost none. Before the workload run loaded its kept profiles
+ahead of the load, the misses of its first searches held beats early in the
+run, and only 34 to 85% of its packets were timed (13 to 68% in Verilator,
+whose run differs). The present bench has not been run in Verilator.
 
 The sign-off command's design check refuses a bench that reaches inside the
 design, so the probe is not part of the bench that the command runs.
@@ -196,7 +196,8 @@ run          what it does and checks                                          co
 ============ ================================================================ ===============
 workload     four links at line rate, equal shares of WR32, WR64, WR128,      Receive path
              SRCH32 and SRCH64, four profiles per link, always-ready          and dispatch,
-             groups; 500 cycles of warm-up and a 5,000-cycle window;          Top dispatch
+             groups; each link's kept profiles loaded by one search each      Top dispatch
+             first; 500 cycles of warm-up and a 5,000-cycle window;
              prints ``rx_flits_per_cycle`` and ``issue_peak``
 read         four links of RD64 and RD128; prints ``tx_flits_per_cycle``      Responses
              and fails when the lowest link sends less than 1.0 flit a cycle;
@@ -886,6 +887,21 @@ Faults and open points
   one, and a replayed packet that the IRTRY acknowledged fails the run. The
   errors run passes with seeds 1 to 6 in the four-state simulator and 1 to 3
   in Verilator.
+- The workload run with seed 2 read 1.975 flits a cycle on link 1 in the
+  four-state simulator, below its bound of 1.98. The fault was in the bench.
+  The run started its load with every kept profile empty, so the first
+  search naming each profile missed (18 misses in the first 250 cycles of
+  the load), and the missed searches held their groups while the hosts went
+  on at line rate. With every group loaded to about 0.8 beats a cycle, the
+  backlog took several hundred cycles to drain and outlasted the 500-cycle
+  warm-up. Link 1's oldest packet, one of 18 queued for group 3, then waited
+  up to 168 cycles for its grant. The buffer is reclaimed in arrival order,
+  so a mean of 154 tokens sat in dispatched packets behind it, and the host
+  ran out of tokens. All 126 missing flits fell in the first 160 cycles of
+  the window, and the host was held for nothing but tokens. Fixed in commit
+  "Bench: the workload run loads each link's kept profiles before its load".
+  The run now reads 2.000 on every link with seeds 1 to 10 at skid depths 2,
+  4 and 8, with no idle cycle in any window.
 - The case cannot tell an acknowledgement made in error abort from one made
   a word later. The host's ClearErrorAbort run takes two words, and its
   second word arrives after the link has left error abort, so a copy of the

@@ -593,6 +593,16 @@ module cfe_tb;
   task automatic test_workload();
     real rx, tx;
     profiles_random(0, 16);
+
+    // Each link's four kept profiles are loaded by one search apiece before
+    // the load starts. Left cold, they miss together in the first searches,
+    // and the backlog that those stalls build at the groups is still draining
+    // when the window opens.
+    for (int l = 0; l < 4; l++)
+      for (int p = 4 * l; p < 4 * l + 4; p++)
+        directed[l].push_back('{cmd: CMD_SRCH32, lng: 4'd0, adrs: 34'd0, prf: 8'(p)});
+    drain();
+
     for (int l = 0; l < 4; l++) begin
       own_profiles(l, 4 * l, 4);
       traffic(l, '{K_WR32, K_WR64, K_WR128, K_SRCH32, K_SRCH64});
