@@ -21,8 +21,9 @@ file                        contents
 ``tb/cfe_engine_group.sv``  engine group (x4)
 ``tb/cfe_axi_master.sv``    register port master on ``cfg_clk``
 ``tb/cfe_tu_checker.sv``    table-update bus driver and checker
-``tb/probe/``               dispatch booking probe and the unit that binds it
+``tb/probe/``               dispatch booking probe, inbound rate probe and the units that bind them
 ``tb/run_booking.sh``       the twelve runs with the booking probe
+``tb/run_rate.sh``          the workload run with the rate probe, at ten seeds and three depths
 ``tb/cfe_scoreboard.sv``    expected dispatches, knobs and figures shared by the models
 ``model/cfe_ref_model.sv``  reference model
 ``tb/run_depths.sh``        the skid run at three values of ``RESP_SKID_DEPTH``
@@ -114,13 +115,13 @@ steady stream". The slot start is seen to fail on the ``found_size`` copy
 below.
 
 On the unmodified RTL the twelve runs pass with the port check, with seeds
-1 and 3 in the four-state simulator and with seed 1 in Verilator. In the
-workload run of seed 1, 34 to 85% of each link's packets are timed in the
-four-state simulator (13 to 68% in Verilator, whose run differs), and in
-the read, reads1, rrp and skid runs every packet is. The search and ready
-runs stall their groups, so they time almost none. With seed 2 the workload
-run fails its rate bound ("lowest inbound rate 1.975 flits a cycle, below
-1.98") with or without the port check, and the other eleven runs pass.
+1 and 2 in the four-state simulator. In the workload run of seed 1, 99.8 to
+99.9% of each link's packets are timed there, and in the read, reads1, rrp
+and skid runs every packet is. The search and ready runs stall their groups,
+so they time almost none. Before the workload run loaded its kept profiles
+ahead of the load, the misses of its first searches held beats early in the
+run, and only 34 to 85% of its packets were timed (13 to 68% in Verilator,
+whose run differs). The present bench has not been run in Verilator.
 
 The sign-off command's design check refuses a bench that reaches inside the
 design, so the probe is not part of the bench that the command runs.
@@ -129,6 +130,56 @@ unit as a second top, as ``tb/run_depths.sh`` does with its defparam unit,
 and fails where a run fails or a link was not judged. ``RTL=DIR`` takes the
 RTL from another tree, which is how the hand-made copies below were run.
 CI runs it, and ``tb/run_depths.sh``, on every landing.
+
+Rate probe
+~~~~~~~~~~
+
+A second probe, also bound into every ``cfe_link``, accounts for the
+inbound rate of the workload run. Its window opens where the run marks its
+rate window and lasts 5,000 cycles (``+rate_window``). In each cycle it
+counts the request flits that the host model sent and the flits that it
+offered, two a cycle while the host's traffic is on without gaps. A cycle
+with fewer than two request flits is an idle cycle, and for each one the
+probe records what held the host and what the link's dispatch port was
+doing.
+
+======== =====================================================================
+hold     the host in that cycle
+======== =====================================================================
+tokens   held fewer tokens than the request it drew
+tags     had no free tag or retry row
+retry    was in error abort or in a retry, or the link was
+pacing   had its traffic off or drew a gap
+other    none of these
+======== =====================================================================
+
+The port is streaming (booked or granted), waiting on busy groups (every
+group with a queued packet of the link is booked or granted to another
+link), not shown (no queued packet on ``dsp_pending`` yet), without a grant
+(a shown packet for an idle group) or empty.
+
+The probe follows every packet from its commit to its retirement. It
+therefore places the link's 256 tokens in each cycle: with the host, on
+their way in, in flits not yet committed, in queued and in granted packets,
+in retired packets behind an older live one, in retired flits that the
+reclaim pointer has not yet passed, in freed and in owed tokens, and on
+their way back. The last is what remains. Retired packets behind an older
+one hold their tokens because the buffer is reclaimed in arrival order.
+Further lines give the distribution of queued packets and of the header
+store, the wait from commit to grant and the profile misses before and in
+the window. ``+rate_trace`` prints one line for each idle cycle.
+
+The probe checks its own account against the link in every cycle: each
+group's queued count, the slot that each grant takes from the walker's head,
+each retirement, and that the tokens it places never exceed the host's 256.
+A copy of the bind unit with bit 0 of ``commit_group`` flipped fails at
+once ("link 3: the rate probe counts 1 queued packets of group 0, the link
+0" at cycle 964), and one with 40 tokens added to the owed count fails as
+the window opens ("the rate probe counts 24 tokens more than the host was
+granted"). ``tb/run_rate.sh`` runs the workload with seeds 1 to 10
+(``SEEDS``) at depths 2, 4 and 8 (``DEPTHS``), prints each run's figure and
+each link's offered and carried flits, and fails where a run fails or a link
+has no window.
 
 A run passes when it prints ``BENCH PASS`` as its last line. Every run has a
 watchdog of 60,000 cycles. Figures are printed, not judged by the bench: the
@@ -145,7 +196,8 @@ run          what it does and checks                                          co
 ============ ================================================================ ===============
 workload     four links at line rate, equal shares of WR32, WR64, WR128,      Receive path
              SRCH32 and SRCH64, four profiles per link, always-ready          and dispatch,
-             groups; 500 cycles of warm-up and a 5,000-cycle window;          Top dispatch
+             groups; each link's kept profiles loaded by one search each      Top dispatch
+             first; 500 cycles of warm-up and a 5,000-cycle window;
              prints ``rx_flits_per_cycle`` and ``issue_peak``
 read         four links of RD64 and RD128; prints ``tx_flits_per_cycle``      Responses
              and fails when the lowest link sends less than 1.0 flit a cycle;
@@ -835,6 +887,21 @@ Faults and open points
   one, and a replayed packet that the IRTRY acknowledged fails the run. The
   errors run passes with seeds 1 to 6 in the four-state simulator and 1 to 3
   in Verilator.
+- The workload run with seed 2 read 1.975 flits a cycle on link 1 in the
+  four-state simulator, below its bound of 1.98. The fault was in the bench.
+  The run started its load with every kept profile empty, so the first
+  search naming each profile missed (18 misses in the first 250 cycles of
+  the load), and the missed searches held their groups while the hosts went
+  on at line rate. With every group loaded to about 0.8 beats a cycle, the
+  backlog took several hundred cycles to drain and outlasted the 500-cycle
+  warm-up. Link 1's oldest packet, one of 18 queued for group 3, then waited
+  up to 168 cycles for its grant. The buffer is reclaimed in arrival order,
+  so a mean of 154 tokens sat in dispatched packets behind it, and the host
+  ran out of tokens. All 126 missing flits fell in the first 160 cycles of
+  the window, and the host was held for nothing but tokens. Fixed in commit
+  "Bench: the workload run loads each link's kept profiles before its load".
+  The run now reads 2.000 on every link with seeds 1 to 10 at skid depths 2,
+  4 and 8, with no idle cycle in any window.
 - The case cannot tell an acknowledgement made in error abort from one made
   a word later. The host's ClearErrorAbort run takes two words, and its
   second word arrives after the link has left error abort, so a copy of the
