@@ -189,6 +189,41 @@ test-eco-changes: $(LINK)/final/cfe_link.odb
 # Each round's netlist is proved equal to the base's final netlist, register
 # by register, with the partition compared at its pins at the top. The
 # partition's is also proved equal to the RTL, as its placed netlist is in CI.
+# FROZEN LAYOUT
+# The grade keeps the base's power grid and macro places, which the sign-off
+# command's frozen check holds only above M7 at the top: supply wires share
+# the lower layers with signals.
+ECO_FROZEN = $(PYTHON) scripts/eco_frozen.py
+LINK_FROZEN_MACROS := 'fakeram_*' 'fakeregfile_*'
+TOP_FROZEN_MACROS := 'fakeram_*' cfe_link
+.PHONY: eco-frozen test-eco-frozen
+eco-frozen: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
+	@status=0; \
+	$(ECO_FROZEN) $(LINK)/final/cfe_link.def $(LINK_ECO_DIR)/cfe_link.def --nets VDD VSS --macros $(LINK_FROZEN_MACROS) \
+	  | tee $(LINK_ECO_DIR)/frozen.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
+	$(ECO_FROZEN) $(TOP)/final/cfe_top.def $(TOP_ECO_DIR)/cfe_top.def --nets VDD VSS --macros $(TOP_FROZEN_MACROS) \
+	  | tee $(TOP_ECO_DIR)/frozen.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the partition's grade DEF that an awk
+# script breaks, with the failure named on the script's first line.
+ECO_FROZEN_CASES := $(wildcard tests/cases/eco_frozen/*.awk)
+test-eco-frozen: $(LINK_ECO_DIR)/cfe_link.odb
+	@test -n "$(ECO_FROZEN_CASES)" || { echo "FAIL: no cases in tests/cases/eco_frozen"; exit 1; }
+	@mkdir -p $(BUILD)/eco_frozen
+	@for case in $(ECO_FROZEN_CASES); do \
+	  out=$(BUILD)/eco_frozen/$$(basename $$case .awk); \
+	  awk -f $$case $(LINK_ECO_DIR)/cfe_link.def > $$out.def; \
+	  expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if $(ECO_FROZEN) $(LINK)/final/cfe_link.def $$out.def --nets VDD VSS --macros $(LINK_FROZEN_MACROS) > $$out.log 2>&1; then \
+	    echo "FAIL $$case: the check passed ($$out.log)"; exit 1; \
+	  elif ! grep -q "^$$expected:" $$out.log; then \
+	    echo "FAIL $$case: no '$$expected' in $$out.log"; exit 1; \
+	  else \
+	    echo "PASS $$case: $$(grep -m1 "^$$expected:" $$out.log)"; \
+	  fi; \
+	done
+
 .PHONY: eco-equiv test-eco-equiv
 eco-equiv test-eco-equiv: TOOL_THREADS := $(GRADE_THREADS)
 eco-equiv: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb $(LINK)/abstract/cfe_link_SS.lib
@@ -268,4 +303,4 @@ signoff-link-grade: grade-link
 signoff-top-grade: grade-top
 	$(call SIGNOFF_TOP,_$(GRADE))
 
-eco: grade-link grade-top eco-changes eco-equiv
+eco: grade-link grade-top eco-changes eco-frozen eco-equiv

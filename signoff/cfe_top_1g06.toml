@@ -190,6 +190,8 @@ reason = "lockup latches join scan chain segments that are clocked apart (a chai
 [frozen]
 start = "build/cfe_top/final/cfe_top.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+# Only the power grid lies above M7, where signal routing ends.
+layers = ["V7", "M8", "V8", "M9"]
 
 # GRADE
 # The change shares count against the base's standard cells. A resized cell
