@@ -104,9 +104,14 @@ was granted" at cycle 1,458).
 What was not run
 ----------------
 
-- Verilator and the sign-off command's bench have not run the changed
-  workload. The sign-off figures that are taken on the workload (power, and
-  the drop that follows from it) may move at the next whole run.
+- The sign-off command's bench had not run the changed workload when this
+  record was written. The sign-off figures that are taken on the workload
+  (power, and the drop that follows from it) may move at the next whole run.
+  A Verilator build of the same files (``--binary --timing``, RTL's own skid
+  depth) passes the workload with seeds 1 to 10, at 1.995 to 2.000 on the
+  lowest link (seed 3 1.996, seed 10 1.995, the others 2.000). Its runs
+  differ from the four-state simulator's, and the rate probe was not bound
+  into it.
 - The other eleven runs were run with seeds 1 and 2 only.
 - The design still stalls its host when one packet waits long enough that
   the packets behind it fill the buffer. That is the arrival-order reclaim
