@@ -593,38 +593,26 @@ signoff-early: $(LINK)/ci_place/cfe_link.odb
 	else \
 	  $(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth/netlist.v; \
 	fi
-# The runs go to the command's own folders (build/signoff/cfe_link and
-# cfe_top), where the top's check of its levels finds the partition's report.
-# Every check runs before the target fails. With eight jobs a whole run of the
-# partition ran out of memory beside other work on the machine.
-# make signoff builds both revisions (the base and the 1.06 GHz rounds) and
-# runs the two partitions' whole runs side by side (about 15 GB each at their
-# peak), then the two tops' one after the other, and then the own checks. A
-# top's whole run reached about 30 GB and three hours (run 017), and two of
-# them side by side ran out of memory on this machine's 47 GB.
-SIGNOFF_JOBS ?= 4
+# The whole runs go to the command's own folders (build/signoff/NAME), where
+# a top's check of its levels finds its partition's report. make signoff
+# builds both revisions (the base and the 1.06 GHz rounds), runs the four
+# whole runs on the schedule of mk/signoff.mk, then the own checks, and ends
+# with each run's verdict and times.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LINK = $(SIGNOFF) run signoff/cfe_link$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-SIGNOFF_TOP = $(SIGNOFF) run signoff/cfe_top$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 .PHONY: signoff signoff-base signoff-link-base signoff-top-base
 signoff: final eco
 	@status=0; \
-	$(MAKE) -k -j2 signoff-link-base signoff-link-grade || status=1; \
-	$(MAKE) signoff-top-base || status=1; \
-	$(MAKE) signoff-top-grade || status=1; \
+	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-summary || status=1; \
 	exit $$status
 
 signoff-base: final
-	@status=0; \
-	$(MAKE) signoff-link-base || status=1; \
-	$(MAKE) signoff-top-base || status=1; \
-	exit $$status
-
+	$(MAKE) -k $(SIGNOFF_STAMPS)/cfe_link.done $(SIGNOFF_STAMPS)/cfe_top.done
 signoff-link-base: final
-	$(call SIGNOFF_LINK,)
+	$(MAKE) $(SIGNOFF_STAMPS)/cfe_link.done
 signoff-top-base: final
-	$(call SIGNOFF_TOP,)
+	$(MAKE) $(SIGNOFF_STAMPS)/cfe_top.done
 
 # The project's own checks of what the command does not measure.
 .PHONY: own-checks
@@ -650,4 +638,5 @@ include mk/gatesim.mk mk/layout.mk mk/flat.mk
 
 # 1.06 GHZ GRADE
 include mk/eco.mk
+include mk/signoff.mk
 include mk/handoff.mk

@@ -293,14 +293,11 @@ check-grade: grade-link grade-top
 
 .PHONY: signoff-link-grade signoff-top-grade
 signoff-grade: grade-link grade-top
-	@status=0; \
-	$(MAKE) signoff-link-grade || status=1; \
-	$(MAKE) signoff-top-grade || status=1; \
-	exit $$status
+	$(MAKE) -k $(SIGNOFF_STAMPS)/cfe_link_1g06.done $(SIGNOFF_STAMPS)/cfe_top_1g06.done
 
 signoff-link-grade: grade-link
-	$(call SIGNOFF_LINK,_$(GRADE))
+	$(MAKE) $(SIGNOFF_STAMPS)/cfe_link_1g06.done
 signoff-top-grade: grade-top
-	$(call SIGNOFF_TOP,_$(GRADE))
+	$(MAKE) $(SIGNOFF_STAMPS)/cfe_top_1g06.done
 
 eco: grade-link grade-top eco-changes eco-frozen eco-equiv

@@ -1,0 +1,67 @@
+# WHOLE SIGN-OFF RUNS
+# A configuration's whole run is redone only when its stamp changes: the
+# content of every file that the run reads (scripts/signoff_inputs.py), the
+# sign-off command's version and, for a top, the stamp of the partition's
+# run, whose report its levels check reads. A run that gave no verdict (a
+# crash, or the end of a session) leaves no mark, so the next make in the
+# same build folder starts it again and keeps the verdicts of the others.
+SIGNOFF_STAMPS := $(BUILD)/signoff-stamps
+SIGNOFF_VERSION := $(shell $(SIGNOFF) --version 2>/dev/null)
+WHOLE_RUNS := cfe_link cfe_link_1g06 cfe_top cfe_top_1g06
+READS_cfe_top := $(SIGNOFF_STAMPS)/cfe_link.sha
+READS_cfe_top_1g06 := $(SIGNOFF_STAMPS)/cfe_link_1g06.sha
+
+# SCHEDULE
+# A top reads its partition's report in its first minute, so it starts only
+# after that run has ended. A top's first ten minutes peak at about 40 GB with
+# four jobs, and it then holds about 15 GB for three hours; a partition's run
+# holds about 10 GB with peaks of SIGNOFF_LINK_PEAK. The partitions run side
+# by side, and the grade's top waits for the base's top to pass its first
+# phase and for the memory of its own.
+JOBS_cfe_link := 4
+JOBS_cfe_link_1g06 := 4
+JOBS_cfe_top := 4
+JOBS_cfe_top_1g06 := 4
+# The gate holds only within signoff-runs, where the base's top runs too.
+GATE_cfe_top_1g06 = $(if $(SIGNOFF_SCHEDULE),--after cfe_top:placement --memory 30)
+
+$(SIGNOFF_STAMPS)/%.sha: FORCE
+	@test -n "$(SIGNOFF_VERSION)" || { echo "the sign-off command $(SIGNOFF) does not run"; exit 1; }
+	@$(PYTHON) scripts/signoff_inputs.py signoff/$*.toml --stamp $@ --version '$(SIGNOFF_VERSION)' \
+	  --also $(READS_$*)
+$(SIGNOFF_STAMPS)/cfe_top.sha: $(SIGNOFF_STAMPS)/cfe_link.sha
+$(SIGNOFF_STAMPS)/cfe_top_1g06.sha: $(SIGNOFF_STAMPS)/cfe_link_1g06.sha
+
+$(SIGNOFF_STAMPS)/%.done: $(SIGNOFF_STAMPS)/%.sha
+	BUILD=$(BUILD) SIGNOFF='$(SIGNOFF)' SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' PYTHON=$(PYTHON) \
+	  scripts/whole_run.sh $* $(JOBS_$*) $(SIGNOFF_STAMPS) '$(SIGNOFF_VERSION)' \
+	  --also '$(READS_$*)' $(GATE_$*)
+$(SIGNOFF_STAMPS)/cfe_top.done: | $(SIGNOFF_STAMPS)/cfe_link.done
+$(SIGNOFF_STAMPS)/cfe_top_1g06.done: | $(SIGNOFF_STAMPS)/cfe_link_1g06.done
+
+# The machine's memory and busy cores are sampled while the runs go on.
+.PHONY: signoff-runs signoff-summary
+signoff-runs:
+	@mkdir -p $(SIGNOFF_STAMPS)
+	@scripts/machine_profile.sh $(SIGNOFF_STAMPS)/profile.txt \
+	  $(foreach run,$(WHOLE_RUNS),$(BUILD)/signoff/$(run)) & profile=$$!; \
+	$(MAKE) -k -j4 SIGNOFF_SCHEDULE=1 $(foreach run,$(WHOLE_RUNS),$(SIGNOFF_STAMPS)/$(run).done); status=$$?; \
+	kill $$profile; exit $$status
+
+# Each run's verdict, and the order and times of the runs. Only PASS and OPEN
+# (all that fails is in signoff/pending) let the target pass.
+signoff-summary:
+	@status=0; \
+	for run in $(WHOLE_RUNS); do \
+	  done=$(SIGNOFF_STAMPS)/$$run.done; \
+	  if [ ! -f $$done ] || ! cmp -s <(head -n 1 $$done) $(SIGNOFF_STAMPS)/$$run.sha; then \
+	    echo "$$run: no verdict on the present inputs"; status=1; continue; \
+	  fi; \
+	  verdict=$$(sed -n 2p $$done); echo "$$run: $$verdict ($$(sed -n 3p $$done))"; \
+	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
+	done; \
+	cat $(SIGNOFF_STAMPS)/timeline.txt 2>/dev/null; \
+	if [ -f $(SIGNOFF_STAMPS)/profile.txt ]; then \
+	  sort -t= -k2 -n $(SIGNOFF_STAMPS)/profile.txt | head -n 1 | sed 's/^/lowest memory available: /'; \
+	fi; \
+	exit $$status
