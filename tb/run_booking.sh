@@ -1,12 +1,6 @@
 #!/bin/sh
 set -e
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-sim=${SIM:-$(sed -n 's/^SIM *= *//p' tools/tools.mk)}
-if [ -z "$sim" ]; then
-  echo "SIM is not set and tools/tools.mk does not define it" >&2
-  exit 2
-fi
+. "$(dirname "$0")/setup.sh"
 seed=${SEED:-1}
 rtl=${RTL:-$root}
 out="${BUILD:-$root/build}/tb/booking"

@@ -1,12 +1,6 @@
 #!/bin/sh
 set -e
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-sim=${SIM:-$(sed -n 's/^SIM *= *//p' tools/tools.mk)}
-if [ -z "$sim" ]; then
-  echo "SIM is not set and tools/tools.mk does not define it" >&2
-  exit 2
-fi
+. "$(dirname "$0")/setup.sh"
 out="${BUILD:-$root/build}/tb/rate"
 mkdir -p "$out"
 
@@ -21,13 +15,7 @@ if [ -n "$TRACE" ]; then trace=+rate_trace; fi
 status=0
 for depth in ${DEPTHS:-2 4 8}; do
   unit="$out/depth_$depth.sv"
-  {
-    echo "module cfe_depth_override;"
-    for link in 0 1 2 3; do
-      echo "  defparam cfe_tb.dut.u_link$link.RESP_SKID_DEPTH = $depth;"
-    done
-    echo "endmodule"
-  } > "$unit"
+  depth_unit "$depth" "$unit"
   for seed in ${SEEDS:-1 2 3 4 5 6 7 8 9 10}; do
     log="$out/workload_depth_${depth}_seed_$seed.log"
     code=0
