@@ -150,6 +150,25 @@ $(TOP_GRADE)/abstract/cfe_top_%.lib: $(TOP_GRADE)/abstract/inputs.sha
 	$(call grade_stage,flow/abstract.tcl,$(TOP_GRADE_ABSTRACT) CORNER=$* STAGE_DIR=$(dir $@),run_$*)
 $(TOP_GRADE)/abstract/cfe_top.lef: $(TOP_GRADE)/abstract/cfe_top_SS.lib
 
+# A check of DEFs must fail on copies that awk scripts break: $(1) the
+# scripts, $(2) the folder, $(3) the DEF to break, $(4) the check up to the
+# broken DEF, $(5) what follows it. Each script names the failure on its
+# first line.
+define def_cases
+	@for case in $(1); do \
+	  out=$(2)/$$(basename $$case .awk); \
+	  awk -f $$case $(3) > $$out.def; \
+	  expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if $(4) $$out.def $(5) > $$out.log 2>&1; then \
+	    echo "FAIL $$case: the check passed ($$out.log)"; exit 1; \
+	  elif ! grep -q "^$$expected:" $$out.log; then \
+	    echo "FAIL $$case: no '$$expected' in $$out.log"; exit 1; \
+	  else \
+	    echo "PASS $$case: $$(grep -m1 "^$$expected:" $$out.log)"; \
+	  fi; \
+	done
+endef
+
 # CHANGE LIMITS
 # Each round's final DEF against the base's: at most 5% of the standard cells
 # resized, swapped, moved or removed, and at most 2% added.
@@ -172,18 +191,7 @@ test-eco-changes: $(LINK)/final/cfe_link.odb
 	@$(ECO_CHANGES) $(LINK)/final/cfe_link.def $(LINK)/final/cfe_link.def > $(BUILD)/eco_changes/same.log \
 	  || { echo "FAIL: the base against itself"; exit 1; }
 	@echo "PASS base against itself: $$(tail -n 1 $(BUILD)/eco_changes/same.log)"
-	@for case in $(ECO_CHANGE_CASES); do \
-	  out=$(BUILD)/eco_changes/$$(basename $$case .awk); \
-	  awk -f $$case $(LINK)/final/cfe_link.def > $$out.def; \
-	  expected=$$(sed -n '1s/^# expect: //p' $$case); \
-	  if $(ECO_CHANGES) $(LINK)/final/cfe_link.def $$out.def > $$out.log 2>&1; then \
-	    echo "FAIL $$case: the check passed ($$out.log)"; exit 1; \
-	  elif ! grep -q "^$$expected:" $$out.log; then \
-	    echo "FAIL $$case: no '$$expected' in $$out.log"; exit 1; \
-	  else \
-	    echo "PASS $$case: $$(grep -m1 "^$$expected:" $$out.log)"; \
-	  fi; \
-	done
+	$(call def_cases,$(ECO_CHANGE_CASES),$(BUILD)/eco_changes,$(LINK)/final/cfe_link.def,$(ECO_CHANGES) $(LINK)/final/cfe_link.def,)
 
 # EQUIVALENCE
 # Each round's netlist is proved equal to the base's final netlist, register
@@ -211,18 +219,7 @@ ECO_FROZEN_CASES := $(wildcard tests/cases/eco_frozen/*.awk)
 test-eco-frozen: $(LINK_ECO_DIR)/cfe_link.odb
 	@test -n "$(ECO_FROZEN_CASES)" || { echo "FAIL: no cases in tests/cases/eco_frozen"; exit 1; }
 	@mkdir -p $(BUILD)/eco_frozen
-	@for case in $(ECO_FROZEN_CASES); do \
-	  out=$(BUILD)/eco_frozen/$$(basename $$case .awk); \
-	  awk -f $$case $(LINK_ECO_DIR)/cfe_link.def > $$out.def; \
-	  expected=$$(sed -n '1s/^# expect: //p' $$case); \
-	  if $(ECO_FROZEN) $(LINK)/final/cfe_link.def $$out.def --nets VDD VSS --macros $(LINK_FROZEN_MACROS) > $$out.log 2>&1; then \
-	    echo "FAIL $$case: the check passed ($$out.log)"; exit 1; \
-	  elif ! grep -q "^$$expected:" $$out.log; then \
-	    echo "FAIL $$case: no '$$expected' in $$out.log"; exit 1; \
-	  else \
-	    echo "PASS $$case: $$(grep -m1 "^$$expected:" $$out.log)"; \
-	  fi; \
-	done
+	$(call def_cases,$(ECO_FROZEN_CASES),$(BUILD)/eco_frozen,$(LINK_ECO_DIR)/cfe_link.def,$(ECO_FROZEN) $(LINK)/final/cfe_link.def,--nets VDD VSS --macros $(LINK_FROZEN_MACROS))
 
 .PHONY: eco-equiv test-eco-equiv
 eco-equiv test-eco-equiv: TOOL_THREADS := $(GRADE_THREADS)
