@@ -6,7 +6,7 @@
 # crash, or the end of a session) leaves no mark, so the next make in the
 # same build folder starts it again and keeps the verdicts of the others.
 SIGNOFF_STAMPS := $(BUILD)/signoff-stamps
-SIGNOFF_VERSION := $(shell $(SIGNOFF) --version 2>/dev/null)
+SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>/dev/null)
 WHOLE_RUNS := cfe_link cfe_link_1g06 cfe_top cfe_top_1g06
 READS_cfe_top := $(SIGNOFF_STAMPS)/cfe_link.sha
 READS_cfe_top_1g06 := $(SIGNOFF_STAMPS)/cfe_link_1g06.sha

@@ -1,12 +1,11 @@
 #!/bin/bash
-# usage: machine_profile.sh OUT [RUN_FOLDER...]
-# Every 30 s: memory available (GB), busy cores over the interval, the check
-# folders of each sign-off run written in it, and the four largest processes.
 out=$1
 shift
 read -r _ user nice system idle iowait irq softirq steal _ < /proc/stat
 previous_busy=$((user + nice + system + irq + softirq + steal))
 previous_total=$((previous_busy + idle + iowait))
+# Every 30 s: memory available (GB), busy cores over the interval, the check
+# folders of each sign-off run written in it, and the four largest processes.
 while true; do
   sleep 30
   read -r _ user nice system idle iowait irq softirq steal _ < /proc/stat

@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: whole_run.sh NAME JOBS STAMPS VERSION [--also "FILES"] [--after RUN:CHECK] [--memory GB]
 set -u
 name=$1 jobs=$2 stamps=$3 version=$4
 shift 4
@@ -9,7 +8,8 @@ while [ $# -gt 0 ]; do
     --also) also=$2; shift 2 ;;
     --after) after=$2; shift 2 ;;
     --memory) memory=$2; shift 2 ;;
-    *) echo "whole_run.sh: unknown option $1" >&2; exit 2 ;;
+    *) echo "usage: whole_run.sh NAME JOBS STAMPS VERSION [--also FILES] [--after RUN:CHECK] [--memory GB]" >&2
+       exit 2 ;;
   esac
 done
 
