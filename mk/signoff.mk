@@ -13,17 +13,17 @@ READS_cfe_top_1g06 := $(SIGNOFF_STAMPS)/cfe_link_1g06.sha
 
 # SCHEDULE
 # A top reads its partition's report in its first minute, so it starts only
-# after that run has ended. A top's first ten minutes peak at about 40 GB with
-# four jobs, and it then holds about 15 GB for three hours; a partition's run
-# holds about 10 GB with peaks of SIGNOFF_LINK_PEAK. The partitions run side
-# by side, and the grade's top waits for the base's top to pass its first
-# phase and for the memory of its own.
+# after that run has ended. Run 021: a partition's run took 28 minutes alone
+# and at most about 17 GB; a top's run holds about 15 GB, and in its first
+# ten minutes two netlist builds of 8 to 12 GB each take it to about 40 GB,
+# with two jobs as with four. The two tops therefore run one after the
+# other, and the partitions side by side before them.
 JOBS_cfe_link := 4
 JOBS_cfe_link_1g06 := 4
 JOBS_cfe_top := 4
 JOBS_cfe_top_1g06 := 4
-# The gate holds only within signoff-runs, where the base's top runs too.
-GATE_cfe_top_1g06 = $(if $(SIGNOFF_SCHEDULE),--after cfe_top:placement --memory 30)
+SCHEDULE_cfe_top := $(SIGNOFF_STAMPS)/cfe_link_1g06.done
+SCHEDULE_cfe_top_1g06 := $(SIGNOFF_STAMPS)/cfe_top.done
 
 $(SIGNOFF_STAMPS)/%.sha: FORCE
 	@test -n "$(SIGNOFF_VERSION)" || { echo "the sign-off command $(SIGNOFF) does not run"; exit 1; }
@@ -35,9 +35,9 @@ $(SIGNOFF_STAMPS)/cfe_top_1g06.sha: $(SIGNOFF_STAMPS)/cfe_link_1g06.sha
 $(SIGNOFF_STAMPS)/%.done: $(SIGNOFF_STAMPS)/%.sha
 	BUILD=$(BUILD) SIGNOFF='$(SIGNOFF)' SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' PYTHON=$(PYTHON) \
 	  scripts/whole_run.sh $* $(JOBS_$*) $(SIGNOFF_STAMPS) '$(SIGNOFF_VERSION)' \
-	  --also '$(READS_$*)' $(GATE_$*)
-$(SIGNOFF_STAMPS)/cfe_top.done: | $(SIGNOFF_STAMPS)/cfe_link.done
-$(SIGNOFF_STAMPS)/cfe_top_1g06.done: | $(SIGNOFF_STAMPS)/cfe_link_1g06.done
+	  --also '$(READS_$*)'
+$(SIGNOFF_STAMPS)/cfe_top.done: | $(SIGNOFF_STAMPS)/cfe_link.done $(if $(SIGNOFF_SCHEDULE),$(SCHEDULE_cfe_top))
+$(SIGNOFF_STAMPS)/cfe_top_1g06.done: | $(SIGNOFF_STAMPS)/cfe_link_1g06.done $(if $(SIGNOFF_SCHEDULE),$(SCHEDULE_cfe_top_1g06))
 
 # The machine's memory and busy cores are sampled while the runs go on.
 .PHONY: signoff-runs signoff-summary

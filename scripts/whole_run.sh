@@ -2,13 +2,11 @@
 set -u
 name=$1 jobs=$2 stamps=$3 version=$4
 shift 4
-after="" memory=0 also=""
+also=""
 while [ $# -gt 0 ]; do
   case $1 in
     --also) also=$2; shift 2 ;;
-    --after) after=$2; shift 2 ;;
-    --memory) memory=$2; shift 2 ;;
-    *) echo "usage: whole_run.sh NAME JOBS STAMPS VERSION [--also FILES] [--after RUN:CHECK] [--memory GB]" >&2
+    *) echo "usage: whole_run.sh NAME JOBS STAMPS VERSION [--also FILES]" >&2
        exit 2 ;;
   esac
 done
@@ -21,20 +19,6 @@ mkdir -p "$stamps"
 rm -f "$stamps/$name.done" "$stamps/$name.ended"
 now() { date -u +%Y-%m-%dT%H:%M:%SZ; }
 available() { awk '/MemAvailable/ { print int($2 / 1048576) }' /proc/meminfo; }
-
-# GATE
-# A run waits for another to pass the named check, or to end, and then for
-# the memory that its own first phase takes.
-if [ -n "$after" ]; then
-  other=${after%%:*} check=${after#*:}
-  echo "$(now) wait $name for $other to pass $check" >> "$timeline"
-  until grep -Eq "^[A-Z/]+ +$check " "$stamps/$other.log" 2>/dev/null || [ -e "$stamps/$other.ended" ]; do
-    sleep 20
-  done
-fi
-until [ "$(available)" -ge "$memory" ]; do
-  sleep 20
-done
 
 # RUN
 echo "$(now) start $name -j $jobs, $(available) GB available" >> "$timeline"
