@@ -179,7 +179,7 @@ the window opens ("the rate probe counts 24 tokens more than the host was
 granted"). ``tb/run_rate.sh`` runs the workload with seeds 1 to 10
 (``SEEDS``) at depths 2, 4 and 8 (``DEPTHS``), prints each run's figure and
 each link's offered and carried flits, and fails where a run fails or a link
-has no window.
+has no window. CI runs it on every landing (30 runs, about half a minute).
 
 A run passes when it prints ``BENCH PASS`` as its last line. Every run has a
 watchdog of 60,000 cycles. Figures are printed, not judged by the bench: the
