@@ -14,16 +14,18 @@ READS_cfe_top_1g06 := $(SIGNOFF_STAMPS)/cfe_link_1g06.sha
 # SCHEDULE
 # A top reads its partition's report in its first minute, so it starts only
 # after that run has ended. Run 021: a partition's run took 28 minutes alone
-# and at most about 17 GB; a top's run holds about 15 GB, and in its first
-# ten minutes two netlist builds of 8 to 12 GB each take it to about 40 GB,
-# with two jobs as with four. The two tops therefore run one after the
-# other, and the partitions side by side before them.
+# and up to about 21 GB; a top's run holds about 15 GB, and in its first ten
+# minutes two netlist builds of 8 to 12 GB each take it to about 40 GB, with
+# two jobs as with four. So the tops run one after the other, and the
+# grade's partition runs beside the base's top once that has passed its
+# placement check, after the heavy phase.
 JOBS_cfe_link := 4
 JOBS_cfe_link_1g06 := 4
 JOBS_cfe_top := 4
 JOBS_cfe_top_1g06 := 4
-SCHEDULE_cfe_top := $(SIGNOFF_STAMPS)/cfe_link_1g06.done
+SCHEDULE_cfe_link_1g06 := $(SIGNOFF_STAMPS)/cfe_link.done
 SCHEDULE_cfe_top_1g06 := $(SIGNOFF_STAMPS)/cfe_top.done
+GATE_cfe_link_1g06 := --after cfe_top:placement
 
 $(SIGNOFF_STAMPS)/%.sha: FORCE
 	@test -n "$(SIGNOFF_VERSION)" || { echo "the sign-off command $(SIGNOFF) does not run"; exit 1; }
@@ -35,8 +37,9 @@ $(SIGNOFF_STAMPS)/cfe_top_1g06.sha: $(SIGNOFF_STAMPS)/cfe_link_1g06.sha
 $(SIGNOFF_STAMPS)/%.done: $(SIGNOFF_STAMPS)/%.sha
 	BUILD=$(BUILD) SIGNOFF='$(SIGNOFF)' SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' PYTHON=$(PYTHON) \
 	  scripts/whole_run.sh $* $(JOBS_$*) $(SIGNOFF_STAMPS) '$(SIGNOFF_VERSION)' \
-	  --also '$(READS_$*)'
-$(SIGNOFF_STAMPS)/cfe_top.done: | $(SIGNOFF_STAMPS)/cfe_link.done $(if $(SIGNOFF_SCHEDULE),$(SCHEDULE_cfe_top))
+	  --also '$(READS_$*)' $(if $(SIGNOFF_SCHEDULE),$(GATE_$*))
+$(SIGNOFF_STAMPS)/cfe_link_1g06.done: | $(if $(SIGNOFF_SCHEDULE),$(SCHEDULE_cfe_link_1g06))
+$(SIGNOFF_STAMPS)/cfe_top.done: | $(SIGNOFF_STAMPS)/cfe_link.done
 $(SIGNOFF_STAMPS)/cfe_top_1g06.done: | $(SIGNOFF_STAMPS)/cfe_link_1g06.done $(if $(SIGNOFF_SCHEDULE),$(SCHEDULE_cfe_top_1g06))
 
 # The machine's memory and busy cores are sampled while the runs go on.

@@ -2,11 +2,12 @@
 set -u
 name=$1 jobs=$2 stamps=$3 version=$4
 shift 4
-also=""
+also="" after=""
 while [ $# -gt 0 ]; do
   case $1 in
     --also) also=$2; shift 2 ;;
-    *) echo "usage: whole_run.sh NAME JOBS STAMPS VERSION [--also FILES]" >&2
+    --after) after=$2; shift 2 ;;
+    *) echo "usage: whole_run.sh NAME JOBS STAMPS VERSION [--also FILES] [--after RUN:CHECK]" >&2
        exit 2 ;;
   esac
 done
@@ -19,6 +20,23 @@ mkdir -p "$stamps"
 rm -f "$stamps/$name.done" "$stamps/$name.ended"
 now() { date -u +%Y-%m-%dT%H:%M:%SZ; }
 available() { awk '/MemAvailable/ { print int($2 / 1048576) }' /proc/meminfo; }
+
+# GATE
+# A run can wait for another one to pass a check (the end of its heavy first
+# phase), unless that run already has a verdict on its present inputs and so
+# will not run. Only lines written after this run was started count.
+if [ -n "$after" ]; then
+  other=${after%%:*} check=${after#*:}
+  marker=$stamps/$name.waiting
+  touch "$marker"
+  echo "$(now) $name waits for $other to pass $check" >> "$timeline"
+  until { [ -f "$stamps/$other.done" ] && [ "$(head -n 1 "$stamps/$other.done")" = "$(cat "$stamps/$other.sha" 2>/dev/null)" ]; } \
+      || { [ "$stamps/$other.log" -nt "$marker" ] && grep -Eq "^[A-Z/]+ +$check " "$stamps/$other.log"; } \
+      || [ "$stamps/$other.ended" -nt "$marker" ]; do
+    sleep 20
+  done
+  rm -f "$marker"
+fi
 
 # RUN
 echo "$(now) start $name -j $jobs, $(available) GB available" >> "$timeline"
