@@ -13,19 +13,20 @@ READS_cfe_top_1g06 := $(SIGNOFF_STAMPS)/cfe_link_1g06.sha
 
 # SCHEDULE
 # A top reads its partition's report in its first minute, so it starts only
-# after that run has ended. Run 021: a partition's run took 28 minutes alone
-# and up to about 21 GB; a top's run holds about 15 GB, and in its first ten
-# minutes two netlist builds of 8 to 12 GB each take it to about 40 GB, with
-# two jobs as with four. So the tops run one after the other, and the
-# grade's partition runs beside the base's top once that has passed its
-# placement check, after the heavy phase.
+# after that run has ended. In run 021 a partition's run took 28 minutes
+# alone and left at least 25.4 GB of the 47 free. A top's run left only
+# 4.6 GB free in its first twelve minutes (two netlist builds of about 11 GB
+# beside the command's own 14 GB, side by side with two jobs too), at least
+# 22.7 GB until its DRC check passed, and 29.2 GB in the single-threaded
+# clock audits that follow for about 80 minutes. So the tops run one after
+# the other, and the grade's partition runs in the base top's clock audits.
 JOBS_cfe_link := 4
 JOBS_cfe_link_1g06 := 4
 JOBS_cfe_top := 4
 JOBS_cfe_top_1g06 := 4
 SCHEDULE_cfe_link_1g06 := $(SIGNOFF_STAMPS)/cfe_link.done
 SCHEDULE_cfe_top_1g06 := $(SIGNOFF_STAMPS)/cfe_top.done
-GATE_cfe_link_1g06 := --after cfe_top:placement
+GATE_cfe_link_1g06 := --after cfe_top:drc --memory 26
 
 $(SIGNOFF_STAMPS)/%.sha: FORCE
 	@test -n "$(SIGNOFF_VERSION)" || { echo "the sign-off command $(SIGNOFF) does not run"; exit 1; }

@@ -2,12 +2,13 @@
 set -u
 name=$1 jobs=$2 stamps=$3 version=$4
 shift 4
-also="" after=""
+also="" after="" memory=0
 while [ $# -gt 0 ]; do
   case $1 in
     --also) also=$2; shift 2 ;;
     --after) after=$2; shift 2 ;;
-    *) echo "usage: whole_run.sh NAME JOBS STAMPS VERSION [--also FILES] [--after RUN:CHECK]" >&2
+    --memory) memory=$2; shift 2 ;;
+    *) echo "usage: whole_run.sh NAME JOBS STAMPS VERSION [--also FILES] [--after RUN:CHECK] [--memory GB]" >&2
        exit 2 ;;
   esac
 done
@@ -22,9 +23,10 @@ now() { date -u +%Y-%m-%dT%H:%M:%SZ; }
 available() { awk '/MemAvailable/ { print int($2 / 1048576) }' /proc/meminfo; }
 
 # GATE
-# A run can wait for another one to pass a check (the end of its heavy first
+# A run can wait for another one to pass a check (the end of its busy
 # phase), unless that run already has a verdict on its present inputs and so
-# will not run. Only lines written after this run was started count.
+# will not run; only lines written after this run was started count. Then it
+# waits for the memory that its own peak needs.
 if [ -n "$after" ]; then
   other=${after%%:*} check=${after#*:}
   marker=$stamps/$name.waiting
@@ -37,6 +39,9 @@ if [ -n "$after" ]; then
   done
   rm -f "$marker"
 fi
+until [ "$(available)" -ge "$memory" ]; do
+  sleep 20
+done
 
 # RUN
 echo "$(now) start $name -j $jobs, $(available) GB available" >> "$timeline"
