@@ -363,3 +363,21 @@ the previous round.
      - 0
      - 0
      - unchanged
+   * - 020, workload rate with the kept profiles loaded first (bench only)
+     - both
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - unchanged
+   * - 021, grade's whole sign-off runs on run 018's rounds
+     - both
+     - sign-off
+     - +18.7 and +6.4 at 943 ps
+     - 0 and 0
+     - +10.1 and +7.8 (FF)
+     - 0
+     - 0
+     - unchanged
