@@ -197,10 +197,10 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- The partition's grade has passed a whole sign-off run at 943 ps (run
-  018). The top's grade has passed the sign-off command's slack,
-  electrical, frozen, power and IR checks (run 018), but no whole run; the
-  README lists the state.
+- The partition's grade has passed a whole sign-off run at 943 ps (runs
+  018 and 021). The top's grade has had one whole run (run 021), open on
+  the outline goal alone, which it shares with the base; every other check
+  passed, among them the frozen grid above M7, the drop and the timing.
 
 Known limits
 ------------
