@@ -143,6 +143,19 @@ against the five and a half hours aimed at. Each whole run is a make target
 on a stamp of what it reads, so a run stopped by a session's end is rerun
 alone in the next session.
 
+Resume
+------
+
+A fresh clone of commit 8a0409b, linked to the same build folder, ran
+``make final grade-link grade-top`` in 55 s: it streamed only the base's two
+GDS files again, whose stamps were new, and rebuilt no layout. A second call
+took 10 s and ran no tool. The stamps of the two grade runs came out
+unchanged, and their marks were newer than the stamps, so a ``make
+signoff`` there would keep both verdicts.
+
+CI (``env HOME= bash .ci/run`` on a clean clone of commit 1df52eb, alone)
+passed 13 of 13 steps in 18 min 16 s, with the rate probe's new step.
+
 What was not run
 ----------------
 
