@@ -143,6 +143,18 @@ against the five and a half hours aimed at. Each whole run is a make target
 on a stamp of what it reads, so a run stopped by a session's end is rerun
 alone in the next session.
 
+The base's partition again
+--------------------------
+
+After the grade, the base's partition ran whole through its stamped target
+(``make signoff-link-base SIGNOFF_FLAGS=--record`` at commit 0a922f9,
+alone), on the present bench and the base GDS streamed without dates. It
+gave ``SIGNOFF PASS cfe_link: 28 passed`` in 29 minutes: setup +13.4 ps at
+SS, hold +14.3 ps at FF, drop 0.49% and 0.51%, 73.6 mW, mutants 100% and
+90%. Its least free memory was 23.2 GB, so a partition peaks at 21 to
+24 GB, and the grade's partition in a top's clock audits (29.2 GB free)
+would leave about 5 GB. The base's top was not run again.
+
 Resume
 ------
 
@@ -160,12 +172,12 @@ What was not run
 ----------------
 
 - ``make signoff`` has not run whole, and no clean clone has run these
-  whole runs. The base's partition and top were not run again: their last
-  whole runs (016 and 019) judged the bench before runs 019 and 020 changed
-  it, and a GDS streamed with dates, so the next ``make signoff`` reruns
-  them.
+  whole runs. The base's top was not run again: its last whole run (019)
+  judged the bench before run 020 changed it, and a GDS streamed with
+  dates, so the next ``make signoff`` reruns it.
 - The schedule's gate was tried on a stand-in command only; no two real
-  whole runs have yet run side by side under it.
+  whole runs have yet run side by side under it. With the base partition's
+  peak, its margin is about 5 GB, not 8.
 - The top's least free memory, 4.6 GB, is under the 5 GB margin, with
   nothing else of weight running; it comes from the sign-off command's own
   first phase, and the schedule keeps everything else off it.

@@ -10,7 +10,7 @@ cfe_link,excepted_endpoints,0
 cfe_link,exceptions,2
 cfe_link,hold_slack_ns,0.014332
 cfe_link,period_ns,0.98
-cfe_link,power_mw,73.6657
+cfe_link,power_mw,73.6083
 cfe_link,setup_slack_ns,0.013404
 cfe_link,synth_cells,44337
 cfe_link,timed_endpoints,76249
