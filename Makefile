@@ -596,14 +596,15 @@ signoff-early: $(LINK)/ci_place/cfe_link.odb
 # The whole runs go to the command's own folders (build/signoff/NAME), where
 # a top's check of its levels finds its partition's report. make signoff
 # builds both revisions (the base and the 1.06 GHz rounds), runs the four
-# whole runs on the schedule of mk/signoff.mk, then the own checks, and ends
-# with each run's verdict and times.
+# whole runs on the schedule of mk/signoff.mk, then the own checks of both
+# revisions, and ends with each run's verdict and times.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base signoff-link-base signoff-top-base
 signoff: final eco
 	@status=0; \
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-grade || status=1; \
 	$(MAKE) signoff-summary || status=1; \
 	exit $$status
 

@@ -298,3 +298,18 @@ signoff-top-grade: grade-top
 	$(MAKE) $(SIGNOFF_STAMPS)/cfe_top_1g06.done
 
 eco: grade-link grade-top eco-changes eco-frozen eco-equiv
+
+# OWN CHECKS (grade)
+# The base's own checks on the rounds' netlists and databases: scan shift and
+# reset in four states, the layout targets and flat timing at 943 ps.
+.PHONY: own-checks-grade scan-shift-grade reset-sim-grade check-layout-grade
+own-checks-grade: scan-shift-grade reset-sim-grade eco-flat-timing check-layout-grade
+
+scan-shift-grade: $(GATESIM)/cells.f $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
+	$(call gate_levels,scan_shift,$(GATESIM)$(GRADE),$(LINK_ECO_DIR)/cfe_link.v,$(TOP_ECO_DIR)/cfe_top.v)
+
+reset-sim-grade: $(GATESIM)/cells.f $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
+	$(call gate_levels,reset_sim,$(GATESIM)$(GRADE),$(LINK_ECO_DIR)/cfe_link.v,$(TOP_ECO_DIR)/cfe_top.v)
+
+check-layout-grade: $(LINK_ECO_DIR)/cfe_link.odb $(TOP_ECO_DIR)/cfe_top.odb
+	$(call layout_levels,$(LAYOUT_LOGS)$(GRADE),$(LINK_ECO_DIR)/cfe_link.odb,$(TOP_ECO_DIR)/cfe_top.odb,_$(GRADE))

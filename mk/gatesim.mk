@@ -30,23 +30,23 @@ $(GATESIM)/cells.f: $(GATE_CELL_MODELS) $(GATE_MEMORY_MODELS) mk/gatesim.mk
 .PHONY: scan-shift reset-sim test-scan-shift test-reset-sim
 
 # Both levels run even when the partition fails.
-# $(call gate_levels,SCRIPT)
+# $(call gate_levels,SCRIPT,FOLDER,LINK_NETLIST,TOP_NETLIST)
 define gate_levels
 	$(call require_tool,SIM)
 	@status=0; \
 	for level in link top; do \
-	  mkdir -p $(GATESIM)/$(1)_$$level; \
-	  env $(GATE_ENV) LINK_NETLIST=$(GATE_LINK_NETLIST) TOP_NETLIST=$(GATE_TOP_NETLIST) \
-	    scripts/$(1).sh $$level $(GATESIM)/$(1)_$$level | tee $(GATESIM)/$(1)_$$level/report.txt || status=1; \
+	  mkdir -p $(2)/$(1)_$$level; \
+	  env $(GATE_ENV) LINK_NETLIST=$(3) TOP_NETLIST=$(4) \
+	    scripts/$(1).sh $$level $(2)/$(1)_$$level | tee $(2)/$(1)_$$level/report.txt || status=1; \
 	done; \
 	exit $$status
 endef
 
 scan-shift: $(GATESIM)/cells.f
-	$(call gate_levels,scan_shift)
+	$(call gate_levels,scan_shift,$(GATESIM),$(GATE_LINK_NETLIST),$(GATE_TOP_NETLIST))
 
 reset-sim: $(GATESIM)/cells.f
-	$(call gate_levels,reset_sim)
+	$(call gate_levels,reset_sim,$(GATESIM),$(GATE_LINK_NETLIST),$(GATE_TOP_NETLIST))
 
 # Each check must fail on a broken copy of the partition's netlist. A case
 # is a sed script with the failure that it must cause on its first line.

@@ -17,15 +17,23 @@ LAYOUT_TOP = $(LAYOUT_SETTINGS) CHECK_DB=$(LAYOUT_TOP_DB) CHECK_LEVEL=top PLANNE
 
 .PHONY: check-layout test-check-layout
 # Both levels are checked before the target fails.
-check-layout: $(LAYOUT_LINK_DB) $(LAYOUT_TOP_DB)
+# Open items are listed in signoff/pending under layout.LEVEL.ITEM, with the
+# revision's suffix after the level.
+# $(call layout_levels,FOLDER,LINK_DB,TOP_DB,SUFFIX)
+define layout_levels
 	$(call require_tool,PNR)
-	@mkdir -p $(LAYOUT_LOGS)
+	@mkdir -p $(1)
 	status=0; \
-	env $(COMMON_SETTINGS) $(LAYOUT_LINK) $(PNR) -no_init -exit scripts/check_layout.tcl 2>&1 \
-	  | tee $(LAYOUT_LOGS)/link.log || status=1; \
-	env $(COMMON_SETTINGS) $(LAYOUT_TOP) $(PNR) -no_init -exit scripts/check_layout.tcl 2>&1 \
-	  | tee $(LAYOUT_LOGS)/top.log || status=1; \
+	env $(COMMON_SETTINGS) $(LAYOUT_LINK) CHECK_DB=$(2) CHECK_KEY=link$(4) $(PNR) -no_init \
+	  -exit scripts/check_layout.tcl 2>&1 | tee $(1)/link.log || status=1; \
+	env $(COMMON_SETTINGS) $(LAYOUT_TOP) CHECK_DB=$(3) CHECK_KEY=top$(4) $(PNR) -no_init \
+	  -exit scripts/check_layout.tcl 2>&1 \
+	  | tee $(1)/top.log || status=1; \
 	exit $$status
+endef
+
+check-layout: $(LAYOUT_LINK_DB) $(LAYOUT_TOP_DB)
+	$(call layout_levels,$(LAYOUT_LOGS),$(LAYOUT_LINK_DB),$(LAYOUT_TOP_DB))
 
 # The check must fail on a broken setting. Each case holds the setting on its
 # first line and the check that must fail on its second, and the start of its

@@ -3,7 +3,8 @@ set failures 0
 # OPEN ITEMS
 # A miss listed in signoff/pending under the key PREFIX.LEVEL.ITEM, with the
 # prefix that the sourcing check sets in check_prefix, prints as open and does
-# not fail the run. A listed item that passes fails, so that its row is taken
+# not fail the run. CHECK_KEY, where set, names the level in the key, so that
+# each revision has rows of its own. A listed item that passes fails, so that its row is taken
 # out.
 set listed [dict create]
 if {[file exists signoff/pending]} {
@@ -18,7 +19,8 @@ if {[file exists signoff/pending]} {
 
 proc verdict {ok item text} {
   global failures listed check_prefix
-  set key "$check_prefix.$::env(CHECK_LEVEL).$item"
+  set level [expr {[info exists ::env(CHECK_KEY)] ? $::env(CHECK_KEY) : $::env(CHECK_LEVEL)}]
+  set key "$check_prefix.$level.$item"
   if {[dict exists $listed $key]} {
     if {$ok} {
       puts "FAIL $item: $text, but $key is still listed as open"
