@@ -126,7 +126,9 @@ The register port is a 32-bit AXI4-Lite slave with 12-bit addresses. Each
 access is a whole word; write and read channels are independent and each
 handles one access at a time. An unmapped address answers SLVERR (2) with
 read data 0, and a write to it has no effect. A write to a read-only
-register answers OKAY and changes nothing. The port takes at most one
+register answers OKAY and changes nothing. Bits outside a register's fields
+read as 0, and writes to them have no effect. A read of COUNTER_CLEAR
+answers OKAY with 0. The port takes at most one
 address every two ``clk_cfg`` cycles on each channel, because its ready is
 raised for one cycle at a time. While the core domain is in
 reset the port holds ``awready``, ``wready`` and ``arready`` low.
@@ -149,12 +151,14 @@ offset    name            type  reset      meaning
 0x108+32L REPLAYS         RO    0          [15:0] replays started
 ========= =============== ===== ========== ==========================================
 
-A profile command is performed on the core side. The write response of a
+PROF_CMD takes the values 1 and 2. Other values start no command and must
+not be written. A profile command is performed on the core side. The write response of a
 PROF_CMD write is given only after the command has finished (both replicas
 written, every link's kept copy of that profile invalidated; or PROF_DATA
 loaded), so a read of PROF_DATA after a read command's write response returns
 the profile. Status registers are copies taken in ``clk_core`` and are at most
-four ``clk_cfg`` cycles old.
+four ``clk_cfg`` cycles old. A restart keeps the error counters (RX_ERRORS and
+REPLAYS). Only COUNTER_CLEAR and a core reset clear them.
 
 Where requests meet
 -------------------
@@ -170,3 +174,6 @@ Where requests meet
 - A read and a write of the profile table through the register port at once:
   the write channel and read channel are served in arrival order at the core
   side; if both arrive in one cycle the write goes first.
+- A read of PROF_DATA and a profile read command: a read of PROF_DATA
+  accepted before the command's write response returns the value from before
+  the command.

@@ -188,7 +188,8 @@ never held back by a response that waits for tokens.
 NULL, PRET and IRTRY carry RTC 0. A replay resends RTC as first sent and returns nothing new.
 
 Our transmitter starts with zero host tokens; the host grants them in the RTC
-of its sequenced packets (usually a run of TRETs after start-up). A response
+of its sequenced packets (usually a run of TRETs after start-up). A host
+grants at most 1,023 tokens in all, because the link counts them in 10 bits. A response
 of n flits spends n host tokens when it starts, and a TRET spends none.
 
 RRP and RTC of an inbound packet take effect only after that packet's CRC and
@@ -314,7 +315,8 @@ shown on ``dsp_beats`` and at least one more is queued.
 
 Beside each count the link shows on ``dsp_beats`` the two oldest ungranted
 packets of that queue, each as its number of beats less one (0, 1 or 3) and a
-bit that is set when its header must be read from the buffer. The link
+bit that is set when its header must be read from the buffer. The bit is
+also set for a packet of LNG 2 that arrives in one PHY word. The link
 samples ``dsp_grant`` at a rising edge and lowers that group's count at the
 same edge, so a grant driven in cycle t shows in ``dsp_pending`` and
 ``dsp_beats`` from cycle t+1. ``dsp_grant`` has at most one bit set, and a
@@ -451,7 +453,8 @@ profile needs no read. On a miss the search waits in its group's skid for
 the lookup while the link's ``dsp_ready`` is low. A profile write updates both replicas and invalidates
 every link's kept copy of that profile, and any lookup of it in flight, before
 its write response is given. A later search therefore always carries the
-value last written.
+value last written. The table has no reset value, so a search of a profile
+that was never written carries an undefined word.
 
 Responses
 ---------
