@@ -70,6 +70,11 @@ the group ports are idle and the register port holds its ready signals low.
 The readies are judged through a joint reset as well, while ``clk_cfg`` is
 stopped, and ``bvalid`` and ``rvalid`` must be low during a register-block
 reset.
+A framing monitor (``tb/cfe_transmit_faults.svh``) takes every word that a
+link sends, whatever state its host is in, frames the packets by their LNG
+and checks each CRC, so a packet cut short is seen while the host starts up
+as well. Every IRTRY other than Init must carry one pointer in both FRP and
+RRP.
 The table-update checker compares ``tu_out_data`` in every cycle of every
 run with the word driven two cycles earlier.
 
@@ -227,7 +232,7 @@ errors       24 rounds of injected errors per link (inbound, outbound or      To
 rrp          RRP held through 300 one-flit responses (never more than 255     Sequence
              rows), a retry request for every held row, a full                numbers and
              acknowledgement, then retry requests that must replay nothing;   retry
-             then the held_rows case (below)                                  pointers; R5
+             then the held_rows and irtry_pointers cases (below)              pointers; R5
 search       back-to-back 3- and 5-flit searches with one and with random     Profiles; R6
              profiles, on one link and on four; profiles rewritten under
              load; a profile rewritten between two searches naming it
@@ -308,6 +313,17 @@ The two seeded faults of the models are covered as well. The corrupted read
 of the bad-word case carries an RRP beyond every row, which must not act,
 and the error rounds corrupt responses while tokens are owed, so a replay
 with fresh RTC ends with the host holding more than 256 tokens.
+
+Transmit cases
+~~~~~~~~~~~~~~
+
+- IRTRY pointers (irtry_pointers, in the rrp run). Under a load of RD32,
+  RD64, WR32 and WR64 the hosts inject six rounds of errors (inbound,
+  outbound and both), so IRTRY runs leave while good requests keep moving
+  the link's last good FRP. Each host then sends a corrupted read and
+  restarts the link 0 to 7 cycles later, while the link sends its
+  StartRetry run. The framing monitor judges every IRTRY flit, and each
+  link must have sent runs of both kinds.
 
 Unknown command codes
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1127,6 +1127,7 @@ module cfe_tb;
     end_checks();
 
     held_rows();
+    irtry_pointers();
   endtask
 
   task automatic test_search();
@@ -1590,6 +1591,7 @@ module cfe_tb;
   endtask
 
   `include "cfe_corner_cases.svh"
+  `include "cfe_transmit_faults.svh"
 
   // MAIN
   initial begin
@@ -1614,6 +1616,7 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
+      "irtry_pointers": irtry_pointers();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);

@@ -52,7 +52,8 @@ module tx_frame (
   output logic [255:0] word_out,
   output logic         first_out,
   output logic         last_out,
-  output logic         null_out
+  output logic         null_out,
+  output logic [7:0]   rrp_out
 );
 
   import cfe_pkg::*;
@@ -231,6 +232,20 @@ module tx_frame (
     end
   end
 
+  // RETURN POINTER
+  // FRP of an IRTRY and RRP of every word are taken from this copy in the
+  // staging cycle and travel with the word, so that an IRTRY carries one
+  // pointer in both. The receiver clears its own at a restart.
+  logic [7:0] rrp_keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_restart) begin
+      rrp_keep <= '0;
+    end else begin
+      rrp_keep <= last_frp;
+    end
+  end
+
   // SLOT REGISTERS
   slot_e      c0_kind;
   logic       c0_first;
@@ -273,7 +288,7 @@ module tx_frame (
     unique case (c0_kind)
       SLOT_IRTRY: begin
         ctl_header[5:0] = CMD_IRTRY;
-        tail[TAIL_FRP_LSB-64 +: 8] = last_frp;
+        tail[TAIL_FRP_LSB-64 +: 8] = rrp_keep;
         tail[TAIL_FLG_LSB-64 +: 4] = c0_flags;
       end
       SLOT_PRET: begin
@@ -297,10 +312,11 @@ module tx_frame (
 
   assign new_row = (c0_kind == SLOT_RESP) || (c0_kind == SLOT_TRET);
 
-  logic st_replay;
-  logic st_first;
-  logic st_last;
-  logic st_null;
+  logic       st_replay;
+  logic       st_first;
+  logic       st_last;
+  logic       st_null;
+  logic [7:0] st_rrp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,6 +336,7 @@ module tx_frame (
     st_replay <= (c0_kind == SLOT_REPLAY);
     st_first  <= c0_first;
     st_last   <= c0_last;
+    st_rrp    <= rrp_keep;
   end
 
   assign flag_we   = new_row;
@@ -337,6 +354,8 @@ module tx_frame (
   logic         d3_last;
   logic         d2_null;
   logic         d3_null;
+  logic [7:0]   d2_rrp;
+  logic [7:0]   d3_rrp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -359,11 +378,14 @@ module tx_frame (
     d3_first <= d2_first;
     d2_last  <= st_last;
     d3_last  <= d2_last;
+    d2_rrp   <= st_rrp;
+    d3_rrp   <= d2_rrp;
   end
 
   assign word_out  = d3_replay ? ram_rdata : word3;
   assign first_out = d3_first || d3_null;
   assign last_out  = d3_last || d3_null;
   assign null_out  = d3_null;
+  assign rrp_out   = d3_rrp;
 
 endmodule

@@ -181,6 +181,7 @@ module tx_path #(
   logic         word_first;
   logic         word_last;
   logic         word_null;
+  logic [7:0]   word_rrp;
 
   tx_frame u_frame (
     .clk              (clk),
@@ -229,7 +230,8 @@ module tx_path #(
     .word_out         (word),
     .first_out        (word_first),
     .last_out         (word_last),
-    .null_out         (word_null)
+    .null_out         (word_null),
+    .rrp_out          (word_rrp)
   );
 
   // RETRY BUFFER
@@ -256,7 +258,7 @@ module tx_path #(
     .first_in    (word_first),
     .last_in     (word_last),
     .null_in     (word_null),
-    .rrp_in      (last_frp),
+    .rrp_in      (word_rrp),
     .phy_tx_data (phy_tx_data)
   );
 

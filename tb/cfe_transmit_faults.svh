@@ -1,0 +1,132 @@
+  // OUTBOUND FRAMING
+  // Every word from a link is framed here, whatever state its host is in, so
+  // that a packet cut short by a restart is seen while the host starts up as
+  // well. Each packet must carry a good CRC, and every IRTRY other than Init
+  // must carry one pointer in both FRP and RRP.
+  bit     out_open [4];
+  int     out_need [4];
+  int     out_have [4];
+  flits_t out_flits [4];
+  int     irtry_judged [4][2];   // StartRetry and ClearErrorAbort flits
+
+  function automatic void outbound_packet(int link);
+    int           n = out_need[link];
+    logic [127:0] head = out_flits[link][127:0];
+    logic [127:0] tail = out_flits[link][128*(n-1) +: 128];
+    if (packet_crc(out_flits[link], n) !== tail[TAIL_CRC_LSB +: 32]) begin
+      fail($sformatf("link %0d sent packet %h of %0d flits with a bad CRC (tail %h)", link, head[63:0], n,
+                     tail[127:64]));
+      return;
+    end
+    if (head[5:0] != CMD_IRTRY || tail[TAIL_FLG_LSB + FLG_INIT]) return;
+    if (tail[TAIL_FRP_LSB +: 8] != tail[TAIL_RRP_LSB +: 8])
+      fail($sformatf("link %0d: IRTRY with flags %b carries FRP %0d and RRP %0d", link,
+                     tail[TAIL_FLG_LSB +: 4], tail[TAIL_FRP_LSB +: 8], tail[TAIL_RRP_LSB +: 8]));
+    if (tail[TAIL_FLG_LSB + FLG_START_RETRY]) irtry_judged[link][0]++;
+    if (tail[TAIL_FLG_LSB + FLG_CLEAR_ABORT]) irtry_judged[link][1]++;
+  endfunction
+
+  function automatic void outbound_word(int link, logic [255:0] w);
+    for (int p = 0; p < 2; p++) begin
+      logic [127:0] f = w[128*p +: 128];
+      if (out_open[link]) begin
+        out_flits[link][128*out_have[link] +: 128] = f;
+        out_have[link]++;
+        if (out_have[link] == out_need[link]) begin
+          out_open[link] = 0;
+          outbound_packet(link);
+        end
+      end else if (f != '0) begin
+        if (p == 1) begin
+          fail($sformatf("link %0d: flit %h in position 1 outside a packet", link, f));
+        end else if (f[HDR_LNG_LSB +: 4] == 0 || f[HDR_LNG_LSB +: 4] > 9) begin
+          fail($sformatf("link %0d: packet %h with LNG %0d", link, f[63:0], f[HDR_LNG_LSB +: 4]));
+        end else begin
+          out_flits[link] = '0;
+          out_flits[link][127:0] = f;
+          out_need[link] = int'(f[HDR_LNG_LSB +: 4]);
+          out_have[link] = 1;
+          if (out_need[link] == 1) outbound_packet(link);
+          else out_open[link] = 1;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    #(2 * DRIVE_DELAY);
+    for (int l = 0; l < 4; l++) begin
+      if (!judging || core_reset_since >= 0) out_open[l] = 0;
+      else outbound_word(l, phy_tx[l]);
+    end
+  end
+
+  // HELPERS
+  task automatic restarts_settle(int restarts[4]);
+    wait_restarted(restarts);
+    wait_until_up();
+    drain();
+  endtask
+
+  // IRTRY POINTERS
+  // The hosts' requests keep arriving while IRTRY runs leave, so the last
+  // good inbound FRP moves during the runs. The framing monitor judges every
+  // StartRetry and ClearErrorAbort flit. Last, each host restarts 0 to 7
+  // cycles after a bad request, while the link sends its StartRetry run.
+  task automatic irtry_pointers();
+    int     judged[4][2];
+    int     restarts[4];
+    int     injected[4];
+    longint bad_at[4];
+    bit     acted[4];
+    longint start;
+    for (int l = 0; l < 4; l++) begin
+      judged[l] = irtry_judged[l];
+      traffic(l, '{K_RD32, K_RD64, K_WR32, K_WR64});
+    end
+    for (int round = 0; round < 6; round++) begin
+      cycles(150);
+      for (int l = 0; l < 4; l++)
+        case (round % 3)
+          0: host_corrupt_rx[l] = 1;
+          1: host_corrupt_tx[l] = 1;
+          default: host_corrupt_both[l] = 1;
+        endcase
+    end
+    cycles(200);
+    drain();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        restarts[l] = st_restarts[l];
+        injected[l] = st_injected_tx[l];
+        bad_at[l] = -1;
+        acted[l] = 0;
+        host_corrupt_tx[l] = 1;
+        directed[l].push_back(read32());
+      end
+      start = cycle;
+      while (!(acted[0] && acted[1] && acted[2] && acted[3]) && cycle - start < 100) begin
+        @(posedge clk_core);
+        #(2 * DRIVE_DELAY);
+        for (int l = 0; l < 4; l++) begin
+          if (bad_at[l] < 0 && st_injected_tx[l] != injected[l]) bad_at[l] = cycle;
+          if (!acted[l] && bad_at[l] >= 0 && cycle - bad_at[l] == 4 * round + l) begin
+            host_restart[l] = 1;
+            acted[l] = 1;
+          end
+        end
+      end
+      for (int l = 0; l < 4; l++)
+        if (!acted[l]) fail($sformatf("link %0d: the bad read was never sent", l));
+      restarts_settle(restarts);
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      $display("link %0d: %0d StartRetry and %0d ClearErrorAbort flits judged", l,
+               irtry_judged[l][0] - judged[l][0], irtry_judged[l][1] - judged[l][1]);
+      if (irtry_judged[l][0] == judged[l][0] || irtry_judged[l][1] == judged[l][1])
+        fail($sformatf("link %0d: IRTRY runs of both kinds expected", l));
+    end
+    end_checks();
+  endtask
