@@ -577,8 +577,8 @@ cycles (1.0 flit a cycle inbound) once the group's response backlog is full.
 
 While a link is down (after a restart or with ``cfg_enable`` low) it keeps
 taking beats at ``rsp_*``. The framer finishes the packet in progress, with
-the SEQ and FRP it started with, and only then clears its pointers. It then
-discards every response in its store and every response that arrives,
+the SEQ, FRP and RRP it started with, and only then clears its pointers. It
+then discards every response in its store and every response that arrives,
 one word a cycle, so ``rsp_ready`` stays up and no group pauses. The link
 keeps its count of outstanding credits across the restart and returns no
 credit until it is up and holds host tokens, so the top's count and the

@@ -232,7 +232,7 @@ errors       24 rounds of injected errors per link (inbound, outbound or      To
 rrp          RRP held through 300 one-flit responses (never more than 255     Sequence
              rows), a retry request for every held row, a full                numbers and
              acknowledgement, then retry requests that must replay nothing;   retry
-             then the held_rows and irtry_pointers cases (below)              pointers; R5
+             then the held_rows, irtry_pointers and restart_rrp cases         pointers; R5
 search       back-to-back 3- and 5-flit searches with one and with random     Profiles; R6
              profiles, on one link and on four; profiles rewritten under
              load; a profile rewritten between two searches naming it
@@ -324,6 +324,11 @@ Transmit cases
   restarts the link 0 to 7 cycles later, while the link sends its
   StartRetry run. The framing monitor judges every IRTRY flit, and each
   link must have sent runs of both kinds.
+- RRP across a restart (restart_rrp, in the rrp run). Three times, every
+  request is dispatched while read responses stream on all links, and
+  LINK_CTRL falls. The host is still up and checks the RRP of the response
+  in progress against its own rows, and a packet must leave on each link
+  after the write.
 
 Unknown command codes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -927,10 +932,6 @@ Faults and open points
   The read run gave 0.917 outbound flits a cycle against 1.0 before the
   response redesign, and gives 1.145 after it in the four-state simulator
   at skid depths 2, 4 and 8 (1.165 in Verilator at depth 2).
-- A response in progress when ``cfg_enable`` falls finishes with RRP 0,
-  because the receiver clears its last good FRP in the cycle of the restart,
-  and a host that has not yet seen the restart rejects it. The read run
-  therefore restarts link 1 from its host, not through LINK_CTRL.
 
 Not covered
 ~~~~~~~~~~~

@@ -1128,6 +1128,7 @@ module cfe_tb;
 
     held_rows();
     irtry_pointers();
+    restart_rrp();
   endtask
 
   task automatic test_search();
@@ -1617,6 +1618,7 @@ module cfe_tb;
       "resets":   test_resets();
       "lines":    test_lines();
       "irtry_pointers": irtry_pointers();
+      "restart_rrp":    restart_rrp();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);

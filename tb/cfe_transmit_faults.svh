@@ -62,6 +62,28 @@
   end
 
   // HELPERS
+  function automatic int requests_queued(int link);
+    int n = 0;
+    for (int g = 0; g < 4; g++) n += expected[link][g].size();
+    return n;
+  endfunction
+
+  // Stops the hosts' requests and waits until each has reached its group, so
+  // that a restart leaves only responses in flight.
+  task automatic requests_dispatched();
+    longint start;
+    bit     queued = 1;
+    for (int l = 0; l < 4; l++) host_traffic[l] = 0;
+    start = cycle;
+    while (queued && cycle - start < 400) begin
+      @(posedge clk_core);
+      queued = 0;
+      for (int l = 0; l < 4; l++)
+        if (requests_queued(l) != 0) queued = 1;
+    end
+    if (queued) fail("requests still queued 400 cycles after the hosts stopped");
+  endtask
+
   task automatic restarts_settle(int restarts[4]);
     wait_restarted(restarts);
     wait_until_up();
@@ -127,6 +149,43 @@
                irtry_judged[l][0] - judged[l][0], irtry_judged[l][1] - judged[l][1]);
       if (irtry_judged[l][0] == judged[l][0] || irtry_judged[l][1] == judged[l][1])
         fail($sformatf("link %0d: IRTRY runs of both kinds expected", l));
+    end
+    end_checks();
+  endtask
+
+  // RRP ACROSS A RESTART
+  // LINK_CTRL falls while read responses stream on every link. The response
+  // in progress finishes with the RRP that the host's record allows, which
+  // the host checks as it is still up.
+  task automatic restart_rrp();
+    int     restarts[4];
+    longint last_packet[4];
+    for (int l = 0; l < 4; l++) begin
+      host_restart_ok[l] = 1;
+      host_stale_ok[l] = 1;
+      host_window[l] = 32;
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        restarts[l] = st_restarts[l];
+        traffic(l, '{K_RD32, K_RD64, K_RD128});
+      end
+      cycles(150);
+      requests_dispatched();
+      cycles(round);
+      reg_write(REG_LINK_CTRL, 32'h0);
+      for (int l = 0; l < 4; l++) last_packet[l] = st_last_packet[l];
+      cycles(40);
+      for (int l = 0; l < 4; l++)
+        if (st_last_packet[l] == last_packet[l])
+          fail($sformatf("link %0d: no packet left after LINK_CTRL fell", l));
+      reg_write(REG_LINK_CTRL, 32'hF);
+      restarts_settle(restarts);
+    end
+    for (int l = 0; l < 4; l++) begin
+      host_restart_ok[l] = 0;
+      host_stale_ok[l] = 0;
+      host_window[l] = 0;
     end
     end_checks();
   endtask

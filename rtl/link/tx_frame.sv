@@ -235,13 +235,15 @@ module tx_frame (
   // RETURN POINTER
   // FRP of an IRTRY and RRP of every word are taken from this copy in the
   // staging cycle and travel with the word, so that an IRTRY carries one
-  // pointer in both. The receiver clears its own at a restart.
+  // pointer in both. The receiver clears its own pointer at a restart, so
+  // the copy holds until the packet in progress has been chosen and is
+  // cleared with the other pointers for the Init flits.
   logic [7:0] rrp_keep;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || link_restart) begin
+    if (!rst_n || restart_now) begin
       rrp_keep <= '0;
-    end else begin
+    end else if (!link_restart && !restart_due) begin
       rrp_keep <= last_frp;
     end
   end
