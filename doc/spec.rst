@@ -639,8 +639,9 @@ The first access accepted after a reset ends may come in the first cycle
 after the port's ready rises. A profile command cut short by a core reset
 answers SLVERR. During a ``rst_cfg_n`` reset alone, the core side keeps the
 configuration it last received; after release it takes the reset values.
-``cfg_enable`` falling while a link is up restarts that link: a response in
-progress finishes and a replay in progress is dropped.
+``cfg_enable`` falling while a link is up restarts that link: the packet in
+progress, a response or a replayed packet, finishes, and the rest of a replay
+is dropped.
 
 Scan
 ----

@@ -252,7 +252,8 @@ resets       each reset alone in mid-traffic at 16 cycles, then both, in      Re
              longer register-block reset, with StartRetry repeated after
              65 cycles; both resets falling together with one released
              40 cycles before the other, in each order, and an ID read
-             raised while only the core is held
+             raised while only the core is held; then the replay_restart
+             case (below)
 lines        line-crossing accesses (a 128-byte write at 0x1040 among them),  Receive path
              wrong lengths and unknown command codes (below) on every link    and dispatch
              get ``dsp_err`` and ERR_RS; requests to two lines keep their
@@ -317,6 +318,10 @@ with fresh RTC ends with the host holding more than 256 tokens.
 Transmit cases
 ~~~~~~~~~~~~~~
 
+These cases of the transmitter run at the end of the rrp and resets runs,
+so the bench keeps its twelve runs, and each can also be run alone by its
+name.
+
 - IRTRY pointers (irtry_pointers, in the rrp run). Under a load of RD32,
   RD64, WR32 and WR64 the hosts inject six rounds of errors (inbound,
   outbound and both), so IRTRY runs leave while good requests keep moving
@@ -324,6 +329,14 @@ Transmit cases
   restarts the link 0 to 7 cycles later, while the link sends its
   StartRetry run. The framing monitor judges every IRTRY flit, and each
   link must have sent runs of both kinds.
+- Replay cut by a restart (replay_restart, in the resets run). Each host
+  corrupts a read response from the stream and waits 24 cycles before its
+  StartRetry run, so the replay holds about 30 rows. Twice, the hosts
+  restart their links by Init 0 to 7 cycles after the ClearErrorAbort run
+  began. Three times, LINK_CTRL falls while the four links replay at
+  different points (the run prints each link's offset). Every replayed
+  packet in progress must leave whole, which the framing monitor judges
+  while the hosts start up.
 - RRP across a restart (restart_rrp, in the rrp run). Three times, every
   request is dispatched while read responses stream on all links, and
   LINK_CTRL falls. The host is still up and checks the RRP of the response

@@ -1379,6 +1379,7 @@ module cfe_tb;
     timeout_after_reset();
     drain();
     end_checks();
+    replay_restart();
   endtask
 
   // Both resets fall in one cycle and one is held 40 cycles longer. The
@@ -1617,6 +1618,7 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
+      "replay_restart": replay_restart();
       "irtry_pointers": irtry_pointers();
       "restart_rrp":    restart_rrp();
       default:    corner_case(test);

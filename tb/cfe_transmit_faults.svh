@@ -68,6 +68,10 @@
     return n;
   endfunction
 
+  function automatic bit clear_flit(logic [255:0] w);
+    return w[5:0] == CMD_IRTRY && w[TAIL_FLG_LSB + FLG_CLEAR_ABORT] && !w[TAIL_FLG_LSB + FLG_INIT];
+  endfunction
+
   // Stops the hosts' requests and waits until each has reached its group, so
   // that a restart leaves only responses in flight.
   task automatic requests_dispatched();
@@ -84,10 +88,101 @@
     if (queued) fail("requests still queued 400 cycles after the hosts stopped");
   endtask
 
+  // Each link streams read responses until every request has reached its
+  // group.
+  task automatic start_streams();
+    for (int l = 0; l < 4; l++) traffic(l, '{K_RD64, K_RD128});
+    cycles(150);
+    requests_dispatched();
+  endtask
+
+  // Each host corrupts the next response it takes and asks for a replay, the
+  // hosts stagger cycles apart. Host l restarts the link init_after[l]
+  // cycles after its ClearErrorAbort run began (never if negative). Returns
+  // the cycle at which each run began, -1 if none came within 300 cycles.
+  task automatic corrupt_streams(int stagger, int init_after[4], output longint clear_at[4]);
+    longint start = cycle;
+    bit     waiting = 1;
+    for (int l = 0; l < 4; l++) clear_at[l] = -1;
+    while (waiting && cycle - start < 300) begin
+      waiting = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (cycle - start == l * stagger) host_corrupt_rx[l] = 1;
+        if (clear_at[l] < 0 && cycle - start > l * stagger && host_corrupt_rx[l] == 0 && clear_flit(phy_tx[l]))
+          clear_at[l] = cycle;
+        if (clear_at[l] >= 0 && init_after[l] >= 0 && cycle - clear_at[l] == init_after[l]) host_restart[l] = 1;
+        if (clear_at[l] < 0 || cycle - clear_at[l] < init_after[l]) waiting = 1;
+      end
+      @(posedge clk_core);
+      #(2 * DRIVE_DELAY);
+    end
+  endtask
+
   task automatic restarts_settle(int restarts[4]);
     wait_restarted(restarts);
     wait_until_up();
     drain();
+  endtask
+
+  // REPLAY CUT BY A RESTART
+  // A restart during a replay lets the replayed packet in progress leave
+  // whole and drops the rest of the replay. The hosts wait 24 cycles before
+  // their StartRetry runs, so that each replay holds about 30 rows. They
+  // restart the links by Init 0 to 7 cycles after the ClearErrorAbort run
+  // began, and then LINK_CTRL falls while the four links replay at
+  // different points.
+  task automatic replay_restart();
+    int     restarts[4];
+    longint clear_at[4];
+    int     init_after[4];
+    longint written;
+    for (int l = 0; l < 4; l++) begin
+      host_restart_ok[l] = 1;
+      host_stale_ok[l] = 1;
+      host_window[l] = 32;
+      host_retry_delay[l] = 24;
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        restarts[l] = st_restarts[l];
+        init_after[l] = 4 * round + l;
+      end
+      start_streams();
+      corrupt_streams(0, init_after, clear_at);
+      for (int l = 0; l < 4; l++)
+        if (clear_at[l] < 0) fail($sformatf("link %0d: no ClearErrorAbort run for the corrupted response", l));
+      restarts_settle(restarts);
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      for (int l = 0; l < 4; l++) restarts[l] = st_restarts[l];
+      start_streams();
+      // The write lands in the replays of the four links, which begin a few
+      // cycles apart.
+      fork
+        corrupt_streams(4, '{-1, -1, -1, -1}, clear_at);
+        begin
+          cycles(36 + 6 * round);
+          reg_write(REG_LINK_CTRL, 32'h0);
+          written = u_axi.write_accepted;
+        end
+      join
+      for (int l = 0; l < 4; l++)
+        $display("link %0d: LINK_CTRL written %0d cycles after the ClearErrorAbort run began", l,
+                 written - clear_at[l]);
+      cycles(40);
+      reg_write(REG_LINK_CTRL, 32'hF);
+      restarts_settle(restarts);
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      host_restart_ok[l] = 0;
+      host_stale_ok[l] = 0;
+      host_window[l] = 0;
+      host_retry_delay[l] = 0;
+    end
+    end_checks();
   endtask
 
   // IRTRY POINTERS

@@ -114,10 +114,16 @@ module ack_tracker (
     end
   end
 
+  // A restart drops the replay, but the pointer steps on through the
+  // replayed packet in progress, which the framer finishes.
   always_ff @(posedge clk) begin
-    if (!rst_n || link_restart) begin
+    if (!rst_n) begin
       replay_active <= 1'b0;
       replay_ptr    <= '0;
+      replay_gap    <= '0;
+    end else if (link_restart) begin
+      replay_active <= 1'b0;
+      replay_ptr    <= replay_step ? replay_inc : replay_ptr;
       replay_gap    <= '0;
     end else if (replay_begin && from_held) begin
       replay_active <= replay_from != wr_ptr;
@@ -128,7 +134,7 @@ module ack_tracker (
       replay_ptr    <= ack_ptr;
       replay_gap    <= '0;
     end else if (replay_step) begin
-      replay_active <= replay_inc != wr_ptr;
+      replay_active <= replay_active && (replay_inc != wr_ptr);
       replay_ptr    <= replay_inc;
       replay_gap    <= gap_step;
     end else if (replay_active && replay_skip) begin

@@ -170,9 +170,10 @@ module tx_frame (
   // Both change in the cycle a packet is chosen and reach its tail in the
   // staging cycle that follows. A restart clears them only once no packet
   // word that still needs them is chosen, so that the packet in progress
-  // finishes with its own SEQ and FRP.
+  // finishes with its own SEQ and FRP. A replayed packet in progress also
+  // finishes first, and the rest of the replay is dropped.
   assign restart_now = (link_restart || restart_due) && (words_left == 3'd0) &&
-                       (kind != SLOT_RESP) && (kind != SLOT_TRET);
+                       (kind != SLOT_RESP) && (kind != SLOT_TRET) && (kind != SLOT_REPLAY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,9 +199,7 @@ module tx_frame (
       end else if (words_left != 3'd0) begin
         words_left <= words_left - 3'd1;
       end
-      if (link_restart) begin
-        replay_more <= 1'b0;
-      end else if (replay_step) begin
+      if (replay_step) begin
         replay_more <= !look_last;
       end
       if (restart_now) begin
