@@ -580,8 +580,8 @@ cycles (1.0 flit a cycle inbound) once the group's response backlog is full.
 
 While a link is down (after a restart or with ``cfg_enable`` low) it keeps
 taking beats at ``rsp_*``. The framer finishes the packet in progress, with
-the SEQ and FRP it started with, and only then clears its pointers. It then
-discards every response in its store and every response that arrives,
+the SEQ, FRP and RRP it started with, and only then clears its pointers. It
+then discards every response in its store and every response that arrives,
 one word a cycle, so ``rsp_ready`` stays up and no group pauses. The link
 keeps its count of outstanding credits across the restart and returns no
 credit until it is up and holds host tokens, so the top's count and the
@@ -642,8 +642,9 @@ The first access accepted after a reset ends may come in the first cycle
 after the port's ready rises. A profile command cut short by a core reset
 answers SLVERR. During a ``rst_cfg_n`` reset alone, the core side keeps the
 configuration it last received; after release it takes the reset values.
-``cfg_enable`` falling while a link is up restarts that link: a response in
-progress finishes and a replay in progress is dropped.
+``cfg_enable`` falling while a link is up restarts that link: the packet in
+progress, a response or a replayed packet, finishes, and the rest of a replay
+is dropped.
 
 Scan
 ----

@@ -70,6 +70,11 @@ the group ports are idle and the register port holds its ready signals low.
 The readies are judged through a joint reset as well, while ``clk_cfg`` is
 stopped, and ``bvalid`` and ``rvalid`` must be low during a register-block
 reset.
+A framing monitor (``tb/cfe_transmit_faults.svh``) takes every word that a
+link sends, whatever state its host is in, frames the packets by their LNG
+and checks each CRC, so a packet cut short is seen while the host starts up
+as well. Every IRTRY other than Init must carry one pointer in both FRP and
+RRP.
 The table-update checker compares ``tu_out_data`` in every cycle of every
 run with the word driven two cycles earlier.
 
@@ -227,7 +232,7 @@ errors       24 rounds of injected errors per link (inbound, outbound or      To
 rrp          RRP held through 300 one-flit responses (never more than 255     Sequence
              rows), a retry request for every held row, a full                numbers and
              acknowledgement, then retry requests that must replay nothing;   retry
-             then the held_rows case (below)                                  pointers; R5
+             then the held_rows, irtry_pointers and restart_rrp cases         pointers; R5
 search       back-to-back 3- and 5-flit searches with one and with random     Profiles; R6
              profiles, on one link and on four; profiles rewritten under
              load; a profile rewritten between two searches naming it
@@ -247,7 +252,8 @@ resets       each reset alone in mid-traffic at 16 cycles, then both, in      Re
              longer register-block reset, with StartRetry repeated after
              65 cycles; both resets falling together with one released
              40 cycles before the other, in each order, and an ID read
-             raised while only the core is held
+             raised while only the core is held; then the replay_restart
+             case (below)
 lines        line-crossing accesses (a 128-byte write at 0x1040 among them),  Receive path
              wrong lengths and unknown command codes (below) on every link    and dispatch
              get ``dsp_err`` and ERR_RS; requests to two lines keep their
@@ -308,6 +314,34 @@ The two seeded faults of the models are covered as well. The corrupted read
 of the bad-word case carries an RRP beyond every row, which must not act,
 and the error rounds corrupt responses while tokens are owed, so a replay
 with fresh RTC ends with the host holding more than 256 tokens.
+
+Transmit cases
+~~~~~~~~~~~~~~
+
+These cases of the transmitter run at the end of the rrp and resets runs,
+so the bench keeps its twelve runs, and each can also be run alone by its
+name.
+
+- IRTRY pointers (irtry_pointers, in the rrp run). Under a load of RD32,
+  RD64, WR32 and WR64 the hosts inject six rounds of errors (inbound,
+  outbound and both), so IRTRY runs leave while good requests keep moving
+  the link's last good FRP. Each host then sends a corrupted read and
+  restarts the link 0 to 7 cycles later, while the link sends its
+  StartRetry run. The framing monitor judges every IRTRY flit, and each
+  link must have sent runs of both kinds.
+- Replay cut by a restart (replay_restart, in the resets run). Each host
+  corrupts a read response from the stream and waits 24 cycles before its
+  StartRetry run, so the replay holds about 30 rows. Twice, the hosts
+  restart their links by Init 0 to 7 cycles after the ClearErrorAbort run
+  began. Three times, LINK_CTRL falls while the four links replay at
+  different points (the run prints each link's offset). Every replayed
+  packet in progress must leave whole, which the framing monitor judges
+  while the hosts start up.
+- RRP across a restart (restart_rrp, in the rrp run). Three times, every
+  request is dispatched while read responses stream on all links, and
+  LINK_CTRL falls. The host is still up and checks the RRP of the response
+  in progress against its own rows, and a packet must leave on each link
+  after the write.
 
 Unknown command codes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -911,10 +945,6 @@ Faults and open points
   The read run gave 0.917 outbound flits a cycle against 1.0 before the
   response redesign, and gives 1.145 after it in the four-state simulator
   at skid depths 2, 4 and 8 (1.165 in Verilator at depth 2).
-- A response in progress when ``cfg_enable`` falls finishes with RRP 0,
-  because the receiver clears its last good FRP in the cycle of the restart,
-  and a host that has not yet seen the restart rejects it. The read run
-  therefore restarts link 1 from its host, not through LINK_CTRL.
 
 Not covered
 ~~~~~~~~~~~

@@ -1127,6 +1127,8 @@ module cfe_tb;
     end_checks();
 
     held_rows();
+    irtry_pointers();
+    restart_rrp();
   endtask
 
   task automatic test_search();
@@ -1377,6 +1379,7 @@ module cfe_tb;
     timeout_after_reset();
     drain();
     end_checks();
+    replay_restart();
   endtask
 
   // Both resets fall in one cycle and one is held 40 cycles longer. The
@@ -1590,6 +1593,7 @@ module cfe_tb;
   endtask
 
   `include "cfe_corner_cases.svh"
+  `include "cfe_transmit_faults.svh"
 
   // MAIN
   initial begin
@@ -1614,6 +1618,9 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
+      "replay_restart": replay_restart();
+      "irtry_pointers": irtry_pointers();
+      "restart_rrp":    restart_rrp();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);

@@ -52,7 +52,8 @@ module tx_frame (
   output logic [255:0] word_out,
   output logic         first_out,
   output logic         last_out,
-  output logic         null_out
+  output logic         null_out,
+  output logic [7:0]   rrp_out
 );
 
   import cfe_pkg::*;
@@ -169,9 +170,10 @@ module tx_frame (
   // Both change in the cycle a packet is chosen and reach its tail in the
   // staging cycle that follows. A restart clears them only once no packet
   // word that still needs them is chosen, so that the packet in progress
-  // finishes with its own SEQ and FRP.
+  // finishes with its own SEQ and FRP. A replayed packet in progress also
+  // finishes first, and the rest of the replay is dropped.
   assign restart_now = (link_restart || restart_due) && (words_left == 3'd0) &&
-                       (kind != SLOT_RESP) && (kind != SLOT_TRET);
+                       (kind != SLOT_RESP) && (kind != SLOT_TRET) && (kind != SLOT_REPLAY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -197,9 +199,7 @@ module tx_frame (
       end else if (words_left != 3'd0) begin
         words_left <= words_left - 3'd1;
       end
-      if (link_restart) begin
-        replay_more <= 1'b0;
-      end else if (replay_step) begin
+      if (replay_step) begin
         replay_more <= !look_last;
       end
       if (restart_now) begin
@@ -228,6 +228,22 @@ module tx_frame (
       end else if (pret_pending && !pret_age[3]) begin
         pret_age <= pret_age + 4'd1;
       end
+    end
+  end
+
+  // RETURN POINTER
+  // FRP of an IRTRY and RRP of every word are taken from this copy in the
+  // staging cycle and travel with the word, so that an IRTRY carries one
+  // pointer in both. The receiver clears its own pointer at a restart, so
+  // the copy holds until the packet in progress has been chosen and is
+  // cleared with the other pointers for the Init flits.
+  logic [7:0] rrp_keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_now) begin
+      rrp_keep <= '0;
+    end else if (!link_restart && !restart_due) begin
+      rrp_keep <= last_frp;
     end
   end
 
@@ -273,7 +289,7 @@ module tx_frame (
     unique case (c0_kind)
       SLOT_IRTRY: begin
         ctl_header[5:0] = CMD_IRTRY;
-        tail[TAIL_FRP_LSB-64 +: 8] = last_frp;
+        tail[TAIL_FRP_LSB-64 +: 8] = rrp_keep;
         tail[TAIL_FLG_LSB-64 +: 4] = c0_flags;
       end
       SLOT_PRET: begin
@@ -297,10 +313,11 @@ module tx_frame (
 
   assign new_row = (c0_kind == SLOT_RESP) || (c0_kind == SLOT_TRET);
 
-  logic st_replay;
-  logic st_first;
-  logic st_last;
-  logic st_null;
+  logic       st_replay;
+  logic       st_first;
+  logic       st_last;
+  logic       st_null;
+  logic [7:0] st_rrp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,6 +337,7 @@ module tx_frame (
     st_replay <= (c0_kind == SLOT_REPLAY);
     st_first  <= c0_first;
     st_last   <= c0_last;
+    st_rrp    <= rrp_keep;
   end
 
   assign flag_we   = new_row;
@@ -337,6 +355,8 @@ module tx_frame (
   logic         d3_last;
   logic         d2_null;
   logic         d3_null;
+  logic [7:0]   d2_rrp;
+  logic [7:0]   d3_rrp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -359,11 +379,14 @@ module tx_frame (
     d3_first <= d2_first;
     d2_last  <= st_last;
     d3_last  <= d2_last;
+    d2_rrp   <= st_rrp;
+    d3_rrp   <= d2_rrp;
   end
 
   assign word_out  = d3_replay ? ram_rdata : word3;
   assign first_out = d3_first || d3_null;
   assign last_out  = d3_last || d3_null;
   assign null_out  = d3_null;
+  assign rrp_out   = d3_rrp;
 
 endmodule
