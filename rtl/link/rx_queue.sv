@@ -118,6 +118,7 @@ module rx_queue (
   for (genvar g = 0; g < 4; g++) begin : g_walk
     logic [8:0]  walk;
     logic [15:0] block;
+    logic [15:0] committed;
     logic [15:0] ahead;
     logic        found;
     logic [3:0]  first;
@@ -146,8 +147,11 @@ module rx_queue (
     logic [1:0]  pending_q;
     logic [5:0]  beats_q;
 
+    // In the block of the commit pointer, the slots at and above it belong to
+    // the previous lap and can still hold the oldest queued packets.
     assign block = starts[g][{walk[7:4], 4'd0} +: 16];
-    assign ahead = block & ~((16'd1 << walk[3:0]) - 16'd1);
+    assign committed = (seen_ptr[8:4] == walk[8:4]) ? (16'd1 << seen_ptr[3:0]) - 16'd1 : 16'hFFFF;
+    assign ahead = block & committed & ~((16'd1 << walk[3:0]) - 16'd1);
 
     always_comb begin
       found = 1'b0;
