@@ -90,7 +90,8 @@
       "+test=skid",
       "+test=resets",
       "+test=lines",
-      "+test=queue_wrap"
+      "+test=queue_wrap",
+      "+test=restart_store"
     ]
   },
   "spec": "doc/spec.rst",

@@ -217,7 +217,7 @@ module cfe_host_link #(
     st_up[LINK] = 0;
     st_restarts[LINK]++;
     drop_tags();
-    flush_link(LINK);
+    if (!host_keep_expected[LINK]) flush_link(LINK);
     tx_flit.delete();
     tx_mark.delete();
   endfunction

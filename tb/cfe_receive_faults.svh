@@ -52,3 +52,83 @@
     end
     end_checks();
   endtask
+
+  // RESTART INSIDE A MULTI-FLIT REQUEST
+  // Group 0 stalls behind six WR128 of link 1, so the top grants none of the
+  // writes that link 0 then sends it, and their headers stay in the lowest
+  // entries of link 0's header store. LINK_CTRL turns link 0 off, and a WR128
+  // to group 1 is queued at the host 4 to 13 cycles after the register write
+  // starts. The write lowers cfg_enable 12 cycles after it starts, so the
+  // sweep moves the fall from after the WR128's tail to before its header,
+  // and the rounds just past the tail cut the WR128 inside. A cut WR128 is
+  // dropped and the held writes are still dispatched. The first request of
+  // the next session is stored where the WR128 started and takes a lower
+  // entry, and every dispatch must carry its own header. The first round must
+  // see the WR128 dispatched and the last must see it dropped, so that the
+  // cut rounds lie inside the sweep.
+  task automatic test_restart_store();
+    logic [5:0] kinds [3] = '{CMD_WR32, CMD_WR64, CMD_WR128};
+    directed_t  cut;
+    request_t   last;
+    int         restarts;
+    int         held;
+    bit         dropped;
+    longint     start;
+    host_restart_ok[0] = 1;
+    host_stale_ok[0] = 1;
+    host_keep_expected[0] = 1;
+    for (int round = 0; round < 10; round++) begin
+      eg_ready_mode[0] = 3;
+      for (int i = 0; i < 6; i++) directed[1].push_back(to_group(CMD_WR128, 0));
+      wait_sent(1);
+      cycles(60);
+      held = 1 + $urandom_range(11);
+      for (int i = 0; i < held; i++) directed[0].push_back(to_group(kinds[$urandom_range(1)], 0));
+      wait_sent(0);
+      cycles(20);
+
+      // LINK_CTRL off around the WR128
+      cut = to_group(CMD_WR128, 1);
+      restarts = st_restarts[0];
+      align_cfg(0);
+      fork
+        reg_write(REG_LINK_CTRL, 32'hE);
+        begin
+          cycles(4 + round);
+          directed[0].push_back(cut);
+        end
+      join
+      eg_ready_mode[0] = 0;
+      cycles(40);
+      reg_write(REG_LINK_CTRL, 32'hF);
+      start = cycle;
+      while (st_restarts[0] == restarts && cycle - start < 500) cycles(1);
+      if (st_restarts[0] == restarts) fail("link 0 did not restart");
+      wait_until_up();
+      cycles(40);
+
+      // a WR128 that the restart dropped is still expected
+      dropped = 0;
+      if (expected[0][1].size() != 0) begin
+        last = expected[0][1][$];
+        if (last.hdr[5:0] == CMD_WR128 && hdr_adrs(last.hdr) == cut.adrs) begin
+          void'(expected[0][1].pop_back());
+          dropped = 1;
+        end
+      end
+      $display("link 0: WR128 queued %0d cycles into the LINK_CTRL write, %s", 4 + round,
+               dropped ? "dropped" : "dispatched");
+      if (round == 0 && dropped) fail("link 0: the WR128 of the first round was dropped, the sweep starts too late");
+      if (round == 9 && !dropped) fail("link 0: the WR128 of the last round was dispatched, the sweep ends too early");
+      drain();
+
+      // next session
+      directed[0].push_back(to_group(CMD_WR32, 1));
+      for (int i = 0; i < 4; i++) directed[0].push_back(to_group(kinds[$urandom_range(2)], $urandom_range(3)));
+      drain();
+    end
+    host_restart_ok[0] = 0;
+    host_stale_ok[0] = 0;
+    host_keep_expected[0] = 0;
+    end_checks();
+  endtask

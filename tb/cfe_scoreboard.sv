@@ -93,6 +93,8 @@ package cfe_scoreboard;
   bit  host_clear_pair[4];       // answer StartRetry with two ClearErrorAbort flits in place of four
   int  host_clear_position[4];   // flit position of the first of those two
 
+  bit         host_keep_expected[4];  // a restart leaves the expected dispatches in place
+
   // HOST FIGURES
   bit     st_up[4];
   int     st_restarts[4];
@@ -212,6 +214,7 @@ package cfe_scoreboard;
       host_expect_pointer[l] = -1;
       host_clear_pair[l] = 0;
       host_clear_position[l] = 0;
+      host_keep_expected[l] = 0;
       directed[l].delete();
       eg_ready_mode[l] = 0;
       eg_ready_pct[l] = 100;

@@ -1616,6 +1616,7 @@ module cfe_tb;
       "resets":   test_resets();
       "lines":    test_lines();
       "queue_wrap":     test_queue_wrap();
+      "restart_store":  test_restart_store();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);

@@ -290,12 +290,14 @@ module rx_check
 
   // HEADER STORE
   // The header is written into the free entry whenever one is seen; the entry
-  // is only taken when the packet survives the word.
+  // is only taken when the packet survives the word. A restart frees the entry
+  // of the packet in progress whatever the framing shows, because the link is
+  // already down in that cycle and every flit reads as a header.
   assign pool_write = pool_free_any && cont && new_header && p1_req;
   assign pool_write_start = hdr[1] ? wpos1 : write_ptr;
   assign pool_write_hdr = hdr[1] ? word[191:128] : word[63:0];
   assign pool_alloc = pool_write && going_on && !p1_ovf;
-  assign drop_cur = cur_pool && !hdr[0] && (bad0 || link_restart || (bad1 && !hdr[1]));
+  assign drop_cur = cur_pool && (link_restart || (!hdr[0] && (bad0 || (bad1 && !hdr[1]))));
   assign pool_drop = drop_cur ? (16'd1 << cur_pool_idx) : 16'd0;
 
   // COMMITS
