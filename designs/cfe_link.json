@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=lines",
       "+test=queue_wrap",
-      "+test=restart_store"
+      "+test=restart_store",
+      "+test=control_length"
     ]
   },
   "spec": "doc/spec.rst",

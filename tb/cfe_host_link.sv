@@ -754,6 +754,24 @@ module cfe_host_link #(
     return 1;
   endfunction
 
+  // A control packet of host_ctrl_lng flits with a good CRC, carrying the SEQ
+  // and FRP that the next sequenced packet will carry. It takes no retry row.
+  function automatic void control_packet();
+    int     n = host_ctrl_lng[LINK];
+    flits_t f = '0;
+    if (tx_flit.size() % 2 != host_ctrl_position[LINK]) begin
+      tx_flit.push_back('0);
+      tx_mark.push_back(0);
+    end
+    f[63:0] = make_header(host_ctrl_cmd[LINK], 4'(n), 9'd0, 34'd0, 8'd0);
+    for (int q = 1; q < 2 * n - 1; q++) f[64*q +: 64] = {$urandom(), $urandom()};
+    f[128*(n-1) + 64 +: 64] = make_tail(rrp_now(), 8'(next_slot + 1), next_slot[2:0],
+                                        host_ctrl_cmd[LINK] == CMD_TRET ? 5'd4 : 5'd0, 4'd0);
+    if (host_expect_pointer[LINK] == -2) host_expect_pointer[LINK] = int'(next_slot);
+    push_packet(seal(f, n), n, MARK_TAIL, 0);
+    host_ctrl_lng[LINK] = 0;
+  endfunction
+
   function automatic bit token_return();
     flits_t f = '0;
     int avail = withholding ? 0 : owed;
@@ -872,6 +890,10 @@ module cfe_host_link #(
       tx_mark.push_back(0);
       host_null_bad[LINK] = 0;
       if (host_expect_pointer[LINK] == -2) host_expect_pointer[LINK] = int'(next_slot);
+      return 1;
+    end
+    if (host_ctrl_lng[LINK] != 0) begin
+      control_packet();
       return 1;
     end
     if (new_request()) return 1;

@@ -132,3 +132,32 @@
     host_keep_expected[0] = 0;
     end_checks();
   endtask
+
+  // CONTROL PACKETS LONGER THAN ONE FLIT
+  // Each is followed by five RD64 with the same SEQ and FRP. It must count as
+  // one bad packet whose StartRetry names the last good FRP, and a TRET's RTC
+  // must not reach the link's token count, which end_checks reads.
+  task automatic test_control_length();
+    logic [5:0]  cmds [6] = '{CMD_PRET, CMD_PRET, CMD_TRET, CMD_TRET, CMD_IRTRY, CMD_IRTRY};
+    int          lngs [6] = '{3, 9, 5, 3, 9, 5};
+    logic [31:0] value;
+    int          pairs;
+    reg_write(REG_COUNTER_CLEAR, 32'hF);
+    for (int round = 0; round < 6; round++) begin
+      pairs = st_retry_pairs[0];
+      host_expect_pointer[0] = -2;
+      host_ctrl_cmd[0] = cmds[round];
+      host_ctrl_lng[0] = lngs[round];
+      host_ctrl_position[0] = round % 2;
+      for (int i = 0; i < 5; i++) directed[0].push_back(to_group(CMD_RD64, $urandom_range(3)));
+      drain();
+      pointers_named($sformatf("a control packet %h with LNG %0d", cmds[round], lngs[round]));
+      if (st_retry_pairs[0] - pairs != 1)
+        fail($sformatf("link 0: %0d StartRetry pairs after a control packet %h with LNG %0d",
+                       st_retry_pairs[0] - pairs, cmds[round], lngs[round]));
+      reg_read(REG_RX_ERRORS, value);
+      if (value[15:0] != 16'(round + 1))
+        fail($sformatf("link 0: RX_ERRORS %0d after %0d control packets of the wrong length", value[15:0], round + 1));
+    end
+    end_checks();
+  endtask

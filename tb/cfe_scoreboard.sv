@@ -94,6 +94,9 @@ package cfe_scoreboard;
   int  host_clear_position[4];   // flit position of the first of those two
 
   bit         host_keep_expected[4];  // a restart leaves the expected dispatches in place
+  logic [5:0] host_ctrl_cmd[4];       // PRET, TRET or IRTRY sent with host_ctrl_lng
+  int         host_ctrl_lng[4];       // LNG of that control packet (0: none)
+  int         host_ctrl_position[4];  // flit position of its header
 
   // HOST FIGURES
   bit     st_up[4];
@@ -215,6 +218,9 @@ package cfe_scoreboard;
       host_clear_pair[l] = 0;
       host_clear_position[l] = 0;
       host_keep_expected[l] = 0;
+      host_ctrl_cmd[l] = '0;
+      host_ctrl_lng[l] = 0;
+      host_ctrl_position[l] = 0;
       directed[l].delete();
       eg_ready_mode[l] = 0;
       eg_ready_pct[l] = 100;

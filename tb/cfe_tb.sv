@@ -1617,6 +1617,7 @@ module cfe_tb;
       "lines":    test_lines();
       "queue_wrap":     test_queue_wrap();
       "restart_store":  test_restart_store();
+      "control_length": test_control_length();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);

@@ -84,6 +84,7 @@ module rx_check
   logic [8:0]   cur_start;
   logic         cur_ovf;
   logic         cur_err;
+  logic         cur_lenok;
   logic         cur_search;
   logic [1:0]   cur_ahash;
   logic [1:0]   cur_khash;
@@ -191,9 +192,11 @@ module rx_check
   assign ahead01 = frp_step01 != 8'd0 && !frp_step01[7];
 
   // POSITION 0
+  // The length verdict goes on with the packet. The sequenced flag need not,
+  // because a packet longer than one flit can only be good if it is sequenced.
   assign p0_req = hdr[0] ? !f_ctrl[0] && !f_lngbad[0] : cur_req;
   assign p0_seqd = hdr[0] ? f_seqd[0] : 1'b1;
-  assign p0_lenok = hdr[0] ? !(f_lngbad[0] || f_ctrl_lenbad[0]) : 1'b1;
+  assign p0_lenok = hdr[0] ? !(f_lngbad[0] || f_ctrl_lenbad[0]) : cur_lenok;
   assign p0_err = hdr[0] ? f_err[0] : cur_err;
   assign p0_search = hdr[0] ? f_search[0] : cur_search;
   assign p0_ahash = hdr[0] ? f_ahash[0] : cur_ahash;
@@ -283,6 +286,7 @@ module rx_check
       cur_pool_idx <= pool_free_idx;
     end
     cur_err <= p1_err;
+    cur_lenok <= p1_lenok;
     cur_search <= p1_search;
     cur_ahash <= p1_ahash;
     cur_khash <= khash1;
