@@ -627,6 +627,8 @@ module cfe_tb;
     link_down_under_reads();
     drain();
     end_checks();
+
+    restart_store();
   endtask
 
   // Review case D5: the host of link 1 restarts while responses stream to it,
@@ -793,6 +795,7 @@ module cfe_tb;
     end_checks();
 
     clear_pairs();
+    control_length();
   endtask
 
   // Review case D7: in error abort a payload flit that passes as an IRTRY
@@ -1239,6 +1242,8 @@ module cfe_tb;
     end
     drain();
     end_checks();
+
+    queue_wrap();
   endtask
 
   task automatic test_skid();
@@ -1594,6 +1599,7 @@ module cfe_tb;
 
   `include "cfe_corner_cases.svh"
   `include "cfe_transmit_faults.svh"
+  `include "cfe_receive_faults.svh"
 
   // MAIN
   initial begin
@@ -1621,6 +1627,9 @@ module cfe_tb;
       "replay_restart": replay_restart();
       "irtry_pointers": irtry_pointers();
       "restart_rrp":    restart_rrp();
+      "queue_wrap":     queue_wrap();
+      "restart_store":  restart_store();
+      "control_length": control_length();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);

@@ -84,6 +84,7 @@ module rx_check
   logic [8:0]   cur_start;
   logic         cur_ovf;
   logic         cur_err;
+  logic         cur_lenok;
   logic         cur_search;
   logic [1:0]   cur_ahash;
   logic [1:0]   cur_khash;
@@ -191,9 +192,11 @@ module rx_check
   assign ahead01 = frp_step01 != 8'd0 && !frp_step01[7];
 
   // POSITION 0
+  // The length verdict goes on with the packet. The sequenced flag need not,
+  // because a packet longer than one flit can only be good if it is sequenced.
   assign p0_req = hdr[0] ? !f_ctrl[0] && !f_lngbad[0] : cur_req;
   assign p0_seqd = hdr[0] ? f_seqd[0] : 1'b1;
-  assign p0_lenok = hdr[0] ? !(f_lngbad[0] || f_ctrl_lenbad[0]) : 1'b1;
+  assign p0_lenok = hdr[0] ? !(f_lngbad[0] || f_ctrl_lenbad[0]) : cur_lenok;
   assign p0_err = hdr[0] ? f_err[0] : cur_err;
   assign p0_search = hdr[0] ? f_search[0] : cur_search;
   assign p0_ahash = hdr[0] ? f_ahash[0] : cur_ahash;
@@ -283,6 +286,7 @@ module rx_check
       cur_pool_idx <= pool_free_idx;
     end
     cur_err <= p1_err;
+    cur_lenok <= p1_lenok;
     cur_search <= p1_search;
     cur_ahash <= p1_ahash;
     cur_khash <= khash1;
@@ -290,12 +294,14 @@ module rx_check
 
   // HEADER STORE
   // The header is written into the free entry whenever one is seen; the entry
-  // is only taken when the packet survives the word.
+  // is only taken when the packet survives the word. A restart frees the entry
+  // of the packet in progress whatever the framing shows, because the link is
+  // already down in that cycle and every flit reads as a header.
   assign pool_write = pool_free_any && cont && new_header && p1_req;
   assign pool_write_start = hdr[1] ? wpos1 : write_ptr;
   assign pool_write_hdr = hdr[1] ? word[191:128] : word[63:0];
   assign pool_alloc = pool_write && going_on && !p1_ovf;
-  assign drop_cur = cur_pool && !hdr[0] && (bad0 || link_restart || (bad1 && !hdr[1]));
+  assign drop_cur = cur_pool && (link_restart || (!hdr[0] && (bad0 || (bad1 && !hdr[1]))));
   assign pool_drop = drop_cur ? (16'd1 << cur_pool_idx) : 16'd0;
 
   // COMMITS
