@@ -89,7 +89,8 @@
       "+test=ready",
       "+test=skid",
       "+test=resets",
-      "+test=lines"
+      "+test=lines",
+      "+test=start_run_break"
     ]
   },
   "spec": "doc/spec.rst",

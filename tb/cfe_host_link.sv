@@ -865,6 +865,28 @@ module cfe_host_link #(
       if (replay_slot == replay_end) replaying = 0;
       return 1;
     end
+    if (host_run_break[LINK] != 0 && tx_flit.size() == 0) begin
+      flits_t f = '0;
+      logic [127:0] other = '0;
+      if (host_run_break[LINK] == 1) begin
+        other[TAIL_CRC_LSB + 3] = 1'b1;
+      end else if (host_run_break[LINK] == 2) begin
+        other = irtry_flit(4'b0001, rx_frp);
+        other[TAIL_CRC_LSB + 3] ^= 1'b1;
+      end else begin
+        f[63:0] = make_header(CMD_PRET, 4'd1, 9'd0, 34'd0, 8'd0);
+        f[127:64] = make_tail(rrp_now(), 8'd0, 3'd0, 5'd0, 4'd0);
+        f = seal(f, 1);
+        other = f[127:0];
+      end
+      tx_flit.push_back(irtry_flit(4'b0001, rx_frp));
+      tx_flit.push_back(other);
+      tx_flit.push_back(irtry_flit(4'b0001, rx_frp));
+      tx_flit.push_back('0);
+      for (int i = 0; i < 4; i++) tx_mark.push_back(0);
+      host_run_break[LINK] = 0;
+      return 1;
+    end
     if (host_null_bad[LINK] && directed[LINK].size() > 0 && tx_flit.size() == 0) begin
       logic [127:0] f = '0;
       f[TAIL_CRC_LSB + 3] = 1'b1;

@@ -52,6 +52,7 @@ module cfe_link #(
   logic [1:0] irtry_valid;
   logic [3:0] irtry_flags [2];
   logic [7:0] irtry_frp   [2];
+  logic [1:0] run_break;
   logic       ack_valid;
   logic [7:0] ack_rrp;
   logic [5:0] host_tokens;
@@ -73,6 +74,7 @@ module cfe_link #(
     .irtry_valid        (irtry_valid),
     .irtry_flags        (irtry_flags),
     .irtry_frp          (irtry_frp),
+    .run_break          (run_break),
     .ack_valid          (ack_valid),
     .ack_rrp            (ack_rrp),
     .host_tokens        (host_tokens),
@@ -124,6 +126,7 @@ module cfe_link #(
     .irtry_valid        (irtry_valid),
     .irtry_flags        (irtry_flags),
     .irtry_frp          (irtry_frp),
+    .run_break          (run_break),
     .ack_valid          (ack_valid),
     .ack_rrp            (ack_rrp),
     .host_tokens        (host_tokens),

@@ -14,6 +14,7 @@ module link_ctrl (
   input  logic [1:0]  irtry_valid,
   input  logic [3:0]  irtry_flags [2],
   input  logic [7:0]  irtry_frp   [2],
+  input  logic [1:0]  run_break,       // slot holds a flit that is not a good NULL or IRTRY
   input  logic        bad_packet,
   input  logic        error_abort,
   input  logic        abort_cleared,
@@ -85,6 +86,7 @@ module link_ctrl (
   logic [1:0] is_init_ack;
   logic [1:0] is_init_only;
   logic [1:0] is_start;
+  logic [1:0] start_seen;
   logic [1:0] init_run;
   logic [1:0] ack_run;
   logic [1:0] start_run;
@@ -96,12 +98,15 @@ module link_ctrl (
     assign is_init[i]      = irtry_flags[i][FLG_INIT];
     assign is_init_ack[i]  = irtry_flags[i][FLG_INIT] && irtry_flags[i][FLG_INIT_ACK];
     assign is_init_only[i] = irtry_valid[i] && irtry_flags[i][FLG_INIT] && !irtry_flags[i][FLG_INIT_ACK];
-    assign is_start[i]     = irtry_flags[i][FLG_START_RETRY];
+    assign is_start[i]     = irtry_valid[i] && irtry_flags[i][FLG_START_RETRY];
   end
+
+  // Any flit but a good NULL or IRTRY ends a StartRetry run.
+  assign start_seen = irtry_valid | run_break;
 
   assign init_next  = run_step(init_run, irtry_valid, is_init, irtry_frp[0], irtry_frp[1]);
   assign ack_next   = run_step(ack_run, irtry_valid, is_init_ack, irtry_frp[0], irtry_frp[1]);
-  assign start_next = run_step(start_run, irtry_valid, is_start, irtry_frp[0], irtry_frp[1]);
+  assign start_next = run_step(start_run, start_seen, is_start, irtry_frp[0], irtry_frp[1]);
 
   // START-UP
   // Init flits are counted afresh in start-up and are not subject to the

@@ -55,6 +55,7 @@ module rx_check
   output logic [1:0]   irtry_valid,
   output logic [3:0]   irtry_flags [2],
   output logic [7:0]   irtry_frp   [2],
+  output logic [1:0]   run_break,          // flit is neither a good NULL nor a good IRTRY
   output logic         ack_valid,
   output logic [7:0]   ack_rrp,
   output logic [5:0]   host_tokens,
@@ -398,6 +399,7 @@ module rx_check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irtry_valid <= 2'b00;
+      run_break <= 2'b00;
       ack_valid <= 1'b0;
       host_tokens <= 6'd0;
       last_frp_changed <= 1'b0;
@@ -407,6 +409,8 @@ module rx_check
     end else begin
       irtry_valid[0] <= single_ok[0] && f_irtry[0] && hdr[0];
       irtry_valid[1] <= single_ok[1] && f_irtry[1] && hdr[1];
+      run_break[0] <= !(single_ok[0] && hdr[0] && (f_null[0] || f_irtry[0]));
+      run_break[1] <= !(single_ok[1] && hdr[1] && (f_null[1] || f_irtry[1]));
       ack_valid <= (done0 && (p0_seqd || (hdr[0] && f_pret[0]))) || (done1 && (p1_seqd || (hdr[1] && f_pret[1]))) ||
                    (irtry_ack != 2'b00);
       host_tokens <= tokens_sum;
