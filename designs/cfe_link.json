@@ -85,6 +85,7 @@
       "+test=skid",
       "+test=resets",
       "+test=lines",
+      "+test=enable_pulse",
       "+test=start_run_break"
     ]
   },

@@ -90,6 +90,7 @@
       "+test=skid",
       "+test=resets",
       "+test=lines",
+      "+test=enable_pulse",
       "+test=start_run_break"
     ]
   },

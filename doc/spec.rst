@@ -141,6 +141,15 @@ The host side mirrors this: on Init flits from us it resets its sequence
 numbers, tokens and retry buffer and answers with Init flits, and it stops
 sending Init once it sees a flit from us that is not Init.
 
+A host that has received two flits with InitAck therefore comes up at the
+first word from us that is not Init, which may be a NULL word sent while
+``cfg_enable`` is low, and restarts at our next Init. The Init flits that it
+sent before it came up must not count toward our start-up. Once the link has
+sent two flits with InitAck and then a word that is not Init, it ignores the
+host's Init flits until it receives a word that holds no good Init flit, and
+counts afresh from there. For this rule the link counts its flits with
+InitAck from the last such word.
+
 Sequence numbers and retry pointers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

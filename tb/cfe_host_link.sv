@@ -528,7 +528,7 @@ module cfe_host_link #(
   endfunction
 
   function automatic void link_up_seen();
-    if (init_ack_seen < 8)
+    if (init_ack_seen < 8 && !host_pulse_ok[LINK])
       fail($sformatf("link %0d came up after sending %0d InitAck flits", LINK, init_ack_seen));
     if (init_ack_sent < 0 || cycle < init_ack_sent + 2)
       fail($sformatf("link %0d came up before it received InitAck", LINK));

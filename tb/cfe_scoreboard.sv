@@ -93,6 +93,7 @@ package cfe_scoreboard;
   bit  host_clear_pair[4];       // answer StartRetry with two ClearErrorAbort flits in place of four
   int  host_clear_position[4];   // flit position of the first of those two
   int  host_run_break[4];        // send [StartRetry, F] [StartRetry, NULL], F 1 bad NULL, 2 bad IRTRY, 3 PRET
+  bit  host_pulse_ok[4];         // cfg_enable pulses may end the link's Init early
 
   // HOST FIGURES
   bit     st_up[4];
@@ -214,6 +215,7 @@ package cfe_scoreboard;
       host_clear_pair[l] = 0;
       host_clear_position[l] = 0;
       host_run_break[l] = 0;
+      host_pulse_ok[l] = 0;
       directed[l].delete();
       eg_ready_mode[l] = 0;
       eg_ready_pct[l] = 100;

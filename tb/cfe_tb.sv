@@ -1615,6 +1615,7 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
+      "enable_pulse":      test_enable_pulse();
       "start_run_break":   test_start_run_break();
       default:    corner_case(test);
     endcase

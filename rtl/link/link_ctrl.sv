@@ -112,14 +112,41 @@ module link_ctrl (
   // Init flits are counted afresh in start-up and are not subject to the
   // one-shot run rule. A restarting host sends Init without a break, and the
   // flits after the drop must still set InitAck.
+  // A host that has seen two InitAck flits comes up at the first word from us
+  // that is not Init, and restarts at our next Init. Its Init flits sent
+  // before then must not count, so after such a word the link ignores Init
+  // until it receives a word without one.
   logic       init_acked;      // two Init flits received: set InitAck
   logic       peer_acked;      // two Init+InitAck flits received
   logic [3:0] acks_sent;
   logic       drop;
+  logic [1:0] acks_told;       // InitAck flits sent since the host entered start-up
+  logic       host_waking;     // the host comes up and restarts
+  logic [1:0] init_valid;
+  logic       counting;
 
   assign drop         = link_up && (!enable_q || (is_init_only != 2'b00));
   assign init_send    = enable_q && !link_up;
   assign init_flags   = {init_acked, 1'b1, 2'b00};
+  assign init_valid   = irtry_valid & is_init;
+  assign counting     = enable_q && !host_waking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acks_told   <= '0;
+      host_waking <= 1'b0;
+    end else if (!init_take && (acks_told == 2'd2)) begin
+      acks_told   <= '0;
+      host_waking <= 1'b1;
+    end else begin
+      if (init_take && init_acked && (acks_told != 2'd2)) begin
+        acks_told <= acks_told + 2'd1;
+      end
+      if (init_valid == 2'b00) begin
+        host_waking <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,8 +159,8 @@ module link_ctrl (
       ack_run      <= '0;
     end else begin
       link_restart <= drop;
-      init_run     <= (link_up || !enable_q) ? 2'd0 : init_next.count;
-      ack_run      <= (link_up || !enable_q) ? 2'd0 : ack_next.count;
+      init_run     <= (link_up || !counting) ? 2'd0 : init_next.count;
+      ack_run      <= (link_up || !counting) ? 2'd0 : ack_next.count;
       if (link_up) begin
         if (drop) begin
           link_up    <= 1'b0;
@@ -141,7 +168,7 @@ module link_ctrl (
           peer_acked <= 1'b0;
           acks_sent  <= '0;
         end
-      end else if (!enable_q) begin
+      end else if (!counting) begin
         init_acked <= 1'b0;
         peer_acked <= 1'b0;
         acks_sent  <= '0;
