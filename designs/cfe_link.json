@@ -86,7 +86,9 @@
       "+test=resets",
       "+test=lines",
       "+test=enable_pulse",
-      "+test=start_run_break"
+      "+test=start_run_break",
+      "+test=restart_buffer",
+      "+test=restart_responses"
     ]
   },
   "spec": "doc/spec.rst",

@@ -167,6 +167,11 @@ Where requests meet
   order), and each packet is whole.
 - Requests from one link to one 128-byte line: dispatched in arrival order to
   one group. Requests from different links to one line: the order is free.
+- A tag across a restart of the link: the link comes up again only after it
+  has dispatched every request queued before the restart and the response to
+  each has arrived and been discarded. No response of an earlier session
+  reaches the host after the link is up, so the host may reuse every tag.
+  A group that holds a response back keeps the link in start-up for as long.
 - A read and a write of the profile table through the register port at once:
   the write channel and read channel are served in arrival order at the core
   side; if both arrive in one cycle the write goes first.

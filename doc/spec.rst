@@ -118,14 +118,17 @@ link is down and sends only NULL flits while ``cfg_enable`` is low. With
 ``cfg_enable`` high it sends IRTRY flits with Init set, one a cycle in flit
 position 0 with NULL in position 1. InitAck is set in them once two
 consecutive good Init flits have been received from the host. The link comes
-up when it has received two consecutive good flits with Init and InitAck set
-and has sent at least eight flits with InitAck set. It then starts with SEQ 0
-for its first sequenced packet, expects SEQ 0 from the host, holds no host
-tokens, has every retry row free, and grants the host 256 tokens, which the
-host assumes without being told. An Init flit without InitAck received while
-the link is up means that the host restarted: the link drops back to start-up
-(its retry buffer and queues are emptied as by a reset of the link state,
-packets already queued for dispatch are still dispatched).
+up when it has received two consecutive good flits with Init and InitAck set,
+has sent at least eight flits with InitAck set, and holds no work of an
+earlier session: its receive buffer is empty, and every request that it has
+dispatched has been answered and the response sent or discarded. It then
+starts with SEQ 0 for its first sequenced packet, expects SEQ 0 from the
+host, holds no host tokens, has every retry row free, and grants the host 256
+tokens, which the host assumes without being told. An Init flit without
+InitAck received while the link is up means that the host restarted: the
+link drops back to start-up (its retry buffer and queues are emptied as by a
+reset of the link state, packets already queued for dispatch are still
+dispatched).
 
 Init flits are not counted as IRTRY runs, so the rule that a run acts once
 does not apply to them. The start-up conditions count every good Init flit
@@ -589,11 +592,14 @@ taking beats at ``rsp_*``. The framer finishes the packet in progress, with
 the SEQ and FRP it started with, and only then clears its pointers. It then
 discards every response in its store and every response that arrives,
 one word a cycle, so ``rsp_ready`` stays up and no group pauses. The link
-keeps its count of outstanding credits across the restart and returns no
-credit until it is up and holds host tokens, so the top's count and the
-link's agree. A response that arrives after the link is up again is sent.
-It can belong to a request dispatched before the restart, which the host no
-longer expects and drops by its tag. The engine groups take ``rst_core_n`` with the block and drop
+keeps its count of outstanding credits across the restart, so the top's
+count and the link's agree. While it is down it returns a credit only for a
+response that it owes and that no credit out and no response in its store
+covers. Every dispatched request is answered (a request with ``dsp_err``
+by ERR_RS), and the link comes up only once the responses to all the
+requests that it dispatched have been sent or discarded (Start-up), so no
+response of an earlier session reaches the host. The engine groups take
+``rst_core_n`` with the block and drop
 partial requests and every granted or partial response, because the top's
 grants and credits restart from zero.
 

@@ -203,8 +203,8 @@ read         four links of RD64 and RD128; prints ``tx_flits_per_cycle``      Re
              and fails when the lowest link sends less than 1.0 flit a cycle;
              then restarts the host of link 1 while responses stream to it
              (the other links must keep 1.0, no group beat may wait 500
-             cycles, and the host drops the responses from before its
-             restart)
+             cycles, and no response from before the restart may reach
+             the host)
 retry        a bad tail on an idle link and a StartRetry run on an idle       Errors and
              link, three times each, timed; a corrupted tail each way in      retry; R1
              one cycle under load; a corrupted StartRetry idle and under
@@ -253,6 +253,27 @@ lines        line-crossing accesses (a 128-byte write at 0x1040 among them),  Re
              get ``dsp_err`` and ERR_RS; requests to two lines keep their
              order; unmapped registers answer SLVERR
 ============ ================================================================ ===============
+
+The runs below check the start-up and retry rules with directed stimulus on
+link 0.
+
+================= ================================================================ ==========
+run               what it does and checks                                          covers
+================= ================================================================ ==========
+enable_pulse      link 0 restarted through ``cfg_enable``, then a pulse of 1 to 8  Start-up
+                  cycles 4 to 32 cycles into its start-up, ten times; the link
+                  must come up and stay up for 150 cycles without a restart
+start_run_break   [StartRetry, F] [StartRetry, NULL] from the host, F a            Errors and
+                  corrupted NULL, a corrupted IRTRY or a PRET, out of error        retry
+                  abort and in it; REPLAYS must not move
+restart_buffer    40 reads of link 0 wait for groups that take nothing when its    Start-up,
+                  host restarts; the link must stay down until they are            Tokens
+                  dispatched, and then take 256 reads with the groups stalled
+                  again without a bad packet
+restart_responses every group holds its responses and group 1 its requests for     Start-up,
+                  2,000 cycles while the host of link 0 restarts under traffic;    Responses
+                  no response of the earlier session may reach the host
+================= ================================================================ ==========
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -919,9 +940,6 @@ Faults and open points
 Not covered
 ~~~~~~~~~~~
 
-- A link restart under traffic. Both restarts are made with the link idle,
-  because the specification does not say which responses to requests taken
-  before a restart still reach the host.
 - The booking probe is not in the bench that the sign-off command runs, so
   a survivor in the matcher's booking stays a survivor of the command's own
   mutant check even where the probe catches it.

@@ -84,11 +84,16 @@ module cfe_engine_group #(
     int beats;
     string who = $sformatf("group %0d link %0d", GROUP, cur_link);
     eg_packets[GROUP]++;
-    if (expected[cur_link][GROUP].size() == 0) begin
+    while (earlier[cur_link][GROUP].size() > 0 && earlier[cur_link][GROUP][0].hdr !== cur_hdr)
+      void'(earlier[cur_link][GROUP].pop_front());
+    if (earlier[cur_link][GROUP].size() > 0) begin
+      exp = earlier[cur_link][GROUP].pop_front();
+    end else if (expected[cur_link][GROUP].size() == 0) begin
       fail($sformatf("%s: unexpected packet %h", who, cur_hdr));
       return;
+    end else begin
+      exp = expected[cur_link][GROUP].pop_front();
     end
-    exp = expected[cur_link][GROUP].pop_front();
     beats = request_beats(exp.quarters);
     if (cur_hdr !== exp.hdr) begin
       fail($sformatf("%s: header %h, expected %h", who, cur_hdr, exp.hdr));

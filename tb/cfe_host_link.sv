@@ -217,13 +217,14 @@ module cfe_host_link #(
     st_up[LINK] = 0;
     st_restarts[LINK]++;
     drop_tags();
-    flush_link(LINK);
+    restart_link(LINK);
     tx_flit.delete();
     tx_mark.delete();
   endfunction
 
   function automatic void enter_up();
     state = H_UP;
+    for (int g = 0; g < 4; g++) earlier[LINK][g].delete();
     next_slot = 0;
     ack_slot = 0;
     tokens = HOST_GRANT;

@@ -28,9 +28,22 @@ package cfe_scoreboard;
   } request_t;
 
   request_t expected[4][4][$];   // [link][group], arrival order
+  request_t earlier[4][4][$];    // sent before the link restarted, still dispatched
 
   function automatic void flush_link(int link);
-    for (int g = 0; g < 4; g++) expected[link][g].delete();
+    for (int g = 0; g < 4; g++) begin
+      expected[link][g].delete();
+      earlier[link][g].delete();
+    end
+  endfunction
+
+  // Packets that the link has queued are still dispatched after a restart. A
+  // packet cut off by the restart never arrives, so its entry is skipped.
+  function automatic void restart_link(int link);
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < expected[link][g].size(); i++) earlier[link][g].push_back(expected[link][g][i]);
+      expected[link][g].delete();
+    end
   endfunction
 
   function automatic int expected_count();

@@ -73,3 +73,76 @@
     drain();
     end_checks();
   endtask
+
+  // RESTART WITH PACKETS QUEUED
+  // Forty reads of link 0 wait for groups that take nothing when its host
+  // restarts. The link stays down until they are dispatched and answered.
+  // Once it is up, the host spends all 256 tokens on reads while the groups
+  // take nothing again, and no packet may be lost to overflow.
+  task automatic test_restart_buffer();
+    logic [31:0] errors_before;
+    int restarts;
+    longint start;
+    reg_read(REG_RX_ERRORS, errors_before);
+    for (int g = 0; g < 4; g++) eg_ready_mode[g] = 3;
+    for (int i = 0; i < 40; i++) directed[0].push_back(read32());
+    while (directed[0].size() != 0) cycles(1);
+    cycles(50);
+    host_restart_ok[0] = 1;
+    restarts = st_restarts[0];
+    host_restart[0] = 1;
+    traffic_one(0, K_RD32);
+    while (st_restarts[0] == restarts) cycles(1);
+    start = cycle;
+    while (!st_up[0] && cycle - start < 300) cycles(1);
+    if (st_up[0])
+      fail("link 0 came up with reads of the earlier session in its buffer");
+    for (int g = 0; g < 4; g++) eg_ready_mode[g] = 0;
+    wait_until_up();
+    for (int g = 0; g < 4; g++) eg_ready_mode[g] = 3;
+    start = cycle;
+    while (st_tokens[0] != 0 && cycle - start < 1000) cycles(1);
+    if (st_tokens[0] != 0) fail($sformatf("link 0: host still holds %0d tokens", st_tokens[0]));
+    host_traffic[0] = 0;
+    cycles(100);
+    reg_expect(REG_RX_ERRORS, errors_before, 32'hFFFF);
+    for (int g = 0; g < 4; g++) eg_ready_mode[g] = 0;
+    drain();
+    host_restart_ok[0] = 0;
+    end_checks();
+  endtask
+
+  // RESTART WITH RESPONSES OWED
+  // The groups hold their responses back for 2,000 cycles, and group 1 takes
+  // no request, while the host of link 0 restarts under traffic. No response
+  // of the earlier session may reach the host after the restart. A group
+  // that held only its own responses would hold the others' for link 0 as
+  // well, behind its grants.
+  task automatic test_restart_responses();
+    int restarts;
+    int stale;
+    host_restart_ok[0] = 1;
+    host_stale_ok[0] = 1;
+    traffic(0, '{K_RD32, K_RD64, K_WR32});
+    cycles(200);
+    eg_ready_mode[1] = 3;
+    for (int g = 0; g < 4; g++) eg_stall_pct[g] = 100;
+    cycles(50);
+    restarts = st_restarts[0];
+    stale = st_stale[0];
+    host_restart[0] = 1;
+    while (st_restarts[0] == restarts) cycles(1);
+    cycles(2000);
+    eg_ready_mode[1] = 0;
+    for (int g = 0; g < 4; g++) eg_stall_pct[g] = 0;
+    wait_until_up();
+    cycles(300);
+    $display("link 0: %0d responses of the earlier session reached the host", st_stale[0] - stale);
+    if (st_stale[0] != stale)
+      fail($sformatf("link 0: %0d responses of the earlier session reached the host after its restart",
+                     st_stale[0] - stale));
+    drain();
+    host_stale_ok[0] = 0;
+    host_restart_ok[0] = 0;
+    end_checks();
+  endtask

@@ -632,8 +632,8 @@ module cfe_tb;
   // Review case D5: the host of link 1 restarts while responses stream to it,
   // and holds InitAck back for 1,000 cycles. Its requests have all reached the
   // groups, so only responses are in flight. The other links must keep their
-  // rate, and after link 1 is up again the responses for requests from before
-  // the restart reach its host, which drops them.
+  // rate. Link 1 discards those responses and comes up only after the last,
+  // so none of them reaches its host.
   task automatic link_down_under_reads();
     real rx, tx;
     int restarts[4];
@@ -641,7 +641,6 @@ module cfe_tb;
     cycles(100);
     for (int l = 0; l < 4; l++) restarts[l] = l == 1 ? st_restarts[l] : st_restarts[l] - 1;
     host_restart_ok[1] = 1;
-    host_stale_ok[1] = 1;
     host_ack_delay[1] = 1000;
     host_restart[1] = 1;
     measure("read, link 1 down", '{0, 2, 3}, 20, 1000, rx, tx);
@@ -651,9 +650,7 @@ module cfe_tb;
     host_ack_delay[1] = 0;
     for (int l = 0; l < 4; l++) host_traffic[l] = 0;
     drain();
-    $display("link 1: %0d responses from before its restart dropped by the host", st_stale[1]);
     host_restart_ok[1] = 0;
-    host_stale_ok[1] = 0;
   endtask
 
   task automatic test_retry();
@@ -1617,6 +1614,8 @@ module cfe_tb;
       "lines":    test_lines();
       "enable_pulse":      test_enable_pulse();
       "start_run_break":   test_start_run_break();
+      "restart_buffer":    test_restart_buffer();
+      "restart_responses": test_restart_responses();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);

@@ -20,6 +20,7 @@ module ack_tracker (
   input  logic        rtc_take,        // a new sequenced packet starts and carries rtc_avail
   input  logic        replay_step,
   input  logic        resp_arrived,    // first beat of a credited response taken at the port
+  input  logic [9:0]  answers_due,     // requests dispatched and not yet answered
   // from link control
   input  logic        replay_begin,
   input  logic [7:0]  replay_from,
@@ -190,8 +191,12 @@ module ack_tracker (
   // the top's. The arrival is counted a cycle late, and only
   // the credit pulse sees it at once, through two gates, to keep a cycle out
   // of the credit loop.
+  // While the link is down, a credit goes out only for an owed response that
+  // no credit out and no held response covers. Every response of the earlier
+  // session can then arrive and be discarded, and none is left over.
   logic       arrived_q;
   logic       credit_res;
+  logic       credit_down;
   logic       credit_room;
   logic       credit_ok;
   logic [7:0] tret_sent;
@@ -204,7 +209,8 @@ module ack_tracker (
   assign promised    = 5'(held) + 5'(credits_out) + 5'd1;
   assign tok_need    = 10'(promised) * 10'd9;
   assign rows_need   = 8'(promised) * 8'd5;
-  assign credit_res  = link_up && (host_tok >= tok_need) && (free_rows >= rows_need) && !tret_start;
+  assign credit_down = (10'(held) + 10'(credits_out)) < answers_due;
+  assign credit_res  = link_up ? (host_tok >= tok_need) && (free_rows >= rows_need) && !tret_start : credit_down;
   assign credit_room = (credits_out - 3'(arrived_q)) < 3'd6;
   assign credit_ok   = (credit_res && credit_room) || (credit_res && resp_arrived);
 

@@ -64,6 +64,10 @@ module cfe_link #(
   logic [3:0] tokens_freed;
   logic       tokens_freed_valid;
   logic       rx_error_event;
+  logic       buffer_empty;
+  logic       dispatched;
+
+  assign dispatched = dsp_valid && dsp_ready && dsp_first;
 
   rx_path u_rx (
     .clk                (clk_core),
@@ -85,6 +89,7 @@ module cfe_link #(
     .abort_cleared      (abort_cleared),
     .tokens_freed       (tokens_freed),
     .tokens_freed_valid (tokens_freed_valid),
+    .buffer_empty       (buffer_empty),
     .dsp_pending        (dsp_pending),
     .dsp_beats          (dsp_beats),
     .dsp_grant          (dsp_grant),
@@ -137,7 +142,9 @@ module cfe_link #(
     .abort_cleared      (abort_cleared),
     .tokens_freed       (tokens_freed),
     .tokens_freed_valid (tokens_freed_valid),
-    .rx_error_event     (rx_error_event)
+    .rx_error_event     (rx_error_event),
+    .buffer_empty       (buffer_empty),
+    .dispatched         (dispatched)
   );
 
 endmodule

@@ -19,6 +19,12 @@ module link_ctrl (
   input  logic        error_abort,
   input  logic        abort_cleared,
   input  logic        rx_error_event,
+  // work of the earlier session
+  input  logic        buffer_empty,
+  input  logic        dispatched,      // first beat of a request taken at dsp_*
+  input  logic        resp_start,
+  input  logic        resp_drop,
+  output logic [9:0]  answers_due,     // requests dispatched and not yet answered
   // link state
   output logic        link_up,
   output logic        link_restart,
@@ -108,6 +114,25 @@ module link_ctrl (
   assign ack_next   = run_step(ack_run, irtry_valid, is_init_ack, irtry_frp[0], irtry_frp[1]);
   assign start_next = run_step(start_run, start_seen, is_start, irtry_frp[0], irtry_frp[1]);
 
+  // WORK OF THE EARLIER SESSION
+  // A restarted link stays in start-up until its buffer is empty and every
+  // request that it dispatched has been answered, and the answer sent or
+  // discarded. Only then is no flit or response of the earlier session left.
+  logic dispatched_q;
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatched_q <= 1'b0;
+      answers_due  <= '0;
+      settled      <= 1'b0;
+    end else begin
+      dispatched_q <= dispatched;
+      answers_due  <= answers_due + 10'(dispatched_q) - 10'(resp_start || resp_drop);
+      settled      <= buffer_empty && (answers_due == 10'd0);
+    end
+  end
+
   // START-UP
   // Init flits are counted afresh in start-up and are not subject to the
   // one-shot run rule. A restarting host sends Init without a break, and the
@@ -182,7 +207,7 @@ module link_ctrl (
         if (init_take && init_acked && !acks_sent[3]) begin
           acks_sent <= acks_sent + 4'd1;
         end
-        if (peer_acked && acks_sent[3]) begin
+        if (peer_acked && acks_sent[3] && settled) begin
           link_up <= 1'b1;
         end
       end

@@ -22,6 +22,7 @@ module rx_path (
   output logic         abort_cleared,
   output logic [3:0]   tokens_freed,
   output logic         tokens_freed_valid,
+  output logic         buffer_empty,
   // dispatch port
   output logic [7:0]   dsp_pending,
   output logic [23:0]  dsp_beats,
@@ -220,6 +221,8 @@ module rx_path (
   );
 
   // BUFFER
+  assign buffer_empty = reclaim_ptr == write_ptr;
+
   rx_buffer u_buffer (
     .clk          (clk),
     .rst_n        (rst_n),

@@ -41,7 +41,10 @@ module tx_path #(
   input  logic         abort_cleared,
   input  logic [3:0]   tokens_freed,
   input  logic         tokens_freed_valid,
-  input  logic         rx_error_event
+  input  logic         rx_error_event,
+  // work of the earlier session
+  input  logic         buffer_empty,
+  input  logic         dispatched
 );
 
   // LINK CONTROL
@@ -53,6 +56,9 @@ module tx_path #(
   logic       irtry_take;
   logic       replay_begin;
   logic [7:0] replay_from;
+  logic       resp_start;
+  logic       resp_drop;
+  logic [9:0] answers_due;
 
   link_ctrl u_ctrl (
     .clk               (clk),
@@ -72,6 +78,11 @@ module tx_path #(
     .error_abort       (error_abort),
     .abort_cleared     (abort_cleared),
     .rx_error_event    (rx_error_event),
+    .buffer_empty      (buffer_empty),
+    .dispatched        (dispatched),
+    .resp_start        (resp_start),
+    .resp_drop         (resp_drop),
+    .answers_due       (answers_due),
     .link_up           (link_up),
     .link_restart      (link_restart),
     .init_send         (init_send),
@@ -126,8 +137,6 @@ module tx_path #(
   logic [7:0] replay_ptr;
   logic       replay_step;
   logic       replay_skip;
-  logic       resp_start;
-  logic       resp_drop;
   logic [3:0] resp_flits;
   logic [2:0] resp_rows;
   logic       tret_start;
@@ -153,6 +162,7 @@ module tx_path #(
     .rtc_take           (rtc_take),
     .replay_step        (replay_step),
     .resp_arrived       (resp_arrived),
+    .answers_due        (answers_due),
     .replay_begin       (replay_begin),
     .replay_from        (replay_from),
     .free_rows          (free_rows),
