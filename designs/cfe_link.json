@@ -84,11 +84,7 @@
       "+test=ready",
       "+test=skid",
       "+test=resets",
-      "+test=lines",
-      "+test=enable_pulse",
-      "+test=start_run_break",
-      "+test=restart_buffer",
-      "+test=restart_responses"
+      "+test=lines"
     ]
   },
   "spec": "doc/spec.rst",

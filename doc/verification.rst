@@ -211,8 +211,8 @@ retry        a bad tail on an idle link and a StartRetry run on an idle       Er
              load; an unanswered StartRetry run repeated exactly
              RETRY_TIMEOUT plus one cycles later (64 as after reset and
              never written, then 32, 100, and 5 acting as 16); prints
-             ``replay_start_cycles``; then the pret_wait and
-             retry_loaded cases (below)
+             ``replay_start_cycles``; then the pret_wait,
+             retry_loaded and start_run_break cases (below)
 errors       24 rounds of injected errors per link (inbound, outbound or      Tokens; R2;
              both) under full load, then idle with every token back and       protocol
              LINK_STATUS, RX_ERRORS, REPLAYS and COUNTER_CLEAR checked;       model cases
@@ -223,7 +223,8 @@ errors       24 rounds of injected errors per link (inbound, outbound or      To
              corrupted LNG at a full receive buffer (S2, below); an IRTRY
              acknowledging held rows outside and in error abort, an IRTRY
              image in a dropped payload that must not, and TRET while the
-             host returns no tokens; then the clear_pairs case (below)
+             host returns no tokens; then the clear_pairs and
+             restart_buffer cases (below)
 rrp          RRP held through 300 one-flit responses (never more than 255     Sequence
              rows), a retry request for every held row, a full                numbers and
              acknowledgement, then retry requests that must replay nothing;   retry
@@ -237,7 +238,8 @@ reads1       one-flit reads on one link and on four, rates printed            R8
 ready        full load with random and then bursty group ready, then groups   R9
              1 and 3 each stalled for 300 cycles while the others run
 skid         four links of RD128 with host tokens withheld in bursts and      Responses;
-             with group beats held back; no gap in any packet                 R10
+             with group beats held back; no gap in any packet; then the       R10
+             restart_responses case (below)
 resets       each reset alone in mid-traffic at 16 cycles, then both, in      Resets; R3,
              each half of a ``clk_cfg`` period, with a register access and    R4;
              host traffic pending as each reset ends; register reset          Start-up
@@ -247,33 +249,13 @@ resets       each reset alone in mid-traffic at 16 cycles, then both, in      Re
              longer register-block reset, with StartRetry repeated after
              65 cycles; both resets falling together with one released
              40 cycles before the other, in each order, and an ID read
-             raised while only the core is held
+             raised while only the core is held; then the enable_pulse
+             case (below)
 lines        line-crossing accesses (a 128-byte write at 0x1040 among them),  Receive path
              wrong lengths and unknown command codes (below) on every link    and dispatch
              get ``dsp_err`` and ERR_RS; requests to two lines keep their
              order; unmapped registers answer SLVERR
 ============ ================================================================ ===============
-
-The runs below check the start-up and retry rules with directed stimulus on
-link 0.
-
-================= ================================================================ ==========
-run               what it does and checks                                          covers
-================= ================================================================ ==========
-enable_pulse      link 0 restarted through ``cfg_enable``, then a pulse of 1 to 8  Start-up
-                  cycles 4 to 32 cycles into its start-up, ten times; the link
-                  must come up and stay up for 150 cycles without a restart
-start_run_break   [StartRetry, F] [StartRetry, NULL] from the host, F a            Errors and
-                  corrupted NULL, a corrupted IRTRY or a PRET, out of error        retry
-                  abort and in it; REPLAYS must not move
-restart_buffer    40 reads of link 0 wait for groups that take nothing when its    Start-up,
-                  host restarts; the link must stay down until they are            Tokens
-                  dispatched, and then take 256 reads with the groups stalled
-                  again without a bad packet
-restart_responses every group holds its responses and group 1 its requests for     Start-up,
-                  2,000 cycles while the host of link 0 restarts under traffic;    Responses
-                  no response of the earlier session may reach the host
-================= ================================================================ ==========
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -449,34 +431,52 @@ The sign-off mutant check draws 30 mutants over all modules (26 must be
 caught) and 20 more in control logic (14 must be caught). The draw comes from
 each expression's own text, so it moves little when other code changes.
 
-The cases written for survivors are kept in ``tb/cfe_corner_cases.svh``. Each
-one is the last phase of one of the twelve runs, so they count at a release
-as well. A case counts its injections, retry runs and responses from its own
-start, and pret_wait judges the PRET against its own bad tail, so each case
-makes the same checks as on its own. Every case can still be run alone with
+The cases written for survivors are kept in ``tb/cfe_corner_cases.svh``, and
+those for the start-up and retry faults in ``tb/cfe_startup_faults.svh``.
+Each one is the last phase of one of the twelve runs, so they count at a
+release as well. A case counts its injections, retry runs and responses from
+its own start, and pret_wait judges the PRET against its own bad tail, so each
+case makes the same checks as on its own. Every case can still be run alone with
 ``+test=NAME``, since ``cfe_tb.sv`` hands every test name that it does not
 know to that file. The check on Init flits judges every run.
 
-============== ======== ==================================================
-case           run      what it drives and checks
-============== ======== ==================================================
-store_rates    writes   one link, each multi-flit request stream, at least
-                        1.95 flits a cycle over 400 cycles (2.0 in the
-                        specification)
-clear_pairs    errors   hosts answer StartRetry with two ClearErrorAbort
-                        flits, first in one word and then across two, and
-                        replay at once
-pret_wait      retry    one write to stalled groups, whose PRET must leave
-                        at least 7 cycles later than the link's answer to
-                        a bad tail
-retry_loaded   retry    host StartRetry pairs that arrive inside 9-flit
-                        responses, one host StartRetry run for each
-                        corrupted link packet
-held_rows      rrp      a few retry rows free (19 with seed 1), ten writes
-                        whose responses the groups hold back, their tokens
-                        back by TRET within 200 cycles
-Init flits     every    Init flits carry FRP and RRP 0
-============== ======== ==================================================
+================= ======== ==================================================
+case              run      what it drives and checks
+================= ======== ==================================================
+store_rates       writes   one link, each multi-flit request stream, at least
+                           1.95 flits a cycle over 400 cycles (2.0 in the
+                           specification)
+clear_pairs       errors   hosts answer StartRetry with two ClearErrorAbort
+                           flits, first in one word and then across two, and
+                           replay at once
+pret_wait         retry    one write to stalled groups, whose PRET must leave
+                           at least 7 cycles later than the link's answer to
+                           a bad tail
+retry_loaded      retry    host StartRetry pairs that arrive inside 9-flit
+                           responses, one host StartRetry run for each
+                           corrupted link packet
+held_rows         rrp      a few retry rows free (19 with seed 1), ten writes
+                           whose responses the groups hold back, their tokens
+                           back by TRET within 200 cycles
+start_run_break   retry    the host sends [StartRetry, F] [StartRetry, NULL],
+                           F a corrupted NULL, a corrupted IRTRY or a PRET,
+                           out of error abort and in it; REPLAYS must not move
+restart_buffer    errors   40 reads of link 0 wait for groups that take
+                           nothing when its host restarts; the link stays
+                           down until they are dispatched, then takes 256
+                           reads with the groups stalled again and no bad
+                           packet
+restart_responses skid     every group holds its responses and group 1 its
+                           requests for 2,000 cycles while the host of link 0
+                           restarts under traffic; no response of the earlier
+                           session may reach the host
+enable_pulse      resets   link 0 restarted through LINK_CTRL, then LINK_CTRL
+                           off and on, the second write raised while the first
+                           waits for its response, 0 to 8 cycles after the
+                           link's first Init (cfg_enable low for 8 cycles);
+                           the link comes up and stays up 150 cycles
+Init flits        every    Init flits carry FRP and RRP 0
+================= ======== ==================================================
 
 No case is placed in the workload or read run, so the windows behind
 ``rx_flits_per_cycle`` and ``tx_flits_per_cycle`` are unchanged. The

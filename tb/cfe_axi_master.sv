@@ -83,6 +83,55 @@ module cfe_axi_master (
     end
   endtask
 
+  // Two writes to one address, the second raised as soon as the first has
+  // passed its handshakes, while the first still waits for its response.
+  task automatic write_two(input logic [11:0] addr, input logic [31:0] data0, input logic [31:0] data1,
+                           output logic [1:0] resp0, output logic [1:0] resp1);
+    int sent = 0;
+    int answered = 0;
+    bit aw_done = 0;
+    bit w_done = 0;
+    bit aw_now, w_now, b_now;
+    logic [1:0] b_resp;
+    step();
+    awvalid = 1;
+    awaddr = addr;
+    wvalid = 1;
+    wdata = data0;
+    bready = 1;
+    while (answered < 2) begin
+      aw_now = awvalid && awready === 1'b1;
+      w_now = wvalid && wready === 1'b1;
+      b_now = bvalid === 1'b1 && bready;
+      b_resp = bresp;
+      step();
+      if (aw_now) begin
+        awvalid = 0;
+        aw_done = 1;
+        write_accepted = cycle;
+      end
+      if (w_now) begin
+        wvalid = 0;
+        w_done = 1;
+      end
+      if (b_now) begin
+        if (answered == 0) resp0 = b_resp;
+        else resp1 = b_resp;
+        answered++;
+        write_done = cycle;
+      end
+      if (aw_done && w_done && sent == 0) begin
+        sent = 1;
+        aw_done = 0;
+        w_done = 0;
+        awvalid = 1;
+        wvalid = 1;
+        wdata = data1;
+      end
+    end
+    bready = 0;
+  endtask
+
   task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
     bit ar_done = 0;
     bit ar_now, r_now;

@@ -200,6 +200,10 @@
       "pret_wait":    pret_wait();
       "retry_loaded": retry_loaded();
       "held_rows":    held_rows();
+      "enable_pulse":      enable_pulse();
+      "start_run_break":   start_run_break();
+      "restart_buffer":    restart_buffer();
+      "restart_responses": restart_responses();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1,36 +1,35 @@
   // ENABLE PULSES IN START-UP
-  // Link 0 is restarted from cfg_enable, and a second pulse of a few cycles
-  // falls into its start-up. The link must come up and stay up.
-  task automatic enable_low(int length);
-    @(posedge clk_core);
-    #(2 * DRIVE_DELAY);
-    force dut.u_link0.cfg_enable = 1'b0;
-    repeat (length) @(posedge clk_core);
-    #(2 * DRIVE_DELAY);
-    release dut.u_link0.cfg_enable;
-  endtask
-
-  task automatic test_enable_pulse();
-    int positions[10] = '{4, 12, 14, 16, 18, 20, 22, 24, 26, 32};
-    int lengths[10] = '{1, 1, 8, 4, 2, 1, 4, 2, 1, 8};
+  // Link 0 is restarted through LINK_CTRL. Writes of LINK_CTRL off and on,
+  // the second raised while the first waits for its response, then drop
+  // cfg_enable for eight cycles at points of its start-up. The link must
+  // come up and stay up.
+  task automatic enable_pulse();
+    int delays[4] = '{0, 2, 4, 8};
     int restarts;
     longint start;
+    logic [1:0] resp_off;
+    logic [1:0] resp_on;
     host_restart_ok[0] = 1;
     host_pulse_ok[0] = 1;
-    foreach (positions[i]) begin
-      enable_low(20);
-      cycles(positions[i]);
-      enable_low(lengths[i]);
+    foreach (delays[i]) begin
+      reg_write(REG_LINK_CTRL, 32'hE);
+      cycles(20);
+      reg_write(REG_LINK_CTRL, 32'hF);
+      while (phy_tx[0][5:0] != CMD_IRTRY) cycles(1);
+      cycles(delays[i]);
+      u_axi.write_two(REG_LINK_CTRL, 32'hE, 32'hF, resp_off, resp_on);
+      if (resp_off !== 2'b00 || resp_on !== 2'b00)
+        fail($sformatf("LINK_CTRL writes answered %b and %b", resp_off, resp_on));
       start = cycle;
       while (!st_up[0] && cycle - start < 300) cycles(1);
       cycles(50);
       restarts = st_restarts[0];
       cycles(150);
-      $display("link 0: pulse of %0d cycles %0d cycles into start-up, %0d restarts after it came up",
-               lengths[i], positions[i], st_restarts[0] - restarts);
+      $display("link 0: pulse %0d cycles after the first Init, %0d restarts after it came up",
+               delays[i], st_restarts[0] - restarts);
       if (!st_up[0] || st_restarts[0] != restarts)
-        fail($sformatf("link 0: pulse of %0d cycles %0d cycles into start-up, up %b, %0d restarts",
-                       lengths[i], positions[i], st_up[0], st_restarts[0] - restarts));
+        fail($sformatf("link 0: pulse %0d cycles after the first Init, up %b, %0d restarts",
+                       delays[i], st_up[0], st_restarts[0] - restarts));
     end
     host_restart_ok[0] = 0;
     host_pulse_ok[0] = 0;
@@ -43,7 +42,7 @@
   // BROKEN STARTRETRY RUNS
   // The host sends [StartRetry, F] [StartRetry, NULL]. F ends the run, so the
   // link answers with no replay, out of error abort and in it.
-  task automatic test_start_run_break();
+  task automatic start_run_break();
     logic [31:0] replays_before;
     logic [31:0] replays_after;
     string kinds[3] = '{"corrupted NULL", "corrupted IRTRY", "PRET"};
@@ -79,7 +78,7 @@
   // restarts. The link stays down until they are dispatched and answered.
   // Once it is up, the host spends all 256 tokens on reads while the groups
   // take nothing again, and no packet may be lost to overflow.
-  task automatic test_restart_buffer();
+  task automatic restart_buffer();
     logic [31:0] errors_before;
     int restarts;
     longint start;
@@ -118,7 +117,7 @@
   // of the earlier session may reach the host after the restart. A group
   // that held only its own responses would hold the others' for link 0 as
   // well, behind its grants.
-  task automatic test_restart_responses();
+  task automatic restart_responses();
     int restarts;
     int stale;
     host_restart_ok[0] = 1;

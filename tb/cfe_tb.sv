@@ -743,6 +743,7 @@ module cfe_tb;
 
     pret_wait();
     retry_loaded();
+    start_run_break();
   endtask
 
   task automatic test_errors();
@@ -790,6 +791,7 @@ module cfe_tb;
     end_checks();
 
     clear_pairs();
+    restart_buffer();
   endtask
 
   // Review case D7: in error abort a payload flit that passes as an IRTRY
@@ -1253,6 +1255,7 @@ module cfe_tb;
     measure("9-flit responses, group beats held", '{0, 1, 2, 3}, 200, 1000, rx, tx);
     drain();
     end_checks();
+    restart_responses();
   endtask
 
   task automatic check_reset_values(bit joint);
@@ -1374,6 +1377,7 @@ module cfe_tb;
     timeout_after_reset();
     drain();
     end_checks();
+    enable_pulse();
   endtask
 
   // Both resets fall in one cycle and one is held 40 cycles longer. The
@@ -1612,10 +1616,6 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
-      "enable_pulse":      test_enable_pulse();
-      "start_run_break":   test_start_run_break();
-      "restart_buffer":    test_restart_buffer();
-      "restart_responses": test_restart_responses();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);
