@@ -195,11 +195,21 @@
 
   task automatic corner_case(string name);
     case (name)
-      "store_rates":  store_rates();
-      "clear_pairs":  clear_pairs();
-      "pret_wait":    pret_wait();
-      "retry_loaded": retry_loaded();
-      "held_rows":    held_rows();
-      default:        fail($sformatf("unknown test %s", name));
+      "store_rates":       store_rates();
+      "clear_pairs":       clear_pairs();
+      "pret_wait":         pret_wait();
+      "retry_loaded":      retry_loaded();
+      "held_rows":         held_rows();
+      "enable_pulse":      enable_pulse();
+      "start_run_break":   start_run_break();
+      "restart_buffer":    restart_buffer();
+      "restart_responses": restart_responses();
+      "replay_restart":    replay_restart();
+      "irtry_pointers":    irtry_pointers();
+      "restart_rrp":       restart_rrp();
+      "queue_wrap":        queue_wrap();
+      "restart_store":     restart_store();
+      "control_length":    control_length();
+      default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -69,14 +69,13 @@
   task automatic restart_store();
     logic [5:0] kinds [3] = '{CMD_WR32, CMD_WR64, CMD_WR128};
     directed_t  cut;
-    request_t   last;
+    longint     packets;
     int         restarts;
     int         held;
     bit         dropped;
     longint     start;
     host_restart_ok[0] = 1;
     host_stale_ok[0] = 1;
-    host_keep_expected[0] = 1;
     for (int round = 0; round < 10; round++) begin
       eg_ready_mode[0] = 3;
       for (int i = 0; i < 6; i++) directed[1].push_back(to_group(CMD_WR128, 0));
@@ -90,6 +89,7 @@
       // LINK_CTRL off around the WR128
       cut = to_group(CMD_WR128, 1);
       restarts = st_restarts[0];
+      packets = eg_packets[1];
       align_cfg(0);
       fork
         reg_write(REG_LINK_CTRL, 32'hE);
@@ -107,15 +107,9 @@
       wait_until_up();
       cycles(40);
 
-      // a WR128 that the restart dropped is still expected
-      dropped = 0;
-      if (expected[0][1].size() != 0) begin
-        last = expected[0][1][$];
-        if (last.hdr[5:0] == CMD_WR128 && hdr_adrs(last.hdr) == cut.adrs) begin
-          void'(expected[0][1].pop_back());
-          dropped = 1;
-        end
-      end
+      // the link comes up only after its queued packets have left, so group 1
+      // has taken the WR128 by now unless the restart dropped it
+      dropped = eg_packets[1] == packets;
       $display("link 0: WR128 queued %0d cycles into the LINK_CTRL write, %s", 4 + round,
                dropped ? "dropped" : "dispatched");
       if (round == 0 && dropped) fail("link 0: the WR128 of the first round was dropped, the sweep starts too late");
@@ -129,7 +123,6 @@
     end
     host_restart_ok[0] = 0;
     host_stale_ok[0] = 0;
-    host_keep_expected[0] = 0;
     end_checks();
   endtask
 

@@ -28,9 +28,22 @@ package cfe_scoreboard;
   } request_t;
 
   request_t expected[4][4][$];   // [link][group], arrival order
+  request_t earlier[4][4][$];    // sent before the link restarted, still dispatched
 
   function automatic void flush_link(int link);
-    for (int g = 0; g < 4; g++) expected[link][g].delete();
+    for (int g = 0; g < 4; g++) begin
+      expected[link][g].delete();
+      earlier[link][g].delete();
+    end
+  endfunction
+
+  // Packets that the link has queued are still dispatched after a restart. A
+  // packet cut off by the restart never arrives, so its entry is skipped.
+  function automatic void restart_link(int link);
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < expected[link][g].size(); i++) earlier[link][g].push_back(expected[link][g][i]);
+      expected[link][g].delete();
+    end
   endfunction
 
   function automatic int expected_count();
@@ -92,8 +105,9 @@ package cfe_scoreboard;
   int  host_expect_pointer[4];   // FRP that the next StartRetry pair must name (-1: any)
   bit  host_clear_pair[4];       // answer StartRetry with two ClearErrorAbort flits in place of four
   int  host_clear_position[4];   // flit position of the first of those two
+  int  host_run_break[4];        // send [StartRetry, F] [StartRetry, NULL], F 1 bad NULL, 2 bad IRTRY, 3 PRET
+  bit  host_pulse_ok[4];         // cfg_enable pulses may end the link's Init early
 
-  bit         host_keep_expected[4];  // a restart leaves the expected dispatches in place
   logic [5:0] host_ctrl_cmd[4];       // PRET, TRET or IRTRY sent with host_ctrl_lng
   int         host_ctrl_lng[4];       // LNG of that control packet (0: none)
   int         host_ctrl_position[4];  // flit position of its header
@@ -217,10 +231,11 @@ package cfe_scoreboard;
       host_expect_pointer[l] = -1;
       host_clear_pair[l] = 0;
       host_clear_position[l] = 0;
-      host_keep_expected[l] = 0;
       host_ctrl_cmd[l] = '0;
       host_ctrl_lng[l] = 0;
       host_ctrl_position[l] = 0;
+      host_run_break[l] = 0;
+      host_pulse_ok[l] = 0;
       directed[l].delete();
       eg_ready_mode[l] = 0;
       eg_ready_pct[l] = 100;

@@ -634,8 +634,8 @@ module cfe_tb;
   // Review case D5: the host of link 1 restarts while responses stream to it,
   // and holds InitAck back for 1,000 cycles. Its requests have all reached the
   // groups, so only responses are in flight. The other links must keep their
-  // rate, and after link 1 is up again the responses for requests from before
-  // the restart reach its host, which drops them.
+  // rate. Link 1 discards those responses and comes up only after the last,
+  // so none of them reaches its host.
   task automatic link_down_under_reads();
     real rx, tx;
     int restarts[4];
@@ -643,7 +643,6 @@ module cfe_tb;
     cycles(100);
     for (int l = 0; l < 4; l++) restarts[l] = l == 1 ? st_restarts[l] : st_restarts[l] - 1;
     host_restart_ok[1] = 1;
-    host_stale_ok[1] = 1;
     host_ack_delay[1] = 1000;
     host_restart[1] = 1;
     measure("read, link 1 down", '{0, 2, 3}, 20, 1000, rx, tx);
@@ -653,9 +652,7 @@ module cfe_tb;
     host_ack_delay[1] = 0;
     for (int l = 0; l < 4; l++) host_traffic[l] = 0;
     drain();
-    $display("link 1: %0d responses from before its restart dropped by the host", st_stale[1]);
     host_restart_ok[1] = 0;
-    host_stale_ok[1] = 0;
   endtask
 
   task automatic test_retry();
@@ -748,6 +745,7 @@ module cfe_tb;
 
     pret_wait();
     retry_loaded();
+    start_run_break();
   endtask
 
   task automatic test_errors();
@@ -796,6 +794,7 @@ module cfe_tb;
 
     clear_pairs();
     control_length();
+    restart_buffer();
   endtask
 
   // Review case D7: in error abort a payload flit that passes as an IRTRY
@@ -1263,6 +1262,7 @@ module cfe_tb;
     measure("9-flit responses, group beats held", '{0, 1, 2, 3}, 200, 1000, rx, tx);
     drain();
     end_checks();
+    restart_responses();
   endtask
 
   task automatic check_reset_values(bit joint);
@@ -1385,6 +1385,7 @@ module cfe_tb;
     drain();
     end_checks();
     replay_restart();
+    enable_pulse();
   endtask
 
   // Both resets fall in one cycle and one is held 40 cycles longer. The
@@ -1600,6 +1601,7 @@ module cfe_tb;
   `include "cfe_corner_cases.svh"
   `include "cfe_transmit_faults.svh"
   `include "cfe_receive_faults.svh"
+  `include "cfe_startup_faults.svh"
 
   // MAIN
   initial begin
@@ -1624,12 +1626,6 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
-      "replay_restart": replay_restart();
-      "irtry_pointers": irtry_pointers();
-      "restart_rrp":    restart_rrp();
-      "queue_wrap":     queue_wrap();
-      "restart_store":  restart_store();
-      "control_length": control_length();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);

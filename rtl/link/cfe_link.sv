@@ -52,6 +52,7 @@ module cfe_link #(
   logic [1:0] irtry_valid;
   logic [3:0] irtry_flags [2];
   logic [7:0] irtry_frp   [2];
+  logic [1:0] run_break;
   logic       ack_valid;
   logic [7:0] ack_rrp;
   logic [5:0] host_tokens;
@@ -63,6 +64,10 @@ module cfe_link #(
   logic [3:0] tokens_freed;
   logic       tokens_freed_valid;
   logic       rx_error_event;
+  logic       buffer_empty;
+  logic       dispatched;
+
+  assign dispatched = dsp_valid && dsp_ready && dsp_first;
 
   rx_path u_rx (
     .clk                (clk_core),
@@ -73,6 +78,7 @@ module cfe_link #(
     .irtry_valid        (irtry_valid),
     .irtry_flags        (irtry_flags),
     .irtry_frp          (irtry_frp),
+    .run_break          (run_break),
     .ack_valid          (ack_valid),
     .ack_rrp            (ack_rrp),
     .host_tokens        (host_tokens),
@@ -83,6 +89,7 @@ module cfe_link #(
     .abort_cleared      (abort_cleared),
     .tokens_freed       (tokens_freed),
     .tokens_freed_valid (tokens_freed_valid),
+    .buffer_empty       (buffer_empty),
     .dsp_pending        (dsp_pending),
     .dsp_beats          (dsp_beats),
     .dsp_grant          (dsp_grant),
@@ -124,6 +131,7 @@ module cfe_link #(
     .irtry_valid        (irtry_valid),
     .irtry_flags        (irtry_flags),
     .irtry_frp          (irtry_frp),
+    .run_break          (run_break),
     .ack_valid          (ack_valid),
     .ack_rrp            (ack_rrp),
     .host_tokens        (host_tokens),
@@ -134,7 +142,9 @@ module cfe_link #(
     .abort_cleared      (abort_cleared),
     .tokens_freed       (tokens_freed),
     .tokens_freed_valid (tokens_freed_valid),
-    .rx_error_event     (rx_error_event)
+    .rx_error_event     (rx_error_event),
+    .buffer_empty       (buffer_empty),
+    .dispatched         (dispatched)
   );
 
 endmodule

@@ -14,10 +14,17 @@ module link_ctrl (
   input  logic [1:0]  irtry_valid,
   input  logic [3:0]  irtry_flags [2],
   input  logic [7:0]  irtry_frp   [2],
+  input  logic [1:0]  run_break,       // slot holds a flit that is not a good NULL or IRTRY
   input  logic        bad_packet,
   input  logic        error_abort,
   input  logic        abort_cleared,
   input  logic        rx_error_event,
+  // work of the earlier session
+  input  logic        buffer_empty,
+  input  logic        dispatched,      // first beat of a request taken at dsp_*
+  input  logic        resp_start,
+  input  logic        resp_drop,
+  output logic [9:0]  answers_due,     // requests dispatched and not yet answered
   // link state
   output logic        link_up,
   output logic        link_restart,
@@ -85,6 +92,7 @@ module link_ctrl (
   logic [1:0] is_init_ack;
   logic [1:0] is_init_only;
   logic [1:0] is_start;
+  logic [1:0] start_seen;
   logic [1:0] init_run;
   logic [1:0] ack_run;
   logic [1:0] start_run;
@@ -96,25 +104,74 @@ module link_ctrl (
     assign is_init[i]      = irtry_flags[i][FLG_INIT];
     assign is_init_ack[i]  = irtry_flags[i][FLG_INIT] && irtry_flags[i][FLG_INIT_ACK];
     assign is_init_only[i] = irtry_valid[i] && irtry_flags[i][FLG_INIT] && !irtry_flags[i][FLG_INIT_ACK];
-    assign is_start[i]     = irtry_flags[i][FLG_START_RETRY];
+    assign is_start[i]     = irtry_valid[i] && irtry_flags[i][FLG_START_RETRY];
   end
+
+  // Any flit but a good NULL or IRTRY ends a StartRetry run.
+  assign start_seen = irtry_valid | run_break;
 
   assign init_next  = run_step(init_run, irtry_valid, is_init, irtry_frp[0], irtry_frp[1]);
   assign ack_next   = run_step(ack_run, irtry_valid, is_init_ack, irtry_frp[0], irtry_frp[1]);
-  assign start_next = run_step(start_run, irtry_valid, is_start, irtry_frp[0], irtry_frp[1]);
+  assign start_next = run_step(start_run, start_seen, is_start, irtry_frp[0], irtry_frp[1]);
+
+  // WORK OF THE EARLIER SESSION
+  // A restarted link stays in start-up until its buffer is empty and every
+  // request that it dispatched has been answered, and the answer sent or
+  // discarded. Only then is no flit or response of the earlier session left.
+  logic dispatched_q;
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatched_q <= 1'b0;
+      answers_due  <= '0;
+      settled      <= 1'b0;
+    end else begin
+      dispatched_q <= dispatched;
+      answers_due  <= answers_due + 10'(dispatched_q) - 10'(resp_start || resp_drop);
+      settled      <= buffer_empty && (answers_due == 10'd0);
+    end
+  end
 
   // START-UP
   // Init flits are counted afresh in start-up and are not subject to the
   // one-shot run rule. A restarting host sends Init without a break, and the
   // flits after the drop must still set InitAck.
+  // A host that has seen two InitAck flits comes up at the first word from us
+  // that is not Init, and restarts at our next Init. Its Init flits sent
+  // before then must not count, so after such a word the link ignores Init
+  // until it receives a word without one.
   logic       init_acked;      // two Init flits received: set InitAck
   logic       peer_acked;      // two Init+InitAck flits received
   logic [3:0] acks_sent;
   logic       drop;
+  logic [1:0] acks_told;       // InitAck flits sent since the host entered start-up
+  logic       host_waking;     // the host comes up and restarts
+  logic [1:0] init_valid;
+  logic       counting;
 
   assign drop         = link_up && (!enable_q || (is_init_only != 2'b00));
   assign init_send    = enable_q && !link_up;
   assign init_flags   = {init_acked, 1'b1, 2'b00};
+  assign init_valid   = irtry_valid & is_init;
+  assign counting     = enable_q && !host_waking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acks_told   <= '0;
+      host_waking <= 1'b0;
+    end else if (!init_take && (acks_told == 2'd2)) begin
+      acks_told   <= '0;
+      host_waking <= 1'b1;
+    end else begin
+      if (init_take && init_acked && (acks_told != 2'd2)) begin
+        acks_told <= acks_told + 2'd1;
+      end
+      if (init_valid == 2'b00) begin
+        host_waking <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,8 +184,8 @@ module link_ctrl (
       ack_run      <= '0;
     end else begin
       link_restart <= drop;
-      init_run     <= (link_up || !enable_q) ? 2'd0 : init_next.count;
-      ack_run      <= (link_up || !enable_q) ? 2'd0 : ack_next.count;
+      init_run     <= (link_up || !counting) ? 2'd0 : init_next.count;
+      ack_run      <= (link_up || !counting) ? 2'd0 : ack_next.count;
       if (link_up) begin
         if (drop) begin
           link_up    <= 1'b0;
@@ -136,7 +193,7 @@ module link_ctrl (
           peer_acked <= 1'b0;
           acks_sent  <= '0;
         end
-      end else if (!enable_q) begin
+      end else if (!counting) begin
         init_acked <= 1'b0;
         peer_acked <= 1'b0;
         acks_sent  <= '0;
@@ -150,7 +207,7 @@ module link_ctrl (
         if (init_take && init_acked && !acks_sent[3]) begin
           acks_sent <= acks_sent + 4'd1;
         end
-        if (peer_acked && acks_sent[3]) begin
+        if (peer_acked && acks_sent[3] && settled) begin
           link_up <= 1'b1;
         end
       end

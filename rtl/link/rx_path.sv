@@ -11,6 +11,7 @@ module rx_path (
   output logic [1:0]   irtry_valid,
   output logic [3:0]   irtry_flags [2],
   output logic [7:0]   irtry_frp   [2],
+  output logic [1:0]   run_break,
   output logic         ack_valid,
   output logic [7:0]   ack_rrp,
   output logic [5:0]   host_tokens,
@@ -21,6 +22,7 @@ module rx_path (
   output logic         abort_cleared,
   output logic [3:0]   tokens_freed,
   output logic         tokens_freed_valid,
+  output logic         buffer_empty,
   // dispatch port
   output logic [7:0]   dsp_pending,
   output logic [23:0]  dsp_beats,
@@ -187,6 +189,7 @@ module rx_path (
     .irtry_valid      (irtry_valid),
     .irtry_flags      (irtry_flags),
     .irtry_frp        (irtry_frp),
+    .run_break        (run_break),
     .ack_valid        (ack_valid),
     .ack_rrp          (ack_rrp),
     .host_tokens      (host_tokens),
@@ -218,6 +221,8 @@ module rx_path (
   );
 
   // BUFFER
+  assign buffer_empty = reclaim_ptr == write_ptr;
+
   rx_buffer u_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
