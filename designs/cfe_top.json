@@ -89,7 +89,8 @@
       "+test=ready",
       "+test=skid",
       "+test=resets",
-      "+test=lines"
+      "+test=lines",
+      "+test=response_wait"
     ]
   },
   "spec": "doc/spec.rst",

@@ -482,14 +482,28 @@ these hold:
 - both counts are three or less
 - the pair was not granted in the two cycles before, because the top sees the
   group's updated request and length only in the third
+- no flagged pair of the same group or link holds it off (below)
 
 Three beats is the time from a grant to its first beat at the crossbar, so a
 pair that is granted as soon as both counts allow it carries its first beat
 in the cycle after the last beat granted before it at either end. The
-priority diagonal of the matcher turns only in cycles with a grant. Turned
-every cycle, it would meet a pair on the same diagonal each time that pair
-became eligible, because read responses are four and eight beats long, and
-that pair would starve.
+priority diagonal of the matcher turns only in cycles with a grant.
+
+The two counts of a pair can still fall to three in step with those of other
+pairs, so that another pair takes its group or its link each time it
+becomes eligible. The top therefore counts, for each pair whose request it
+sees while the link holds a credit (outside the two cycles after the pair's
+own grant), the grants that go to other pairs of its group or its link. At
+20 such passes the pair is flagged. From the second cycle after that, and
+while its link holds a credit, every other pair of its group and link is
+held off unless it was flagged earlier, so both ends drain for the flagged
+pair. A grant clears the flag and the count. A waiting pair is therefore
+granted before its group and its link have made more than 29 grants to
+other pairs: up to 21 until the count reaches 20, two in the cycle in which
+it is flagged, and one for each of the at most six pairs of its group and
+link that were flagged earlier. The read run with groups that answer in 1
+to 4 cycles sees at most 21 passes (about 90 cycles), and its lowest link
+sends 1.138 to 1.148 flits a cycle (seeds 1 to 3).
 
 A group sends the first beat of a granted response in the cycle after it sees
 the grant, or right after the last beat of the responses granted to it

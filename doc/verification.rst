@@ -15,8 +15,9 @@ Bench structure
 =========================== ======================================================
 file                        contents
 =========================== ======================================================
-``tb/cfe_tb.sv``            clock, resets, monitors, the twelve runs
+``tb/cfe_tb.sv``            clock, resets, monitors, the thirteen runs
 ``tb/cfe_corner_cases.svh`` five corner cases and the Init flit check (included)
+``tb/cfe_top_faults.svh``   the response_wait run and its wait monitor (included)
 ``tb/cfe_host_link.sv``     host end of one link (x4)
 ``tb/cfe_engine_group.sv``  engine group (x4)
 ``tb/cfe_axi_master.sv``    register port master on ``cfg_clk``
@@ -253,6 +254,19 @@ lines        line-crossing accesses (a 128-byte write at 0x1040 among them),  Re
              get ``dsp_err`` and ERR_RS; requests to two lines keep their
              order; unmapped registers answer SLVERR
 ============ ================================================================ ===============
+
+Response waits
+~~~~~~~~~~~~~~
+
+The response_wait run sends RD64 and RD128 in equal shares on four links at
+line rate, with groups that show each response 1 to 4 cycles after its
+request (``eg_answer_max`` 4), for 3,000 cycles. A monitor follows every
+pair while the top sees its request, one cycle after the pin, and the link
+ready bit is high, and counts the grants to other pairs of its group or link
+seen at the pins. The run fails when a pair is passed over more than 29
+times, the bound of the specification, or when the lowest link sends less
+than 1.0 flit a cycle. No pair is passed over more than 21 times (seeds 1
+to 3).
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~

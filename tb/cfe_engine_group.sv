@@ -54,6 +54,8 @@ module cfe_engine_group #(
 
   // RESPONSES
   response_t   ungranted[4][$];
+  response_t   answering[$];     // not yet shown, in request order
+  longint      answer_at[$];
   response_t   granted[$];
   int          beat;
   bit          offered;        // a beat is on the port and not yet taken
@@ -71,6 +73,8 @@ module cfe_engine_group #(
       ungranted[l].delete();
       last_grant[l] = -10;
     end
+    answering.delete();
+    answer_at.delete();
     granted.delete();
     beat = 0;
     offered = 0;
@@ -118,9 +122,32 @@ module cfe_engine_group #(
     end else if (cur_param !== 64'h0) begin
       fail($sformatf("%s: parameter word %h on %h", who, cur_param, cur_hdr));
     end
-    ungranted[cur_link].push_back('{link: cur_link, hdr: response_header(exp.hdr, exp.err),
-                                    flits: response_flits(exp.hdr, exp.err),
-                                    payload: response_payload(int'(cur_link), exp.hdr, exp.err)});
+    answer('{link: cur_link, hdr: response_header(exp.hdr, exp.err),
+             flits: response_flits(exp.hdr, exp.err),
+             payload: response_payload(int'(cur_link), exp.hdr, exp.err)});
+  endfunction
+
+  // ANSWER DELAY
+  // Later answers never overtake earlier ones, so each link sees its
+  // responses in request order.
+  function automatic void answer(response_t r);
+    longint at = cycle;
+    if (eg_answer_max[GROUP] > 1) at += $urandom_range(eg_answer_max[GROUP] - 1);
+    if (answer_at.size() > 0 && answer_at[$] > at) at = answer_at[$];
+    if (at <= cycle && answering.size() == 0) begin
+      ungranted[r.link].push_back(r);
+      return;
+    end
+    answering.push_back(r);
+    answer_at.push_back(at);
+  endfunction
+
+  function automatic void show_answers();
+    while (answering.size() > 0 && answer_at[0] <= cycle) begin
+      response_t r = answering.pop_front();
+      void'(answer_at.pop_front());
+      ungranted[r.link].push_back(r);
+    end
   endfunction
 
   function automatic void take_beat();
@@ -241,6 +268,7 @@ module cfe_engine_group #(
       rsp_last = 0;
     end else begin
       if ($isunknown(rsp_link_ready)) fail($sformatf("group %0d: link ready unknown", GROUP));
+      show_answers();
       for (int l = 0; l < 4; l++) rsp_req[l] = ungranted[l].size() > 0;
       rsp_beats = beats_shown();
       drive_beat();
@@ -265,7 +293,7 @@ module cfe_engine_group #(
       if (req_valid === 1'b1 && req_ready) take_beat();
     end
     eg_pending[GROUP] = granted.size() + ungranted[0].size() + ungranted[1].size() +
-                        ungranted[2].size() + ungranted[3].size() + (in_packet ? 1 : 0);
+                        ungranted[2].size() + ungranted[3].size() + answering.size() + (in_packet ? 1 : 0);
   end
 
 endmodule

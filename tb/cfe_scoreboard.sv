@@ -127,6 +127,7 @@ package cfe_scoreboard;
   int     eg_ready_mode[4];      // 0 always, 1 random, 2 bursty, 3 never
   int     eg_ready_pct[4];
   int     eg_stall_pct[4];       // response beats held back
+  int     eg_answer_max[4];      // a response is shown 1 to this many cycles after its request
   longint eg_beats[4];
   longint eg_packets[4];
   longint eg_beat_cycle[4];      // cycle of the group's last request beat
@@ -216,6 +217,7 @@ package cfe_scoreboard;
       eg_ready_mode[l] = 0;
       eg_ready_pct[l] = 100;
       eg_stall_pct[l] = 0;
+      eg_answer_max[l] = 1;
     end
   endfunction
 

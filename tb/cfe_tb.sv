@@ -1590,6 +1590,7 @@ module cfe_tb;
   endtask
 
   `include "cfe_corner_cases.svh"
+  `include "cfe_top_faults.svh"
 
   // MAIN
   initial begin
@@ -1614,6 +1615,7 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
+      "response_wait": test_response_wait();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);
