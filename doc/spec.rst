@@ -649,6 +649,9 @@ low. This includes a joint reset, both while ``clk_cfg`` is stopped and while
 one reset is still applied after the other is released. The divider is
 therefore cleared only 8 ``clk_core`` cycles after the joint reset has left
 the synchronizers, by which time every ``clk_cfg`` flop has taken its reset.
+The delay is counted in four copies of a 7-stage pipe without reset, and the
+clear needs all 28 flops, so that a reset from a power-up state clears the
+divider sooner only when sixteen or more of them power up set.
 The first access accepted after a reset ends may come in the first cycle
 after the port's ready rises. A profile command cut short by a core reset
 answers SLVERR. During a ``rst_cfg_n`` reset alone, the core side keeps the

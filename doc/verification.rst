@@ -18,6 +18,8 @@ file                        contents
 ``tb/cfe_tb.sv``            clock, resets, monitors, the thirteen runs
 ``tb/cfe_corner_cases.svh`` five corner cases and the Init flit check (included)
 ``tb/cfe_top_faults.svh``   the response_wait run and its wait monitor (included)
+``tb/unit/clk_rst_tb.sv``   clock and reset logic with the register block, from random power-up states
+``tb/run_clk_rst.sh``       that unit bench, 2,000 start states from one seed
 ``tb/cfe_host_link.sv``     host end of one link (x4)
 ``tb/cfe_engine_group.sv``  engine group (x4)
 ``tb/cfe_axi_master.sv``    register port master on ``cfg_clk``
@@ -267,6 +269,20 @@ seen at the pins. The run fails when a pair is passed over more than 29
 times, the bound of the specification, or when the lowest link sends less
 than 1.0 flit a cycle. No pair is passed over more than 21 times (seeds 1
 to 3).
+
+Power-up of the clock and reset logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/run_clk_rst.sh`` runs ``clk_rst`` with the register block in the
+simulator. Each of 2,000 trials forces every flop of both to a value drawn
+from the seed and releases it, then holds both resets low for 24
+``clk_core`` cycles and releases them. A trial fails when the divider is
+stopped at the end of the reset without a ``clk_cfg`` edge that found
+``cfg_reset`` high, when a ready or response valid of the register port is
+high from cycle 12 of the reset or at the first ``clk_cfg`` edge after the
+release, or when the divider is still running at the end of the reset.
+Seeds 1 to 3 pass, and none of 1,000,000 start states fails (seed 21,
+``TRIALS=1000000``).
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~

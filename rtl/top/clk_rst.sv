@@ -16,6 +16,7 @@ module clk_rst (
   localparam int PIPE_STAGES = 4;
   localparam int CFG_HOLD_CYCLES = 16;
   localparam int STOP_DELAY = 7;
+  localparam int STOP_WIDTH = 4;
 
   logic       core_sync_n;
   logic       cfg_core_sync_n;
@@ -26,7 +27,7 @@ module clk_rst (
   logic       cfg_hold;
   logic       cfg_sync_n;
 
-  logic [STOP_DELAY-1:0]  stop_pipe;
+  logic [STOP_WIDTH*STOP_DELAY-1:0] stop_pipe;   // STOP_WIDTH copies a stage
   logic [PIPE_STAGES-1:0] top_pipe_n;
   logic [PIPE_STAGES-1:0] link_pipe_n [4];
 
@@ -54,11 +55,15 @@ module clk_rst (
   // with its readies and responses as they were. Seven leave one clk_cfg
   // cycle to spare. The clear is left unregistered, so clk_cfg restarts in
   // the cycle after both_reset falls.
+  // The pipe has no reset and powers up at random. The clear therefore waits
+  // for every bit of STOP_WIDTH copies, which a joint reset fills together,
+  // so a power-up state stops clk_cfg early only if some sixteen of them
+  // happen to be set.
   always_ff @(posedge clk_core) begin
-    stop_pipe <= {stop_pipe[STOP_DELAY-2:0], both_reset};
+    stop_pipe <= {stop_pipe[STOP_WIDTH*(STOP_DELAY-1)-1:0], {STOP_WIDTH{both_reset}}};
   end
 
-  assign div_clear = both_reset & stop_pipe[STOP_DELAY-1];
+  assign div_clear = both_reset & (&stop_pipe);
 
   cfe_clk_div u_cfg_div (
     .clk     (clk_core),
