@@ -84,8 +84,7 @@
       "+test=ready",
       "+test=skid",
       "+test=resets",
-      "+test=lines",
-      "+test=response_wait"
+      "+test=lines"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,9 +15,9 @@ Bench structure
 =========================== ======================================================
 file                        contents
 =========================== ======================================================
-``tb/cfe_tb.sv``            clock, resets, monitors, the thirteen runs
+``tb/cfe_tb.sv``            clock, resets, monitors, the twelve runs
 ``tb/cfe_corner_cases.svh`` five corner cases and the Init flit check (included)
-``tb/cfe_top_faults.svh``   the response_wait run and its wait monitor (included)
+``tb/cfe_top_faults.svh``   the response_wait case and its wait monitor (included)
 ``tb/unit/clk_rst_tb.sv``   clock and reset logic with the register block, from random power-up states
 ``tb/run_clk_rst.sh``       that unit bench, 2,000 start states from one seed
 ``tb/cfe_host_link.sv``     host end of one link (x4)
@@ -207,7 +207,7 @@ read         four links of RD64 and RD128; prints ``tx_flits_per_cycle``      Re
              then restarts the host of link 1 while responses stream to it
              (the other links must keep 1.0, no group beat may wait 500
              cycles, and the host drops the responses from before its
-             restart)
+             restart); then the response_wait case (below)
 retry        a bad tail on an idle link and a StartRetry run on an idle       Errors and
              link, three times each, timed; a corrupted tail each way in      retry; R1
              one cycle under load; a corrupted StartRetry idle and under
@@ -260,15 +260,16 @@ lines        line-crossing accesses (a 128-byte write at 0x1040 among them),  Re
 Response waits
 ~~~~~~~~~~~~~~
 
-The response_wait run sends RD64 and RD128 in equal shares on four links at
+The response_wait case is the last phase of the read run and also runs
+alone by name. It sends RD64 and RD128 in equal shares on four links at
 line rate, with groups that show each response 1 to 4 cycles after its
 request (``eg_answer_max`` 4), for 3,000 cycles. A monitor follows every
 pair while the top sees its request, one cycle after the pin, and the link
 ready bit is high, and counts the grants to other pairs of its group or link
-seen at the pins. The run fails when a pair is passed over more than 29
+seen at the pins. The case fails when a pair is passed over more than 29
 times, the bound of the specification, or when the lowest link sends less
-than 1.0 flit a cycle. No pair is passed over more than 21 times (seeds 1
-to 3).
+than 1.0 flit a cycle. No pair is passed over more than 22 times (seeds 1
+to 3, alone and in the read run).
 
 Power-up of the clock and reset logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -200,6 +200,7 @@
       "pret_wait":    pret_wait();
       "retry_loaded": retry_loaded();
       "held_rows":    held_rows();
+      "response_wait": response_wait();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

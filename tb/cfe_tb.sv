@@ -627,6 +627,8 @@ module cfe_tb;
     link_down_under_reads();
     drain();
     end_checks();
+
+    response_wait();
   endtask
 
   // Review case D5: the host of link 1 restarts while responses stream to it,
@@ -1615,7 +1617,6 @@ module cfe_tb;
       "skid":     test_skid();
       "resets":   test_resets();
       "lines":    test_lines();
-      "response_wait": test_response_wait();
       default:    corner_case(test);
     endcase
     $display("cycles %0d", cycle);
