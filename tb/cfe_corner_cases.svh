@@ -210,6 +210,7 @@
       "queue_wrap":        queue_wrap();
       "restart_store":     restart_store();
       "control_length":    control_length();
+      "response_wait":     response_wait();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -629,6 +629,7 @@ module cfe_tb;
     end_checks();
 
     restart_store();
+    response_wait();
   endtask
 
   // Review case D5: the host of link 1 restarts while responses stream to it,
@@ -1602,6 +1603,7 @@ module cfe_tb;
   `include "cfe_transmit_faults.svh"
   `include "cfe_receive_faults.svh"
   `include "cfe_startup_faults.svh"
+  `include "cfe_top_faults.svh"
 
   // MAIN
   initial begin
