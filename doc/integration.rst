@@ -143,7 +143,7 @@ be performed and is answered with ERR_RS. Requests from one link to one
 Responses use a request and grant exchange. Group G raises
 ``egG_rsp_req[L]`` while it holds an ungranted response for link L. The top
 pulses ``egG_rsp_gnt[L]`` for one cycle to let it send exactly one whole
-response to link L, and grants the same pair at most once in any four
+response to link L, and grants the same pair at most once in any three
 consecutive cycles. The group lowers ``egG_rsp_req[L]`` the cycle after the
 grant unless it holds another response for L. Once granted, the response's
 beats must follow back to back, pausing only while ``egG_rsp_ready`` is low.

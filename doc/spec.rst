@@ -130,6 +130,18 @@ link drops back to start-up (its retry buffer and queues are emptied as by a
 reset of the link state, packets already queued for dispatch are still
 dispatched).
 
+A restart takes effect a few cycles after its cause. After ``cfg_enable``
+falls at the partition's pin, the link may still start a packet (a response,
+TRET, PRET or replayed packet) or an IRTRY run on ``phy_tx_data`` for 6
+cycles, and it takes the host packets whose tails were on ``phy_rx_data``
+before the fall. After a word with the host's Init flits is on
+``phy_rx_data``, the link may start packets for 8 cycles, and it takes the
+tails in that word and the next. A packet that it starts leaves whole, and
+an IRTRY run ends after the flits already chosen. Cycles here count from the
+clock edge at which ``phy_rx_data`` presents a word, or at which
+``cfg_enable`` is sampled low, to the edge at which ``phy_tx_data`` presents
+the word sent.
+
 Init flits are not counted as IRTRY runs, so the rule that a run acts once
 does not apply to them. The start-up conditions count every good Init flit
 received while the link is down with ``cfg_enable`` high, starting afresh
@@ -170,7 +182,9 @@ full buffer is told from an empty one; a response that would exceed this waits.
 Every packet we send carries in RRP the FRP of the last good sequenced packet
 received from the host (0 before the first). An inbound RRP acknowledges all
 our rows up to that pointer, which frees them. PRET is sent when RRP has
-changed and no sequenced packet is waiting to go within 8 cycles.
+changed and no sequenced packet is waiting to go within 8 cycles. It leaves
+``phy_tx_data`` at most 17 cycles after the tail that changed RRP is on
+``phy_rx_data``.
 
 The receiver also checks FRP on every sequenced packet. A packet must move
 FRP forward from the last good FRP by 1 to 127, modulo 256. The host counts
@@ -218,7 +232,11 @@ and is bad. A packet is bad when its CRC fails, its SEQ is not the expected
 one, its FRP does not move forward as above, its LNG is 0 or above 9 for a
 command other than NULL, or its buffer write would pass the oldest flit not
 yet reclaimed (the receive buffer would overflow). A bad packet is dropped
-with every later packet, and the receiver enters error abort. Its buffer
+with every later packet, and the receiver enters error abort with the flit
+after the bad packet's tail. A flit that shares the tail's PHY word is
+dropped like the words after it, except that an IRTRY there is still taken
+as outside error abort: its RRP acknowledges on its own, and its flags count
+toward a StartRetry run but not toward a ClearErrorAbort pair. Its buffer
 write pointer is rewound to the start of the bad packet, and no token is owed
 for the dropped flits, because their replays will fill the same space.
 
@@ -233,7 +251,14 @@ RRP outside the outstanding rows (stale or repeated) is ignored. Our
 transmitter, once the packet in progress has ended, sends a run of IRTRY
 flits with StartRetry set and FRP set to the last good inbound FRP: at least
 four, one a cycle. If error abort has not cleared ``cfg_retry_timeout``
-cycles after the run started, it sends the run again.
+cycles after the run started, it sends the run again. The host's
+ClearErrorAbort pair stops the repeat only if it is on ``phy_rx_data`` at
+least 9 cycles before the repeat's first flit would leave ``phy_tx_data``,
+and up to 13 when the repeat waits behind a packet in progress. A repeat
+that crosses the host's ClearErrorAbort run makes the host replay packets
+that the link already holds, which count as one bad packet. With a host that
+answers within a few cycles, a time-out near the least (16) therefore costs
+an extra error and retry.
 
 On receiving two consecutive good IRTRY flits with StartRetry set (whether in
 error abort or not), our transmitter finishes the packet in progress, sends a
@@ -250,19 +275,22 @@ passed, so the replay starts at the ack pointer and is empty when every row is
 acknowledged. An acknowledgement that arrives during a replay moves the
 replay pointer past the rows it frees, once the packet being replayed has
 ended, and one NULL word is sent while the pointer moves. The replay pointer
-follows acknowledgements a few cycles late, so a packet acknowledged just
-before its turn can still be sent again. The host drops such a packet by its
+follows acknowledgements late: rows acknowledged by a word on
+``phy_rx_data`` fewer than 10 cycles before a replayed packet's first word
+leaves ``phy_tx_data`` can still be sent again. The host drops such a packet by its
 FRP check.
 
 A StartRetry pair that arrives during a ClearErrorAbort run or a replay takes
 effect when the flit or packet in progress ends. An IRTRY run in progress is
-always finished. A new ClearErrorAbort run is then sent, and the replay
+always finished, except that a restart ends it. A new ClearErrorAbort run is then sent, and the replay
 restarts from the new pointer. A ClearErrorAbort run that is followed by such
 a new run begins no replay.
 
 Runs of IRTRY flits are counted the same way at both ends. A run is a series
 of good IRTRY flits with the same flag set, with nothing but good NULL flits
-between them; any other flit ends it, and a run acts once. Our transmitter
+between them; any other flit ends it, and a run acts once. A StartRetry run
+also ends at a PHY word that holds no StartRetry flit, so that a repeat acts
+again. Our transmitter
 sends each run as exactly four IRTRY flits in consecutive PHY words (position
 0, NULL in position 1), never interrupted; when both runs are due, StartRetry
 goes first, and a run may stand between two replayed packets. Every IRTRY we
@@ -384,7 +412,10 @@ tokens back 13 cycles after the last beat (lowest link over 5,000
 cycles, searches modelled as writes of their length). One-flit reads are
 held to one request per beat slot. A link of WR128 alone fills 0.89 of its
 slots, so collisions between the four links at a group cost it some slots
-that the mixed workload does not lose.
+that the mixed workload does not lose. The one-link column assumes ample
+tokens. A host with its 256 tokens does not reach it with one-flit reads,
+whose tokens come back 13 cycles after each last beat: the cycle model gives
+0.97 on the lowest link and 0.98 on the mean (``make model``, run 022).
 
 ========= ====== ===== ============ ============
 command   flits  beats one link     four links
@@ -588,17 +619,17 @@ between two responses at ``rsp_*`` costs one beat time, so a link sustains
   beats arrive.
 
 What remains is the matching itself, when no group can be paired with a link
-as it frees. The cycle model (``make model``) reproduces the present rules,
-with a pair granted at most once in four cycles, whole packets held by the
-framer and the priority turned every cycle. It gives 0.626 flits a cycle on
-the lowest link at depth 2 and 0.885 at depths 4 and 8, where the testbench
-gives 0.627 and 0.909 (seed 1). With the rules above it gives 1.144 to 1.164
+as it frees. The cycle model (``make model``) also runs the earlier rules,
+under which a pair was granted at most once in four cycles, the framer held
+whole packets and the priority turned every cycle. With them it gives 0.626
+flits a cycle on the lowest link at depth 2 and 0.885 at depths 4 and 8,
+where the testbench of those rules gave 0.627 and 0.909 (seed 1). With the
+rules above it gives 1.144 to 1.164
 on the lowest link at depths 2, 4 and 8 (seeds 1 to 3), so matching costs
 about 0.02 flits a cycle. The testbench gives 1.145 at depths 2, 4 and 8. A grant made two beats ahead instead of three gives
 1.00, with one dead cycle per response.
 
-One pair is granted at most once in three cycles (the present rules allow
-once in four), so a stream of one-beat responses from a single group to a
+One pair is granted at most once in three cycles, so a stream of one-beat responses from a single group to a
 single link leaves at one in three cycles. Responses from several groups to
 one link fill the cycles between. Writes to a single line all go to one
 group, so a link that writes WR32 to one line is held to one write in three
