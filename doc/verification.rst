@@ -374,8 +374,9 @@ name.
 - RRP across a restart (restart_rrp, in the rrp run). Three times, every
   request is dispatched while read responses stream on all links, and
   LINK_CTRL falls. The host is still up and checks the RRP of the response
-  in progress against its own rows, and a packet must leave on each link
-  after the write.
+  in progress against its own rows. A packet must leave after at least six
+  of the twelve falls, since a response can end just as the write's response
+  returns.
 
 Unknown command codes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -496,8 +497,9 @@ The sign-off mutant check draws 30 mutants over all modules (26 must be
 caught) and 20 more in control logic (14 must be caught). The draw comes from
 each expression's own text, so it moves little when other code changes.
 
-The cases written for survivors are kept in ``tb/cfe_corner_cases.svh``, and
-those for the start-up and retry faults in ``tb/cfe_startup_faults.svh``.
+The cases written for survivors are kept in ``tb/cfe_corner_cases.svh``,
+those for the start-up and retry faults in ``tb/cfe_startup_faults.svh``, and
+those for the receive-path faults in ``tb/cfe_receive_faults.svh``.
 Each one is the last phase of one of the twelve runs, so they count at a
 release as well. A case counts its injections, retry runs and responses from
 its own start, and pret_wait judges the PRET against its own bad tail, so each
@@ -540,11 +542,30 @@ enable_pulse      resets   link 0 restarted through LINK_CTRL, then LINK_CTRL
                            waits for its response, 0 to 8 cycles after the
                            link's first Init (cfg_enable low for 8 cycles);
                            the link comes up and stays up 150 cycles
+queue_wrap        ready    one RD64 of link 0 for a stalled group 0 at the
+                           oldest slot, then 255 one-flit reads of group 1
+                           dispatched behind it, and in a second round three
+                           WR128 and a read of group 0 held with 228 reads of
+                           group 1 behind; the buffer fills to 256 flits and
+                           every packet reaches its group exactly once
+restart_store     read     one to twelve writes of link 0 held in the header
+                           store, then LINK_CTRL off for 40 cycles with a
+                           WR128 to group 1 queued 4 to 13 cycles into the
+                           write, so that the fall cuts it in some rounds;
+                           the first round must see the WR128 dispatched and
+                           the last see it dropped, and every later packet
+                           carries its own header
+control_length    errors   PRET, TRET and IRTRY with LNG 3, 5 and 9, a good
+                           CRC and the next SEQ and FRP, in either flit
+                           position, then five RD64; each is one bad packet
+                           with one StartRetry naming the last good FRP, and
+                           the link's tokens stay at 256
 Init flits        every    Init flits carry FRP and RRP 0
 ================= ======== ==================================================
 
-No case is placed in the workload or read run, so the windows behind
-``rx_flits_per_cycle`` and ``tx_flits_per_cycle`` are unchanged. The
+No case is placed in the workload run, and the read run's cases follow its
+measured window, so the windows behind ``rx_flits_per_cycle`` and
+``tx_flits_per_cycle`` are unchanged. The
 store_rates case labels its RATE lines ``store WR32`` and so on, to keep them
 apart from the writes run's own.
 

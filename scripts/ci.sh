@@ -28,6 +28,7 @@ lane_top() {
   step skid-depths sh tb/run_depths.sh
   step booking sh tb/run_booking.sh
   step rate sh tb/run_rate.sh
+  step clk-rst sh tb/run_clk_rst.sh
 }
 
 # PARTITION THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, FLOORPLAN
@@ -53,7 +54,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in design-lists signoff-link signoff-top skid-depths booking rate place-link equiv-link early-link synth-top early-top \
+for name in design-lists signoff-link signoff-top skid-depths booking rate clk-rst place-link equiv-link early-link synth-top early-top \
   floorplan floorplan-cases; do
   echo "=== $name"
   if [ "$(cat "build/ci/$name.status" 2> /dev/null)" = 0 ]; then
