@@ -699,8 +699,12 @@ one reset is still applied after the other is released. The divider is
 therefore cleared only 8 ``clk_core`` cycles after the joint reset has left
 the synchronizers, by which time every ``clk_cfg`` flop has taken its reset.
 The delay is counted in four copies of a 7-stage pipe without reset, and the
-clear needs all 28 flops, so that a reset from a power-up state clears the
-divider sooner only when sixteen or more of them power up set.
+clear needs all 28 flops set. From a power-up state the divider can still be
+cleared before the ``clk_cfg`` flops have taken their reset, when the copies
+happen to power up with their older stages set, but the unit bench of the
+clock and reset logic saw this in none of 1,000,000 random power-up states
+(run 022). No logic in ``clk_core`` alone can rule it out, because a
+power-up state equal to that of a long joint reset holds ``clk_cfg`` stopped.
 The first access accepted after a reset ends may come in the first cycle
 after the port's ready rises. A profile command cut short by a core reset
 answers SLVERR. During a ``rst_cfg_n`` reset alone, the core side keeps the
