@@ -314,14 +314,17 @@ $(TOP)/pdn/cfe_top.odb: $(TOP)/pdn/inputs.sha
 # span (width plus height) of 60 um. A branch of BUFx4 across a channel's
 # length reached 272 ps on global routes, so the branches and joins take
 # BUFx12f, and the trunk's 137 um arms reached 306 ps on extracted wires, so
-# an arm over 80 um gets a repeater halfway. The test trees are held to
+# the arms are cut by repeaters. Pieces of up to 80 um still let one join
+# drive 229 um of routed wire, two arms whose halfway repeaters the legalizer
+# had moved out of a partition onto the strip's edge, 339 ps on extracted
+# wires. Pieces are therefore held to 60 um. The test trees are held to
 # Liberty's slew limit at SS in the shift mode at the end of every stage.
 TEST_SLEW_LIMIT := 320
 TOP_PLACE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/pdn SDC=$(TOP_SDC) PNR_HOOKS=$(PNR_HOOKS) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 PLACE_SEED=$(TOP_PLACE_SEED) \
   DONT_USE='$(DONT_USE_CELLS)' PARTITION_NAMES='u_link0 u_link1 u_link2 u_link3' \
   SCAN_CHAINS=4 SCAN_CHAIN_OFFSET=16 SCAN_BAND_HEIGHT=10 SCAN_SYNC_CELLS='*meta*' SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
-  SCAN_ENABLE_FANOUT=16 TEST_MODE_FANOUT=4 TEST_TREE_BRANCHES=8 TEST_TREE_SPAN=60 TEST_TREE_HOP=80 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R \
+  SCAN_ENABLE_FANOUT=16 TEST_MODE_FANOUT=4 TEST_TREE_BRANCHES=8 TEST_TREE_SPAN=60 TEST_TREE_HOP=60 SCAN_ENABLE_BUFFER=BUFx4_ASAP7_75t_R \
   TEST_TREE_BRANCH_BUFFER=BUFx12f_ASAP7_75t_R \
   TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
 place-top: $(TOP)/place/cfe_top.odb

@@ -687,7 +687,9 @@ proc build_test_tree {net_name regions leaf_size branch_size span hop leaf_cell 
     puts [format "%s tree, region %s: %d loads, %d levels" $net_name $region [llength $loads] $level]
   }
 
-  # A join's arm longer than hop gets a repeater halfway.
+  # A join's arm is cut by repeaters into equal pieces no longer than hop. A
+  # single repeater halfway left a join at the top driving 229 um of routed
+  # wire, 339 ps of slew at SS against the limit of 320.
   set level 0
   while {[llength $tops] > 1} {
     set index 0
@@ -699,9 +701,11 @@ proc build_test_tree {net_name regions leaf_size branch_size span hop leaf_cell 
         set arms {}
         foreach item $group {
           lassign $item x y
-          if {abs($x - $centre_x) + abs($y - $centre_y) > [microns $hop]} {
+          set pieces [expr {int(ceil((abs($x - $centre_x) + abs($y - $centre_y)) / double([microns $hop])))}]
+          for {set piece 1} {$piece < $pieces} {incr piece} {
+            set share [expr {double($piece) / $pieces}]
             set item [insert_tree_buffer ${net_name}_hop_${level}_[incr index] [list $item] $branch_cell \
-              [list [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]]]
+              [list [expr {round($x + ($centre_x - $x) * $share)}] [expr {round($y + ($centre_y - $y) * $share)}]]]
           }
           lappend arms $item
         }
