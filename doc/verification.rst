@@ -958,6 +958,53 @@ below. The four-state simulator took 0.7 to 1.6 s a run and Verilator 0.1 to
 1.3 s, after a build of 140 s for each tree (``-j 2``, 1.3 GB). No proof of
 equivalence has been run for this survivor.
 
+The draw is fixed by the RTL text, so the same mutant came back as survivor
+99 once the walker was bounded by the commit pointer. That change only masks
+``ahead`` with ``committed``, which alters ``found`` and ``found_slot`` but
+not where or when ``size_hold`` is written, so the reasoning above still
+holds. The twelve runs with seeds 1 and 2 pass on the copy of the present
+RTL.
+
+Survivor 107 of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same draw left survivor 107 in the start bitmaps of ``rx_queue``. It
+holds ``retire_group == g[1:0]`` at 1 in the clear of ``starts``, so a
+retire clears the bit of the retired slot in all four groups instead of its
+own. It is not the survivor 107 of the top described above, which comes
+from another draw.
+
+The extra clears change nothing, because in legal operation no other group
+has a bit set at a slot that is being retired. A bit is set only by a
+commit at that slot, and it stays set until the packet's last beat is
+retired. Reclaim stops at the first slot that any group has set
+(``active``), so the slot cannot be written again before the retire. The
+host holds 256 tokens against a buffer of 256 flits, so a later lap cannot
+reach a slot that reclaim has not passed, and after a restart the link
+comes up only with an empty buffer. A commit to the retired slot in the
+same cycle is excluded for the same reason, and the set would take
+priority over the clear anyway. A host that overruns its tokens could break
+the rule, but that input is outside the protocol.
+
+We checked this on a copy of the RTL with the mutation and with a probe
+bound into every ``rx_queue``, which looked at each retire for a bit of
+another group at the retired slot and for a commit to it. The probe and the
+copy were kept out of the bench.
+
+=========================================================== ============
+result (twelve runs, seeds 1 and 2)                         count
+=========================================================== ============
+runs that pass on the RTL with the probe                    24
+runs that pass on the copy                                  24
+retires, summed over the four links                         180,347
+retires with another group's bit set at the slot            0
+retires with a commit to the same slot in the same cycle    0
+=========================================================== ============
+
+The survivor stands with this reason. No proof of equivalence has been run,
+because the rule depends on the host keeping to its tokens, which a proof
+of ``rx_queue`` alone does not see.
+
 Faults and open points
 ~~~~~~~~~~~~~~~~~~~~~~
 
