@@ -467,15 +467,39 @@ $(TOP)/regrid/inputs.sha: $(TOP)/eco4/cfe_top.odb $(LINK_VIEWS) FORCE
 $(TOP)/regrid/cfe_top.odb: $(TOP)/regrid/inputs.sha
 	$(call run_stage,flow/top/regrid.tcl,$(TOP_REGRID) STAGE_DIR=$(dir $@))
 
+# ROUNDS AFTER THE GRID (cfe_top)
+# On the mended RTL's layout the 1,034 nets that the new grid cut took the
+# worst setup from +20.1 ps after the fourth round to -21.2 ps (u_link3's
+# dsp_data into the request stages). Three more rounds on the regridded top
+# mend that, as the second to fourth rounds did after routing: two with the
+# third round's settings for setup and hold (the first of them left -6.2 ps
+# on a response header input), then one with the fourth round's for slews.
+TOP_ECO5 = $(subst INPUT_DIR=$(TOP)/eco2,INPUT_DIR=$(TOP)/regrid,$(subst $(TOP)/eco2/reports,$(TOP)/regrid/reports,$(TOP_ECO3)))
+TOP_ECO6 = $(subst INPUT_DIR=$(TOP)/regrid,INPUT_DIR=$(TOP)/eco5,$(subst $(TOP)/regrid/reports,$(TOP)/eco5/reports,$(TOP_ECO5)))
+TOP_ECO7 = $(subst INPUT_DIR=$(TOP)/eco5,INPUT_DIR=$(TOP)/eco6,$(subst $(TOP)/eco5/reports,$(TOP)/eco6/reports,$(TOP_ECO6))) \
+  SETUP_MARGIN=-1000 SLEW_PER_LOAD=1
+TOP_ECO_INPUT_eco5 := regrid
+TOP_ECO_INPUT_eco6 := eco5
+TOP_ECO_INPUT_eco7 := eco6
+$(TOP)/eco5/inputs.sha $(TOP)/eco6/inputs.sha $(TOP)/eco7/inputs.sha: $(TOP)/%/inputs.sha: $(LINK_VIEWS) FORCE
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $(TOP)/$(TOP_ECO_INPUT_$*)/cfe_top.odb \
+	  $(TOP)/$(TOP_ECO_INPUT_$*)/reports/drc_final.rpt $(TOP_SDC) $(LINK_VIEWS) \
+	  -- $(COMMON_SETTINGS) $(TOP_ECO$(subst eco,,$*)) '$(PNR)'
+$(TOP)/eco5/inputs.sha: $(TOP)/regrid/cfe_top.odb
+$(TOP)/eco6/inputs.sha: $(TOP)/eco5/cfe_top.odb
+$(TOP)/eco7/inputs.sha: $(TOP)/eco6/cfe_top.odb
+$(TOP)/eco5/cfe_top.odb $(TOP)/eco6/cfe_top.odb $(TOP)/eco7/cfe_top.odb: $(TOP)/%/cfe_top.odb: $(TOP)/%/inputs.sha
+	$(call run_stage,flow/eco.tcl,$(TOP_ECO$(subst eco,,$*)) STAGE_DIR=$(dir $@))
+
 # FINISH (cfe_top)
 # The top's GDS takes the partition's own GDS for each of its four instances.
 # The final reports count the setup endpoints within 40 ps of the clock,
 # which the 1.06 GHz clock (943 ps) would take.
-TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/regrid SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
+TOP_FINISH = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/eco7 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)' TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT) NEAR_SLACK=40
 finish-top: $(TOP)/final/final.gds abstract-top
 
-$(TOP)/final/inputs.sha: $(TOP)/regrid/cfe_top.odb $(LINK_VIEWS) FORCE
+$(TOP)/final/inputs.sha: $(TOP)/eco7/cfe_top.odb $(LINK_VIEWS) FORCE
 	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_VIEWS) \
 	  -- $(COMMON_SETTINGS) $(TOP_FINISH) '$(PNR)'
 $(TOP)/final/cfe_top.odb: $(TOP)/final/inputs.sha
