@@ -747,8 +747,10 @@ Size and floorplan
 
 The planned size is the synthesized size of the frozen RTL at the slow
 corner with ``RESP_SKID_DEPTH`` at 2: 44,143 cells (10,354 flops) in the
-partition and 46,251 cells (12,580 flops) of the top's own. The locked cell
-counts of the sign-off limits are ceilings, not estimates. The requirements'
+partition and 46,251 cells (12,580 flops) of the top's own. The mended RTL
+of run 022 synthesizes to 45,248 cells (10,404 flops) and 47,652 cells
+(12,761 flops), and the layout targets keep the planned figures. The locked
+cell counts of the sign-off limits are ceilings, not estimates. The requirements'
 first estimate, about 27,000 and 18,000 cells, was low by 63% and 157%. Its
 basis is not recorded, but the table shows where the cells are: most sit in
 stores that the plan keeps in flops rather than in SRAM, because each is read
