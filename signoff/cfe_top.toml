@@ -68,10 +68,10 @@ reason = "lockup latches join scan chain segments that are clocked apart (a chai
 
 # POWER
 [power]
-# The partition counts with the power of its own sign-off run (run 016,
-# 73.7 mW), so that the drop includes it also where that run is not in the
+# The partition counts with the power of its own sign-off run (run 022,
+# 73.9 mW), so that the drop includes it also where that run is not in the
 # build folder.
-macro_mw = { cfe_link = 73.7 }
+macro_mw = { cfe_link = 73.9 }
 
 # Flip-chip bumps, 16 um pads. VDD and VSS alternate 25 um apart along rows
 # 50 um apart, so that each rail stands on a 50 um grid. One row runs along
