@@ -13,9 +13,9 @@ outline, pins and clock tree:
 ========== ========== =================================================
 revision   clk_core   layout
 ========== ========== =================================================
-base       980 ps     the layout that ``make final`` builds (run 018)
+base       980 ps     the layout that ``make final`` builds (run 022)
 1g06       943 ps     the base with threshold swaps and a few hold
-                      buffers at each level (run 018)
+                      buffers at each level (run 022)
 ========== ========== =================================================
 
 Instantiating and supplying the block
@@ -41,14 +41,14 @@ Each level has its own share of the static drop at the workload's power:
 ========== =========== ===============================================
 level      IR share    measured
 ========== =========== ===============================================
-cfe_link   1.0%        0.52% (3.6 mV, run 016); grade 0.55% (3.8 mV,
-                       run 018)
-cfe_top    2.0%        1.36% on VDD, 1.32% on VSS (run 018); grade
-                       1.40% and 1.36% (run 018)
+cfe_link   1.0%        0.65% (4.6 mV, run 022); grade 0.68% (4.8 mV,
+                       run 022)
+cfe_top    2.0%        not yet measured on the run 022 layout; 1.36% on
+                       VDD and 1.32% on VSS on the previous one (run 019)
 ========== =========== ===============================================
 
-The top's figures count each partition at its own sign-off power (73.7 mW,
-and 75.9 mW in the grade). The worst nodes lie on the partitions' M5 pin
+The top's figures count each partition at its own sign-off power (73.9 mW,
+and 76.2 mW in the grade, run 022). The worst nodes lie on the partitions' M5 pin
 line (y = 88.02 um), where sign-off puts their current. Run 017 missed the
 top's share on VSS (2.11%) in the rows under the partitions, which had no
 VSS M8 strap; they now have an M8 pair of their own.
@@ -126,8 +126,8 @@ scan and test     30%      294 ps     283 ps     first and last flop of
 Every input of the top goes into a flop and every output comes from one,
 except the PHY ports, which run straight to the partitions' port flops. The
 top's port flops are placed by timing, not beside their pins: the final
-layout's report (run 018) reads 3,075 port flops at a median of 63.6 um from
-their pins, 239.2 um at the 90th percentile and 348.1 um at the most. That
+layout's report (run 022) reads 3,075 port flops at a median of 58.8 um from
+their pins, 257.4 um at the 90th percentile and 352.4 um at the most. That
 wire lies in the block's own share of the period.
 
 Engine groups
@@ -197,15 +197,16 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- The partition's grade has passed a whole sign-off run at 943 ps (runs
-  018 and 021). The top's grade has had one whole run (run 021), open on
-  the outline goal alone, which it shares with the base; every other check
-  passed, among them the frozen grid above M7, the drop and the timing.
+- The partition's grade has passed a whole sign-off run at 943 ps (run
+  022). The top's grade misses setup at
+  943 ps by 5.0 ps in its round and 5.1 ps in flat timing (run 022), on
+  ``u_link3``'s ``dsp_pending`` into the dispatcher, and has had no whole
+  sign-off run on this layout.
 
 Known limits
 ------------
 
-- The top's cells outnumber its synthesized netlist by 51% (69,869 against
+- The top's cells outnumber its planned netlist by 49% (68,945 against
   46,251), mostly timing repair, hold padding and port buffers, and its
   outline is 142,458 um2 against at most 135,000. Both stand open in
   ``signoff/pending`` with their causes.

@@ -381,3 +381,21 @@ the previous round.
      - 0
      - 0
      - unchanged
+   * - 022, mended RTL, ``make final eco``
+     - cfe_link
+     - GDS, flow
+     - +22.3 at 980 ps, +6.8 at 943 ps
+     - 0 and 0
+     - +14.5 and +10.4 (FF)
+     - 0
+     - 0
+     - 57.1% without fill
+   * - 022, mended RTL, ``make final eco``
+     - cfe_top
+     - GDS, flow
+     - +6.8 at 980 ps, -5.0 at 943 ps
+     - 0 and -7.9
+     - +12.1 and +11.6 (FF)
+     - 0
+     - 0
+     - 598.2 x 238.1 um

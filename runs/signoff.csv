@@ -2,37 +2,37 @@ name,figure,value
 cfe_link,bench_issue_peak,4
 cfe_link,bench_replay_start_cycles,10
 cfe_link,bench_rx_flits_per_cycle,2
-cfe_link,bench_tx_flits_per_cycle,1.165
-cfe_link,cell_area_um2,8050.78
+cfe_link,bench_tx_flits_per_cycle,1.141
+cfe_link,cell_area_um2,8101.89
 cfe_link,core_area_um2,21213.8
 cfe_link,die_area_um2,21532.3
 cfe_link,excepted_endpoints,0
 cfe_link,exceptions,2
-cfe_link,hold_slack_ns,0.014332
+cfe_link,hold_slack_ns,0.013928
 cfe_link,period_ns,0.98
-cfe_link,power_mw,73.6083
-cfe_link,setup_slack_ns,0.013404
-cfe_link,synth_cells,44337
-cfe_link,timed_endpoints,76249
-cfe_link,wire_length_um,362437
+cfe_link,power_mw,73.9201
+cfe_link,setup_slack_ns,0.02912
+cfe_link,synth_cells,45248
+cfe_link,timed_endpoints,76599
+cfe_link,wire_length_um,358246
 cfe_link_1g06,bench_issue_peak,4
 cfe_link_1g06,bench_replay_start_cycles,10
 cfe_link_1g06,bench_rx_flits_per_cycle,2
-cfe_link_1g06,bench_tx_flits_per_cycle,1.165
-cfe_link_1g06,cell_area_um2,8056.43
+cfe_link_1g06,bench_tx_flits_per_cycle,1.141
+cfe_link_1g06,cell_area_um2,8108.51
 cfe_link_1g06,core_area_um2,21213.8
 cfe_link_1g06,die_area_um2,21532.3
-cfe_link_1g06,eco_added_pct,0.152267
-cfe_link_1g06,eco_changed_pct,1.99925
+cfe_link_1g06,eco_added_pct,0.17523
+cfe_link_1g06,eco_changed_pct,1.55566
 cfe_link_1g06,excepted_endpoints,0
 cfe_link_1g06,exceptions,2
-cfe_link_1g06,hold_slack_ns,0.010064
+cfe_link_1g06,hold_slack_ns,0.010256
 cfe_link_1g06,period_ns,0.943
-cfe_link_1g06,power_mw,75.8483
-cfe_link_1g06,setup_slack_ns,0.018679
-cfe_link_1g06,synth_cells,44337
-cfe_link_1g06,timed_endpoints,76249
-cfe_link_1g06,wire_length_um,362485
+cfe_link_1g06,power_mw,76.1502
+cfe_link_1g06,setup_slack_ns,0.016873
+cfe_link_1g06,synth_cells,45248
+cfe_link_1g06,timed_endpoints,76599
+cfe_link_1g06,wire_length_um,358303
 cfe_top,bench_issue_peak,4
 cfe_top,bench_replay_start_cycles,10
 cfe_top,bench_rx_flits_per_cycle,2

@@ -10,12 +10,12 @@ gds = "build/cfe_top/eco1g06/round1/final.gds"
 # POWER
 # The workload runs at the grade's period: the bench takes the first
 # +period_ns it is given, ahead of the 0.98 ns that the sign-off command adds.
-# The partition counts with the power of its own grade run (run 018,
-# 75.9 mW at 0.943 ns), so that the drop includes it also where that run is
+# The partition counts with the power of its own grade run (run 022,
+# 76.2 mW at 0.943 ns), so that the drop includes it also where that run is
 # not in the build folder.
 [power]
 workload = "test=workload +period_ns=0.943"
-macro_mw = { cfe_link = 75.9 }
+macro_mw = { cfe_link = 76.2 }
 
 # Flip-chip bumps, 16 um pads. VDD and VSS alternate 25 um apart along rows
 # 50 um apart, so that each rail stands on a 50 um grid. One row runs along
