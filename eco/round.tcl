@@ -140,6 +140,37 @@ if {$::env(PORT_FILE) ne ""} {
 # SIZING AND BUFFERS
 # Ends still under the target get sizes, then buffers. The repair's last
 # steps can change the clock tree, which is frozen, so they are left out.
+# The repair sizes no locked cell. With UNLOCK_PATHS, the cells on up to that
+# many paths an end under the target are unlocked for it; with every cell
+# locked, the top's repair could only buffer, and left
+# u_dsp_match.group_free[2] at -5.0 ps routed, behind three BUFx3 on the wire
+# from dsp_pending[3] of u_link3. Such an end is fed by several long wires of
+# like slack, hence several paths an end. Clock gates stay locked.
+set unlocked 0
+set unlock_paths 0
+if {[info exists ::env(UNLOCK_PATHS)]} {
+  set unlock_paths $::env(UNLOCK_PATHS)
+}
+set unlock_ends {}
+if {$unlock_paths > 0} {
+  set unlock_ends [find_timing_paths -path_delay max -scenes $slow -slack_max $::env(SETUP_TARGET) \
+    -group_path_count 20000 -endpoint_path_count $unlock_paths -unique_paths_to_endpoint]
+}
+foreach path $unlock_ends {
+  foreach point [get_property $path points] {
+    set cells [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cells] == 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [lindex $cells 0]]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus PLACED
+      incr unlocked
+    }
+  }
+}
+puts "cells unlocked for the repair: $unlocked"
 foreach moves $::env(REPAIR_SEQUENCES) {
   if {[sta::worst_slack -max -scene $slow] >= $::env(SETUP_TARGET)} {
     break
@@ -228,23 +259,31 @@ if {"shift" ni $::env(HOLD_MODES)} {
 report_corner_slack $corners
 
 # CHANGES
-# A swap stays where it is, and a new cell or a new size is legalized.
+# A swap stays where it is, and a new cell, a new size or a cell that the
+# repair moved is legalized. Cells that the repair left as they were are
+# locked again.
 set touched {}
 set swapped 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $base_cells $name]} {
     lappend touched $inst
+    continue
+  }
+  set old [lindex [dict get $base_cells $name] 0]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new && ![same_footprint $old $new]} {
+    lappend touched $inst
+  } elseif {[lrange [dict get $base_cells $name] 1 2] ne [$inst getLocation]} {
+    lappend touched $inst
+    incr moved
   } else {
-    set old [lindex [dict get $base_cells $name] 0]
-    set new [[$inst getMaster] getName]
-    if {$old eq $new} {
-      continue
-    }
-    if {[same_footprint $old $new]} {
+    if {$old ne $new} {
       incr swapped
-    } else {
-      lappend touched $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
 }
@@ -253,7 +292,7 @@ foreach inst $touched {
     $inst setPlacementStatus PLACED
   }
 }
-puts "threshold swaps: $swapped; new or resized cells: [llength $touched] (of $standard_cells)"
+puts "threshold swaps: $swapped; new, resized or moved cells: [llength $touched], $moved moved (of $standard_cells)"
 report_vt_shares
 if {[slvt_share] > $max_slvt} {
   puts "ERROR: SLVT share [format %.1f [slvt_share]]% over $max_slvt%"

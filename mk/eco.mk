@@ -118,8 +118,8 @@ TOP_GRADE_LIBRARIES = EXTRA_LEFS='$(TOP_GRADE_LEFS)' \
   EXTRA_LIBS_TT='$(LINK_GRADE)/abstract/cfe_link_TT.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
 TOP_ROUND1 = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_ROUND) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=12 HOLD_MISSED_ONLY=1 HOLD_MODES='func capture' TEST_HOLD_MARGIN=2 PORT_FILE= PORT_SLACK=0 \
-  UNPAD_FAILING=1 HOLD_SETUP_MARGIN=5 GRADE_HOOKS=$(GRADE_HOOKS)
-TOP_ECO_DIR := $(TOP_GRADE)/round1
+  UNPAD_FAILING=1 HOLD_SETUP_MARGIN=5 GRADE_HOOKS=$(GRADE_HOOKS) UNLOCK_PATHS=20
+TOP_ECO_DIR := $(TOP_GRADE)/final
 grade-top: $(TOP_ECO_DIR)/final.gds grade-views-top
 
 $(TOP_GRADE)/round1/inputs.sha: $(TOP)/final/cfe_top.odb $(LINK_GRADE_VIEWS) FORCE
@@ -128,6 +128,38 @@ $(TOP_GRADE)/round1/inputs.sha: $(TOP)/final/cfe_top.odb $(LINK_GRADE_VIEWS) FOR
 	  -- $(GRADE_SETTINGS) $(TOP_ROUND1) '$(PNR)'
 $(TOP_GRADE)/round1/cfe_top.odb: $(TOP_GRADE)/round1/inputs.sha
 	$(call grade_stage,eco/round.tcl,$(TOP_ROUND1) STAGE_DIR=$(dir $@))
+
+# ROUND 2 AND FINISH (cfe_top)
+# The first round's rerouted nets move the wires of their neighbours, and
+# their slews with them: with the paths unlocked, four loads of two nets
+# away from the changes read 320.0 to 322.2 ps at SS (load_slew16944/A,
+# 319.7 ps in the base). A second round with the base's last round's
+# settings (see TOP_ECO7) gives each load over the limit a buffer of its own,
+# leaves setup alone and pads hold only where it misses 12 ps, which the
+# first round left met in every mode. Buffering only the loads over 320 ps
+# put a third net over it (rebuffer6892/A, 319.5 ps before, 327.8 ps after
+# the reroute), so the round buffers every load over 310 ps.
+# The finish writes the netlist and each corner's parasitics, as the base's
+# does.
+TOP_ROUND2 = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP_GRADE)/round1 SDC=$(TOP_SDC) $(ECO_SETTINGS) DESIGN=cfe_top \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_REPORT=$(TOP_GRADE)/round1/reports/drc_final.rpt HOLD_MARGIN=12 \
+  ECO_REPAIR_DESIGN=0 HOLD_MISSED_ONLY=1 SETUP_SIZING_ONLY=1 SETUP_FEW_CELLS=1 SETUP_MARGIN=-1000 SLEW_PER_LOAD=1 \
+  ECO_SLEW_LIMIT_PS=310 ROUTE_THREADS=$(GRADE_THREADS) TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT)
+$(TOP_GRADE)/round2/inputs.sha: $(TOP_GRADE)/round1/cfe_top.odb $(LINK_GRADE_VIEWS) FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(COMMON_SCRIPTS) $(PNR_HOOKS) flow/eco.tcl $< $(TOP_GRADE)/round1/reports/drc_final.rpt $(TOP_SDC) \
+	  $(LINK_GRADE_VIEWS) -- $(GRADE_SETTINGS) $(TOP_ROUND2) '$(PNR)'
+$(TOP_GRADE)/round2/cfe_top.odb: $(TOP_GRADE)/round2/inputs.sha
+	$(call grade_stage,flow/eco.tcl,$(TOP_ROUND2) STAGE_DIR=$(dir $@))
+
+TOP_GRADE_FINISH = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP_GRADE)/round2 SDC=$(TOP_SDC) CORNERS='$(FINISH_CORNERS)' \
+  PHYSICAL_CELLS='$(PHYSICAL_CELLS)' TEST_SLEW_LIMIT=$(TEST_SLEW_LIMIT) NEAR_SLACK=10
+$(TOP_GRADE)/final/inputs.sha: $(TOP_GRADE)/round2/cfe_top.odb $(LINK_GRADE_VIEWS) FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(COMMON_SCRIPTS) flow/top/finish.tcl $< $(TOP_SDC) $(LINK_GRADE_VIEWS) \
+	  -- $(GRADE_SETTINGS) $(TOP_GRADE_FINISH) '$(PNR)'
+$(TOP_GRADE)/final/cfe_top.odb: $(TOP_GRADE)/final/inputs.sha
+	$(call grade_stage,flow/top/finish.tcl,$(TOP_GRADE_FINISH) STAGE_DIR=$(dir $@))
 
 $(TOP_ECO_DIR)/stream.sha: $(TOP_ECO_DIR)/cfe_top.odb $(LINK_ECO_DIR)/final.gds FORCE
 	@$(STAMP) $@ scripts/stream_gds.py $(TOP_ECO_DIR)/cfe_top.def $(LINK_ECO_DIR)/final.gds \

@@ -4,8 +4,8 @@ design = "designs/cfe_top.json"
 
 [files]
 synth = "build/cfe_top/synth/netlist.v"
-def = "build/cfe_top/eco1g06/round1/cfe_top.def"
-gds = "build/cfe_top/eco1g06/round1/final.gds"
+def = "build/cfe_top/eco1g06/final/cfe_top.def"
+gds = "build/cfe_top/eco1g06/final/final.gds"
 
 # POWER
 # The workload runs at the grade's period: the bench takes the first
