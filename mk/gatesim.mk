@@ -49,14 +49,21 @@ reset-sim: $(GATESIM)/cells.f
 	$(call gate_levels,reset_sim,$(GATESIM),$(GATE_LINK_NETLIST),$(GATE_TOP_NETLIST))
 
 # Each check must fail on a broken copy of the partition's netlist. A case
-# is a sed script with the failure that it must cause on its first line.
+# is a sed script, or a Python script that writes the broken copy, with the
+# failure that it must cause on its first line. A case that names nets of
+# synthesis breaks when the netlist is made again, so a case that needs
+# places on the chains finds them by tracing (a Python case).
 # $(call gate_cases,SCRIPT)
 define gate_cases
 	$(call require_tool,SIM)
-	@for case in $(wildcard tests/cases/$(1)/*.sed); do \
-	  out=$(GATESIM)/cases/$(1)_$$(basename $$case .sed); \
+	@test -n "$(wildcard tests/cases/$(1)/*.sed tests/cases/$(1)/*.py)" || { echo "FAIL: no cases in tests/cases/$(1)"; exit 1; }
+	@for case in $(wildcard tests/cases/$(1)/*.sed tests/cases/$(1)/*.py); do \
+	  out=$(GATESIM)/cases/$(1)_$$(basename $$(basename $$case .sed) .py); \
 	  mkdir -p $$out; \
-	  sed -f $$case $(GATE_LINK_NETLIST) > $$out/cfe_link.v; \
+	  case $$case in \
+	    *.py) $(PYTHON) $$case $(GATE_LINK_NETLIST) > $$out/cfe_link.v || { echo "FAIL $$case: it wrote no netlist"; exit 1; } ;; \
+	    *) sed -f $$case $(GATE_LINK_NETLIST) > $$out/cfe_link.v ;; \
+	  esac; \
 	  expected=$$(sed -n '1s/^# expect: //p' $$case); \
 	  if cmp -s $$out/cfe_link.v $(GATE_LINK_NETLIST); then \
 	    echo "FAIL $$case: the netlist is unchanged"; exit 1; \

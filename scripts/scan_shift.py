@@ -208,7 +208,7 @@ def trace_module(module, blocks):
     msb, lsb = module.widths.get("scan_in", (0, 0))
     for start in [f"scan_in[{i}]" for i in range(min(msb, lsb), max(msb, lsb) + 1)]:
         chain = {"chain": int(start.split("[")[1].rstrip("]")), "flops": 0, "own_flops": 0, "lockups": 0,
-                 "inversions": 0, "blocks": [], "error": None}
+                 "inversions": 0, "blocks": [], "order": [], "error": None}
         net = start
         visited = set()
         while True:
@@ -226,6 +226,7 @@ def trace_module(module, blocks):
                 break
             visited.add(name)
             if kind == "flop":
+                chain["order"].append(name)
                 chain["flops"] += 1
                 chain["own_flops"] += 1
                 chain["inversions"] += 1
