@@ -624,7 +624,8 @@ signoff-early: $(LINK)/ci_place/cfe_link.odb
 # a top's check of its levels finds its partition's report. make signoff
 # builds both revisions (the base and the 1.06 GHz rounds), runs the four
 # whole runs on the schedule of mk/signoff.mk, then the own checks of both
-# revisions, and ends with each run's verdict and times.
+# revisions and their runs on broken inputs, and ends with each run's
+# verdict and times.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base signoff-link-base signoff-top-base
 signoff: final eco
@@ -632,6 +633,7 @@ signoff: final eco
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-grade || status=1; \
+	$(MAKE) -k own-check-cases || status=1; \
 	$(MAKE) signoff-summary || status=1; \
 	exit $$status
 
@@ -645,6 +647,11 @@ signoff-top-base: final
 # The project's own checks of what the command does not measure.
 .PHONY: own-checks
 own-checks: scan-shift reset-sim flat-timing check-layout
+
+# Each own check on its broken inputs, where it must fail (the test- targets).
+.PHONY: own-check-cases
+own-check-cases: test-scan-shift test-reset-sim test-flat-timing test-check-layout test-eco-changes test-eco-frozen \
+  test-eco-equiv
 
 .PHONY: clean
 clean:

@@ -37,13 +37,14 @@ check-layout: $(LAYOUT_LINK_DB) $(LAYOUT_TOP_DB)
 
 # The check must fail on a broken setting. Each case holds the setting on its
 # first line and the check that must fail on its second, and the start of its
-# name says which level it runs on (link_ or top_).
+# name says which level it runs on (link_ or top_). The cases run without the
+# open items, which would list a broken setting's failure as open.
 LAYOUT_CASES := $(wildcard tests/cases/check_layout/*.case)
 define layout_cases
 	@for case in $(filter tests/cases/check_layout/$(1)_%,$(LAYOUT_CASES)); do \
 	  setting=$$(sed -n 1p $$case); expected=$$(sed -n 2p $$case); eval "broken=($$setting)"; \
 	  log=$(LAYOUT_LOGS)/case_$$(basename $$case .case).log; \
-	  if env $(COMMON_SETTINGS) $(2) "$${broken[@]}" \
+	  if env $(COMMON_SETTINGS) $(2) CHECK_PENDING= "$${broken[@]}" \
 	       $(PNR) -no_init -exit scripts/check_layout.tcl > $$log 2>&1; then \
 	    echo "FAIL $$case: the check passed $$setting"; exit 1; \
 	  elif ! grep -q "^FAIL $$expected:" $$log; then \

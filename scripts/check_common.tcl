@@ -5,10 +5,19 @@ set failures 0
 # prefix that the sourcing check sets in check_prefix, prints as open and does
 # not fail the run. CHECK_KEY, where set, names the level in the key, so that
 # each revision has rows of its own. A listed item that passes fails, so that its row is taken
-# out.
+# out. CHECK_PENDING names another file of rows; set empty, it lists none, so
+# that a negative case sees the failure that a row would list as open.
 set listed [dict create]
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
+set pending_file signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file $::env(CHECK_PENDING)
+  if {$pending_file ne "" && ![file exists $pending_file]} {
+    puts "FAIL input: CHECK_PENDING names $pending_file, which does not exist"
+    exit 1
+  }
+}
+if {$pending_file ne "" && [file exists $pending_file]} {
+  set pending [open $pending_file]
   foreach line [split [read $pending] "\n"] {
     if {[regexp "^(${check_prefix}\\.\\S+)\\s+(.*)\$" $line -> key reason]} {
       dict set listed $key $reason
