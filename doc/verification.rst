@@ -1100,6 +1100,9 @@ four instances.
 Run 017 gives PASS for both at both levels (4 and 20 chains). Each check
 fails on broken copies of the partition's netlist (``make test-scan-shift
 test-reset-sim``): an open SI pin, a chain flop with a stuck clock, 300
-flops moved from one chain to another, a control flop whose D is X, and a
-cut core reset. Neither simulation has delays, so hold is left to static
+flops moved from one chain to another (found by tracing the chains, so that
+the case holds for any netlist), a control flop whose D is X, and a cut
+core reset. ``make signoff`` runs these cases with those of the other own
+checks (``make own-check-cases``), which passed on the layouts of runs 022
+and 023. Neither simulation has delays, so hold is left to static
 timing, and capture cycles are not run.
