@@ -14,8 +14,9 @@ outline, pins and clock tree:
 revision   clk_core   layout
 ========== ========== =================================================
 base       980 ps     the layout that ``make final`` builds (run 022)
-1g06       943 ps     the base with threshold swaps and a few hold
-                      buffers at each level (run 022)
+1g06       943 ps     the base with threshold swaps, some sizes and a
+                      few hold buffers at each level (run 022), and
+                      at the top 34 slew buffers (run 023)
 ========== ========== =================================================
 
 Instantiating and supplying the block
@@ -43,8 +44,10 @@ level      IR share    measured
 ========== =========== ===============================================
 cfe_link   1.0%        0.65% (4.6 mV, run 022); grade 0.68% (4.8 mV,
                        run 022)
-cfe_top    2.0%        not yet measured on the run 022 layout; 1.36% on
-                       VDD and 1.32% on VSS on the previous one (run 019)
+cfe_top    2.0%        grade 1.41% on VDD and 1.37% on VSS (9.9 mV, run
+                       023); the base not yet measured on the run 022
+                       layout, 1.36% and 1.32% on the previous one (run
+                       019)
 ========== =========== ===============================================
 
 The top's figures count each partition at its own sign-off power (73.9 mW,
@@ -197,11 +200,12 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- The partition's grade has passed a whole sign-off run at 943 ps (run
-  022). The top's grade misses setup at
-  943 ps by 5.0 ps in its round and 5.1 ps in flat timing (run 022), on
-  ``u_link3``'s ``dsp_pending`` into the dispatcher, and has had no whole
-  sign-off run on this layout.
+- The partition has passed whole sign-off runs at 980 and 943 ps (runs 022
+  and 023). The top's grade passed every check of its whole run at 943 ps
+  but the die area (run 023: setup +14.4 ps, hold +6.6 ps; +2.7 ps and
+  +10.4 ps in flat timing). The base top has had only the sign-off
+  command's slack check on this layout (run 022: +33.6 ps and +8.4 ps),
+  not yet a whole run.
 
 Known limits
 ------------

@@ -399,3 +399,21 @@ the previous round.
      - 0
      - 0
      - 598.2 x 238.1 um
+   * - 023, grade top's rounds again
+     - cfe_top
+     - GDS, flow
+     - +2.7 at 943 ps
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - unchanged
+   * - 023, grade's whole sign-off runs
+     - both
+     - sign-off
+     - +16.9 and +14.4 at 943 ps
+     - 0 and 0
+     - +10.3 and +6.6
+     - 0
+     - 0
+     - unchanged

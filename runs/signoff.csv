@@ -53,19 +53,19 @@ cfe_top,wire_length_um,1.54042e+06
 cfe_top_1g06,bench_issue_peak,4
 cfe_top_1g06,bench_replay_start_cycles,10
 cfe_top_1g06,bench_rx_flits_per_cycle,2
-cfe_top_1g06,bench_tx_flits_per_cycle,1.165
-cfe_top_1g06,cell_area_um2,10138.5
+cfe_top_1g06,bench_tx_flits_per_cycle,1.141
+cfe_top_1g06,cell_area_um2,10095.6
 cfe_top_1g06,core_area_um2,138864
 cfe_top_1g06,die_area_um2,142458
-cfe_top_1g06,eco_added_pct,0.317737
-cfe_top_1g06,eco_changed_pct,2.90401
+cfe_top_1g06,eco_added_pct,0.0855755
+cfe_top_1g06,eco_changed_pct,0.535209
 cfe_top_1g06,excepted_endpoints,18
 cfe_top_1g06,exceptions,4
-cfe_top_1g06,hold_slack_ns,0.007814
+cfe_top_1g06,hold_slack_ns,0.006596
 cfe_top_1g06,max_delays_ns,10.943
 cfe_top_1g06,period_ns,0.943
-cfe_top_1g06,power_mw,367.406
-cfe_top_1g06,setup_slack_ns,0.006356
-cfe_top_1g06,synth_cells,46504
-cfe_top_1g06,timed_endpoints,103042
-cfe_top_1g06,wire_length_um,1.54052e+06
+cfe_top_1g06,power_mw,368.589
+cfe_top_1g06,setup_slack_ns,0.014405
+cfe_top_1g06,synth_cells,47652
+cfe_top_1g06,timed_endpoints,104309
+cfe_top_1g06,wire_length_um,1.53266e+06
