@@ -73,7 +73,7 @@ at any other time is a fault of the group and can put a gap into the packet
 on the link. A group updates ``egG_rsp_req`` and ``egG_rsp_beats`` in the
 cycle after it sees a grant. Its request may be high while
 ``egG_rsp_link_ready`` for that link is low. The groups take ``rst_core_n``
-and drop partial requests and granted or partial responses.
+and drop every request and response that they hold.
 
 cfe_link
 --------
@@ -176,6 +176,7 @@ Where requests meet
   each has arrived and been discarded. No response of an earlier session
   reaches the host after the link is up, so the host may reuse every tag.
   A group that holds a response back keeps the link in start-up for as long.
+  The same holds after a core reset: the host may reuse every tag.
 - A read and a write of the profile table through the register port at once:
   the write channel and read channel are served in arrival order at the core
   side; if both arrive in one cycle the write goes first.

@@ -110,6 +110,11 @@ contribution of the tail fields to the CRC of the rest.
 Link protocol
 -------------
 
+Cycles between the ports count from the clock edge at which the link samples
+a word on ``phy_rx_data`` (or ``cfg_enable`` low) to the edge after which
+``phy_tx_data`` holds the word sent. Every figure of this section between
+``phy_rx_data`` or ``cfg_enable`` and ``phy_tx_data`` uses this count.
+
 Start-up
 ~~~~~~~~
 
@@ -137,10 +142,7 @@ cycles, and it takes the host packets whose tails were on ``phy_rx_data``
 before the fall. After a word with the host's Init flits is on
 ``phy_rx_data``, the link may start packets for 8 cycles, and it takes the
 tails in that word and the next. A packet that it starts leaves whole, and
-an IRTRY run ends after the flits already chosen. Cycles here count from the
-clock edge at which ``phy_rx_data`` presents a word, or at which
-``cfg_enable`` is sampled low, to the edge at which ``phy_tx_data`` presents
-the word sent.
+an IRTRY run ends after the flits already chosen.
 
 Init flits are not counted as IRTRY runs, so the rule that a run acts once
 does not apply to them. The start-up conditions count every good Init flit
@@ -647,9 +649,8 @@ covers. Every dispatched request is answered (a request with ``dsp_err``
 by ERR_RS), and the link comes up only once the responses to all the
 requests that it dispatched have been sent or discarded (Start-up), so no
 response of an earlier session reaches the host. The engine groups take
-``rst_core_n`` with the block and drop
-partial requests and every granted or partial response, because the top's
-grants and credits restart from zero.
+``rst_core_n`` with the block and drop every request and response that they
+hold, because the top's grants and credits restart from zero.
 
 The response changes cost little area. At the top the length registers, the
 beat counts and the link-ready pins add 96 flops, and synthesis gives 47,581

@@ -422,7 +422,9 @@ models take the following one.
 - Replay latency is counted from the cycle in which the PHY word with the bad
   tail (or with the second StartRetry flit of the run) is on
   ``phyL_rx_data`` to the cycle in which the first answering flit is on
-  ``phyL_tx_data``, so a path of ten register stages counts 10.
+  ``phyL_tx_data``. This counts one more than the specification's count
+  between the ports (Link protocol), which runs from the edge that samples
+  the word: a path of ten register stages counts 10 here and 9 there.
 - All models drive 0.1 ns after the rising edge and decide each handshake
   from the values held then. Driving on the edge races the gated clocks of
   the design in Verilator.
