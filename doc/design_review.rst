@@ -337,10 +337,10 @@ Findings
        off by reset likewise leaves a group with a first beat and no last.
        The interface does not say what a group does across the core reset.
      - medium
-     - The groups take ``rst_core_n`` with the block and drop partial
-       requests and every granted or partial response (interface,
-       specification Responses). The bench groups already clear their state
-       in the core reset.
+     - The groups take ``rst_core_n`` with the block and drop every
+       request and response that they hold (interface, specification
+       Responses). The bench groups already clear their state in the core
+       reset.
      - ``+test=resets`` applies the core reset in mid-traffic (passed), but
        not timed to fall inside a response on every group, so this case is
        not yet covered as stated.

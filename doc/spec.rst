@@ -672,7 +672,9 @@ Resets
 ------
 
 Both resets are asynchronous active-low inputs, synchronized in their own
-domain and used as synchronous resets.
+domain and used as synchronous resets. ``rst_cfg_n`` also closes the register
+port at once, without a clock edge: it resets and sets the port's two opening
+flops, which ``clk_cfg`` releases two edges after the reset ends.
 
 ========== ===================== =================================================
 reset      minimum length        effect alone
@@ -696,16 +698,16 @@ the synchronizer. While a domain is in reset its ports accept nothing: the
 links drive NULL flits on ``phy_tx_data``, ``egG_*_ready`` and ``egG_req_valid``
 are low, and the register port holds ``awready``, ``wready`` and ``arready``
 low. This includes a joint reset, both while ``clk_cfg`` is stopped and while
-one reset is still applied after the other is released. The divider is
-therefore cleared only 8 ``clk_core`` cycles after the joint reset has left
-the synchronizers, by which time every ``clk_cfg`` flop has taken its reset.
-The delay is counted in four copies of a 7-stage pipe without reset, and the
-clear needs all 28 flops set. From a power-up state the divider can still be
-cleared before the ``clk_cfg`` flops have taken their reset, when the copies
-happen to power up with their older stages set, but the unit bench of the
-clock and reset logic saw this in none of 1,000,000 random power-up states
-(run 022). No logic in ``clk_core`` alone can rule it out, because a
-power-up state equal to that of a long joint reset holds ``clk_cfg`` stopped.
+one reset is still applied after the other is released. The readies and the
+response valids ``bvalid`` and ``rvalid`` reach the pins only while the port
+is open: from the first instant of ``rst_cfg_n`` until the register flops
+have taken the reset at a ``clk_cfg`` edge, they are low whatever values
+those flops hold, also from a power-up state that stops ``clk_cfg`` before
+its first edge. The divider is cleared only 8 ``clk_core`` cycles after the
+joint reset has left the synchronizers, by which time every ``clk_cfg`` flop
+has taken its reset, unless the power-up state already stops it. The delay is
+counted in four copies of a 7-stage pipe without reset, and the clear needs
+all 28 flops set.
 The first access accepted after a reset ends may come in the first cycle
 after the port's ready rises. A profile command cut short by a core reset
 answers SLVERR. During a ``rst_cfg_n`` reset alone, the core side keeps the
@@ -717,7 +719,9 @@ is dropped.
 Scan
 ----
 
-Every flop is a scan flop. Each partition has four chains and the top four,
+Every flop is a scan flop except the register port's two opening flops,
+whose asynchronous reset and set no scan flop of the library has. Each
+partition has four chains and the top four,
 balanced within 10% at each level. The chain length follows from the flop
 count (about 2,450 a chain in a partition and 3,100 at the top). In ``capture``
 and ``shift`` ``test_mode`` selects ``clk_core`` for the ``clk_cfg`` domain and

@@ -284,15 +284,35 @@ Power-up of the clock and reset logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tb/run_clk_rst.sh`` runs ``clk_rst`` with the register block in the
-simulator. Each of 2,000 trials forces every flop of both to a value drawn
-from the seed and releases it, then holds both resets low for 24
-``clk_core`` cycles and releases them. A trial fails when the divider is
-stopped at the end of the reset without a ``clk_cfg`` edge that found
-``cfg_reset`` high, when a ready or response valid of the register port is
-high from cycle 12 of the reset or at the first ``clk_cfg`` edge after the
-release, or when the divider is still running at the end of the reset.
-Seeds 1 to 3 pass, and none of 1,000,000 start states fails (seed 21,
-``TRIALS=1000000``).
+simulator, in two parts. The port ``{awready, wready, arready, bvalid,
+rvalid}`` must be low at power-up, after every ``clk_core`` edge of the
+reset, at every ``clk_cfg`` edge in the reset and at the first after the
+release (as a master samples it, before the edge), and no response valid may
+rise after the release, since no access is offered. A trial also fails when
+no ready rises within 40 cycles of the release.
+
+- Long-reset power-up (``LONG_TRIALS``, 200 by default). The clock and reset
+  logic powers up as a long joint reset leaves it: both ``clk_core`` reset
+  synchronizers at 0, ``both_reset`` at 1, the 28 flops of the stop pipe at 1
+  and the divider flop at 0, so that ``clk_cfg`` has no edge in the reset.
+  The register block's flops are drawn from the seed, with ``awready``,
+  ``wready``, ``bvalid`` and ``rvalid`` set. Both resets are low for 40
+  ``clk_core`` cycles and released together.
+- Random power-up (``TRIALS``, 2,000 by default). Every flop of both is
+  drawn from the seed, both resets are low for 24 ``clk_core`` cycles and
+  released together. These trials also fail when the divider is stopped at
+  the end of the reset without a ``clk_cfg`` edge that found ``cfg_reset``
+  high, or is still running then.
+
+A drawn value is forced and released, and holds until the flop next loads.
+The two kit flops that open the port are not drawn: the resets are low
+before the draw, and their asynchronous reset and set act as levels.
+
+On the RTL before the port's opening flops, the bench fails in 200 of 200
+long-reset trials and 199 of 200 random trials (seed 1), each first at
+power-up with the port's flops as drawn. On the present RTL seeds 1 to 3
+pass, with ``clk_cfg`` stopped through the reset in all 200 long-reset
+trials, and so do 200,000 random trials (seed 21, ``TRIALS=200000``).
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~

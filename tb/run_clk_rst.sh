@@ -3,6 +3,7 @@ set -e
 . "$(dirname "$0")/setup.sh"
 seed=${SEED:-1}
 trials=${TRIALS:-2000}
+long_trials=${LONG_TRIALS:-200}
 out="${BUILD:-$root/build}/tb/clk_rst"
 stdcells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 mkdir -p "$out"
@@ -22,8 +23,8 @@ mkdir -p "$out"
 
 log="$out/clk_rst_seed_$seed.log"
 code=0
-$sim -f "$out/files.f" --top clk_rst_tb +seed="$seed" +trials="$trials" > "$log" 2>&1 || code=$?
+$sim -f "$out/files.f" --top clk_rst_tb +seed="$seed" +trials="$trials" +long_trials="$long_trials" > "$log" 2>&1 || code=$?
 result=$(tail -n 1 "$log")
 echo "clk_rst: $result, exit $code ($log)"
-grep -e "^trial" -e "random start states" "$log" | head -n 12 | sed 's/^/  /'
+grep -e "^trial" -e "^long-reset trial" -e "random start states" -e "long-reset power-up states" "$log" | head -n 12 | sed 's/^/  /'
 if [ "$code" != 0 ] || [ "$result" != "BENCH PASS" ]; then exit 1; fi

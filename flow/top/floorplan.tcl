@@ -158,7 +158,73 @@ place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER
   -corner_avoidance $margin
 
 # SCAN FLOPS
-swap_scan_flops $::env(SCAN_MAP)
+# Plain flops become their scan twins as in the partition. The register
+# port's two opening flops take rst_cfg_n at an asynchronous reset or set,
+# which no scan flop has: registers whose names match SCAN_PLAIN stay plain
+# and outside the chains, and any other register without a twin stops the
+# stage. The partition's floorplan keeps the shared procedure, which allows
+# no plain register.
+proc swap_top_scan_flops {prefix_map plain_patterns} {
+  set db [ord::get_db]
+  set enable [port_net scan_en]
+  set swapped 0
+  set kept {}
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* $name]} {
+      continue
+    }
+    if {[$master findMTerm SI] ne "NULL"} {
+      continue
+    }
+    set plain 1
+    foreach {prefix scan} $prefix_map {
+      if {[string first $prefix $name] == 0} {
+        set scan_master [$db findMaster $scan[string range $name [string length $prefix] end]]
+        if {$scan_master eq "NULL"} {
+          puts "ERROR: no scan cell for $name"
+          exit 1
+        }
+        set scan_inst [replace_master $inst $scan_master]
+        [$scan_inst findITerm SE] connect $enable
+        incr swapped
+        set plain 0
+        break
+      }
+    }
+    if {$plain} {
+      set listed 0
+      foreach pattern $plain_patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set listed 1
+        }
+      }
+      if {$listed} {
+        lappend kept "[$inst getName] ($name)"
+      } else {
+        puts "no scan twin for [$inst getName] ($name)"
+        incr missing
+      }
+    }
+  }
+  puts "scan flops: $swapped swapped, [llength [scan_flops]] in all"
+  puts "plain registers as listed: [llength $kept]"
+  foreach line $kept {
+    puts "  $line"
+  }
+  if {$missing > 0} {
+    puts "ERROR: $missing registers are left without scan"
+    exit 1
+  }
+  if {[llength $kept] != [llength $plain_patterns]} {
+    puts "ERROR: [llength $plain_patterns] plain registers listed, [llength $kept] found"
+    exit 1
+  }
+}
+
+swap_top_scan_flops $::env(SCAN_MAP) $::env(SCAN_PLAIN)
 
 report_design_area
 save_stage $::env(STAGE_DIR) cfe_top

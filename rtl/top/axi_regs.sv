@@ -2,6 +2,7 @@
 module axi_regs (
   input  logic         clk_cfg,
   input  logic         cfg_reset,
+  input  logic         port_open,
   input  logic         test_mode,
   input  logic         core_in_reset,
 
@@ -93,6 +94,11 @@ module axi_regs (
   logic        read_mapped;
   logic        gclk_b;
   logic        gclk_r;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
 
   // PIN REGISTERS
   always_ff @(posedge clk_cfg) begin
@@ -110,6 +116,16 @@ module axi_regs (
     araddr_q <= s_axi_araddr;
   end
 
+  // PORT OPENING
+  // The readies and response valids reach the pins only while the clock and
+  // reset logic opens the port, so they are low from the first instant of
+  // rst_cfg_n, whatever values their flops hold before a clk_cfg edge.
+  assign s_axi_awready = awready_q & port_open;
+  assign s_axi_wready  = wready_q & port_open;
+  assign s_axi_arready = arready_q & port_open;
+  assign s_axi_bvalid  = bvalid_q & port_open;
+  assign s_axi_rvalid  = rvalid_q & port_open;
+
   // ADDRESS AND DATA CHANNELS
   // Each ready is raised for single cycles, because the registered valid only
   // tells one cycle later whether a transfer took place.
@@ -120,9 +136,9 @@ module axi_regs (
 
   always_ff @(posedge clk_cfg) begin
     if (cfg_reset) begin
-      s_axi_awready   <= 1'b0;
-      s_axi_wready    <= 1'b0;
-      s_axi_arready   <= 1'b0;
+      awready_q       <= 1'b0;
+      wready_q        <= 1'b0;
+      arready_q       <= 1'b0;
       awready_seen    <= 1'b0;
       wready_seen     <= 1'b0;
       arready_seen    <= 1'b0;
@@ -132,12 +148,12 @@ module axi_regs (
       core_reset_seen <= 1'b1;
       done_seen       <= 1'b0;
     end else begin
-      s_axi_awready   <= accept & ~aw_have & ~aw_take & ~s_axi_awready;
-      s_axi_wready    <= accept & ~w_have & ~w_take & ~s_axi_wready;
-      s_axi_arready   <= accept & ~ar_have & ~ar_take & ~s_axi_arready;
-      awready_seen    <= s_axi_awready;
-      wready_seen     <= s_axi_wready;
-      arready_seen    <= s_axi_arready;
+      awready_q       <= accept & ~aw_have & ~aw_take & ~awready_q;
+      wready_q        <= accept & ~w_have & ~w_take & ~wready_q;
+      arready_q       <= accept & ~ar_have & ~ar_take & ~arready_q;
+      awready_seen    <= awready_q;
+      wready_seen     <= wready_q;
+      arready_seen    <= arready_q;
       aw_have         <= (aw_have & ~do_write) | aw_take;
       w_have          <= (w_have & ~do_write) | w_take;
       ar_have         <= (ar_have & ~do_read) | ar_take;
@@ -283,40 +299,40 @@ module axi_regs (
   cfe_clock_gate u_b_gate (
     .clk     (clk_cfg),
     .enable  (s_axi_bready),
-    .test_en (~s_axi_bvalid | test_mode | cfg_reset),
+    .test_en (~bvalid_q | test_mode | cfg_reset),
     .gclk    (gclk_b)
   );
 
   always_ff @(posedge gclk_b) begin
     if (cfg_reset) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_q     <= 1'b0;
       s_axi_bresp  <= RESP_OKAY;
       b_cons       <= 1'b0;
     end else begin
-      s_axi_bvalid <= b_prod != (b_cons ^ s_axi_bvalid);
+      bvalid_q     <= b_prod != (b_cons ^ bvalid_q);
       s_axi_bresp  <= bresp_next;
-      b_cons       <= b_cons ^ s_axi_bvalid;
+      b_cons       <= b_cons ^ bvalid_q;
     end
   end
 
   cfe_clock_gate u_r_gate (
     .clk     (clk_cfg),
     .enable  (s_axi_rready),
-    .test_en (~s_axi_rvalid | test_mode | cfg_reset),
+    .test_en (~rvalid_q | test_mode | cfg_reset),
     .gclk    (gclk_r)
   );
 
   always_ff @(posedge gclk_r) begin
     if (cfg_reset) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q     <= 1'b0;
       s_axi_rresp  <= RESP_OKAY;
       s_axi_rdata  <= 32'd0;
       r_cons       <= 1'b0;
     end else begin
-      s_axi_rvalid <= r_prod != (r_cons ^ s_axi_rvalid);
+      rvalid_q     <= r_prod != (r_cons ^ rvalid_q);
       s_axi_rresp  <= rresp_next;
       s_axi_rdata  <= rdata_next;
-      r_cons       <= r_cons ^ s_axi_rvalid;
+      r_cons       <= r_cons ^ rvalid_q;
     end
   end
 

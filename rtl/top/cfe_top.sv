@@ -122,6 +122,7 @@ module cfe_top (
   logic [3:0]   link_rst_n;
   logic         core_in_reset;
   logic         cfg_reset;
+  logic         cfg_port_open;
 
   // PARTITION PORTS
   logic [255:0] phy_rx_data [4];
@@ -321,7 +322,8 @@ module cfe_top (
     .core_reset    (core_reset),
     .link_rst_n    (link_rst_n),
     .core_in_reset (core_in_reset),
-    .cfg_reset     (cfg_reset)
+    .cfg_reset     (cfg_reset),
+    .cfg_port_open (cfg_port_open)
   );
 
   // LINK PARTITIONS
@@ -573,6 +575,7 @@ module cfe_top (
   axi_regs u_axi_regs (
     .clk_cfg         (clk_cfg),
     .cfg_reset       (cfg_reset),
+    .port_open       (cfg_port_open),
     .test_mode       (test_mode),
     .core_in_reset   (core_in_reset),
     .s_axi_awvalid   (s_axi_awvalid),

@@ -10,7 +10,8 @@ module clk_rst (
   output logic       core_reset,
   output logic [3:0] link_rst_n,
   output logic       core_in_reset,
-  output logic       cfg_reset
+  output logic       cfg_reset,
+  output logic       cfg_port_open
 );
 
   localparam int PIPE_STAGES = 4;
@@ -26,6 +27,8 @@ module clk_rst (
   logic [4:0] hold_count;
   logic       cfg_hold;
   logic       cfg_sync_n;
+  logic       port_hold_n;
+  logic       port_open_q;
 
   logic [STOP_WIDTH*STOP_DELAY-1:0] stop_pipe;   // STOP_WIDTH copies a stage
   logic [PIPE_STAGES-1:0] top_pipe_n;
@@ -51,14 +54,15 @@ module clk_rst (
   // DIVIDER AND PHASE
   // A joint reset clears the divider only after STOP_DELAY cycles. cfg_hold
   // takes up to five clk_core cycles to pass through cfg_reset into the
-  // register flops, and a clock stopped sooner would freeze the register port
-  // with its readies and responses as they were. Seven leave one clk_cfg
-  // cycle to spare. The clear is left unregistered, so clk_cfg restarts in
-  // the cycle after both_reset falls.
+  // register flops, and a clock stopped sooner would leave them as they were
+  // until the release. Seven leave one clk_cfg cycle to spare. The clear is
+  // left unregistered, so clk_cfg restarts in the cycle after both_reset
+  // falls.
   // The pipe has no reset and powers up at random. The clear therefore waits
   // for every bit of STOP_WIDTH copies, which a joint reset fills together,
   // so a power-up state stops clk_cfg early only if some sixteen of them
-  // happen to be set.
+  // happen to be set. The register port does not depend on it: rst_cfg_n
+  // closes the port without a clk_cfg edge (REGISTER PORT OPENING).
   always_ff @(posedge clk_core) begin
     stop_pipe <= {stop_pipe[STOP_WIDTH*(STOP_DELAY-1)-1:0], {STOP_WIDTH{both_reset}}};
   end
@@ -133,5 +137,32 @@ module clk_rst (
   always_ff @(posedge clk_cfg) begin
     cfg_reset <= ~cfg_sync_n | cfg_hold;
   end
+
+  // REGISTER PORT OPENING
+  // rst_cfg_n resets the first flop and sets the second at once, without a
+  // clk_cfg edge, and the second opens the register port two clk_cfg edges
+  // after the release. With
+  // cfg_reset, which the register flops take at a clk_cfg edge, the readies
+  // and response valids stay low from the first instant of rst_cfg_n until
+  // those flops have taken the reset, also when clk_cfg has no edge in a joint
+  // reset. No scan flop has an asynchronous set or reset, so the two flops are
+  // kit cells outside the scan chains.
+  DFFASRHQNx1_ASAP7_75t_R u_port_hold (
+    .CLK    (clk_cfg),
+    .D      (1'b1),
+    .RESETN (rst_cfg_n),
+    .SETN   (1'b1),
+    .QN     (port_hold_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_port_open (
+    .CLK    (clk_cfg),
+    .D      (port_hold_n),
+    .RESETN (1'b1),
+    .SETN   (rst_cfg_n),
+    .QN     (port_open_q)
+  );
+
+  assign cfg_port_open = port_open_q & ~cfg_reset;
 
 endmodule
