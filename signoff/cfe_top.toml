@@ -50,6 +50,13 @@ reason = "plain flops become scan flops after the floorplan and the chains are s
 
 # CROSSINGS
 [[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clk_rst.u_port_hold", "u_clk_rst.u_port_open"]
+modes = ["func"]
+reason = "rst_cfg_n resets and sets the register port's two opening flops at once, and clk_cfg releases them through both"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
