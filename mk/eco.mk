@@ -111,13 +111,18 @@ $(LINK_GRADE)/abstract/cfe_link.lef: $(LINK_GRADE)/abstract/cfe_link_SS.lib
 # changed nothing: a higher area price per
 # period (-area_per_period 20), and setup repair with unbuffer moves, which
 # took out no buffer.
+# The round's setup target is 20 ps: its routed figure comes from the base's
+# parasitics and estimates on the rerouted nets, and on the layout of run 024
+# a target of 10 ps read +9.7 ps routed but +0.4 ps once the finish had
+# extracted every net (-0.1 ps flat, on eg3_req_data[2]); with 20 ps the
+# finish reads +11.0 ps.
 TOP_GRADE_LEFS = $(LINK_GRADE)/abstract/cfe_link.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 TOP_GRADE_LIBRARIES = EXTRA_LEFS='$(TOP_GRADE_LEFS)' \
   EXTRA_LIBS_SS='$(LINK_GRADE)/abstract/cfe_link_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
   EXTRA_LIBS_FF='$(LINK_GRADE)/abstract/cfe_link_FF.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
   EXTRA_LIBS_TT='$(LINK_GRADE)/abstract/cfe_link_TT.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
 TOP_ROUND1 = $(TOP_GRADE_LIBRARIES) INPUT_DIR=$(TOP)/final SDC=$(TOP_SDC) DESIGN=cfe_top $(GRADE_ROUND) \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=10 HOLD_MARGIN=12 HOLD_MISSED_ONLY=1 HOLD_MODES='func capture' TEST_HOLD_MARGIN=2 PORT_FILE= PORT_SLACK=0 \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_TARGET=20 HOLD_MARGIN=12 HOLD_MISSED_ONLY=1 HOLD_MODES='func capture' TEST_HOLD_MARGIN=2 PORT_FILE= PORT_SLACK=0 \
   UNPAD_FAILING=1 HOLD_SETUP_MARGIN=5 GRADE_HOOKS=$(GRADE_HOOKS) UNLOCK_PATHS=20
 TOP_ECO_DIR := $(TOP_GRADE)/final
 grade-top: $(TOP_ECO_DIR)/final.gds grade-views-top
