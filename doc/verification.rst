@@ -1078,6 +1078,16 @@ Faults and open points
   "Bench: the workload run loads each link's kept profiles before its load".
   The run now reads 2.000 on every link with seeds 1 to 10 at skid depths 2,
   4 and 8, with no idle cycle in any window.
+- The sign-off command's gate-level runs of the base top's final netlist
+  (run 024) failed in all twelve runs from seed 1's random start: "link 3
+  sends ... in start-up" at 6 ns, before the core reset had reached the
+  link. The fault was in the bench. Its start-up check turns strict once a
+  link is quiet after 12 cycles of core reset or sends a good Init flit. At
+  6 ns only a good Init can have made it strict, so link 3 sent one from its
+  random state before the reset arrived, and then other flits. A good Init now makes the check strict
+  only once the reset has acted (12 cycles of core reset). The same runs on
+  the synthesized netlist, and on the grade top's final netlist, had
+  passed.
 - The case cannot tell an acknowledgement made in error abort from one made
   a word later. The host's ClearErrorAbort run takes two words, and its
   second word arrives after the link has left error abort, so a copy of the
@@ -1109,8 +1119,12 @@ four instances.
   its ``scan_out`` (flops, lockup latches and the inversion of each QN-only
   scan flop), and a pattern is shifted through all chains at once at 100 MHz
   with ``scan_en`` and ``test_mode`` high. Each chain must give the pattern
-  back after exactly its traced length. Every flop must lie on a chain.
-  Each level must have four own chains (those that run through no
+  back after exactly its traced length. Every scan flop must lie on a
+  chain. The register port's two opening flops have no scan twin and are
+  not scan flops: the top's floorplan leaves plain only the registers that
+  ``SCAN_PLAIN`` names and stops on any other, and with one of the two
+  names left out it stopped ("1 registers are left without scan", run
+  024). Each level must have four own chains (those that run through no
   partition), and the shortest of them must be within 10% of the longest.
 - Reset: every flop, latch and memory row starts at X, both resets are held
   for the specification's 16 ``clk_core`` cycles, and the valid, ready,
@@ -1126,5 +1140,5 @@ flops moved from one chain to another (found by tracing the chains, so that
 the case holds for any netlist), a control flop whose D is X, and a cut
 core reset. ``make signoff`` runs these cases with those of the other own
 checks (``make own-check-cases``), which passed on the layouts of runs 022
-and 023. Neither simulation has delays, so hold is left to static
+and 023. Run 024 gives PASS for both at both levels and revisions. Neither simulation has delays, so hold is left to static
 timing, and capture cycles are not run.

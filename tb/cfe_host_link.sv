@@ -538,9 +538,10 @@ module cfe_host_link #(
 
   function automatic void startup_receive(logic [255:0] w);
     // Once the link is quiet or sends Init, it sends nothing else until it is up.
-    // The reset reaches the link some cycles after it falls.
+    // The reset reaches the link some cycles after it falls, and from a random
+    // start the link may send a good Init and then anything until it does.
     if (w === '0 && core_low >= 12 && (lost || state == H_DOWN)) strict = 1;
-    if (good_init(w[127:0])) strict = 1;
+    if (good_init(w[127:0]) && reset_acted) strict = 1;
     if (strict && w !== '0 && !(good_init(w[127:0]) && w[255:128] === '0) &&
         !(state == H_INIT && init_ack_seen >= 2))
       fail($sformatf("link %0d sends %h in start-up", LINK, w));
