@@ -374,9 +374,13 @@ TOP_ROUTE = $(TOP_LIBRARIES) INPUT_DIR=$(TOP)/cts SDC=$(TOP_SDC) $(ROUTE_SETTING
 # The first pass routes the top as the tree's stage left it, without the
 # repair on global routes, and with the setup miss that the detours bring.
 # Detailed routing gets two calls of 15 minutes at most, on the stage's own
-# thread count.
+# thread count. The worst global-route path is the table-update bus from the
+# west stage to the east one across the die, which the rounds after routing
+# mend (-224.8 ps here and +15.3 ps after them, run 024). With the port nets
+# kept at the tree's stage it read -250.7 ps, so the stage stops below
+# -260 ps.
 TOP_ROUTE_REPAIR ?= 0
-TOP_ROUTE_MIN_SLACK ?= -250
+TOP_ROUTE_MIN_SLACK ?= -260
 route-top: $(TOP)/route/cfe_top.odb
 
 $(TOP)/route/inputs.sha: $(TOP)/cts/cfe_top.odb FORCE

@@ -14,8 +14,13 @@ report_corner_slack $corners
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, which sign-off asks for.
-# The scan_en port already drives the first buffer of its tree alone.
+# The scan_en port already drives the first buffer of its tree alone. The
+# nets between the ports and their buffers are kept, as in the partition:
+# without that, setup repair at this stage remapped the buffers of
+# eg1_rsp_req[0] to [3] into the logic behind them (run 024), and sign-off's
+# port-buffer check failed on both revisions.
 buffer_ports
+keep_port_nets
 
 # CLOCK TREE
 # The tree's stage moved the clock mux about 100 um from the divider and from
