@@ -145,11 +145,3 @@ set_input_delay {*}$axi_outside -max [expr {$axi_share * $cfg_period}] $axi_inpu
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max [expr {$axi_share * $cfg_period}] $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
-
-# REGISTER PORT OPENING
-# rst_cfg_n pulls the readies and response valids low at once, through the
-# asynchronous reset and set of the port's two opening flops. The master
-# meets that edge at one of its own clk_cfg edges, so the path keeps the
-# budget of a register output, counted from the pin's own input delay.
-set port_opened [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
-set_max_delay $cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n] -to $port_opened

@@ -13,10 +13,10 @@ outline, pins and clock tree:
 ========== ========== =================================================
 revision   clk_core   layout
 ========== ========== =================================================
-base       980 ps     the layout that ``make final`` builds (run 022)
+base       980 ps     the layout that ``make final`` builds (run 024)
 1g06       943 ps     the base with threshold swaps, some sizes and a
-                      few hold buffers at each level (run 022), and
-                      at the top 34 slew buffers (run 023)
+                      few hold buffers at each level, and at the top
+                      slew buffers (run 024)
 ========== ========== =================================================
 
 Instantiating and supplying the block
@@ -99,8 +99,11 @@ both         16 clk_core cycles  the ``clk_cfg`` domain is reset, then
 The core reset reaches the partitions 4 ``clk_core`` cycles after it leaves
 its synchronizer. While a domain is in reset its ports accept nothing: the
 links send NULL flits, ``egG_*_ready`` and ``egG_req_valid`` are low, and the
-register port holds ``awready``, ``wready`` and ``arready`` low. The resets
-are timed with a maximum delay of one ``clk_core`` period and no hold check.
+register port holds ``awready``, ``wready`` and ``arready`` low. The port's
+readies and its response valids ``bvalid`` and ``rvalid`` fall as soon as
+``rst_cfg_n`` is low, without a ``clk_cfg`` edge, and stay low until the
+register block has taken its reset at a ``clk_cfg`` edge. The resets are
+timed with a maximum delay of one ``clk_core`` period and no hold check.
 
 Port budgets and port flops
 ---------------------------
