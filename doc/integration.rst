@@ -13,10 +13,10 @@ outline, pins and clock tree:
 ========== ========== =================================================
 revision   clk_core   layout
 ========== ========== =================================================
-base       980 ps     the layout that ``make final`` builds (run 024)
+base       980 ps     the layout that ``make final`` builds (run 025)
 1g06       943 ps     the base with threshold swaps, some sizes and a
                       few hold buffers at each level, and at the top
-                      slew buffers (run 024)
+                      slew buffers (run 025)
 ========== ========== =================================================
 
 Instantiating and supplying the block
@@ -42,12 +42,10 @@ Each level has its own share of the static drop at the workload's power:
 ========== =========== ===============================================
 level      IR share    measured
 ========== =========== ===============================================
-cfe_link   1.0%        0.65% (4.6 mV, run 022); grade 0.68% (4.8 mV,
-                       run 022)
-cfe_top    2.0%        grade 1.41% on VDD and 1.37% on VSS (9.9 mV, run
-                       023); the base not yet measured on the run 022
-                       layout, 1.36% and 1.32% on the previous one (run
-                       019)
+cfe_link   1.0%        0.65% (4.6 mV, run 024); grade 0.68% (4.8 mV,
+                       run 024)
+cfe_top    2.0%        1.37% (9.6 mV) on the first layout of run 024;
+                       the present layout (run 025) not yet measured
 ========== =========== ===============================================
 
 The top's figures count each partition at its own sign-off power (73.9 mW,
@@ -203,18 +201,21 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- The partition has passed whole sign-off runs at 980 and 943 ps (runs 022
-  and 023). The top's grade passed every check of its whole run at 943 ps
-  but the die area (run 023: setup +14.4 ps, hold +6.6 ps; +2.7 ps and
-  +10.4 ps in flat timing). The base top has had only the sign-off
-  command's slack check on this layout (run 022: +33.6 ps and +8.4 ps),
-  not yet a whole run.
+- The partition has passed whole sign-off runs at 980 and 943 ps (run
+  024). No whole run has run on the present top layouts (run 025). On the
+  first layout of the present RTL (run 024) both tops failed sign-off's
+  port-buffer item on four ``eg1_rsp_req`` inputs and an exception that
+  matched no path; both are mended in the present layouts and constraints,
+  and every other check passed (setup +23.0 ps and hold +8.1 ps at the
+  base). The grade top of run 025 reads -3.9 ps of setup on the
+  ``egG_rsp_link_ready`` outputs with one corner loaded (+1.2 ps in flat
+  timing), which its whole run has yet to judge.
 
 Known limits
 ------------
 
-- The top's cells outnumber its planned netlist by 49% (68,945 against
-  46,251), mostly timing repair, hold padding and port buffers, and its
+- The top's cells outnumber its planned netlist by 51% (70,035 against
+  46,251, run 025), mostly timing repair, hold padding and port buffers, and its
   outline is 142,458 um2 against at most 135,000. Both stand open in
   ``signoff/pending`` with their causes.
 - The top's port flops are placed by timing, not beside their pins (see

@@ -417,3 +417,30 @@ the previous round.
      - 0
      - 0
      - unchanged
+   * - 024, register port's opening flops, ``make final eco``
+     - cfe_top
+     - GDS, flow
+     - +15.1 at 980 ps, +11.0 at 943 ps
+     - 0 and 0
+     - +4.0 and +4.1 (FF, three corners loaded)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
+   * - 024, whole sign-off runs on the first layout
+     - both
+     - sign-off
+     - +29.1, +16.8; tops +23.0 and +28.0
+     - 0
+     - +13.9, +10.3; tops +8.1 and +8.1
+     - 0
+     - 0
+     - tops FAIL on four port buffers and one exception
+   * - 025, top port nets kept, ``make final eco``
+     - cfe_top
+     - GDS, flow; sign-off checks alone
+     - +23.1 at 980 ps, +4.8 at 943 ps (sign-off's slack check alone)
+     - 0
+     - +6.8 and +7.3 (sign-off's slack check alone)
+     - 0
+     - 0
+     - 598.2 x 238.1 um
