@@ -42,10 +42,10 @@ Each level has its own share of the static drop at the workload's power:
 ========== =========== ===============================================
 level      IR share    measured
 ========== =========== ===============================================
-cfe_link   1.0%        0.65% (4.6 mV, run 024); grade 0.68% (4.8 mV,
-                       run 024)
-cfe_top    2.0%        1.37% (9.6 mV) on the first layout of run 024;
-                       the present layout (run 025) not yet measured
+cfe_link   1.0%        0.65% (4.6 mV, run 026); grade 0.68% (4.8 mV,
+                       run 026)
+cfe_top    2.0%        1.37% (9.6 mV, run 026); grade 1.41% (9.9 mV,
+                       run 026)
 ========== =========== ===============================================
 
 The top's figures count each partition at its own sign-off power (73.9 mW,
@@ -201,15 +201,13 @@ What the views rest on
 - The SRAM views (``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeregfile_128x64``) are typical only. The constraints derate them by
   10%, and every figure on a path through a memory is an estimate.
-- The partition has passed whole sign-off runs at 980 and 943 ps (run
-  024). No whole run has run on the present top layouts (run 025). On the
-  first layout of the present RTL (run 024) both tops failed sign-off's
-  port-buffer item on four ``eg1_rsp_req`` inputs and an exception that
-  matched no path; both are mended in the present layouts and constraints,
-  and every other check passed (setup +23.0 ps and hold +8.1 ps at the
-  base). The grade top of run 025 reads -3.9 ps of setup on the
-  ``egG_rsp_link_ready`` outputs with one corner loaded (+1.2 ps in flat
-  timing), which its whole run has yet to judge.
+- The partition has passed whole sign-off runs at 980 and 943 ps, and
+  both tops' whole runs pass every check but the die-area goal, which
+  stands open in ``signoff/pending`` (run 026, SIGNOFF OPEN): setup
+  +23.1 ps and hold +6.8 ps at the base, +4.8 ps and +7.3 ps at 943 ps.
+  The grade top's margin is thin: flat timing reads +1.2 ps on the
+  ``egG_rsp_link_ready`` outputs and +2.7 ps on the path from ``u_link3``
+  into the request crossbar.
 
 Known limits
 ------------

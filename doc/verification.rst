@@ -1087,7 +1087,8 @@ Faults and open points
   random state before the reset arrived, and then other flits. A good Init now makes the check strict
   only once the reset has acted (12 cycles of core reset). The same runs on
   the synthesized netlist, and on the grade top's final netlist, had
-  passed.
+  passed. With the mended bench, the whole runs of run 026 pass the
+  gate-level check 24 of 24 on both tops.
 - The case cannot tell an acknowledgement made in error abort from one made
   a word later. The host's ClearErrorAbort run takes two words, and its
   second word arrives after the link has left error abort, so a copy of the

@@ -444,3 +444,12 @@ the previous round.
      - 0
      - 0
      - 598.2 x 238.1 um
+   * - 026, own checks and whole sign-off runs on run 025's layouts
+     - both
+     - sign-off
+     - +29.1, +16.8; tops +23.1 and +4.8
+     - 0
+     - +13.9, +10.3; tops +6.8 and +7.3
+     - 0
+     - 0
+     - partitions PASS; tops OPEN on die area alone
