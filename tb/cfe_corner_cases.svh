@@ -193,6 +193,67 @@
     end_checks();
   endtask
 
+  // CLEARERRORABORT PAIR AT A FULL RETRY BUFFER
+  // Specification, Errors and retry: in error abort two consecutive good IRTRY
+  // flits with the same RRP acknowledge. Each host holds the RRP of its
+  // packets, so the link's retry buffer fills and its responses stop. The
+  // host then corrupts a read and answers the link's StartRetry with a
+  // ClearErrorAbort pair in one word that carries its true RRP. No IRTRY is
+  // in the word before the pair, so the pair's second flit is the only flit
+  // that can acknowledge the held rows, and the held responses must start
+  // again. The pair does not straddle two words here: the replayed read then
+  // shares the second flit's word and its held RRP, being the later one in
+  // the word, stands for the word's acknowledgement.
+  task automatic clear_pair_ack();
+    int     peak[4];
+    longint responses[4];
+    longint start;
+    bit     growing;
+    for (int l = 0; l < 4; l++) begin
+      host_hold_rrp[l] = 1;
+      host_limit[l] = int'(st_requests[l]) + 280;
+      traffic(l, '{K_RD32});
+      peak[l] = -1;
+    end
+    // fill every link's retry buffer until its rows stop growing
+    start = cycle;
+    growing = 1;
+    while (growing && cycle - start < 4000) begin
+      cycles(200);
+      growing = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (st_rows_held[l] != peak[l]) growing = 1;
+        peak[l] = st_rows_held[l];
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      responses[l] = st_responses[l];
+      if (st_rows_held[l] < 245)
+        fail($sformatf("link %0d stopped at %0d rows outstanding before the pair", l, st_rows_held[l]));
+      if (st_requests[l] - st_responses[l] < 8)
+        fail($sformatf("link %0d: %0d responses wait at the full buffer, 8 wanted", l,
+                       st_requests[l] - st_responses[l]));
+      host_irtry_rrp[l] = 1;
+      host_clear_pair[l] = 1;
+      host_clear_position[l] = 0;
+      host_corrupt_tx[l] = 1;
+      directed[l].push_back(read32());
+    end
+    cycles(200);
+    for (int l = 0; l < 4; l++) begin
+      $display("link %0d: %0d responses after a ClearErrorAbort pair in one word", l, st_responses[l] - responses[l]);
+      if (st_responses[l] == responses[l])
+        fail($sformatf("link %0d: no response in 200 cycles after a ClearErrorAbort pair in one word, %0d rows held",
+                       l, st_rows_held[l]));
+      host_irtry_rrp[l] = 0;
+      host_hold_rrp[l] = 0;
+      host_clear_pair[l] = 0;
+    end
+    drain();
+    for (int l = 0; l < 4; l++) host_limit[l] = 0;
+    end_checks();
+  endtask
+
   task automatic corner_case(string name);
     case (name)
       "store_rates":       store_rates();
@@ -207,6 +268,7 @@
       "replay_restart":    replay_restart();
       "irtry_pointers":    irtry_pointers();
       "restart_rrp":       restart_rrp();
+      "clear_pair_ack":    clear_pair_ack();
       "queue_wrap":        queue_wrap();
       "restart_store":     restart_store();
       "control_length":    control_length();

@@ -1132,6 +1132,7 @@ module cfe_tb;
     held_rows();
     irtry_pointers();
     restart_rrp();
+    clear_pair_ack();
   endtask
 
   task automatic test_search();
