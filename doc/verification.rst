@@ -237,7 +237,8 @@ errors       24 rounds of injected errors per link (inbound, outbound or      To
 rrp          RRP held through 300 one-flit responses (never more than 255     Sequence
              rows), a retry request for every held row, a full                numbers and
              acknowledgement, then retry requests that must replay nothing;   retry
-             then the held_rows, irtry_pointers and restart_rrp cases         pointers; R5
+             then the held_rows, irtry_pointers, restart_rrp and              pointers; R5
+             clear_pair_ack cases
 search       back-to-back 3- and 5-flit searches with one and with random     Profiles; R6
              profiles, on one link and on four; profiles rewritten under
              load; a profile rewritten between two searches naming it
@@ -397,6 +398,14 @@ name.
   in progress against its own rows. A packet must leave after at least six
   of the twelve falls, since a response can end just as the write's response
   returns.
+- ClearErrorAbort pair at a full retry buffer (clear_pair_ack, in the rrp
+  run). Each host holds its RRP under 280 RD32 until its link's retry
+  buffer is full (at least 245 rows) and at least eight responses wait. It
+  then corrupts a read and answers the StartRetry with a ClearErrorAbort
+  pair in one word that carries its true RRP. The pair's second flit is the
+  only flit that can acknowledge the held rows, since in error abort an
+  IRTRY acts only beside a good IRTRY with the same RRP. A response must
+  leave within 200 cycles of the corruption.
 
 Unknown command codes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -577,6 +586,10 @@ restart_store     read     one to twelve writes of link 0 held in the header
                            the first round must see the WR128 dispatched and
                            the last see it dropped, and every later packet
                            carries its own header
+clear_pair_ack    rrp      a full retry buffer with responses waiting, then a
+                           ClearErrorAbort pair in one word in error abort
+                           with the host's true RRP; a response within 200
+                           cycles
 control_length    errors   PRET, TRET and IRTRY with LNG 3, 5 and 9, a good
                            CRC and the next SEQ and FRP, in either flit
                            position, then five RD64; each is one bad packet
@@ -1027,6 +1040,55 @@ The survivor stands with this reason. No proof of equivalence has been run,
 because the rule depends on the host keeping to its tokens, which a proof
 of ``rx_queue`` alone does not see.
 
+IRTRY pair in one word
+~~~~~~~~~~~~~~~~~~~~~~
+
+A one-line fault in ``rx_check`` passed every run of the bench before the
+clear_pair_ack case: in error abort the second flit of a word acknowledged
+when its RRP differed from that of the good IRTRY before it in the word
+(``seen0_rrp != rrp[1]``) instead of when it was the same. At the ports a
+ClearErrorAbort pair in one word then frees no rows. By reading the bench,
+the earlier cases miss it for these reasons. The hosts' ClearErrorAbort runs
+are four flits long outside clear_pairs, and the flits after the pair that
+ends error abort acknowledge outside it. In the IRTRY acknowledgement case
+the StartRetry flits that follow carry the same RRP and acknowledge outside
+error abort, so the replay after them is as short with the fault (one packet
+on each link with seed 1). In clear_pairs the hosts do not
+hold their RRP, so the replayed packets acknowledge the same rows a few
+cycles later and nothing waits on the rows.
+
+The clear_pair_ack case (Transmit cases, above) fills each link's retry
+buffer with the RRP held, so that only the pair can free rows, and requires
+a response within 200 cycles. A copy of the RTL with the fault (``sed`` on
+a copy outside the repository) and the RTL itself gave:
+
+============================ ======================================= ===== ====
+run                          simulator                               RTL   copy
+============================ ======================================= ===== ====
+twelve runs without the case Verilator 5.046, seed 1                 pass  pass
+rrp run                      Verilator 5.046 (``--binary --timing``) pass  fail
+                             seeds 1 to 4
+rrp run                      four-state, RESP_SKID_DEPTH 8, seed 1   pass  fail
+============================ ======================================= ===== ====
+
+On the RTL 83 or 84 responses leave in the 200 cycles on each link (seed
+1). On the copy none leaves on any link, and every run fails with "no
+response in 200 cycles after a ClearErrorAbort pair in one word". The rrp
+run takes 7,302 cycles with seed 1 in Verilator. With the case, ``signoff
+run signoff/NAME.toml --only lock,design,bench,coverage,mutants`` passes at
+both levels (``-j 6`` and ``-j 5`` side by side): the partition catches 30 of
+30 and 18 of 20 mutants, the top 27 of 30 and 17 of 20, with the same
+survivors as before, and coverage is 100% of lines and 99.4% of branches in
+the partition, 99.7% and 99.3% at the top. The command's draw holds no
+mutant of this line.
+
+A second round with the pair straddling two words was tried and left out,
+because it fails on the RTL as well. The replayed read then follows the
+pair's second flit in the same word, and the link takes a word's
+acknowledgement from its later flit, whose RRP is the held one. A host that
+keeps its RRP from going back would not send that word, so the round would
+judge the bench's held RRP and not the RTL.
+
 Faults and open points
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1089,11 +1151,15 @@ Faults and open points
   the synthesized netlist, and on the grade top's final netlist, had
   passed. With the mended bench, the whole runs of run 026 pass the
   gate-level check 24 of 24 on both tops.
-- The case cannot tell an acknowledgement made in error abort from one made
-  a word later. The host's ClearErrorAbort run takes two words, and its
-  second word arrives after the link has left error abort, so a copy of the
-  receive check in which an IRTRY pair never acknowledges in error abort
-  passes the errors run.
+- The IRTRY acknowledgement case of the errors run cannot tell an
+  acknowledgement made in error abort from one made a word later. The
+  host's ClearErrorAbort run takes two words, and its second word arrives
+  after the link has left error abort, so a copy of the receive check in
+  which an IRTRY pair never acknowledges in error abort passes the errors
+  run. The clear_pair_ack case of the rrp run tells them apart for a pair in
+  one word (above, "IRTRY pair in one word"). A pair that straddles two
+  words is still not told apart, and no case sends two good IRTRY flits with
+  different RRPs in error abort, which must not acknowledge.
 - The workload inbound rate is 1.435 flits a cycle against the goal of 1.98.
   The read run gave 0.917 outbound flits a cycle against 1.0 before the
   response redesign, and gives 1.145 after it in the four-state simulator

@@ -453,3 +453,12 @@ the previous round.
      - 0
      - 0
      - partitions PASS; tops OPEN on die area alone
+   * - 027, the clear_pair_ack case: bench, coverage and mutant checks only
+     - both
+     - no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench, coverage and mutants pass at both levels
